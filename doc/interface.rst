@@ -1,0 +1,458 @@
+RXFE interface
+==============
+
+This note defines what is seen at the ports of ``rxfe`` and through its
+configuration registers. It is the reference for the testbench and the
+reference model. Arithmetic inside the datapath is defined in the plan
+(``doc/plan.rst``, sections Datapath arithmetic and Coefficients).
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. Every input is
+sampled on the rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - west
+     - ``clk_adc``
+     - in
+     - 1
+     -
+     - forwarded converter clock, 160 MHz
+   * - west
+     - ``rst_adc_n``
+     - in
+     - 1
+     - async
+     - converter-side reset
+   * - west
+     - ``adc_data``
+     - in
+     - 96
+     - ``clk_adc``
+     - four complex samples per edge
+   * - east
+     - ``clk_bb``
+     - in
+     - 1
+     -
+     - baseband clock, 400 MHz
+   * - east
+     - ``rst_bb_n``
+     - in
+     - 1
+     - async
+     - baseband-side reset
+   * - east
+     - ``out_valid``
+     - out
+     - 1
+     - ``clk_bb``
+     - output beat valid
+   * - east
+     - ``out_data``
+     - out
+     - 64
+     - ``clk_bb``
+     - output beat
+   * - east
+     - ``out_ready``
+     - in
+     - 1
+     - ``clk_bb``
+     - baseband accepts the beat
+   * - east
+     - ``cfg_valid``
+     - in
+     - 1
+     - ``clk_bb``
+     - configuration word valid
+   * - east
+     - ``cfg_data``
+     - in
+     - 32
+     - ``clk_bb``
+     - configuration word
+   * - east
+     - ``cfg_ready``
+     - out
+     - 1
+     - ``clk_bb``
+     - block accepts the word
+   * - east
+     - ``cca_busy``
+     - out
+     - 8
+     - ``clk_bb``
+     - clear-channel busy flag per 20 MHz subchannel
+   * - south
+     - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - south
+     - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset
+   * - south
+     - ``clk_scan``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - south
+     - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode, 0 in functional operation
+   * - south
+     - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - shift enable
+   * - south
+     - ``scan_in``
+     - in
+     - 16
+     - ``clk_scan``
+     - scan chain inputs
+   * - south
+     - ``scan_out``
+     - out
+     - 16
+     - ``clk_scan``
+     - scan chain outputs
+
+A transfer on a valid/ready port happens on a rising edge where both valid
+and ready are 1. ``out_valid`` and ``out_data`` hold their values until the
+beat is taken. ``cfg_ready`` may fall at any edge, and ``cfg_valid`` and
+``cfg_data`` need not be held while ``cfg_ready`` is 0.
+
+In functional operation ``scan_mode`` and ``scan_en`` are 0. ``scan_out`` is
+0 in the RTL, because the chains are stitched in the layout.
+
+Converter bus
+-------------
+
+``adc_data`` carries four samples per rising edge of ``clk_adc``. Sample 0
+is the oldest. Sample *s* occupies bits ``24*s+23 : 24*s`` as ``{Q, I}``,
+so I is in bits ``24*s+11 : 24*s`` and Q in ``24*s+23 : 24*s+12``. Both are
+12-bit two's complement. The bus is captured on every rising edge of
+``clk_adc`` while the converter side is out of reset, giving 640 Msps.
+
+Output beats
+------------
+
+Each beat carries two samples of one stream and a 16-bit tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - ``stream``
+     - 0 full band, 1 primary, 2 replay, 3 register read
+   * - 61
+     - ``disc``
+     - first beat after a break of its stream (live), first beat of a replay
+   * - 60
+     - ``replay_end``
+     - last beat of a replay
+   * - 59:58
+     - ``bw``
+     - bandwidth code under which the samples were taken
+   * - 57
+     - ``empty``
+     - replay with no stored samples (with ``replay_end``)
+   * - 56
+     - reserved
+     - 0
+   * - 55:48
+     - ``cca``
+     - the core's eight busy flags when the beat was written
+   * - 47:24
+     - sample 1
+     - ``{Q, I}``, the newer sample
+   * - 23:0
+     - sample 0
+     - ``{Q, I}``, the older sample
+
+For stream 3 the payload is the register value in bits 31:0 and the word
+address in bits 47:32. Its ``disc``, ``replay_end`` and ``empty`` bits are 0.
+
+The live streams are:
+
+* full band (stream 0): the halfband output selected by the bandwidth code,
+  at 160, 80, 40 or 20 Msps;
+* primary (stream 1): the primary 20 MHz channel at 20 Msps.
+
+Within a stream, beats leave in the order their samples were produced, and
+the two samples of a beat are consecutive samples of that stream.
+
+Bandwidth codes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Bandwidth
+     - Full-band rate
+     - Active subchannels
+   * - 0
+     - 20 MHz
+     - 20 Msps
+     - 0
+   * - 1
+     - 40 MHz
+     - 40 Msps
+     - 0 to 1
+   * - 2
+     - 80 MHz
+     - 80 Msps
+     - 0 to 3
+   * - 3
+     - 160 MHz
+     - 160 Msps
+     - 0 to 7
+
+Subchannel *j* of *S* active subchannels is centred at ``(2j - S + 1) x 10 MHz``
+from the band centre. Subchannel 0 is the lowest in frequency. Bit *j* of
+``cca_busy`` and of the ``cca`` tag field belongs to subchannel *j*. Flags of
+idle subchannels are 0.
+
+Configuration packets
+---------------------
+
+The configuration stream carries packets of 32-bit words. The first word is
+the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode
+   * - 27:16
+     - count
+   * - 15:0
+     - register word address
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Words after the header
+     - Action
+   * - 1
+     - write
+     - count
+     - payload word *i* is written to address + *i*
+   * - 2
+     - replay
+     - 0
+     - replay the history buffer
+   * - 3
+     - read
+     - 0
+     - send ``count`` register-read beats, addresses address to address + count - 1
+   * - other
+     - unknown
+     - count
+     - the packet is dropped whole and counted in ``DROPPED``
+
+A write with count 0 is a complete packet that writes nothing. Writes to
+unused addresses and to read-only registers are ignored. Reads of unused
+addresses return 0.
+
+Writes land in shadow registers. The shadow is loaded from the active
+registers when a header is taken, and is copied into the active registers
+when the last word of the packet is taken by the core. A header that arrives
+before the current packet is complete (this happens only after a reset of
+the baseband side) drops the partial packet, so none of its writes take
+effect.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Function
+   * - 0x0000
+     - ``BANDWIDTH``
+     - 1:0
+     - 3
+     - rw
+     - bandwidth code
+   * - 0x0001
+     - ``PRIMARY_FREQ``
+     - 15:0
+     - 0
+     - rw
+     - NCO frequency word, two's complement, in 1/65536 turn per full-band sample
+   * - 0x0002
+     - ``DROPPED``
+     - 15:0
+     - 0
+     - ro
+     - packets dropped for an unknown opcode, saturating at 0xFFFF
+   * - 0x0010 + *j*
+     - ``THRESHOLD[j]``
+     - 31:0
+     - 0x0004_0000
+     - rw
+     - busy threshold of subchannel *j*, *j* = 0 to 7
+   * - 0x0100 + *k*
+     - ``CHSEL_TAP[k]``
+     - 15:0
+     - plan, table of default taps
+     - rw
+     - channel-select filter tap *k*, two's complement, *k* below ``CHSEL_TAPS``
+
+Unused bits read as 0. Every register returns to its reset value when the
+core side is reset.
+
+Effect of a commit
+------------------
+
+* ``BANDWIDTH`` changed: the datapath restarts at the next sample boundary
+  under the new code. The halfband cascade, NCO, channel filters and energy
+  windows restart, and the first beat of each live stream at the new setting
+  has ``disc`` set. While a window refills after a bandwidth change, the
+  flags of the active subchannels read 1 (busy).
+* ``PRIMARY_FREQ`` changed: only the primary path restarts (NCO phase, the
+  halfband stages after the full-band tap). The full-band stream, channel
+  filters, energy windows and flags run on undisturbed. The next primary beat
+  has ``disc`` set.
+* ``THRESHOLD`` and ``CHSEL_TAP``: used from the next comparison or filter
+  output. An output that is being accumulated at the commit may use old and
+  new taps. The order is free there.
+* A write of the value already held has no effect.
+
+A restart clears the halfband delay lines and the NCO phase, and restarts the
+decimation phase of every stage, so the first sample in after the restart is
+sample 0 of the new sequence.
+
+Breaks and the discontinuity bit
+--------------------------------
+
+A live stream has a break at a core reset, a bandwidth change, an input
+discontinuity (after a converter-side reset or a flush of the input FIFO), and
+for the primary stream a ``PRIMARY_FREQ`` change. At a break the cascade
+restarts, and an incomplete beat pair is discarded, so the first sample after
+the break starts a new beat. That beat has ``disc`` set.
+
+``disc`` is also set on the next beat of a live stream after one of its beats
+was dropped, and on the next beat of each live stream after the output FIFO
+was flushed by a baseband-side reset.
+
+An input discontinuity restarts the halfband cascade, the NCO and the channel
+filters, but not the energy windows, whose stored powers are still valid
+measurements of the channel.
+
+History and replay
+------------------
+
+The history buffer records the full-band stream in words of eight samples and
+holds the last 256 words (2,048 samples, 12.8 us at 160 MHz). A break of the
+full-band stream, and the end of a replay, discard any incomplete word and
+start a new record. A record keeps the bandwidth code it was recorded under.
+
+A replay command freezes recording and sends the complete words of the current
+record, oldest first, at most 256 words, four beats a word, as stream 2. Its
+first beat has ``disc`` set, its last beat has ``replay_end`` set, and all its
+beats carry the record's bandwidth code. A replay of an empty record is one
+beat with ``replay_end`` and ``empty`` set and zero samples. Recording starts
+a new record after the last replay beat is written. Every accepted replay
+command gives exactly one beat with ``replay_end`` set.
+
+A replay or read command that arrives while a replay or a read is running
+waits until it ends. The configuration words behind it wait too, so
+``cfg_ready`` can fall.
+
+Output arbitration
+------------------
+
+The core writes at most one beat a cycle into the 64-word output FIFO. When
+several beats are waiting, the order is full band, primary, register read,
+replay. Replay and register-read beats are written only while the core sees
+fewer than 56 words in use, so they never take the last eight words from the
+live streams.
+
+Each live stream has one holding register. A completed beat that finds its
+holding register occupied replaces the held beat, which is dropped, and the
+new beat has ``disc`` set. Because the FIFO drains at 400 Mbeat/s and the live
+streams need at most 90 Mbeat/s, a live beat is dropped only while
+``out_ready`` is held low.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset, released synchronously
+inside the block. A reset of one domain leaves the other domains running, and
+the two-clock FIFOs between them flush as follows.
+
+* Each side of a two-clock FIFO, on entering reset, stops its port, holds its
+  pointer and requests a flush from its peer.
+* A side that sees a flush request stops writing or reading, clears its
+  pointer, and acknowledges.
+* The requesting side clears its own pointer only after the acknowledge.
+* Neither side resumes until the request and acknowledge are both withdrawn,
+  and it sees the peer's pointer equal to its own. A reset pulse of any
+  length, even shorter than the peer's clock period, is seen whole.
+
+No stale word is read after a flush, and no word is repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_adc_n``
+     - Capture registers and input FIFO cleared. Converter samples are
+       dropped until the FIFO has resumed. The first sample afterwards starts
+       an input discontinuity.
+   * - ``rst_core_n``
+     - Datapath, history, energy windows and registers return to reset
+       values. Every FIFO flushes. ``cfg_ready`` stays 0 until the core is
+       out of reset, then ``cfg_rx`` discards the rest of any packet it had
+       started. The input FIFO's first word afterwards starts an input
+       discontinuity.
+   * - ``rst_bb_n``
+     - Output FIFO, configuration receiver and ``cca_busy`` cleared. The core
+       drops live beats while the output FIFO flushes, and sets ``disc`` on the
+       next beat of each live stream. Replay and read beats wait. A partly
+       received packet in the core is dropped.
+
+While its reset or a flush is in progress, ``out_valid`` and ``cfg_ready``
+are 0 and ``cca_busy`` is 0.
+
+Latency and throughput
+----------------------
+
+The block takes 640 Msps without a stall. The clear-channel busy flag of a
+subchannel rises within 4 us of the first converter edge that carries a
+signal whose window power exceeds the threshold.

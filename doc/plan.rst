@@ -1,0 +1,342 @@
+RXFE plan
+=========
+
+RXFE is the Wi-Fi receive front end of one chain of a 4x4 access-point chip.
+It takes four complex 12-bit converter samples per 160 MHz converter clock
+(640 Msps), decimates them through a cascade of five halfband stages to the
+channel bandwidth, moves the primary 20 MHz channel to DC, measures the
+energy of every 20 MHz subchannel for clear-channel assessment, keeps the
+last 2,048 full-band samples for preamble replay, and streams the results to
+the baseband. It is one flat block, ``rxfe``, in ASAP7, with the datapath on
+``clk_core`` at 1.0625 GHz (0.941 ns). The ports, packets, registers and
+reset behaviour are defined in ``doc/interface.rst``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Used for
+   * - ``clk_core``
+     - 0.941 ns
+     - chip PLL, south edge
+     - datapath, clock trunk, six regional gates
+   * - ``clk_adc``
+     - 6.25 ns
+     - converter, west edge
+     - bus capture, input FIFO write side
+   * - ``clk_bb``
+     - 2.5 ns
+     - baseband, east edge
+     - output FIFO read side, configuration receiver, busy flags
+   * - ``clk_scan``
+     - 10 ns
+     - tester, south edge
+     - scan shift
+
+The functional clocks are asynchronous to one another. In mode ``func``
+``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1, and a
+clock mux at the root of each functional domain selects ``clk_scan``, so
+every flop shifts on one clock.
+
+Each domain has its own reset, synchronized in that domain with asynchronous
+assertion and synchronous release, following the thesis on a configurable
+clock and reset controller (section 2.3.1, Synchronous and asynchronous
+reset). Behind the synchronizer every flop has a synchronous reset, because
+no ASAP7 scan flop has an asynchronous one. Datapath registers have no reset
+and are qualified by valid bits. In test mode the synchronizer outputs are
+held inactive.
+
+Most ``clk_core`` flops sit behind regional clock gates. The registered core
+reset is ORed into every gate enable, so that a synchronous reset always sees
+clock edges.
+
+Data flow and rates
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Input rate
+     - Output rate
+     - Core cycles per output
+   * - capture, input FIFO
+     - 160 M words/s
+     - 160 M words/s
+     - 6.64
+   * - ``sample_unpack``
+     - 160 M words/s
+     - 640 Msps
+     - 1.66
+   * - HB1
+     - 640 Msps
+     - 320 Msps
+     - 3.32
+   * - HB2
+     - 320 Msps
+     - 160 Msps
+     - 6.64
+   * - HB3, HB4, HB5
+     - 160, 80, 40 Msps
+     - 80, 40, 20 Msps
+     - 13.3, 26.6, 53.1
+   * - channel filters
+     - 160 Msps
+     - 8 x 20 Msps
+     - 53.1
+   * - history
+     - up to 160 Msps
+     - one word per 8 samples
+     - 53.1
+   * - output FIFO
+     - up to 90 M beats/s live
+     - 400 M beats/s drain
+     -
+
+``sample_unpack`` reads one FIFO word at most every fourth core cycle and
+issues its four samples on consecutive cycles with a valid bit. At 640 Msps
+the valid bit is set in 60% of core cycles. Because the write pointer crosses
+through a synchronizer, two words can become visible together, so HB1 can see
+up to eight samples on eight consecutive cycles. HB2 then sees at most one
+input every other cycle, and the channel filters at most one input every
+fourth cycle for a short burst, against one every 6.64 cycles on average.
+Every unit after HB1 is built for its worst-case burst rate.
+
+The input FIFO has 64 words. Writes are at 160 MHz and reads keep up every
+6.64 core cycles, so the FIFO holds a few words in normal operation and the
+depth covers the reset handshake and pointer synchronization with wide
+margin.
+
+Datapath arithmetic
+-------------------
+
+The reference model (``model/``) implements this section bit for bit.
+
+Notation. ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)``, an add of one half
+and an arithmetic shift. ``sat12(v)`` limits *v* to -2048 to 2047. Samples
+are complex, and every real operation below is applied to I and Q alike.
+
+Sequence numbering. A stage counts its input samples *n* = 0, 1, 2 ... from
+its last restart, and treats inputs before the restart as 0.
+
+**Halfband stage.** With coefficients ``c[0..L-1]`` the stage gives one
+output for every second input:
+
+``y[m] = sat12(rnd(sum over k of c[k] * x[2m + 1 - k], 15))``
+
+so output *m* is produced when input ``2m + 1`` arrives.
+
+**Cascade.** Bandwidth code *b* selects the full-band tap after stage
+``t = 5 - b`` (HB2 at 160 MHz to HB5 at 20 MHz). The full-band stream is the
+output of HB\ *t*. The NCO and mixer take the full-band stream. For *t* below
+5 the mixer output feeds HB\ *t+1*, and HB5 gives the primary stream. For
+*t* = 5 the mixer output is the primary stream.
+
+**NCO.** The phase starts at 0 at a restart of the primary path and advances
+by ``PRIMARY_FREQ`` (16 bits, modulo 2^16) per full-band sample. Sample *n*
+uses phase ``phi[n] = n * PRIMARY_FREQ mod 2^16`` and table index
+``i = phi[n] >> 8``. The tables are
+
+``COS[i] = round(2047 * cos(2 pi i / 256))`` and ``SIN[i] = COS[(i - 64) mod 256]``.
+
+**Mixer.** It multiplies by ``exp(-j theta)``:
+
+``I' = sat12(rnd(I * COS[i] + Q * SIN[i], 11))``
+
+``Q' = sat12(rnd(Q * COS[i] - I * SIN[i], 11))``
+
+**Channel filters.** The eight filters take HB2's output, whatever the
+bandwidth, and restart at a core reset, a bandwidth change and an input
+discontinuity. With *S* active subchannels (1, 2, 4, 8 for codes 0 to 3),
+filter *j* has offset ``o = 2j - S + 1`` in units of 10 MHz, that is ``o/16``
+of a turn per 160 Msps sample. Its input sample *n* is rotated by the mixer
+formula with table index ``i = (16 * o * n) mod 256``, giving ``r[n]``. With
+the ``CHSEL_TAPS`` taps ``h[k]`` of the ``CHSEL_TAP`` registers, output *m*
+is
+
+``y[m] = sat12(rnd(sum over k of h[k] * r[8m + 7 - k], 15))``
+
+produced when input ``8m + 7`` arrives. Filters of idle subchannels give no
+output.
+
+**Energy detection.** For each active subchannel, ``P[m] = I^2 + Q^2`` of
+the filter output *m* (at most 2^23), and the window is
+
+``W[m] = sum of P[i] for i from max(0, m - 63) to m``
+
+where *m* counts the subchannel's outputs since the energy restart. The
+energy windows restart only at a core reset and at a bandwidth change, not at
+an input discontinuity or a ``PRIMARY_FREQ`` change. At a restart every window
+sum is set to zero in the same cycle as the fill counters restart. The flag
+after output *m* is ``W[m] > THRESHOLD[j]``. After a bandwidth change the
+flags of active subchannels read 1 from the change until output 63 has been
+compared. After a core reset they follow the comparison from output 0. A flag
+holds its value between outputs.
+
+Coefficients
+------------
+
+``model/coefficients.py`` derives every fixed and default coefficient below
+from a Kaiser-windowed sinc, rounded to 16-bit two's complement with a DC gain
+of exactly 2^15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Taps
+     - Passband (ripple)
+     - Stopband (rejection)
+     - Group delay
+   * - HB1
+     - 11
+     - 0.125 of the input rate, 80 MHz (0.08 dB)
+     - from 0.375, 240 MHz (40.6 dB)
+     - 5 inputs, 7.8 ns
+   * - HB2 to HB5
+     - 31
+     - 0.2 of the input rate (0.03 dB)
+     - from 0.3 (50.5 dB)
+     - 15 inputs, 47 ns at HB2
+   * - channel filter (default)
+     - 48
+     - 6 MHz (0.11 dB)
+     - from 14 MHz (41.5 dB)
+     - 23.5 inputs, 147 ns
+
+HB1: ``185, 0, -1773, 0, 9780, 16384, 9780, 0, -1773, 0, 185``.
+
+HB2 to HB5: ``-40, 0, 125, 0, -278, 0, 532, 0, -947, 0, 1665, 0, -3211, 0,
+10346, 16384, 10346, 0, -3211, 0, 1665, 0, -947, 0, 532, 0, -278, 0, 125, 0,
+-40``.
+
+Default ``CHSEL_TAP[0..47]``: ``13, 47, 90, 133, 163, 168, 134, 56, -66,
+-221, -386, -531, -618, -611, -477, -197, 233, 793, 1449, 2144, 2815, 3393,
+3817, 4044, 4042, 3817, 3393, 2815, 2144, 1449, 793, 233, -197, -477, -611,
+-618, -531, -386, -221, -66, 56, 134, 168, 163, 133, 90, 47, 13``.
+
+HB2 passes 64 MHz and rejects aliases from 96 MHz by 50 dB. At 160 MHz
+bandwidth the band edge from 64 to 80 MHz therefore sees aliases from 80 to
+96 MHz rejected by less, down to 6 dB at 80 MHz itself. This follows from
+capping the group delay of HB1 and HB2, which the clear-channel latency needs
+(section Clear-channel latency). The halfband outputs are symmetric filters
+with a centre tap of exactly one half, so the DC gain of every stage is one.
+
+Clear-channel latency
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Design
+   * - capture, input FIFO, unpack
+     - 30 ns
+     - 1 converter cycle and about 8 core cycles, 15 ns
+   * - HB1 and HB2 group delay
+     - 300 ns
+     - 55 ns
+   * - channel filter span at 64 taps
+     - 200 ns
+     - 147 ns at 48 taps, 197 ns at 64
+   * - 20 Msps decision phase
+     - 50 ns
+     - one output period, 50 ns
+   * - compare, synchronizers
+     - 20 ns
+     - 3 core and 3 baseband cycles, 11 ns
+   * - window at threshold
+     - 3,200 ns
+     - 64 outputs
+   * - total
+     - 4,000 ns
+     - about 3,480 ns
+
+Units and internal interfaces
+-----------------------------
+
+One module per file in ``rtl/``. Core-side units see ``clk_free`` (the
+ungated ``clk_core`` root after its scan mux), ``rst_core`` (the synchronized
+core reset, active high, synchronous) and ``scan_en``. A unit that holds a
+regional gate instantiates it as ``clock_gate`` with the instance name of the
+region (``g_hb1`` and so on), drives its enable from a register on
+``clk_free`` and clocks its datapath from the gated clock.
+
+A sample stream has ``valid``, ``i[11:0]``, ``q[11:0]`` and ``first``.
+``first`` marks sample 0 of a new sequence after a restart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (file)
+     - Region
+     - Inputs
+     - Outputs
+   * - ``adc_capture``
+     - ``clk_adc``
+     - ``adc_data``
+     - captured word
+   * - ``input_fifo``
+     - ``clk_adc`` / free
+     - captured word
+     - 97-bit words, discontinuity bit 96
+   * - ``sample_unpack``
+     - free
+     - FIFO words
+     - ``smp_*`` stream, ``smp_valid_next``
+   * - ``hb_cascade`` with ``halfband``, ``nco``, ``mixer``
+     - ``g_hb1``, ``g_hb2``, ``g_primary``
+     - ``smp_*``, ``bw``, ``bw_change``, ``primary_freq``, ``primary_change``
+     - ``h2_*`` (HB2 output), ``fb_*`` (full band), ``pr_*`` (primary)
+   * - ``chsel`` with ``chsel_filter``
+     - ``g_chsel``
+     - ``h2_*``, ``bw``, ``bw_change``, configuration bus
+     - subchannel outputs, tap read data
+   * - ``energy_detect``
+     - ``g_energy``
+     - subchannel outputs, ``bw``, ``bw_change``, configuration bus
+     - ``cca_flags[7:0]``, threshold read data
+   * - ``history_buffer``
+     - ``g_record``
+     - ``fb_*``, ``bw``, replay request
+     - replay beats, ``replay_busy``
+   * - ``out_packer``
+     - ``g_record``
+     - ``fb_*``, ``pr_*``, replay beats, register-read beats, ``cca_flags``
+     - output FIFO writes
+   * - ``output_fifo``
+     - free / ``clk_bb``
+     - beats
+     - ``out_*``
+   * - ``cfg_rx``, ``cfg_fifo``
+     - ``clk_bb`` / free
+     - ``cfg_*``
+     - words with a first-word bit
+   * - ``cfg_regs``
+     - free
+     - words
+     - ``bw``, ``primary_freq``, changes, configuration bus, replay and read
+       commands
+   * - ``cca_sync``
+     - ``clk_bb``
+     - ``cca_flags``
+     - ``cca_busy``
+
+The configuration bus carries registered one-cycle strobes from
+``cfg_regs``: ``cfg_start`` (a header was taken, so every shadow register
+reloads from its active register), ``cfg_we`` with ``cfg_addr[15:0]`` and
+``cfg_wdata[31:0]`` (a payload write into a shadow register), and
+``cfg_commit`` (every active register loads its shadow). Registers live in
+the unit that uses them, behind its gate, which opens on any strobe. The
+register read port is ``rd_addr[15:0]``, and each owner returns its
+``*_rd_data[31:0]``, zero for addresses it does not own.
+
+``bw_change`` and ``primary_change`` are one-cycle pulses in the first cycle
+that ``bw`` or ``primary_freq`` shows the new value. A unit that restarts
+clears its state in that cycle, and the next sample it takes is sample 0.

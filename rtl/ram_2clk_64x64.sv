@@ -1,0 +1,35 @@
+// Two-clock 64x64 register file with a registered read port.
+module ram_2clk_64x64 (
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data      // two read clock cycles after the read
+);
+
+  logic [63:0] macro_data;
+  logic        read_pending;
+
+  fakeregfile_64x64 u_macro (
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (macro_data)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_pending <= read_enable;
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule

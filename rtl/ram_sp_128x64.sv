@@ -1,0 +1,31 @@
+// Single-port 128x64 SRAM with a registered read port.
+module ram_sp_128x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data      // two cycles after a read
+);
+
+  logic [63:0] macro_data;
+  logic        read_pending;
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // The macro's clock-to-output is most of a cycle, so its data is registered before any logic.
+  always_ff @(posedge clk) begin
+    read_pending <= enable & ~write;
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
