@@ -1,0 +1,41 @@
+// Behavioral models of the kit cells that the RTL instantiates, for local simulation runs.
+
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic latched;
+
+  always_latch begin
+    if (!CLK) begin
+      latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & latched;
+
+endmodule
+
+module INVx2_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_L (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
