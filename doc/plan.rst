@@ -340,3 +340,122 @@ register read port is ``rd_addr[15:0]``, and each owner returns its
 ``bw_change`` and ``primary_change`` are one-cycle pulses in the first cycle
 that ``bw`` or ``primary_freq`` shows the new value. A unit that restarts
 clears its state in that cycle, and the next sample it takes is sample 0.
+
+Clock structure
+---------------
+
+``clk_core`` enters at the south centre, passes its scan mux and drives a
+placed trunk of large buffers on M6 and M7, with a double-width,
+double-spacing rule. The trunk ends at six regional clock gates, each placed
+at the centroid of its region. A seventh tap feeds the ungated flops. The tree
+builder makes each region's subtree below its gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Region
+     - Enable
+   * - ``g_hb1``
+     - HB1
+     - sample valid at the next edge
+   * - ``g_hb2``
+     - HB2
+     - HB1 output valid at the next edge
+   * - ``g_primary``
+     - NCO, mixer, HB3 to HB5
+     - input valids of those stages
+   * - ``g_chsel``
+     - channel filters and their tap registers
+     - filter work pending or a configuration strobe
+   * - ``g_energy``
+     - power, windows, thresholds, flags, delay-line macros
+     - from each subchannel output until its RAM accesses end
+   * - ``g_record``
+     - history buffer and output packer
+     - a sample, a waiting beat, a history write or a replay
+
+Every enable also opens on the core reset and on ``cfg_strobe_next``. Each
+enable comes straight from a register on the ungated clock, computed from
+next-cycle valids, so it settles at the gate within the cycle although the
+gate sees the clock early. The ungated flops are the FIFO control and
+synchronizers, ``sample_unpack``, the enable registers, the reset
+synchronizers, valid bits and ``cfg_regs``. They must stay under 15% of the
+``clk_core`` flops.
+
+Insertion delay is at most 350 ps per domain, so at most 333 ps before the 5%
+late derate, split as 45 ps of scan mux, 100 ps of trunk, 35 ps of gate and
+150 ps of subtree. Skew is at most 80 ps over every flop of a domain, gated or
+not, because data crosses between regions every cycle. The six gate clock
+pins are within 20 ps of one another.
+
+The enable path has a budget of about 941 - 150 - 28 - 40 = 720 ps (leaf
+latency of the launching register, setup uncertainty, skew allowance), less
+the gate's setup and OCV. The enable register is placed beside its gate.
+
+``clk_adc`` and ``clk_bb`` have short ordinary trees, because the converter
+bus is timed against the forwarded clock at the pin, with a hold margin of
+0.4 ns less the capture registers' clock latency. In ``shift`` the scan clock
+reaches every flop through the three root muxes, and its branches to them are
+balanced so that shift skew stays within 80 ps at SS and FF.
+
+Timing plan
+-----------
+
+The core period of 941 ps, less 28 ps of setup uncertainty, up to 80 ps of
+skew and about 60 ps of clock and data OCV, leaves about 775 ps. Less about
+100 ps of scan flop overhead, a stage has about 670 ps of logic at SS in LVT.
+A stage holds at most two carry-propagate additions, or one carry-save tree
+and one carry-propagate addition, and every multiplier is split over two
+stages or more. Cells are LVT by default and SLVT where a path needs it, at
+most 35% of the cells.
+
+Hold is met at FF with 8 ps of uncertainty, in both modes. The macros' inputs
+need 50 ps of hold at every corner, so their input registers sit a few
+buffers away. The macro outputs are registered at once, because the abstract
+views give 218 ps clock-to-output with only a typical corner.
+
+Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, each with its reason in the constraints.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with the long side east to west, in the
+direction of the data flow. The first estimate is 7,800 um2 of cells and
+3,530 um2 of macros (three 256x64 at 702 um2, two 128x64 at 361 um2 and three
+64x64 at 234 um2). Scan flops, taps, the clock tree and repair add about
+1,100 um2, so at 56% the core is about 22,200 um2, 188 x 118 um. The outline
+is derived again from the area measured after the first clock tree and
+repair, and frozen at RTL freeze.
+
+* West: the ``adc_data`` pins in the middle of the edge with ``clk_adc`` among
+  them, the capture registers beside them and the two input FIFO macros just
+  inside.
+* West to centre: HB1 and HB2, the densest logic, in the middle band.
+* Centre: the primary region, with the trunk's root coming up from the south
+  centre.
+* North edge, west to centre: the three 256x64 history macros side by side.
+* Centre to east: the channel filters, then energy detection with its two
+  128x64 macros along the south edge.
+* East: output packer, output FIFO macro, configuration receiver, flag
+  synchronizers and all east pins.
+* South centre: ``clk_core``, ``rst_core_n``, ``clk_scan`` and the scan ports.
+
+Macros are placed flush with the core edge, in N or FN orientation only,
+because their pins are on the left edge on M4, and the pin side faces the
+logic it serves. Channels of at least 10 um stay at pin sides, with soft
+blockages in their mouths. Signals route on M1 to M7. The grid has M1 and M2
+rails, M5 and M6 straps, short M7 straps for the via stacks, and M8 and M9
+meshes that carry the block's power pins. The static drop limit is 2% per
+rail, with 1.5 mW per 256x64 macro, 1.0 mW per 128x64 and 0.8 mW per 64x64,
+which are estimates because the SRAM models are abstract.
+
+Scan
+----
+
+Every flop but the reset synchronizers' is a scan flop (``SDFH``), swapped
+after the floorplan and stitched by location after global placement into 16
+chains whose lengths differ by at most one. A chain that passes from one
+clock tree to another gets a lockup latch. No chain ends on a synchronizer's
+first stage. The clock gates' test enable is ``scan_en``.

@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second round of cases came later from a
+reading of the plan and the requirements. Each row gives the failing case, the
+fix that the specification now carries, and the test or run that covers it.
+The status column says what has been run on the current design.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 30 20 9
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - high
+     - A core reset mid-traffic stops every valid, so every gate closes and the
+       synchronously reset flops behind them keep stale taps, thresholds and
+       state, or stay unknown from power-up.
+     - The registered core reset and every configuration strobe are ORed into
+       each gate enable.
+     - Bench: non-default thresholds and taps, core reset mid-traffic, defaults
+       read back. Four-state run from power-up.
+     - see Status
+   * - L2
+     - high
+     - A 1 ns core reset clears the read pointer in less than one converter
+       period, so the writer misses it and stale words reach HB1.
+     - Reset handshake on every two-clock FIFO (interface, section Resets).
+     - Bench: resets of 1, 3 and 10 ns at several phases, sequence checked
+       against the model.
+     - see Status
+   * - L3
+     - high
+     - A reset of one side in the middle of a configuration packet makes a
+       payload word be decoded as a header, or a header as payload.
+     - Words carry a first-word bit. A mid-packet header drops the partial
+       packet. After a core reset the receiver discards the rest of the packet.
+     - Bench: reset of each side at each word position, then a bandwidth packet
+       that must apply.
+     - see Status
+   * - L4
+     - high
+     - After a core reset the delay-line RAM keeps old powers, so the moving sum
+       subtracts what it never added and the flag sticks.
+     - Fill counter per macro. While it fills the oldest power reads as zero.
+       Sums are zeroed at the restart.
+     - Bench: tone, core reset, silence, at 160, 20 and 160 MHz. Four-state run.
+     - see Status
+   * - L5
+     - medium
+     - A replay after a bandwidth change or a converter reset streams samples of
+       two rates under one code.
+     - A break starts a new record that keeps its own code. A replay returns only
+       the current record.
+     - Bench: 80 MHz, change to 160 MHz, replay 5 us later.
+     - see Status
+   * - O1
+     - high
+     - A replay at 160 MHz fills the output FIFO in about 110 ns and live beats are
+       dropped.
+     - Replay writes only while fewer than 56 words are in use. One holding
+       register per live stream.
+     - Bench at 160 and 20 MHz, replay mid-stream with ``out_ready`` at 1: no live
+       ``disc``, replay ends within about 3.5 us.
+     - see Status
+   * - O2
+     - medium
+     - A gate opened only on the subchannel strobe gives one edge per sample, but
+       each macro needs eight accesses per sample.
+     - The energy gate stays open until the access sequence ends.
+     - Bench: eight tones at 160 MHz, every flag against the model, on RTL and
+       netlist.
+     - see Status
+   * - O3
+     - medium
+     - A second replay soon after a first streams old samples, a silent hole and
+       new samples with no flag.
+     - The end of a replay is a break.
+     - Bench at 20 MHz: replay, wait 20 us, replay again.
+     - see Status
+   * - O4
+     - medium
+     - A long HB2 for full 160 MHz edge rejection puts the flag latency over
+       4 us.
+     - HB1 and HB2 together are capped at 300 ns of group delay. The plan states
+       the edge rejection that gives.
+     - Bench: ``cca_latency_ns`` at the worst bandwidth.
+     - see Status
+   * - B1
+     - high
+     - Trunk, gate, subtree and scan mux add to about 373 ps with the late
+       derate, over the 350 ps insertion limit.
+     - Insertion split as mux 45, trunk 100, gate 35, subtree 150 ps.
+     - Latency script after the clock tree at SS with derates.
+     - not run
+   * - B2
+     - high
+     - Three 24-bit carry-propagate additions take about 975 ps at SS in LVT.
+     - About 670 ps of logic a stage: two carry-propagate additions, or one
+       carry-save tree and one addition.
+     - Trial synthesis and placement at SS, worst path per unit, SLVT share.
+     - see Status
+   * - B3
+     - medium
+     - In shift mode the scan clock reaches core flops through the trunk about
+       140 ps later than converter-side flops.
+     - The scan clock's branches to the three root muxes are balanced.
+     - Skew script in shift at SS and FF.
+     - not run
+   * - B4
+     - medium
+     - An outline sized at 56% from synthesized area ends near 61% once scan,
+       taps, tree and repair are in.
+     - The outline is derived from the area after the first clock tree and
+       repair, and frozen at RTL freeze.
+     - Floorplan check in CI; utilization after the tree and after routing.
+     - see Status
+   * - B5
+     - medium
+     - With the history macros and most logic east of centre, the east half is
+       at 72% and the west at 31%.
+     - The history macros sit along the north edge, west to centre.
+     - Floorplan check: utilization per half from the placed DEF.
+     - see Status
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 30 20 9
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - high
+     - A side enters reset and clears its pointer while its flush request is
+       still in the peer's synchronizer, so the peer sees a non-empty FIFO for a
+       cycle and reads a stale word (an old replay command, an old converter
+       word).
+     - The requesting side holds its pointer until the peer acknowledges, and
+       the peer clears its own pointer and stops before acknowledging.
+     - Bench: resets of each side at several phases, sequence checked, no
+       replay beat without a command.
+     - see Status
+   * - R2
+     - high
+     - The window sum is never cleared at a restart, so energy from before a
+       bandwidth change stays in it for good and the flag sticks.
+     - All sums are zeroed in the same cycle as the fill counters restart.
+     - Bench: busy channel, bandwidth change, silence. The flag must fall.
+     - see Status
+   * - R3
+     - high
+     - A primary-channel change restarts the energy windows, although the
+       channel filters are ahead of the mixer, so an occupied channel reads clear
+       for up to 3.2 us.
+     - Energy windows restart only at a core reset and a bandwidth change. After
+       a bandwidth change the active subchannels read busy until their windows
+       are full.
+     - Bench: primary change during a busy signal. The flag must not drop.
+     - see Status
+   * - R4
+     - medium
+     - A replay with no stored samples sends no beat, so a baseband that waits for
+       the end of replay hangs.
+     - An empty replay sends one beat with ``replay_end`` and ``empty`` set.
+     - Bench: replay right after a break, and two replays back to back.
+     - see Status
+   * - R5
+     - medium
+     - After a break the packer pairs an old sample with a new one, and the
+       history's first word after a break holds old samples.
+     - At a break the incomplete pair and the incomplete history word are
+       discarded.
+     - Bench: converter reset after an odd number of words, then replay.
+     - see Status
+
+Status
+------
+
+Status is filled in from the runs recorded in ``runs/``.
