@@ -193,7 +193,8 @@ Each beat carries two samples of one stream and a 16-bit tag.
      - ``{Q, I}``, the older sample
 
 For stream 3 the payload is the register value in bits 31:0 and the word
-address in bits 47:32. Its ``disc``, ``replay_end`` and ``empty`` bits are 0.
+address in bits 47:32. Its ``disc``, ``replay_end`` and ``empty`` bits are 0,
+and ``bw`` is the code in force.
 
 The live streams are:
 
@@ -280,7 +281,9 @@ the header.
 
 A write with count 0 is a complete packet that writes nothing. Writes to
 unused addresses and to read-only registers are ignored. Reads of unused
-addresses return 0.
+addresses return 0. An unknown opcode is counted when its header is taken.
+Payload words that arrive without a header (the rest of a packet cut by a
+reset) are ignored.
 
 Writes land in shadow registers. The shadow is loaded from the active
 registers when a header is taken, and is copied into the active registers
@@ -354,7 +357,10 @@ Effect of a commit
 
 A restart clears the halfband delay lines and the NCO phase, and restarts the
 decimation phase of every stage, so the first sample in after the restart is
-sample 0 of the new sequence.
+sample 0 of the new sequence. A converter sample that reaches the cascade in
+the same cycle as the restart is that sample 0. Samples inside the cascade at
+the restart are discarded. After a ``PRIMARY_FREQ`` change the first
+full-band sample after the change cycle is primary sample 0, at phase 0.
 
 Breaks and the discontinuity bit
 --------------------------------
@@ -385,9 +391,12 @@ A replay command freezes recording and sends the complete words of the current
 record, oldest first, at most 256 words, four beats a word, as stream 2. Its
 first beat has ``disc`` set, its last beat has ``replay_end`` set, and all its
 beats carry the record's bandwidth code. A replay of an empty record is one
-beat with ``replay_end`` and ``empty`` set and zero samples. Recording starts
-a new record after the last replay beat is written. Every accepted replay
-command gives exactly one beat with ``replay_end`` set.
+beat with ``disc``, ``replay_end`` and ``empty`` set and zero samples, which
+carries the code in force. Full-band samples produced from the replay command
+until the end beat is written are not recorded, and the sample in the cycle
+the end beat is written starts the new record. Every accepted replay command
+gives exactly one beat with ``replay_end`` set. A core reset abandons a
+replay without an end beat.
 
 A replay or read command that arrives while a replay or a read is running
 waits until it ends. The configuration words behind it wait too, so
@@ -449,6 +458,10 @@ No stale word is read after a flush, and no word is repeated.
 
 While its reset or a flush is in progress, ``out_valid`` and ``cfg_ready``
 are 0 and ``cca_busy`` is 0.
+
+``rst_core_n`` is asynchronous to ``clk_bb``, so ``cfg_ready`` falls two to
+three ``clk_bb`` cycles after the core reset is asserted. A word taken in that
+window is discarded with the rest of its packet and has no effect.
 
 Latency and throughput
 ----------------------
