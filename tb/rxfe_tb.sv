@@ -1,0 +1,1055 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of rxfe against the sequences of the reference model.
+module rxfe_tb;
+
+  // VECTOR SHAPES
+  localparam int PATTERN_COUNT = 7;
+  localparam int WORDS = 32;              // converter words per pattern period
+  localparam int PERIOD = 128;            // converter samples per pattern period
+  localparam int CANDIDATES = 128;        // restart positions per table
+  localparam int LENGTH = 64;             // samples per candidate
+  localparam int TABLE_COUNT = 5;
+  localparam int TAP_SLOTS = 64;
+
+  localparam int SILENCE = 0;
+  localparam int MIX = 1;
+  localparam int TONES8 = 2;
+  localparam int BUSY10 = 3;
+  localparam int BUSYDC = 4;
+  localparam int EDGE10 = 5;
+  localparam int EDGEDC = 6;
+
+  localparam logic [31:0] THRESHOLD_DEFAULT = 32'h0004_0000;
+  localparam real ADC_PERIOD = 6.25;
+  localparam real BB_PERIOD = 2.50075;    // 300 ppm off 2.5 ns, so the phase against clk_adc sweeps
+
+  // DUT PORTS
+  logic        clk_adc = 1'b0;
+  logic        rst_adc_n = 1'b0;
+  logic [95:0] adc_data = '0;
+  logic        clk_bb = 1'b0;
+  logic        rst_bb_n = 1'b0;
+  logic        out_valid;
+  logic [63:0] out_data;
+  logic        out_ready = 1'b1;
+  logic        cfg_valid = 1'b0;
+  logic [31:0] cfg_data = '0;
+  logic        cfg_ready;
+  logic [7:0]  cca_busy;
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        clk_scan = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  rxfe dut (
+    .clk_adc    (clk_adc),
+    .rst_adc_n  (rst_adc_n),
+    .adc_data   (adc_data),
+    .clk_bb     (clk_bb),
+    .rst_bb_n   (rst_bb_n),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_ready  (out_ready),
+    .cfg_valid  (cfg_valid),
+    .cfg_data   (cfg_data),
+    .cfg_ready  (cfg_ready),
+    .cca_busy   (cca_busy),
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_scan   (clk_scan),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // VECTORS
+  logic [95:0] stimulus [0:PATTERN_COUNT*WORDS-1];
+  logic [23:0] table_full [0:TABLE_COUNT*CANDIDATES*LENGTH-1];
+  logic [23:0] table_primary [0:TABLE_COUNT*CANDIDATES*LENGTH-1];
+  logic [19:0] table_keys [0:TABLE_COUNT-1];
+  logic [7:0]  model_flags [0:PATTERN_COUNT*4-1];
+  logic [15:0] default_taps [0:TAP_SLOTS-1];
+
+  // RESULT
+  string test_name;
+  int    error_count = 0;
+  bit    armed = 1'b0;                    // outputs are judged only after the first reset
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("[%0t] ERROR %s", $time, message);
+    if (error_count >= 10) finish_bench();
+  endtask
+
+  bit finished = 1'b0;
+
+  task automatic finish_bench();
+    if (finished) return;
+    finished = 1'b1;
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // CLOCKS
+  // Edges are placed from real-valued schedules so that the three clocks keep drifting against one another.
+  real core_period = 0.941;
+
+  initial begin
+    real next_edge;
+    next_edge = 0.213;
+    forever begin
+      #(next_edge - $realtime);
+      clk_core = ~clk_core;
+      next_edge += core_period / 2.0;
+    end
+  end
+
+  initial begin
+    real next_edge;
+    next_edge = 1.37;
+    forever begin
+      #(next_edge - $realtime);
+      clk_adc = ~clk_adc;
+      next_edge += ADC_PERIOD / 2.0;
+    end
+  end
+
+  initial begin
+    real next_edge;
+    next_edge = 0.59;
+    forever begin
+      #(next_edge - $realtime);
+      clk_bb = ~clk_bb;
+      next_edge += BB_PERIOD / 2.0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 clk_scan = ~clk_scan;
+  end
+
+  // CONVERTER DRIVER
+  // Every word passes through its inverse between 0.4 ns and its settling time, which varies from 0.4 to 2.8 ns.
+  int     pattern = MIX;
+  int     pattern_next = MIX;
+  longint word_index = 0;
+  real    pattern_edge_ns = 0.0;          // capture edge of the first word of the current pattern
+
+  initial begin
+    logic [95:0] word;
+    real settle;
+    forever begin
+      @(posedge clk_adc);
+      if (pattern_next != pattern) begin
+        pattern = pattern_next;
+        pattern_edge_ns = $realtime + ADC_PERIOD;
+      end
+      word = stimulus[pattern * WORDS + int'(word_index % WORDS)];
+      settle = 0.1 * ((word_index * 7) % 25);
+      word_index++;
+      #0.4;
+      adc_data = ~word;
+      #(settle);
+      adc_data = word;
+    end
+  end
+
+  // EXPECTED CONFIGURATION
+  int          config_code = 3;           // BANDWIDTH as the bench last committed it
+  logic [15:0] config_freq = 16'h0000;
+
+  function automatic int table_for(input int code, input logic [15:0] freq);
+    if (pattern != MIX) return -1;
+    for (int t = 0; t < TABLE_COUNT; t++)
+      if (table_keys[t] == {code[3:0], freq}) return t;
+    return -1;
+  endfunction
+
+  function automatic int full_period(input int code);
+    return PERIOD >> (5 - code);
+  endfunction
+
+  // LIVE STREAM CHECKING
+  // A position is {candidate, sample index}. After a restart every candidate is live, and each beat keeps the
+  // positions whose table entries match. After a dropped beat the index may have moved on by any even count.
+  typedef longint position_list_t[$];
+
+  position_list_t positions_full;
+  position_list_t positions_primary;
+  int      stream_table [2] = '{-1, -1};
+  int      stream_code [2] = '{3, 3};
+  bit      restart_due [2] = '{1'b1, 1'b1};
+  int      restart_code [2] = '{3, 3};
+  int      restart_table [2] = '{-1, -1};
+  bit      drops_allowed = 1'b0;
+  bit      disc_required [2] = '{1'b0, 1'b0};
+  int      live_beats [2] = '{0, 0};
+  int      drop_discs [2] = '{0, 0};
+  int      restarts_seen [2] = '{0, 0};
+  longint  full_index = 0;                // next full-band index when the position is unique
+  real     last_full_ns = 0.0;
+
+  // Sequences after a change of pattern are not in the tables, so content checks stop until the next restart.
+  task automatic set_pattern(input int next);
+    pattern_next = next;
+    stream_table = '{-1, -1};
+    restart_table = '{-1, -1};
+  endtask
+
+  function automatic logic [23:0] table_word(input int stream, input int table_id, input longint position,
+                                             input int code);
+    longint candidate = position >> 32;
+    longint index = position & 32'hFFFF_FFFF;
+    int period = (stream == 0) ? full_period(code) : PERIOD >> 5;
+    int slot = (index < LENGTH) ? int'(index) : LENGTH - period + int'((index - LENGTH) % period);
+    int address = (table_id * CANDIDATES + int'(candidate)) * LENGTH + slot;
+    return (stream == 0) ? table_full[address] : table_primary[address];
+  endfunction
+
+  function automatic string sample_text(input logic [23:0] word);
+    return $sformatf("(%0d,%0d)", $signed(word[11:0]), $signed(word[23:12]));
+  endfunction
+
+  function automatic position_list_t restart_positions();
+    position_list_t list;
+    for (longint c = 0; c < CANDIDATES; c++) list.push_back(c << 32);
+    return list;
+  endfunction
+
+  function automatic position_list_t skip_positions(input position_list_t list, input int code, input int stream);
+    position_list_t grown;
+    int period = (stream == 0) ? full_period(code) : PERIOD >> 5;
+    foreach (list[k]) begin
+      for (int d = 1; d <= LENGTH / 2 + period; d++) begin
+        longint candidate = list[k] >> 32;
+        longint index = (list[k] & 32'hFFFF_FFFF) + 2 * d;
+        bit seen = 1'b0;
+        if (index >= LENGTH) index = LENGTH + (index - LENGTH) % period;
+        foreach (grown[g]) if (grown[g] == ((candidate << 32) | index)) seen = 1'b1;
+        if (!seen) grown.push_back((candidate << 32) | index);
+      end
+    end
+    return grown;
+  endfunction
+
+  task automatic check_live(input int stream, input logic [63:0] data);
+    string name = (stream == 0) ? "full band" : "primary";
+    bit disc = data[61];
+    int code = data[59:58];
+    position_list_t list = (stream == 0) ? positions_full : positions_primary;
+    position_list_t kept;
+
+    live_beats[stream]++;
+    if (data[60] || data[57] || data[56]) fail($sformatf("%s beat %0d: end, empty or reserved bit set (%h)",
+                                                         name, live_beats[stream], data));
+    if (disc_required[stream] && !disc) fail($sformatf("%s beat %0d: no disc after the output FIFO flush",
+                                                       name, live_beats[stream]));
+    disc_required[stream] = 1'b0;
+
+    // START OR JUMP
+    if (disc && restart_due[stream]) begin
+      restart_due[stream] = 1'b0;
+      restarts_seen[stream]++;
+      if (code != restart_code[stream])
+        fail($sformatf("%s restart beat: bandwidth code %0d, expected %0d", name, code, restart_code[stream]));
+      stream_code[stream] = restart_code[stream];
+      stream_table[stream] = restart_table[stream];
+      list = restart_positions();
+    end else if (disc && drops_allowed) begin
+      drop_discs[stream]++;
+      list = skip_positions(list, stream_code[stream], stream);
+    end else if (disc) begin
+      fail($sformatf("%s beat %0d: disc set with no break", name, live_beats[stream]));
+      stream_table[stream] = -1;
+    end else if (code != stream_code[stream]) begin
+      fail($sformatf("%s beat %0d: bandwidth code %0d, expected %0d", name, live_beats[stream], code,
+                     stream_code[stream]));
+    end
+
+    // CONTENT
+    if (stream_table[stream] >= 0) begin
+      foreach (list[k]) begin
+        longint next = list[k] + 1;
+        if (table_word(stream, stream_table[stream], list[k], code) == data[23:0] &&
+            table_word(stream, stream_table[stream], next, code) == data[47:24])
+          kept.push_back(list[k] + 2);
+      end
+      if (kept.size() == 0) begin
+        longint guess = list.size() > 0 ? list[0] : 0;
+        fail($sformatf("%s beat %0d index %0d: expected %s %s, got %s %s", name, live_beats[stream],
+                       guess & 32'hFFFF_FFFF, sample_text(table_word(stream, stream_table[stream], guess, code)),
+                       sample_text(table_word(stream, stream_table[stream], guess + 1, code)),
+                       sample_text(data[23:0]), sample_text(data[47:24])));
+        stream_table[stream] = -1;
+      end
+      list = kept;
+    end
+    if (stream == 0) begin
+      positions_full = list;
+      if (list.size() > 0) full_index = list[0] & 32'hFFFF_FFFF;
+      last_full_ns = $realtime;
+    end else begin
+      positions_primary = list;
+    end
+  endtask
+
+  // Arm the restart that a commit, a converter reset or a core reset will cause.
+  task automatic expect_restart(input bit full, input bit primary);
+    if (full) begin
+      restart_due[0] = 1'b1;
+      restart_code[0] = config_code;
+      restart_table[0] = table_for(config_code, config_freq);
+    end
+    if (primary) begin
+      restart_due[1] = 1'b1;
+      restart_code[1] = config_code;
+      restart_table[1] = full ? table_for(config_code, config_freq) : -1;
+    end
+  endtask
+
+  task automatic wait_restart(input real timeout_ns);
+    real start = $realtime;
+    while ((restart_due[0] || restart_due[1]) && $realtime - start < timeout_ns) #10;
+    if (restart_due[0]) fail("full band: no beat with disc at the new setting");
+    if (restart_due[1]) fail("primary: no beat with disc at the new setting");
+  endtask
+
+  // Run and require both live streams to keep flowing at their rates.
+  task automatic run_live(input real time_ns);
+    int full_before = live_beats[0];
+    int primary_before = live_beats[1];
+    int full_rate = 10 << config_code;    // beats per microsecond
+    #(time_ns);
+    if (live_beats[0] - full_before < int'(0.8 * full_rate * time_ns / 1000.0) - 2)
+      fail($sformatf("full band: %0d beats in %0.0f ns", live_beats[0] - full_before, time_ns));
+    if (live_beats[1] - primary_before < int'(0.8 * 10 * time_ns / 1000.0) - 2)
+      fail($sformatf("primary: %0d beats in %0.0f ns", live_beats[1] - primary_before, time_ns));
+  endtask
+
+  // REPLAY AND READ EXPECTATIONS
+  typedef struct {
+    bit          replay;
+    int          address;
+    logic [31:0] value;
+    int          code;
+    bit          empty;
+    int          words_min;
+    int          words_max;
+    int          start_rule;              // 0 free, 1 from the break, 2 not before start_bound
+    longint      start_bound;
+    real         limit_ns;
+    real         accepted_ns;
+    int          table_id;
+    longint      snapshot_index;
+    position_list_t snapshot;
+  } request_t;
+
+  request_t staged[$];
+  request_t requests[$];
+  logic [23:0] replay_samples[$];
+  int     replay_beats = 0;
+  int     replays_done = 0;
+  longint replay_end_index = 0;          // live full-band index when the last replay ended
+  real    replay_end_ns = 0.0;
+
+  function automatic request_t read_request(input int address, input logic [31:0] value);
+    request_t r;
+    r.replay = 1'b0;
+    r.address = address;
+    r.value = value;
+    return r;
+  endfunction
+
+  function automatic request_t replay_request(input int code, input bit empty, input int words_min,
+                                              input int words_max, input int start_rule,
+                                              input longint start_bound, input real limit_ns);
+    request_t r;
+    r.replay = 1'b1;
+    r.code = code;
+    r.empty = empty;
+    r.words_min = words_min;
+    r.words_max = words_max;
+    r.start_rule = start_rule;
+    r.start_bound = start_bound;
+    r.limit_ns = limit_ns;
+    return r;
+  endfunction
+
+  task automatic finish_replay(input request_t r);
+    int words = replay_samples.size() / 8;
+    longint best_end = -1;
+    longint best_distance = 1 << 30;
+    int checked = 0;
+
+    if (r.empty) begin
+      if (replay_beats != 1) fail($sformatf("empty replay: %0d beats, expected one", replay_beats));
+    end else begin
+      if (replay_samples.size() % 8 != 0)
+        fail($sformatf("replay: %0d samples, not whole words", replay_samples.size()));
+      if (words < r.words_min || words > r.words_max)
+        fail($sformatf("replay: %0d words, expected %0d to %0d", words, r.words_min, r.words_max));
+    end
+    if (r.limit_ns > 0 && $realtime - r.accepted_ns > r.limit_ns)
+      fail($sformatf("replay: ended %0.0f ns after the command, limit %0.0f ns", $realtime - r.accepted_ns,
+                     r.limit_ns));
+
+    // Find where the record ends in the live full-band sequence, closest to its index at the command.
+    if (!r.empty && r.table_id >= 0 && words > 0) begin
+      foreach (r.snapshot[k]) begin
+        for (longint e = r.snapshot_index - 16; e <= r.snapshot_index + 16; e++) begin
+          longint first = e - replay_samples.size() + 1;
+          longint candidate = r.snapshot[k] >> 32;
+          bit match = 1'b1;
+          if (first < 0) continue;
+          for (int s = 0; s < replay_samples.size() && match; s++)
+            if (table_word(0, r.table_id, (candidate << 32) | (first + s), r.code) != replay_samples[s])
+              match = 1'b0;
+          checked++;
+          if (match && (e - r.snapshot_index) * (e - r.snapshot_index) < best_distance) begin
+            best_distance = (e - r.snapshot_index) * (e - r.snapshot_index);
+            best_end = e;
+          end
+        end
+      end
+      if (best_end < 0) begin
+        fail($sformatf("replay: %0d words match no stretch of the full-band sequence ending near index %0d",
+                       words, r.snapshot_index));
+      end else begin
+        longint first = best_end - replay_samples.size() + 1;
+        $display("[%0t] replay of %0d words: full-band samples %0d to %0d (live index %0d at the command)",
+                 $time, words, first, best_end, r.snapshot_index);
+        if (r.start_rule == 1 && first != 0)
+          fail($sformatf("replay: starts at full-band sample %0d, expected the first after the break", first));
+        if (r.start_rule == 2 && first < r.start_bound)
+          fail($sformatf("replay: starts at full-band sample %0d, recorded before the previous replay ended (%0d)",
+                         first, r.start_bound));
+      end
+    end else if (!r.empty && r.start_rule != 0) begin
+      fail("replay: content cannot be placed because the full-band stream is not identified");
+    end
+    replay_end_index = full_index;
+    replay_end_ns = $realtime;
+    replays_done++;
+  endtask
+
+  task automatic check_side(input int stream, input logic [63:0] data);
+    request_t r;
+    if (requests.size() == 0) begin
+      fail($sformatf("stream %0d beat %h with no request outstanding", stream, data));
+      return;
+    end
+    r = requests[0];
+    if (data[56]) fail($sformatf("stream %0d beat %h: reserved bit set", stream, data));
+    if (stream == 3) begin
+      if (r.replay) begin
+        fail($sformatf("register read beat %h while a replay is due", data));
+        return;
+      end
+      void'(requests.pop_front());
+      if (data[61] || data[60] || data[57]) fail($sformatf("register read beat %h: disc, end or empty set", data));
+      if (data[47:32] != r.address[15:0] || data[31:0] !== r.value)
+        fail($sformatf("register read: expected address %04h value %08h, got address %04h value %08h",
+                       r.address[15:0], r.value, data[47:32], data[31:0]));
+      return;
+    end
+    if (!r.replay) begin
+      fail($sformatf("replay beat %h while register read %04h is due", data, r.address[15:0]));
+      return;
+    end
+    replay_beats++;
+    if (data[61] != (replay_beats == 1)) fail($sformatf("replay beat %0d: disc %0b", replay_beats, data[61]));
+    if (data[59:58] != r.code[1:0])
+      fail($sformatf("replay beat %0d: bandwidth code %0d, expected %0d", replay_beats, data[59:58], r.code));
+    if (r.empty && (!data[57] || data[47:0] != '0))
+      fail($sformatf("replay beat %h: expected an empty end beat", data));
+    if (!r.empty && data[57]) fail($sformatf("replay beat %0d: empty set on a record that holds samples", replay_beats));
+    if (!data[57]) begin
+      replay_samples.push_back(data[23:0]);
+      replay_samples.push_back(data[47:24]);
+    end
+    if (replay_beats > 1024) fail("replay: more than 1024 beats");
+    if (data[60]) begin
+      void'(requests.pop_front());
+      finish_replay(r);
+      replay_samples.delete();
+      replay_beats = 0;
+    end
+  endtask
+
+  // OUTPUT AND RESET MONITOR
+  int   bb_reset_edges = 0;
+  int   core_reset_edges = 0;
+  logic [7:0] cca_expected = '0;
+  bit   cca_steady = 1'b0;                // cca_busy and beat tags must equal cca_expected
+  logic [7:0] cca_allowed = 8'hFF;        // bits of cca_busy that may be set
+  bit   cca_hold = 1'b0;                  // no set bit of cca_expected may fall
+
+  always @(posedge clk_bb) begin
+    bb_reset_edges = rst_bb_n ? 0 : bb_reset_edges + 1;
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    if (armed) begin
+      if ($isunknown({out_valid, cfg_ready, cca_busy}))
+        fail($sformatf("unknown output: out_valid %b cfg_ready %b cca_busy %b", out_valid, cfg_ready, cca_busy));
+      if ((bb_reset_edges >= 2 || core_reset_edges >= 4) && (out_valid || cfg_ready || cca_busy != 0))
+        fail($sformatf("in reset: out_valid %b cfg_ready %b cca_busy %h", out_valid, cfg_ready, cca_busy));
+      if (cfg_valid && cfg_ready && !rst_bb_n) fail("configuration word taken during the baseband reset");
+      if ((cca_busy & ~cca_allowed) != 0) fail($sformatf("cca_busy %h has idle subchannels set (allowed %h)",
+                                                          cca_busy, cca_allowed));
+      if (cca_steady && cca_busy !== cca_expected)
+        fail($sformatf("cca_busy %h, model %h", cca_busy, cca_expected));
+      if (cca_hold && (cca_busy & cca_expected) != cca_expected)
+        fail($sformatf("cca_busy %h dropped a busy flag of %h", cca_busy, cca_expected));
+      if (out_valid && out_ready) begin
+        if ($isunknown(out_data)) fail($sformatf("unknown bits in beat %h", out_data));
+        else begin
+          if (cca_steady && out_data[63:62] < 2 && out_data[55:48] !== cca_expected)
+            fail($sformatf("beat cca field %h, model %h", out_data[55:48], cca_expected));
+          if (out_data[63:62] < 2) check_live(int'(out_data[63:62]), out_data);
+          else check_side(int'(out_data[63:62]), out_data);
+        end
+      end
+      if (!rst_bb_n) disc_required = '{1'b1, 1'b1};
+    end
+  end
+
+  // CONFIGURATION DRIVER
+  task automatic send(input logic [31:0] words[$], input real pause_before_last_ns = 0.0,
+                      input bit aligned = 1'b1);
+    if (aligned) begin
+      @(posedge clk_bb);
+      #0.3;
+    end
+    foreach (words[k]) begin
+      if (k == words.size() - 1 && pause_before_last_ns > 0) begin
+        #(pause_before_last_ns);
+        @(posedge clk_bb);
+        #0.3;
+      end
+      cfg_valid = 1'b1;
+      cfg_data = words[k];
+      do @(posedge clk_bb); while (cfg_ready !== 1'b1);
+      if (k == 0) begin
+        while (staged.size() > 0) begin
+          request_t r = staged.pop_front();
+          r.accepted_ns = $realtime;
+          r.table_id = stream_table[0];
+          r.snapshot = positions_full;
+          r.snapshot_index = full_index;
+          requests.push_back(r);
+        end
+      end
+      #0.3;
+      cfg_valid = 1'b0;
+    end
+  endtask
+
+  task automatic write_registers(input int address, input logic [31:0] values[$]);
+    logic [31:0] words[$];
+    words.push_back({4'd1, 12'(values.size()), 16'(address)});
+    foreach (values[k]) words.push_back(values[k]);
+    send(words);
+  endtask
+
+  task automatic read_registers(input int address, input logic [31:0] expected[$]);
+    foreach (expected[k]) staged.push_back(read_request(address + k, expected[k]));
+    send('{{4'd3, 12'(expected.size()), 16'(address)}});
+  endtask
+
+  task automatic wait_requests(input real timeout_ns);
+    real start = $realtime;
+    while (requests.size() > 0 && $realtime - start < timeout_ns) #10;
+    if (requests.size() > 0)
+      fail($sformatf("%0d register reads or replays still unanswered after %0.0f ns", requests.size(), timeout_ns));
+    requests.delete();
+  endtask
+
+  // Commit BANDWIDTH and PRIMARY_FREQ in one packet and arm the restarts they cause.
+  task automatic set_bandwidth(input int code, input logic [15:0] freq, input real pause_ns = 0.0);
+    bit full = (code != config_code);
+    bit primary = full || (freq != config_freq);
+    logic [31:0] words[$];
+    words = '{{4'd1, 12'd2, 16'h0000}, 32'(code), 32'(freq)};
+    config_code = code;
+    config_freq = freq;
+    if (pause_ns > 0) begin
+      send(words[0:1]);
+      #(pause_ns);
+      expect_restart(full, primary);
+      send(words[2:2]);
+    end else begin
+      expect_restart(full, primary);
+      send(words);
+    end
+    cca_allowed = 8'hFF;
+  endtask
+
+  task automatic check_configuration();
+    read_registers(16'h0000, '{32'(config_code), 32'(config_freq)});
+    wait_requests(2000);
+  endtask
+
+  // RESETS
+  task automatic reset_pulse(input int which, input real width_ns);
+    case (which)
+      0: rst_adc_n = 1'b0;
+      1: rst_core_n = 1'b0;
+      default: rst_bb_n = 1'b0;
+    endcase
+    #(width_ns);
+    case (which)
+      0: rst_adc_n = 1'b1;
+      1: rst_core_n = 1'b1;
+      default: rst_bb_n = 1'b1;
+    endcase
+  endtask
+
+  task automatic align_to(input int clock, input real fraction);
+    case (clock)
+      0: @(posedge clk_adc);
+      1: @(posedge clk_core);
+      default: @(posedge clk_bb);
+    endcase
+    case (clock)
+      0: #(fraction * ADC_PERIOD);
+      1: #(fraction * core_period);
+      default: #(fraction * BB_PERIOD);
+    endcase
+  endtask
+
+  task automatic start_bench();
+    #20;
+    rst_adc_n = 1'b1;
+    #7.3;
+    rst_bb_n = 1'b1;
+    #5.1;
+    rst_core_n = 1'b1;
+    @(posedge clk_bb);
+    armed = 1'b1;
+    expect_restart(1'b1, 1'b1);
+    wait_restart(2000);
+  endtask
+
+  // TESTS
+  task automatic test_bandwidth();
+    start_bench();
+    run_live(1500);
+
+    // a write of the value already held changes nothing
+    write_registers(16'h0000, '{32'd3});
+    run_live(500);
+
+    // held between the words of one packet, so the change must wait for the last word
+    set_bandwidth(2, 16'h6000, 1000);
+    wait_restart(2000);
+    run_live(2000);
+    check_configuration();
+    set_bandwidth(1, 16'hC000);
+    wait_restart(2000);
+    run_live(2500);
+    check_configuration();
+    set_bandwidth(0, 16'h0000);
+    wait_restart(3000);
+    run_live(3500);
+    check_configuration();
+    set_bandwidth(3, 16'hD000);
+    wait_restart(2000);
+    run_live(1500);
+    check_configuration();
+
+    // primary channel alone: only the primary stream restarts
+    set_bandwidth(3, 16'h0000);
+    wait_restart(2000);
+    run_live(1500);
+    check_configuration();
+    if (restarts_seen[0] != 5 || restarts_seen[1] != 6)
+      fail($sformatf("restarts seen %0d and %0d, expected 5 and 6", restarts_seen[0], restarts_seen[1]));
+  endtask
+
+  task automatic replay(input request_t r);
+    staged.push_back(r);
+    send('{32'h2000_0000});
+  endtask
+
+  task automatic test_replay();
+    start_bench();
+    run_live(13500);
+
+    // full record at 160 MHz, with the live streams running
+    replay(replay_request(3, 1'b0, 256, 256, 0, 0, 3600));
+    wait_requests(5000);
+    run_live(2000);
+
+    // short record since the end of the previous replay
+    replay(replay_request(3, 1'b0, 30, 52, 2, replay_end_index - 8, 3600));
+    wait_requests(5000);
+    run_live(20000);
+    replay(replay_request(3, 1'b0, 256, 256, 2, replay_end_index, 3600));
+    wait_requests(5000);
+
+    // empty record right after a change to 20 MHz, then a record from the break
+    set_bandwidth(0, 16'h0000);
+    replay(replay_request(0, 1'b1, 0, 0, 0, 0, 3600));
+    wait_requests(3000);
+    wait_restart(3000);
+    run_live(5000);
+    replay(replay_request(0, 1'b0, 8, 14, 1, 0, 3600));
+    wait_requests(3000);
+    run_live(1000);
+
+    // record after an 80 to 160 MHz change
+    set_bandwidth(2, 16'h6000);
+    wait_restart(2000);
+    run_live(3000);
+    set_bandwidth(3, 16'h0000);
+    wait_restart(2000);
+    run_live(1500);
+    replay(replay_request(3, 1'b0, 26, 40, 1, 0, 3600));
+    wait_requests(3000);
+    run_live(500);
+    if (replays_done != 6) fail($sformatf("%0d replays completed, expected 6", replays_done));
+  endtask
+
+  task automatic test_backpressure();
+    start_bench();
+    run_live(1500);
+    drops_allowed = 1'b1;
+
+    // long stall, with a read and a replay waiting behind it
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+    read_registers(16'h0000, '{32'd3});
+    replay(replay_request(3, 1'b0, 16, 256, 0, 0, 0));
+    #3000;
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b1;
+    wait_requests(6000);
+
+    // random stalls of one to forty cycles
+    for (int k = 0; k < 150; k++) begin
+      @(posedge clk_bb);
+      #0.3;
+      out_ready = ($urandom_range(0, 2) != 0);
+      if (!out_ready) repeat ($urandom_range(0, 40)) @(posedge clk_bb);
+    end
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b1;
+    run_live(2000);
+    if (drop_discs[0] == 0 || drop_discs[1] == 0)
+      fail($sformatf("no dropped beat was marked (full band %0d, primary %0d)", drop_discs[0], drop_discs[1]));
+  endtask
+
+  task automatic test_config();
+    logic [31:0] thresholds[$];
+    logic [31:0] taps[$];
+    logic [31:0] defaults[$];
+    start_bench();
+
+    // defaults
+    read_registers(16'h0000, '{32'd3, 32'd0, 32'd0, 32'd0});
+    for (int j = 0; j < 8; j++) defaults.push_back(THRESHOLD_DEFAULT);
+    read_registers(16'h0010, defaults);
+    defaults.delete();
+    for (int k = 0; k < TAP_SLOTS; k++) defaults.push_back({16'h0000, default_taps[k]});
+    read_registers(16'h0100, defaults);
+    read_registers(16'h000F, '{32'd0});
+    read_registers(16'h0018, '{32'd0});
+    read_registers(16'h00FF, '{32'd0});
+    read_registers(16'h8000, '{32'd0});
+    read_registers(16'hFFFF, '{32'd0});
+    wait_requests(3000);
+
+    // unknown opcodes, with payloads that look like headers
+    send('{32'h0000_0000});
+    send('{32'h4001_0000, 32'h3001_0002});
+    send('{32'h7002_0010, 32'h1001_0000, 32'h0000_0002});
+    read_registers(16'h0002, '{32'd3});
+    send('{32'hF005_0100, 32'h2000_0000, 32'h3002_0000, 32'h1001_0001, 32'h0000_1234, 32'hFFFF_FFFF});
+    send('{32'h5000_0001});
+    send('{32'h8003_0000, 32'h1002_0000, 32'h0000_0001, 32'h0000_4000});
+    write_registers(16'h0000, '{});
+    read_registers(16'h0000, '{32'd3, 32'd0, 32'd6});
+    wait_requests(2000);
+    run_live(300);
+
+    // non-default values, read-only and unused addresses, unused bits
+    for (int j = 0; j < 8; j++) thresholds.push_back(32'h1234_5000 + 32'(j * 32'h0101_0101));
+    thresholds[7] = 32'hFFFF_FFFF;
+    write_registers(16'h0010, thresholds);
+    for (int k = 0; k < 48; k++) taps.push_back(32'(-37 * k + 5));
+    write_registers(16'h0100, taps);
+    write_registers(16'h0002, '{32'h0000_0055});
+    write_registers(16'h0003, '{32'hFFFF_FFFF});
+    config_code = 2;
+    config_freq = 16'h1234;
+    expect_restart(1'b1, 1'b1);
+    write_registers(16'h0000, '{32'hFFFF_FFFE, 32'hABCD_1234});
+    wait_restart(2000);
+    read_registers(16'h0000, '{32'd2, 32'h1234, 32'd6, 32'd0});
+    read_registers(16'h0010, thresholds);
+    foreach (taps[k]) taps[k] = taps[k] & 32'hFFFF;
+    read_registers(16'h0100, taps);
+    wait_requests(3000);
+
+    // core reset returns every register to its default
+    reset_pulse(1, 10);
+    config_code = 3;
+    config_freq = 16'h0000;
+    expect_restart(1'b1, 1'b1);
+    wait_restart(3000);
+    defaults.delete();
+    for (int j = 0; j < 8; j++) defaults.push_back(THRESHOLD_DEFAULT);
+    read_registers(16'h0000, '{32'd3, 32'd0, 32'd0});
+    read_registers(16'h0010, defaults);
+    defaults.delete();
+    for (int k = 0; k < TAP_SLOTS; k++) defaults.push_back({16'h0000, default_taps[k]});
+    read_registers(16'h0100, defaults);
+    wait_requests(3000);
+    run_live(1000);
+  endtask
+
+  // One reset pulse of each width at several phases against the peer clock, each followed by an access.
+  task automatic reset_sweep(input int which, input int peer);
+    real widths [3] = '{1.0, 3.0, 10.0};
+    real phases [3] = '{0.13, 0.47, 0.81};
+    foreach (widths[w]) begin
+      foreach (phases[p]) begin
+        align_to(peer, phases[p]);
+        if (which == 1) begin
+          config_code = 3;
+          config_freq = 16'h0000;
+        end
+        if (which != 2) expect_restart(1'b1, 1'b1);
+        reset_pulse(which, widths[w]);
+        if (which != 0) begin
+          staged.push_back(read_request(16'h0000, 32'(config_code)));
+          send('{{4'd3, 12'd1, 16'h0000}}, 0, 1'b0);
+          wait_requests(2000);
+        end
+        if (which != 2) wait_restart(2500);
+        run_live(1200);
+      end
+    end
+  endtask
+
+  // A reset after each word of a packet, then a bandwidth packet that must apply.
+  task automatic reset_in_packet(input int which);
+    logic [31:0] packet[$];
+    int codes [4] = '{2, 1, 0, 3};
+    logic [15:0] freqs [4] = '{16'h6000, 16'hC000, 16'h0000, 16'h0000};
+    packet = '{32'h1004_0000, 32'd1, 32'h0000_C000, 32'h0000_0077, 32'h0000_0099};
+    for (int k = 1; k <= 4; k++) begin
+      send(packet[0:k-1]);
+      #0.2;
+      if (which == 1) begin
+        config_code = 3;
+        config_freq = 16'h0000;
+        expect_restart(1'b1, 1'b1);
+      end
+      reset_pulse(which, 3);
+      if (which == 1) wait_restart(2500);
+      #200;
+      set_bandwidth(codes[k-1], freqs[k-1]);
+      wait_restart(3000);
+      check_configuration();
+      run_live(1000);
+    end
+  endtask
+
+  task automatic test_reset_adc();
+    start_bench();
+    run_live(1500);
+    reset_sweep(0, 1);
+  endtask
+
+  task automatic test_reset_core();
+    start_bench();
+    run_live(1500);
+    set_bandwidth(3, 16'hD000);
+    wait_restart(2000);
+    run_live(800);
+    reset_sweep(1, 2);
+    reset_sweep(1, 0);
+    reset_in_packet(1);
+  endtask
+
+  task automatic test_reset_bb();
+    start_bench();
+    run_live(1500);
+    drops_allowed = 1'b1;
+    reset_sweep(2, 1);
+    reset_in_packet(2);
+    if (drop_discs[0] == 0) fail("no full-band beat was marked after a baseband reset");
+  endtask
+
+  // Wait until the flags settle, then hold them to the model for a while.
+  task automatic hold_flags(input int stimulus_pattern, input int code, input real settle_ns, input real hold_ns);
+    #(settle_ns);
+    cca_expected = model_flags[stimulus_pattern * 4 + code];
+    cca_allowed = 8'((1 << (1 << code)) - 1);
+    cca_steady = 1'b1;
+    #(hold_ns);
+    cca_steady = 1'b0;
+  endtask
+
+  task automatic test_cca();
+    real worst = 0.0;
+    int  codes [4] = '{3, 2, 1, 0};
+    logic [15:0] freqs [4] = '{16'h0000, 16'h6000, 16'hC000, 16'h0000};
+    pattern_next = SILENCE;
+    start_bench();
+    hold_flags(SILENCE, 3, 500, 3000);
+
+    // busy latency from silence, tone just above threshold
+    foreach (codes[c]) begin
+      int subchannel = (codes[c] == 0) ? 0 : 1 << (codes[c] - 1);
+      real start;
+      set_bandwidth(codes[c], freqs[c]);
+      hold_flags(SILENCE, codes[c], 3800, 300);
+      set_pattern((codes[c] == 0) ? EDGEDC : EDGE10);
+      @(posedge clk_adc);
+      @(posedge clk_adc);
+      start = pattern_edge_ns;
+      while (!cca_busy[subchannel] && $realtime - start < 4000) @(posedge clk_bb);
+      if (!cca_busy[subchannel]) begin
+        fail($sformatf("bandwidth code %0d: subchannel %0d not busy 4 us after the tone", codes[c], subchannel));
+      end else begin
+        $display("[%0t] bandwidth code %0d: busy %0.0f ns after the tone", $time, codes[c], $realtime - start);
+        if ($realtime - start > worst) worst = $realtime - start;
+      end
+      hold_flags(pattern_next, codes[c], 600, 500);
+      set_pattern(SILENCE);
+    end
+    $display("FIGURE cca_latency_ns %0d", int'(worst));
+
+    // eight tones against the model at every bandwidth
+    set_pattern(TONES8);
+    foreach (codes[c]) begin
+      set_bandwidth(codes[c], freqs[c]);
+      hold_flags(TONES8, codes[c], 4000, 1000);
+    end
+
+    // busy, then a change to 40 MHz over silence: the flags refill busy and then fall
+    set_bandwidth(3, 16'h0000);
+    set_pattern(BUSY10);
+    hold_flags(BUSY10, 3, 4000, 500);
+    set_pattern(SILENCE);
+    set_bandwidth(1, 16'hC000);
+    cca_allowed = 8'h13;
+    #1000;
+    cca_expected = 8'h03;
+    cca_steady = 1'b1;
+    #1000;
+    cca_steady = 1'b0;
+    hold_flags(SILENCE, 1, 2500, 1500);
+
+    // a primary channel change must not disturb the flags or the full-band stream
+    set_bandwidth(3, 16'h0000);
+    set_pattern(BUSY10);
+    hold_flags(BUSY10, 3, 4000, 200);
+    cca_hold = 1'b1;
+    cca_steady = 1'b1;
+    set_bandwidth(3, 16'h1000);
+    wait_restart(2000);
+    #3500;
+    cca_steady = 1'b0;
+    cca_hold = 1'b0;
+
+    // tone, core reset, silence: the flag falls and stays low
+    foreach (codes[c]) begin
+      if (c == 1 || c == 2) continue;
+      if (c == 3) begin
+        set_bandwidth(0, 16'h0000);
+        set_pattern(BUSYDC);
+        hold_flags(BUSYDC, 0, 4000, 300);
+      end else begin
+        set_bandwidth(3, 16'h1000);
+        set_pattern(BUSY10);
+        hold_flags(BUSY10, 3, 4000, 300);
+      end
+      set_pattern(SILENCE);
+      config_code = 3;
+      config_freq = 16'h0000;
+      expect_restart(1'b1, 1'b1);
+      reset_pulse(1, 10);
+      #100;
+      cca_expected = 8'h00;
+      cca_steady = 1'b1;
+      #4000;
+      cca_steady = 1'b0;
+    end
+  endtask
+
+  task automatic test_workload();
+    real    start_ns;
+    real    first_ns;
+    longint first_index;
+    int     cycles;
+    start_bench();
+    run_live(1000);
+    start_ns = $realtime;
+    wait (last_full_ns > start_ns);
+    first_ns = last_full_ns;
+    first_index = full_index;
+    #10000;
+    wait (last_full_ns > first_ns + 10000.0);
+    cycles = int'((last_full_ns - first_ns) / ADC_PERIOD);
+    if (positions_full.size() == 0 || stream_table[0] < 0) fail("full-band stream not matched during the workload");
+    $display("FIGURE sustained_msps %0d", int'(640.0 * real'(full_index - first_index) / real'(cycles)));
+    if (full_index - first_index < cycles - 1)
+      fail($sformatf("%0d full-band samples in %0d converter cycles", full_index - first_index, cycles));
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #300000;
+    fail("watchdog: the run did not finish in 300 us");
+    finish_bench();
+  end
+
+  // MAIN
+  initial begin
+    $timeformat(-9, 1, " ns", 10);
+    $readmemh("tb/vectors/stimulus.hex", stimulus);
+    $readmemh("tb/vectors/table_full.hex", table_full);
+    $readmemh("tb/vectors/table_primary.hex", table_primary);
+    $readmemh("tb/vectors/table_keys.hex", table_keys);
+    $readmemh("tb/vectors/flags.hex", model_flags);
+    $readmemh("tb/vectors/taps.hex", default_taps);
+    // A missing file can read as zeros in a two-state simulator, so known contents are checked too.
+    if (table_keys[0] !== 20'h30000 || stimulus[MIX * WORDS] === '0 || $isunknown(stimulus[MIX * WORDS]) ||
+        model_flags[TONES8 * 4 + 3] === '0 || table_full[LENGTH - 1] === '0 || default_taps[0] === '0) begin
+      fail("vectors missing or stale: run model/make_vectors.py");
+      finish_bench();
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.941;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    $display("test %s, clk_core period %0.3f ns", test_name, core_period);
+
+    case (test_name)
+      "bandwidth":   test_bandwidth();
+      "replay":      test_replay();
+      "backpressure": test_backpressure();
+      "config":      test_config();
+      "reset_adc":   test_reset_adc();
+      "reset_core":  test_reset_core();
+      "reset_bb":    test_reset_bb();
+      "cca":         test_cca();
+      "workload":    test_workload();
+      default:       fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    if (restart_due[0] || restart_due[1]) fail("a restart was armed and never seen");
+    if (requests.size() > 0) fail("register reads or replays left unanswered");
+    finish_bench();
+  end
+
+endmodule
