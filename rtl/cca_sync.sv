@@ -7,7 +7,6 @@ module cca_sync (
 );
 
   logic [7:0] flags_seen;
-  logic [7:0] busy;
 
   sync_2ff #(.WIDTH(8)) u_flags_sync (
     .clk      (clk_bb),
@@ -15,15 +14,9 @@ module cca_sync (
     .sync_out (flags_seen)
   );
 
-  always_ff @(posedge clk_bb) begin
-    if (rst_bb) begin
-      busy <= 8'd0;
-    end else begin
-      busy <= flags_seen;
-    end
-  end
-
-  // The reset asserts without a clock edge, so it also masks the output register.
-  assign cca_busy = busy & {8{~rst_bb}};
+  // The flags drive the port straight from the synchronizer, because a core reset clears them and
+  // cca_busy must fall with cfg_ready, within three baseband cycles. The reset asserts without a
+  // clock edge, so it masks the port.
+  assign cca_busy = flags_seen & {8{~rst_bb}};
 
 endmodule

@@ -51,6 +51,7 @@ module cfg_fifo (
   );
 
   logic       write_clear;
+  logic       write_open;
   logic       write_pointers_zero;
   logic       write_enable;
   logic [2:0] write_binary_next;
@@ -109,11 +110,15 @@ module cfg_fifo (
 
   always_ff @(posedge clk_bb) begin
     if (rst_bb) begin
-      wr_ready <= 1'b0;
+      write_open <= 1'b0;
     end else begin
-      wr_ready <= write_running & ~write_clear & ~full_next;
+      write_open <= write_running & ~write_clear & ~full_next;
     end
   end
+
+  // The core's flush request closes the port in the cycle it leaves the synchronizer, not one register
+  // later, so that cfg_ready falls within three baseband cycles of a core reset.
+  assign wr_ready = write_open & ~read_request_seen;
 
   // READ SIDE
 

@@ -102,7 +102,7 @@ module chsel
     tap_rd_data = 32'd0;
     for (int k = 0; k < CHSEL_TAPS; k++) begin
       if (tap_read && tap_read_index == 6'(k)) begin
-        tap_rd_data = 32'(tap_active[k]);
+        tap_rd_data = {16'd0, tap_active[k]};
       end
     end
   end

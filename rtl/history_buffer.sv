@@ -8,6 +8,7 @@ module history_buffer (
   input  logic [23:0] sample,          // {Q, I}
   input  logic [1:0]  sample_bw,
   input  logic [1:0]  bw,
+  input  logic        restart,         // break of the full-band stream
 
   input  logic        replay_start,
   output logic        replay_running,
@@ -54,7 +55,7 @@ module history_buffer (
   logic       record_empty;
 
   assign frozen       = replay_start | replay_queued | replay_active;
-  assign take         = sample_valid & ~frozen;
+  assign take         = sample_valid & ~frozen & ~restart;
   assign slot         = sample_first ? 3'd0 : fill;
   assign word_done    = take & (slot == 3'd7);
   assign record_empty = (fill == 3'd0) & (stored == 9'd0);
@@ -82,9 +83,11 @@ module history_buffer (
   assign fetch_next   = step & (replay_phase == SEND) & (beat == 2'd3) & ~replay_last;
 
   // RECORD STATE
-  // A finished replay empties the record, and the next sample starts its first word.
+  // A finished replay or a break empties the record, and the next sample starts its first word. The
+  // sample that meets the break is older than it and is dropped. A break during a replay is left to the
+  // end of the replay, so the words being sent keep their code.
   always_ff @(posedge clk) begin
-    if (rst_core || replay_done) begin
+    if (rst_core || replay_done || (restart && !frozen)) begin
       fill   <= 3'd0;
       stored <= 9'd0;
     end else if (take) begin

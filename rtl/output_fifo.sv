@@ -198,7 +198,8 @@ module output_fifo (
 
   assign read_issue = read_running & ~rst_bb & ~read_clear & (read_gray != write_gray_seen)
                     & (slots_taken != 3'd4);
-  assign out_valid  = queue_valid[0] & ~rst_bb;
+  // A core flush hides the queue as soon as its request is seen, ahead of the clear.
+  assign out_valid  = queue_valid[0] & ~rst_bb & ~write_request_seen;
   assign out_data   = queue_data[0];
   assign pop        = out_valid & out_ready;
 

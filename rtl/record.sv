@@ -10,6 +10,7 @@ module record (
   input  logic [11:0] fb_q,
   input  logic        fb_first,
   input  logic [1:0]  bw,
+  input  logic        bw_change,
 
   input  logic        pr_valid,
   input  logic [11:0] pr_i,
@@ -46,33 +47,43 @@ module record (
   logic [23:0] pr_stage_sample;
   logic [1:0]  pr_stage_bw;
   logic        replay_start;
+  logic        record_break;           // bandwidth change, one cycle late like the samples
   logic        flush_seen;             // flush pulse that met a closed gate
   logic        flush_event;
+  logic [1:0]  sample_bw;
 
   always_ff @(posedge clk_free) begin
     if (rst_core) begin
       fb_stage_valid <= 1'b0;
       pr_stage_valid <= 1'b0;
       replay_start   <= 1'b0;
+      record_break   <= 1'b0;
       flush_seen     <= 1'b0;
     end else begin
       fb_stage_valid <= fb_valid;
       pr_stage_valid <= pr_valid;
       replay_start   <= replay_req;
+      record_break   <= bw_change;
       flush_seen     <= flush_event & ~clock_on;
     end
+  end
+
+  // In the bw_change cycle bw already shows the new code, but a sample leaving the cascade then was
+  // produced under the old one. The code of the previous cycle is the one every valid sample was made under.
+  always_ff @(posedge clk_free) begin
+    sample_bw <= bw;
   end
 
   always_ff @(posedge clk_free) begin
     if (fb_valid) begin
       fb_stage_first  <= fb_first;
       fb_stage_sample <= {fb_q, fb_i};
-      fb_stage_bw     <= bw;
+      fb_stage_bw     <= sample_bw;
     end
     if (pr_valid) begin
       pr_stage_first  <= pr_first;
       pr_stage_sample <= {pr_q, pr_i};
-      pr_stage_bw     <= bw;
+      pr_stage_bw     <= sample_bw;
     end
   end
 
@@ -87,7 +98,7 @@ module record (
   assign activity = fb_valid | pr_valid | fb_stage_valid | pr_stage_valid
                   | rdb_valid | live_active
                   | replay_req | replay_start | history_active
-                  | flush_event;
+                  | bw_change | flush_event;
 
   always_ff @(posedge clk_free) begin
     clock_on <= activity | rst_core | cfg_strobe_next;
@@ -117,6 +128,7 @@ module record (
     .sample         (fb_stage_sample),
     .sample_bw      (fb_stage_bw),
     .bw             (bw),
+    .restart        (record_break),
     .replay_start   (replay_start),
     .replay_running (replay_running),
     .history_active (history_active),

@@ -333,6 +333,7 @@ module rxfe (
     .fb_q            (fb_q),
     .fb_first        (fb_first),
     .bw              (bw),
+    .bw_change       (bw_change),
     .pr_valid        (pr_valid),
     .pr_i            (pr_i),
     .pr_q            (pr_q),
