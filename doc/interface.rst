@@ -393,8 +393,8 @@ first beat has ``disc`` set, its last beat has ``replay_end`` set, and all its
 beats carry the record's bandwidth code. A replay of an empty record is one
 beat with ``disc``, ``replay_end`` and ``empty`` set and zero samples, which
 carries the code in force. Full-band samples produced from the replay command
-until the end beat is written are not recorded, and the sample in the cycle
-the end beat is written starts the new record. Every accepted replay command
+until the end beat is written are not recorded, and the first sample after
+the cycle in which the end beat is written starts the new record. Every accepted replay command
 gives exactly one beat with ``replay_end`` set. A core reset abandons a
 replay without an end beat.
 

@@ -829,6 +829,14 @@ module rxfe_tb;
         end
         if (which != 2) expect_restart(1'b1, 1'b1);
         reset_pulse(which, widths[w]);
+        // A core reset reaches the baseband side through a synchronizer, and a word taken
+        // before cfg_ready falls is discarded, so the access goes to the first ready cycle after it.
+        if (which == 1) begin
+          for (int c = 0; c < 8; c++) begin
+            @(posedge clk_bb);
+            if (cfg_ready === 1'b0) break;
+          end
+        end
         if (which != 0) begin
           staged.push_back(read_request(16'h0000, 32'(config_code)));
           send('{{4'd3, 12'd1, 16'h0000}}, 0, 1'b0);
@@ -857,6 +865,8 @@ module rxfe_tb;
       reset_pulse(which, 3);
       if (which == 1) wait_restart(2500);
       #200;
+      // the receiver drops the rest of a packet cut by a core reset
+      if (which == 1) send(packet[k:4]);
       set_bandwidth(codes[k-1], freqs[k-1]);
       wait_restart(3000);
       check_configuration();
