@@ -204,10 +204,10 @@ of exactly 2^15.
      - from 0.3 (50.5 dB)
      - 15 inputs, 47 ns at HB2
    * - channel filter (default)
-     - 48
-     - 6 MHz (0.11 dB)
-     - from 14 MHz (41.5 dB)
-     - 23.5 inputs, 147 ns
+     - 32
+     - 4 MHz (0.07 dB), 6 dB down at 10 MHz
+     - from 16 MHz (42.1 dB)
+     - 15.5 inputs, 97 ns
 
 HB1: ``185, 0, -1773, 0, 9780, 16384, 9780, 0, -1773, 0, 185``.
 
@@ -215,10 +215,15 @@ HB2 to HB5: ``-40, 0, 125, 0, -278, 0, 532, 0, -947, 0, 1665, 0, -3211, 0,
 10346, 16384, 10346, 0, -3211, 0, 1665, 0, -947, 0, 532, 0, -278, 0, 125, 0,
 -40``.
 
-Default ``CHSEL_TAP[0..47]``: ``13, 47, 90, 133, 163, 168, 134, 56, -66,
--221, -386, -531, -618, -611, -477, -197, 233, 793, 1449, 2144, 2815, 3393,
-3817, 4044, 4042, 3817, 3393, 2815, 2144, 1449, 793, 233, -197, -477, -611,
--618, -531, -386, -221, -66, 56, 134, 168, 163, 133, 90, 47, 13``.
+Default ``CHSEL_TAP[0..31]``: ``-19, -82, -174, -278, -367, -402, -343,
+-152, 192, 690, 1317, 2020, 2726, 3354, 3825, 4076, 4078, 3825, 3354, 2726,
+2020, 1317, 690, 192, -152, -343, -402, -367, -278, -174, -82, -19``.
+
+The channel filter length ``CHSEL_TAPS`` is 32. The first synthesized netlist
+at 48 taps had 71,130 instances, against a planned 50,000, and the channel
+filters grow by about 675 cells a tap, so 32 taps comes nearest the plan.
+The rounding error of the Q15 quantization sits on the largest tap, so the
+table is not exactly symmetric.
 
 HB2 passes 64 MHz and rejects aliases from 96 MHz by 50 dB. At 160 MHz
 bandwidth the band edge from 64 to 80 MHz therefore sees aliases from 80 to
@@ -244,7 +249,7 @@ Clear-channel latency
      - 55 ns
    * - channel filter span at 64 taps
      - 200 ns
-     - 147 ns at 48 taps, 197 ns at 64
+     - 97 ns at 32 taps, 197 ns at 64
    * - 20 Msps decision phase
      - 50 ns
      - one output period, 50 ns
@@ -256,7 +261,7 @@ Clear-channel latency
      - 64 outputs
    * - total
      - 4,000 ns
-     - about 3,480 ns
+     - about 3,430 ns
 
 Units and internal interfaces
 -----------------------------

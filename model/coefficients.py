@@ -39,7 +39,7 @@ HB1_TAPS = 11
 HB1_BETA = 4.0
 HBN_TAPS = 31
 HBN_BETA = 4.5
-CHSEL_TAPS = 48
+CHSEL_TAPS = 32
 CHSEL_CUTOFF = 10.0 / 160.0
 CHSEL_BETA = 3.4
 
@@ -61,7 +61,7 @@ if __name__ == "__main__":
     for name, h, passband, stopband in (
         ("HB1", HB1, 0.125, 0.375),
         ("HB2-HB5", HBN, 0.2, 0.3),
-        ("CHSEL", chsel_default(), 6 / 160, 14 / 160),
+        ("CHSEL", chsel_default(), 4 / 160, 16 / 160),
     ):
         ripple = np.max(np.abs(response_db(h, np.linspace(0, passband, 200))))
         reject = -np.max(response_db(h, np.linspace(stopband, 0.5, 800)))

@@ -2,7 +2,7 @@
 package chsel_pkg;
 
   // Any multiple of 8 from 32 to 64.
-  localparam int CHSEL_TAPS = 48;
+  localparam int CHSEL_TAPS = 32;
 
   // DEFAULT TAPS
   // Each table is the Kaiser-windowed sinc of the filter's own length, so a change of

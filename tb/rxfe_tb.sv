@@ -10,6 +10,7 @@ module rxfe_tb;
   localparam int LENGTH = 64;             // samples per candidate
   localparam int TABLE_COUNT = 5;
   localparam int TAP_SLOTS = 64;
+  localparam int CHSEL_TAPS = 32;        // taps in use; the rest of the 64 addresses are unused
 
   localparam int SILENCE = 0;
   localparam int MIX = 1;
@@ -795,7 +796,7 @@ module rxfe_tb;
     wait_restart(2000);
     read_registers(16'h0000, '{32'd2, 32'h1234, 32'd6, 32'd0});
     read_registers(16'h0010, thresholds);
-    foreach (taps[k]) taps[k] = taps[k] & 32'hFFFF;
+    foreach (taps[k]) taps[k] = k < CHSEL_TAPS ? taps[k] & 32'hFFFF : 32'd0;
     read_registers(16'h0100, taps);
     wait_requests(3000);
 
