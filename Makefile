@@ -1,0 +1,89 @@
+TOP := rxfe
+BUILD_CACHE ?= /var/cache/rxfe/build
+BUILD_DIR ?= build/$(TOP)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+.DEFAULT_GOAL := synth
+.PHONY: synth eqcheck clean check-tools FORCE
+
+include tools/tools.mk
+
+# SOURCES
+# Packages come first, because the whole list is read as one compilation unit.
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+MACROS := fakeregfile_64x64 fakeram7_128x64 fakeram_256x64
+MACRO_MODELS := $(foreach macro,$(MACROS),macros/$(macro).sv)
+SDC_FUNC := constraints/rxfe_func.sdc
+SDC_SHIFT := constraints/rxfe_shift.sdc
+
+# KIT VIEWS
+# Slow corner, LVT first because the first library sets the units, then SLVT for late paths.
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+slow_views = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+SLOW_LIBS := $(call slow_views,LVT) $(call slow_views,SLVT)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+
+# BUILD FOLDER
+# build/ is a link into the cache, so that results outlive the work tree.
+build:
+	mkdir -p $(BUILD_CACHE)
+	ln -sfn $(BUILD_CACHE) build
+
+$(BUILD_DIR)/logs: | build
+	mkdir -p $@
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a step's inputs and the tool versions. It is rewritten, and its date
+# moves, only when that content changes, so that a touched but unchanged file redoes nothing.
+define stamp
+	@printf '%s\n' "$(TOOL_VERSIONS)" > $@.new
+	@sha256sum $(1) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) $(MACRO_MODELS) $(SDC_FUNC) tools/synth.tcl tools/tools.mk \
+  $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS)
+
+$(BUILD_DIR)/synth.stamp: FORCE | $(BUILD_DIR)/logs
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(BUILD_DIR)/equiv.stamp: $(BUILD_DIR)/synth.v FORCE | $(BUILD_DIR)/logs
+	$(call stamp,$(BUILD_DIR)/synth.v $(RTL_FILES) $(MACRO_MODELS) tools/tools.mk)
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
+	@$(MAKE) --no-print-directory check-tools
+	$(SYNTH_RECIPE)
+
+# EQUIVALENCE
+eqcheck: $(BUILD_DIR)/equiv.pass
+
+$(BUILD_DIR)/equiv.pass: $(BUILD_DIR)/equiv.stamp
+	@rm -f $@
+	$(EQUIV_RECIPE)
+	@touch $@
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh
