@@ -1,0 +1,219 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design rxfe
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# AREA FROM THE NETLIST
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+set growth [expr {$cell_area * $growth_ratio}]
+set content [expr {$cell_area + $growth + $macro_area}]
+set core_goal [expr {$content / $target_utilization}]
+
+# Height in whole rows and width in whole sites, rounded up.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} { break }
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set core_height [expr {ceil(sqrt($core_goal / $aspect_ratio) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+set core_area [expr {$core_width * $core_height}]
+
+puts "OUTLINE"
+puts [format "  standard cells      %6d cells  %9.1f um2" $cell_count $cell_area]
+puts [format "  growth at %.3f      %9.1f um2  (scan, taps, clock tree, repair)" $growth_ratio $growth]
+puts [format "  macros                           %9.1f um2" $macro_area]
+puts [format "  content                          %9.1f um2" $content]
+puts [format "  core at %.0f%%                      %9.1f um2" [expr {100 * $target_utilization}] $core_goal]
+puts [format "  core %.3f x %.3f um = %.1f um2, %.2f:1, utilization %.1f%%" \
+  $core_width $core_height $core_area [expr {$core_width / $core_height}] [expr {100 * $content / $core_area}]]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+# MACROS
+proc find_macros {master pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != $count} {
+    error "expected $count $master matching $pattern, found [llength $found]"
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set input_fifo [find_macros fakeregfile_64x64 *u_input_fifo* 2]
+set output_fifo [find_macros fakeregfile_64x64 *output_fifo* 1]
+set history [find_macros fakeram_256x64 *history* 3]
+set energy [find_macros fakeram7_128x64 *energy* 2]
+
+# Pins sit on the left edge of every macro: R0 (N) faces them west and MY (FN) east.
+set placements {}
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+lassign [macro_size [lindex $input_fifo 0]] fifo_width fifo_height
+lassign [macro_size [lindex $history 0]] history_width history_height
+lassign [macro_size [lindex $energy 0]] energy_width energy_height
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# Input FIFO: west edge, above and below the converter pin band, pins east
+set middle [snap [expr {$core_height / 2}] $row_height]
+lappend placements [lindex $input_fifo 0] 0 [expr {$middle + $pin_band / 2}] MY
+lappend placements [lindex $input_fifo 1] 0 [expr {$middle - $pin_band / 2 - $fifo_height}] MY
+
+# History: north edge from the west channel towards the centre, pins east
+set x [snap [expr {$fifo_width + $channel_width}] $site_width]
+foreach inst $history {
+  lappend placements $inst $x [expr {$core_height - $history_height}] MY
+  set x [snap [expr {$x + $history_width + $channel_width}] $site_width]
+}
+
+# Energy: south edge east of centre, back to back, pins west and east
+set x [snap [expr {$core_width / 2 + $energy_offset}] $site_width]
+lappend placements [lindex $energy 0] $x 0 R0
+lappend placements [lindex $energy 1] [expr {$x + $energy_width}] 0 MY
+
+# Output FIFO: east edge at mid height, pins west
+lappend placements [lindex $output_fifo 0] [expr {$core_width - $fifo_width}] [expr {$middle - $fifo_height / 2}] R0
+
+foreach {inst x y orient} $placements {
+  place_macro -macro_name [$inst getName] -orientation $orient -exact \
+    -location [list [expr {$core_margin + $x}] [expr {$core_margin + $y}]]
+  $inst setPlacementStatus FIRM
+}
+
+# CHANNELS
+# A pin edge that faces another macro within twice the channel width forms a channel. Rows there are
+# dropped with the short row pieces, and a soft blockage over the channel and its mouths keeps the placer
+# from packing logic where the pin wires leave.
+set core_box [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set channel_count 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pins_east [expr {[$inst getOrient] eq "MY"}]
+  foreach other $macros {
+    if {$other eq $inst} { continue }
+    set obox [$other getBBox]
+    set low [expr {max([$box yMin], [$obox yMin])}]
+    set high [expr {min([$box yMax], [$obox yMax])}]
+    if {$high <= $low} { continue }
+    if {$pins_east} {
+      set gap [expr {[$obox xMin] - [$box xMax]}]
+      set left [$box xMax]
+    } else {
+      set gap [expr {[$box xMin] - [$obox xMax]}]
+      set left [$obox xMax]
+    }
+    if {$gap < 0 || $gap >= 2 * $channel_width * $dbu} { continue }
+    if {$gap < $channel_width * $dbu - 1} {
+      error "[$inst getName] has [expr {double($gap) / $dbu}] um at its pin edge"
+    }
+    set mouth [expr {round($mouth_depth * $dbu)}]
+    set bottom [expr {max($low - $mouth, [$core_box yMin])}]
+    set top [expr {min($high + $mouth, [$core_box yMax])}]
+    set blockage [odb::dbBlockage_create $block $left $bottom [expr {$left + $gap}] $top]
+    $blockage setSoft
+    incr channel_count
+    puts [format "channel %s: %.2f um wide, %.2f to %.2f um" [$inst getName] \
+      [expr {double($gap) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+  }
+}
+puts "channels with a soft blockage: $channel_count"
+
+# ROWS AND TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# PINS
+proc edge_spans {edge low high macros side} {
+  # Stretches of an edge that macros flush with it cover, for place_pins -exclude.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set spans {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {$side eq "x" && abs([$box xMin] - $low) < 2 || $side eq "X" && abs([$box xMax] - $high) < 2} {
+      lappend spans "$edge:[expr {double([$box yMin]) / $dbu - 1}]-[expr {double([$box yMax]) / $dbu + 1}]"
+    }
+    if {$side eq "y" && abs([$box yMin] - $low) < 2} {
+      lappend spans "$edge:[expr {double([$box xMin]) / $dbu - 1}]-[expr {double([$box xMax]) / $dbu + 1}]"
+    }
+  }
+  return $spans
+}
+
+set adc_ports {}
+for {set bit 0} {$bit < 48} {incr bit} { lappend adc_ports "adc_data\[$bit\]" }
+lappend adc_ports clk_adc
+for {set bit 48} {$bit < 96} {incr bit} { lappend adc_ports "adc_data\[$bit\]" }
+lappend adc_ports rst_adc_n
+set band_low [expr {$core_margin + $middle - $pin_band / 2 + 1}]
+set band_high [expr {$core_margin + $middle + $pin_band / 2 - 1}]
+set_io_pin_constraint -pin_names $adc_ports -region left:$band_low-$band_high
+set_io_pin_constraint -pin_names $adc_ports -group -order
+
+set east_ports [get_ports {out_* cfg_* cca_busy* clk_bb rst_bb_n}]
+set_io_pin_constraint -pin_names $east_ports -region right:*
+
+set south_low [expr {$core_margin + $core_width / 2 - $south_pin_span / 2}]
+set south_high [expr {$core_margin + $core_width / 2 + $south_pin_span / 2}]
+set south_ports [get_ports {clk_core rst_core_n clk_scan scan_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:$south_low-$south_high
+
+set exclude {}
+foreach span [concat \
+    [edge_spans left [$core_box xMin] [$core_box xMax] $macros x] \
+    [edge_spans right [$core_box xMin] [$core_box xMax] $macros X] \
+    [edge_spans bottom [$core_box yMin] [$core_box yMax] $macros y]] {
+  lappend exclude -exclude $span
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclude
+
+# CHECKS
+set misses 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    puts "macro [$inst getName] leaves the core"
+    incr misses
+  }
+}
+puts "macros outside the core: $misses"
+
+write_db [file join $build_dir floorplan.odb]
+write_def [file join $build_dir floorplan.def]
+if {$misses} { exit 1 }

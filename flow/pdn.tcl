@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db [file join $build_dir scan_swap.odb]
+set block [ord::get_db_block]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 carries only the via stacks from M6 up to the mesh, under the M9 straps, to leave its tracks to signals.
+set mesh_offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $via_strap_width -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays break the V6 and V8 spacing rules of the kit, so their cuts are spread out.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# The macros' supply pins run on M4 and are joined from the M5 straps that cross them.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# CHECKS
+set open_pins [count_open_supply_pins]
+puts "unconnected supply pins: $open_pins"
+set grid_faults 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file [file join $report_dir pdn.$net.rpt]} message]} {
+    puts "grid of $net: $message"
+    incr grid_faults
+  }
+}
+puts "supply nets with a grid fault: $grid_faults"
+
+write_db [file join $build_dir pdn.odb]
+write_def [file join $build_dir pdn.def]
+if {$open_pins || $grid_faults} { exit 1 }

@@ -1,0 +1,43 @@
+# OUTLINE
+set target_utilization 0.56
+set aspect_ratio 1.6
+set growth_ratio [expr {1100.0 / 7800.0}]
+set core_margin 2.16
+set site_name asap7sc7p5t
+
+# MACROS AND CHANNELS
+set channel_width 12.0
+set mouth_depth 6.0
+set pin_band 24.0
+set energy_offset 12.0
+set macro_halo 1.0
+
+# ROWS AND TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 14.0
+
+# PINS AND LAYERS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pin_span 30.0
+set signal_layer_min M2
+set signal_layer_max M7
+set supply_pin_layer M9
+
+# PLACEMENT
+set place_density 0.66
+
+# SCAN
+set scan_chains 16
+set scan_exclude {*u_core_reset.* *u_adc_reset.* *u_bb_reset.*}
+set lockup_cell DLLx1_ASAP7_75t_L
+
+# POWER GRID
+set mesh_pitch 21.6
+set mesh_width 1.6
+set via_strap_width 0.544
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set sync_first_stage {*sync.stage1*}
+set domain_order {clk_adc clk_core clk_bb}
+set scan_band 5.4

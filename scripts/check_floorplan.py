@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+# Placed utilization may sit below the 56 % target by the clock tree and repair still to come (about
+# 2.5 points of the growth allowance), and above it only by a point before routing space is at risk.
+UTILIZATION_WINDOW = (52.0, 57.0)
+# Each half within 10 points of the target, about the spread that the macro rows leave the placer.
+HALF_WINDOW = (46.0, 66.0)
+MIN_CHANNEL = 10.0
+EDGE_TOLERANCE = 0.01
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+PIN_SIDES = [
+    ("west", ["adc_data*", "clk_adc", "rst_adc_n"]),
+    ("east", ["out_*", "cfg_*", "cca_busy*", "clk_bb", "rst_bb_n"]),
+    ("south", ["clk_core", "rst_core_n", "clk_scan", "scan_mode", "scan_en", "scan_in*", "scan_out*"]),
+]
+MACRO_SIDES = [
+    ("fakeregfile_64x64", "*u_input_fifo*", "west"),
+    ("fakeregfile_64x64", "*output_fifo*", "east"),
+    ("fakeram_256x64", "*history*", "north"),
+    ("fakeram7_128x64", "*energy*", "south"),
+]
+
+misses = []
+
+
+def report(name, value, ok, detail=""):
+    status = "ok  " if ok else "MISS"
+    print(f"{status} {name}: {value}{'  ' + detail if detail else ''}")
+    if not ok:
+        misses.append(name)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                value = match.group(2).strip("{}")
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_sizes(lef_dir):
+    sizes = {}
+    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
+        with open(path) as handle:
+            master = None
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    layout = {"components": [], "pins": [], "blockages": []}
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    layout["die"] = die
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            layout["components"].append((name, master, status, int(x) / units, int(y) / units, orient))
+        elif entry.strip():
+            layout["components"].append((entry.split()[1], None, "UNPLACED", 0, 0, ""))
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    for entry in section.split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        layers = re.findall(r"\+\s+LAYER\s+(\w+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layout["pins"].append({
+            "name": name.group(1).replace("\\", ""),
+            "use": use.group(1) if use else "SIGNAL",
+            "layers": layers,
+            "at": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None,
+        })
+
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if section:
+        for entry in section.group(1).split(";"):
+            if "PLACEMENT" in entry:
+                box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+                if box:
+                    layout["blockages"].append(("SOFT" in entry, [int(v) / units for v in box.groups()]))
+    return layout
+
+
+def placed_box(x, y, orient, size):
+    width, height = size
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def check_layout(layout, sizes, settings):
+    margin = float(settings["core_margin"])
+    die = layout["die"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    middle = (core[0] + core[2]) / 2
+    half_area = core_area / 2
+    report("core_um", f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f}", True)
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    report("aspect_ratio", f"{aspect:.3f}", abs(aspect - float(settings["aspect_ratio"])) < 0.02)
+
+    # UTILIZATION
+    total = west = east = 0.0
+    macros = []
+    unplaced = 0
+    for name, master, status, x, y, orient in layout["components"]:
+        if master is None:
+            unplaced += 1
+            continue
+        if master not in sizes:
+            raise ValueError(f"no LEF size for {master}")
+        box = placed_box(x, y, orient, sizes[master])
+        height = box[3] - box[1]
+        west += height * max(0.0, min(box[2], middle) - box[0])
+        east += height * max(0.0, box[2] - max(box[0], middle))
+        if master.startswith("fake"):
+            macros.append((name.replace("\\", ""), master, orient, box))
+    total = west + east
+    report("unplaced_instances", unplaced, unplaced == 0)
+    utilization = 100 * total / core_area
+    report("utilization_pct", f"{utilization:.1f}",
+           UTILIZATION_WINDOW[0] <= utilization <= UTILIZATION_WINDOW[1], f"window {UTILIZATION_WINDOW}")
+    for label, area in (("west", west), ("east", east)):
+        value = 100 * area / half_area
+        report(f"utilization_{label}_pct", f"{value:.1f}", HALF_WINDOW[0] <= value <= HALF_WINDOW[1],
+               f"window {HALF_WINDOW}")
+
+    # MACROS
+    report("macros", len(macros), len(macros) == 8)
+    for master, pattern, side in MACRO_SIDES:
+        for name, macro_master, orient, box in macros:
+            if macro_master != master or not fnmatch.fnmatch(name, pattern):
+                continue
+            report(f"macro_orient {name}", orient, orient in ("N", "FN"))
+            inside = box[0] >= core[0] - EDGE_TOLERANCE and box[1] >= core[1] - EDGE_TOLERANCE and \
+                box[2] <= core[2] + EDGE_TOLERANCE and box[3] <= core[3] + EDGE_TOLERANCE
+            flush = {"west": abs(box[0] - core[0]), "east": abs(box[2] - core[2]),
+                     "south": abs(box[1] - core[1]), "north": abs(box[3] - core[3])}[side]
+            report(f"macro_flush {name}", f"{side} edge, {flush:.3f} um off",
+                   inside and flush <= EDGE_TOLERANCE)
+
+    # CHANNELS
+    channels = 0
+    for name, master, orient, box in macros:
+        pins_east = orient == "FN"
+        edge = box[2] if pins_east else box[0]
+        room = (core[2] - edge) if pins_east else (edge - core[0])
+        for other_name, _, _, other in macros:
+            if other_name == name or other[3] <= box[1] or other[1] >= box[3]:
+                continue
+            gap = (other[0] - edge) if pins_east else (edge - other[2])
+            if gap >= -EDGE_TOLERANCE:
+                room = min(room, gap)
+                if gap < 2 * float(settings["channel_width"]):
+                    channels += 1
+                    left = edge if pins_east else other[2]
+                    centre = (left + gap / 2, (max(box[1], other[1]) + min(box[3], other[3])) / 2)
+                    covered = any(soft and b[0] <= centre[0] <= b[2] and b[1] <= centre[1] <= b[3]
+                                  for soft, b in layout["blockages"])
+                    report(f"channel_blockage {name}", "soft" if covered else "none", covered)
+        report(f"pin_channel_um {name}", f"{room:.2f}", room >= MIN_CHANNEL)
+    soft = sum(1 for is_soft, _ in layout["blockages"] if is_soft)
+    report("soft_blockages", soft, soft >= channels and soft > 0, f"{channels} channels")
+
+    # PINS
+    for side, patterns in PIN_SIDES:
+        wrong = []
+        count = 0
+        for pin in layout["pins"]:
+            if pin["use"] in ("POWER", "GROUND") or not any(fnmatch.fnmatch(pin["name"], p) for p in patterns):
+                continue
+            count += 1
+            if pin["at"] is None:
+                wrong.append(pin["name"])
+                continue
+            x, y = pin["at"]
+            found = "west" if abs(x - die[0]) < 1 else "east" if abs(x - die[2]) < 1 else \
+                "south" if abs(y - die[1]) < 1 else "north" if abs(y - die[3]) < 1 else "inside"
+            if found != side:
+                wrong.append(pin["name"])
+            elif side == "south" and abs(x - (die[0] + die[2]) / 2) > float(settings["south_pin_span"]) / 2 + 1:
+                wrong.append(pin["name"])
+        report(f"pins_{side}", f"{count - len(wrong)} of {count}", count > 0 and not wrong,
+               ", ".join(wrong[:4]))
+
+    # LAYERS
+    low, high = settings["signal_layer_min"], settings["signal_layer_max"]
+    report("signal_layers", f"{low} to {high}",
+           low in LAYER_ORDER[:7] and high == "M7" and LAYER_ORDER.index(low) <= LAYER_ORDER.index(high))
+    high_pins = [p["name"] for p in layout["pins"] if p["use"] not in ("POWER", "GROUND")
+                 and any(layer not in LAYER_ORDER[:7] for layer in p["layers"])]
+    report("signal_pins_above_M7", len(high_pins), not high_pins)
+    supply = [p for p in layout["pins"] if p["use"] in ("POWER", "GROUND")]
+    supply_layers = sorted({layer for p in supply for layer in p["layers"]})
+    report("supply_pin_layers", " ".join(supply_layers) or "none",
+           supply_layers == [settings["supply_pin_layer"]] == ["M9"]
+           and {p["use"] for p in supply} == {"POWER", "GROUND"})
+
+
+def check_chains(path, settings):
+    lengths = {}
+    last = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            chain, position, name, cell, domain = line.split()
+            if not cell.startswith(settings["lockup_cell"].split("_")[0]):
+                lengths[chain] = lengths.get(chain, 0) + 1
+                last[chain] = name.replace("\\", "")
+    count = len(lengths)
+    report("scan_chains", count, count == int(settings["scan_chains"]))
+    if lengths:
+        spread = max(lengths.values()) - min(lengths.values())
+        report("scan_chain_lengths", f"{min(lengths.values())} to {max(lengths.values())}", spread <= 1)
+    ends = [name for name in last.values() if fnmatch.fnmatch(name, settings["sync_first_stage"])]
+    report("scan_ends_on_first_stage", len(ends), not ends, ", ".join(ends[:2]))
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2:
+                figures[words[0]] = float(words[1])
+    return figures
+
+
+def read_endpoints(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.startswith("  ")}
+
+
+def check_reports(folder):
+    for stage, names in (("scan_stitch", ["constraints_matching_nothing", "macro_faults", "unconnected_supply_pins"]),
+                         ("detail_place", ["constraints_matching_nothing", "macro_faults", "unconnected_supply_pins",
+                                           "placement_faults"]),
+                         ("shift_check", ["shift_constraints_matching_nothing"])):
+        figures = read_figures(os.path.join(folder, f"{stage}.figures"))
+        for name in names:
+            if name not in figures:
+                raise ValueError(f"{stage}.figures has no {name}")
+            report(f"{stage} {name}", int(figures[name]), figures[name] == 0)
+    timing = read_figures(os.path.join(folder, "detail_place.figures"))
+    print(f"info setup_wns_ps: {timing.get('setup_wns_ps')}  setup_tns_ps: {timing.get('setup_tns_ps')}")
+
+    # An endpoint that one mode leaves open may be timed in the other, so only those open in both count.
+    functional = read_endpoints(os.path.join(folder, "scan_stitch.unconstrained.rpt"))
+    shift = read_endpoints(os.path.join(folder, "shift_check.unconstrained.rpt"))
+    both = sorted(functional & shift)
+    report("unconstrained_endpoints", len(both), not both, ", ".join(both[:4]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the placed layout against the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    args = parser.parse_args()
+    try:
+        settings = read_settings(args.settings)
+        sizes = read_sizes(args.lef_dir)
+        if not sizes:
+            raise ValueError(f"no LEF in {args.lef_dir}")
+        check_layout(read_def(args.def_file), sizes, settings)
+        check_chains(args.chains, settings)
+        check_reports(args.reports)
+    except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
+        print(f"MISS cannot read: {error}")
+        return 2
+    print(f"{len(misses)} misses")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
