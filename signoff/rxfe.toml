@@ -15,6 +15,20 @@ sdc = ["constraints/rxfe_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxfe_shift.sdc"]
 
+# PORTS
+# Drivers and loads for every port; the shift-mode budgets for the functional ports, which shift
+# from the scan clock.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"

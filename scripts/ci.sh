@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Steps of the continuous-integration run, each judged by its exit status.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/rxfe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# FLOW TO PLACEMENT
+step flow make --no-print-directory ci-flow
+step equivalence make --no-print-directory eqcheck
+step early signoff run signoff/rxfe.toml --early build/rxfe/detail_place.def --out build/signoff/ci_early
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
