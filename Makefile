@@ -82,6 +82,7 @@ clean:
 FORCE:
 
 include flow/flow.mk
+-include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

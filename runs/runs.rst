@@ -1,0 +1,46 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at SS with the functional
+constraints (28 ps setup uncertainty, 5% derates); before the clock tree the
+clocks are ideal. Area is the cell area without macros, as the stage reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-48
+     - synthesis, ``CHSEL_TAPS`` 48
+     - +2 (estimate)
+     -
+     -
+     -
+     -
+     - 71,130 instances, 13,923 um2 with macros
+     - ``01_chsel_taps.rst``
+   * - synth-32
+     - synthesis, ``CHSEL_TAPS`` 32
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 59,803 instances, 12,303 um2 with macros
+     - ``01_chsel_taps.rst``
+   * - place-1
+     - detailed placement, scan stitched
+     - -10.1
+     - -18.9
+     - not run
+     - 0.10 (placement)
+     - not run
+     - 55.8% of a 197.9 x 123.7 um core
+     - ``02_first_placement.rst``
