@@ -4,6 +4,10 @@ PNR_TOOL := laypnr -threads 8 -exit
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
+# Simulator run of one top, and its option for a gate netlist without timing
+SIM_RUN := $(SIM_TOOL) sim --top
+SIM_GATE_OPTIONS := -nospecify
+
 SYNTH_VERSION := gatesyn 0.19.0
 PNR_VERSION := 0.25.0 laypnr
 SIM_VERSION := poppy 2026-12-14
