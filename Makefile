@@ -4,7 +4,7 @@ BUILD_DIR ?= build/$(TOP)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DEFAULT_GOAL := synth
-.PHONY: synth eqcheck clean check-tools FORCE
+.PHONY: synth equiv clean check-tools FORCE
 
 include tools/tools.mk
 
@@ -69,7 +69,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	$(SYNTH_RECIPE)
 
 # EQUIVALENCE
-eqcheck: $(BUILD_DIR)/equiv.pass
+equiv: $(BUILD_DIR)/equiv.pass
 
 $(BUILD_DIR)/equiv.pass: $(BUILD_DIR)/equiv.stamp
 	@rm -f $@

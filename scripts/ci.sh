@@ -27,7 +27,7 @@ step function signoff run signoff/rxfe.toml --only lock,design,bench,mutants --o
 
 # FLOW TO PLACEMENT
 step flow make --no-print-directory ci-flow
-step equivalence make --no-print-directory eqcheck
+step equivalence make --no-print-directory equiv
 step early signoff run signoff/rxfe.toml --early build/rxfe/detail_place.def --out build/signoff/ci_early
 
 if [ "$failed" -gt 0 ]; then
