@@ -1,0 +1,121 @@
+# PROJECT CHECKS
+# Each check reads the final layout once it exists, and the latest stage before it until then. Flow
+# outputs are read and never made, so that a check cannot start the layout flow.
+CHECK_DIR = $(BUILD_DIR)/checks
+CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
+CASES := tests/cases
+LAYOUT_STAGE = $(firstword $(foreach stage,final detail_place,$(if $(wildcard $(BUILD_DIR)/$(stage).odb),$(stage))))
+CLOCK_STAGE = $(firstword $(foreach stage,final cts,$(if $(wildcard $(BUILD_DIR)/$(stage).odb),$(stage))))
+LAYOUT_DB = $(BUILD_DIR)/$(LAYOUT_STAGE).odb
+CLOCK_DB ?= $(BUILD_DIR)/$(CLOCK_STAGE).odb
+KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: checks checks-bad check-clocks check-gating check-layout check-xprop check-scan \
+  check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad
+
+checks: check-clocks check-gating check-layout check-xprop check-scan
+checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad
+
+$(CHECK_DIR):
+	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+
+# A bad case passes only when its check reads it and reports a miss.
+define expect_failure
+	@if ( $(2) ) > $(CHECK_DIR)/$(1)_bad.log 2>&1; then \
+	  cat $(CHECK_DIR)/$(1)_bad.log; echo "$(1) passed its bad case"; exit 1; \
+	elif grep -q 'cannot read\|cannot open' $(CHECK_DIR)/$(1)_bad.log; then \
+	  tail -20 $(CHECK_DIR)/$(1)_bad.log; echo "$(1) could not read its bad case"; exit 1; \
+	elif ! grep -q '$(3)' $(CHECK_DIR)/$(1)_bad.log; then \
+	  tail -20 $(CHECK_DIR)/$(1)_bad.log; echo "$(1) failed its bad case without a miss"; exit 1; \
+	else \
+	  echo "$(1) rejects its bad case, misses: $$(grep -c '$(3)' $(CHECK_DIR)/$(1)_bad.log)"; \
+	fi
+endef
+
+# NETLIST FROM THE LAYOUT
+# Rewritten on every call, because the layout is not a prerequisite.
+$(CHECK_DIR)/netlist.v: FORCE | $(CHECK_DIR)
+	@test -f "$(LAYOUT_DB)" || { echo "MISS cannot read: no final.odb or detail_place.odb in $(BUILD_DIR)"; exit 2; }
+	@echo "netlist of $(LAYOUT_DB)"
+	@NETLIST_DB=$(LAYOUT_DB) NETLIST_FILE=$@ $(PNR_TOOL) scripts/write_netlist.tcl > $(BUILD_DIR)/logs/check_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/check_netlist.log; exit 2; }
+
+# CLOCKS
+CLOCK_RUNS := func_SS func_FF shift_SS shift_FF
+
+check-clocks: | $(CHECK_DIR)
+	@test -f "$(CLOCK_DB)" || { echo "MISS cannot read: no final.odb or cts.odb in $(BUILD_DIR)"; exit 2; }
+	@rm -f $(foreach run,$(CLOCK_RUNS),$(CHECK_DIR)/clocks_$(run).txt)
+	@for run in $(CLOCK_RUNS); do \
+	  echo "clock arrival in $(CLOCK_DB), $$run"; \
+	  CLOCK_MODE=$${run%_*} CLOCK_CORNER=$${run#*_} CLOCK_DB=$(CLOCK_DB) CLOCK_RESULT=$(CHECK_DIR)/clocks_$$run.txt \
+	    $(PNR_TOOL) scripts/clock_latency.tcl > $(BUILD_DIR)/logs/clocks_$$run.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/clocks_$$run.log; exit 2; }; \
+	done
+	$(CHECK_PYTHON) scripts/check_clocks.py --results $(CHECK_DIR) --trunk $(BUILD_DIR)/reports/trunk.rst
+
+# The bad case is 22 ps over the insertion limit and 14 ps over the skew limit at SS, and has lost g_energy.
+check-clocks-bad: | $(CHECK_DIR)
+	$(call expect_failure,check_clocks,$(CHECK_PYTHON) scripts/check_clocks.py --results $(CASES)/clocks_bad,^MISS)
+
+# CLOCK GATING
+check-gating: $(CHECK_DIR)/netlist.v
+	$(CHECK_PYTHON) scripts/check_gating.py --netlist $< --lef-dir $(PLATFORM_DIR)/lef
+
+# The bad netlist has half its clk_core flops behind g_hb1 and one behind a gate of no region.
+check-gating-bad: | $(CHECK_DIR)
+	$(call expect_failure,check_gating,$(CHECK_PYTHON) scripts/check_gating.py \
+	  --netlist $(CASES)/gating_bad/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS)
+
+# UTILIZATION AND THRESHOLD MIX
+LAYOUT_DEF = $(BUILD_DIR)/$(LAYOUT_STAGE).def
+
+check-layout: | $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/check_layout.py --def $(LAYOUT_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+
+# The bad layout packs its west half with SLVT cells and leaves the east half nearly empty.
+check-layout-bad: | $(CHECK_DIR)
+	$(call expect_failure,check_layout,$(CHECK_PYTHON) scripts/check_layout.py \
+	  --def $(CASES)/layout_bad/final.def --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef,^MISS)
+
+# UNKNOWNS AFTER RESET
+XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv
+
+define run_xprop
+	$(SIM_RUN) xprop_tb tests/xprop_tb.sv $(1) > $(CHECK_DIR)/xprop$(2).log 2>&1; status=$$?; \
+	  grep -E '^(beats|clk_bb cycles|XPROP PASS)|MISS' $(CHECK_DIR)/xprop$(2).log; \
+	  [ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECK_DIR)/xprop$(2).log
+endef
+
+check-xprop: | $(CHECK_DIR)
+	@$(call run_xprop,$(XPROP_SOURCES),)
+
+# The bad case swaps in an energy detector whose flags have lost their reset.
+XPROP_BAD_SOURCES = $(filter-out rtl/energy_detect.sv,$(XPROP_SOURCES)) $(CASES)/xprop_bad/energy_detect.sv
+
+check-xprop-bad: | $(CHECK_DIR)
+	$(call expect_failure,check_xprop,$(call run_xprop,$(XPROP_BAD_SOURCES),_bad_run),MISS)
+
+# SCAN SHIFT
+$(CHECK_DIR)/kit_models.v: scripts/kit_models.py | $(CHECK_DIR)
+	@$(CHECK_PYTHON) scripts/kit_models.py --model-dir $(KIT_MODEL_DIR) --output $@
+
+# Lockup latches hold a bit for half a cycle and add no stage.
+$(CHECK_DIR)/chain_lengths.txt: $(BUILD_DIR)/chains.txt | $(CHECK_DIR)
+	@awk '!/^#/ && NF == 5 && $$4 !~ /^(DLL|DHL)/ { count[$$1]++ } END { for (chain in count) print chain, count[chain] }' \
+	  $< | sort -n > $@
+	@test -s $@ || { echo "MISS cannot read: no chain in $<"; exit 2; }
+
+define run_scan
+	$(SIM_RUN) scan_tb $(SIM_GATE_OPTIONS) +lengths=$(2) tests/scan_tb.sv $(1) $(CHECK_DIR)/kit_models.v \
+	  > $(CHECK_DIR)/scan$(3).log 2>&1; status=$$?; \
+	  grep -E '^(ok|MISS|ERROR)|chains shift|SCAN PASS|cannot' $(CHECK_DIR)/scan$(3).log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(CHECK_DIR)/scan$(3).log
+endef
+
+check-scan: $(CHECK_DIR)/netlist.v $(CHECK_DIR)/kit_models.v $(CHECK_DIR)/chain_lengths.txt
+	@$(call run_scan,$(CHECK_DIR)/netlist.v $(MACRO_MODELS),$(CHECK_DIR)/chain_lengths.txt,)
+
+# The bad netlist has a chain one stage short.
+check-scan-bad: $(CHECK_DIR)/kit_models.v
+	$(call expect_failure,check_scan,$(call run_scan,$(CASES)/scan_bad/rxfe.v,$(CASES)/scan_bad/lengths.txt,_bad_run),MISS)
