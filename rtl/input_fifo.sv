@@ -25,6 +25,7 @@ module input_fifo (
   logic       write_running;
   logic       write_disc;            // next word written starts a discontinuity
   logic [6:0] read_gray;
+  logic [6:0] read_binary;
   logic       read_request;
   logic       read_ack;
 
@@ -127,7 +128,6 @@ module input_fifo (
 
   // READ SIDE
 
-  logic [6:0] read_binary;
   logic       read_running;
 
   logic [6:0] write_gray_seen;
