@@ -61,9 +61,13 @@ module history_buffer (
   assign record_empty = (fill == 3'd0) & (stored == 9'd0);
 
   // Samples that arrive during a replay may land in the open word, which is discarded at its end.
+  // Each slot has its own decoded select. A variable part-select on the left is written out from
+  // synthesis as a select at a negative offset, which the simulator shifts the wrong way.
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      word[24*slot +: 24] <= sample;
+    for (int k = 0; k < 8; k++) begin
+      if (sample_valid && slot == 3'(k)) begin
+        word[24*k +: 24] <= sample;
+      end
     end
   end
 
