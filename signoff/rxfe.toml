@@ -52,3 +52,34 @@ reason = "scan flops, chains and lockup latches are inserted after the floorplan
 # POWER
 [power]
 workload = "test=workload"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "chsel_pkg"
+text = ["return table_40[k]", "return table_56[k]", "return table_64[k]", "return table_48[k]"]
+reason = "CHSEL_TAPS is 32, so only the 32-tap table of default taps is ever selected"
+
+[[coverage.exclude]]
+module = "nco"
+text = ["default: quarter_wave = 11'd0"]
+reason = "the quarter-wave table is read at indices 0 to 64 only, which all have their own items"
+
+[[coverage.exclude]]
+module = "chsel"
+text = ["tap_active[k] <= (tap_write && 32'(tap_write_index) == k)"]
+reason = "cfg_regs takes no word while a commit is pending, so a write strobe never meets a commit"
+
+[[coverage.exclude]]
+module = "energy_detect"
+text = ["thr_active[j] <= (thr_write && cfg_addr[2:0] == 3'(j))"]
+reason = "cfg_regs takes no word while a commit is pending, so a write strobe never meets a commit"
+
+[[coverage.exclude]]
+module = "history_buffer"
+text = ["if (replay_start) begin"]
+reason = "cfg_regs requests a replay only while replay_busy is low, so a start never meets an active replay"
+
+[[coverage.exclude]]
+module = "input_fifo"
+text = ["end else if (rst_adc | ~write_running | write_clear | wr_valid) begin"]
+reason = "the capture valid is low only while the reset holds the write side out of running"

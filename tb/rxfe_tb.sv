@@ -19,6 +19,7 @@ module rxfe_tb;
   localparam int BUSYDC = 4;
   localparam int EDGE10 = 5;
   localparam int EDGEDC = 6;
+  localparam int FULL_SCALE_DC = 7;       // not in the vectors, every sample is (2047, 0)
 
   localparam logic [31:0] THRESHOLD_DEFAULT = 32'h0004_0000;
   localparam real ADC_PERIOD = 6.25;
@@ -99,6 +100,7 @@ module rxfe_tb;
   // CLOCKS
   // Edges are placed from real-valued schedules so that the three clocks keep drifting against one another.
   real core_period = 0.941;
+  real core_pause_ns = 0.0;               // clk_core is held low this long once, then runs on
 
   initial begin
     real next_edge;
@@ -107,6 +109,10 @@ module rxfe_tb;
       #(next_edge - $realtime);
       clk_core = ~clk_core;
       next_edge += core_period / 2.0;
+      if (!clk_core && core_pause_ns > 0.0) begin
+        next_edge += core_pause_ns;
+        core_pause_ns = 0.0;
+      end
     end
   end
 
@@ -151,7 +157,8 @@ module rxfe_tb;
         pattern = pattern_next;
         pattern_edge_ns = $realtime + ADC_PERIOD;
       end
-      word = stimulus[pattern * WORDS + int'(word_index % WORDS)];
+      if (pattern == FULL_SCALE_DC) word = {4{24'h000_7FF}};
+      else word = stimulus[pattern * WORDS + int'(word_index % WORDS)];
       settle = 0.1 * ((word_index * 7) % 25);
       word_index++;
       #0.4;
@@ -169,6 +176,14 @@ module rxfe_tb;
     if (pattern != MIX) return -1;
     for (int t = 0; t < TABLE_COUNT; t++)
       if (table_keys[t] == {code[3:0], freq}) return t;
+    return -1;
+  endfunction
+
+  // The full-band stream does not depend on PRIMARY_FREQ, so any table of the same code serves.
+  function automatic int full_table_for(input int code);
+    if (pattern != MIX || pattern_next != MIX) return -1;
+    for (int t = 0; t < TABLE_COUNT; t++)
+      if (table_keys[t][19:16] == code[3:0]) return t;
     return -1;
   endfunction
 
@@ -194,6 +209,7 @@ module rxfe_tb;
   int      drop_discs [2] = '{0, 0};
   int      restarts_seen [2] = '{0, 0};
   longint  full_index = 0;                // next full-band index when the position is unique
+  longint  segment_samples = 0;           // full-band samples seen before the last restart
   real     last_full_ns = 0.0;
 
   // Sequences after a change of pattern are not in the tables, so content checks stop until the next restart.
@@ -245,6 +261,7 @@ module rxfe_tb;
     int code = data[59:58];
     position_list_t list = (stream == 0) ? positions_full : positions_primary;
     position_list_t kept;
+    bit restarted = 1'b0;
 
     live_beats[stream]++;
     if (data[60] || data[57] || data[56]) fail($sformatf("%s beat %0d: end, empty or reserved bit set (%h)",
@@ -256,6 +273,8 @@ module rxfe_tb;
     // START OR JUMP
     if (disc && restart_due[stream]) begin
       restart_due[stream] = 1'b0;
+      restarted = 1'b1;
+      if (stream == 0) segment_samples = full_index;
       restarts_seen[stream]++;
       if (code != restart_code[stream])
         fail($sformatf("%s restart beat: bandwidth code %0d, expected %0d", name, code, restart_code[stream]));
@@ -298,6 +317,74 @@ module rxfe_tb;
     end else begin
       positions_primary = list;
     end
+    if (mixer_armed) check_mixer(stream, data, restarted);
+  endtask
+
+  // PRIMARY MIXER AT 20 MHZ
+  // At bandwidth code 0 the primary stream is the mixer output of the full-band stream, so each primary
+  // sample n is checked against full-band sample n rotated by the phase n * PRIMARY_FREQ.
+  bit          mixer_armed = 1'b0;
+  logic [15:0] mixer_freq;
+  bit          mixer_started [2];
+  logic [23:0] mixer_input[$];
+  logic [23:0] mixer_output[$];
+  int          mixer_compared = 0;
+  int          cos_table [256];
+
+  function automatic logic [11:0] round_saturate(input longint value);
+    longint rounded = (value + 1024) >>> 11;
+    if (rounded > 2047) rounded = 2047;
+    if (rounded < -2048) rounded = -2048;
+    return 12'(rounded);
+  endfunction
+
+  function automatic logic [23:0] mix_sample(input logic [23:0] sample, input int index);
+    longint i = longint'($signed(sample[11:0]));
+    longint q = longint'($signed(sample[23:12]));
+    longint c = cos_table[index];
+    longint s = cos_table[(index + 192) % 256];
+    return {round_saturate(q * c - i * s), round_saturate(i * c + q * s)};
+  endfunction
+
+  task automatic arm_mixer(input logic [15:0] freq);
+    for (int i = 0; i < 256; i++)
+      cos_table[i] = int'($rtoi($floor(2047.0 * $cos(6.283185307179586 * i / 256.0) + 0.5)));
+    mixer_freq = freq;
+    mixer_started = '{1'b0, 1'b0};
+    mixer_input.delete();
+    mixer_output.delete();
+    mixer_compared = 0;
+    mixer_armed = 1'b1;
+  endtask
+
+  task automatic check_mixer(input int stream, input logic [63:0] data, input bit restarted);
+    if (restarted) begin
+      mixer_started[stream] = 1'b1;
+      if (stream == 0) mixer_input.delete();
+      else mixer_output.delete();
+    end
+    if (!mixer_started[stream]) return;
+    if (data[61] && !restarted) begin
+      fail($sformatf("mixer check: stream %0d broken by a dropped beat", stream));
+      mixer_armed = 1'b0;
+      return;
+    end
+    if (stream == 0) begin
+      mixer_input.push_back(data[23:0]);
+      mixer_input.push_back(data[47:24]);
+    end else begin
+      mixer_output.push_back(data[23:0]);
+      mixer_output.push_back(data[47:24]);
+    end
+    while (mixer_started[0] && mixer_started[1] && mixer_input.size() > 0 && mixer_output.size() > 0) begin
+      logic [15:0] phase = 16'(mixer_compared * mixer_freq);
+      logic [23:0] expected = mix_sample(mixer_input.pop_front(), int'(phase[15:8]));
+      logic [23:0] seen = mixer_output.pop_front();
+      if (seen !== expected)
+        fail($sformatf("primary sample %0d at phase %04h: expected %s, got %s", mixer_compared, phase,
+                       sample_text(expected), sample_text(seen)));
+      mixer_compared++;
+    end
   endtask
 
   // Arm the restart that a commit, a converter reset or a core reset will cause.
@@ -305,7 +392,7 @@ module rxfe_tb;
     if (full) begin
       restart_due[0] = 1'b1;
       restart_code[0] = config_code;
-      restart_table[0] = table_for(config_code, config_freq);
+      restart_table[0] = full_table_for(config_code);
     end
     if (primary) begin
       restart_due[1] = 1'b1;
@@ -550,6 +637,20 @@ module rxfe_tb;
     end
   endtask
 
+  // Headers of unknown opcodes without payload, one a cycle.
+  task automatic send_unknown(input int count);
+    logic [3:0] opcodes [13] = '{4'd0, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
+    @(posedge clk_bb);
+    #0.3;
+    for (int k = 0; k < count; k++) begin
+      cfg_valid = 1'b1;
+      cfg_data = {opcodes[k % 13], 12'd0, 16'(k)};
+      do @(posedge clk_bb); while (cfg_ready !== 1'b1);
+      #0.3;
+    end
+    cfg_valid = 1'b0;
+  endtask
+
   task automatic write_registers(input int address, input logic [31:0] values[$]);
     logic [31:0] words[$];
     words.push_back({4'd1, 12'(values.size()), 16'(address)});
@@ -638,8 +739,17 @@ module rxfe_tb;
 
   // TESTS
   task automatic test_bandwidth();
+    real pauses [3] = '{7.0, 9.5, 12.0};
     start_bench();
     run_live(1500);
+
+    // A short hold of the core clock lets two converter words become visible together, as the pointer
+    // synchronizer can. The stream must go on with no break.
+    foreach (pauses[k]) begin
+      align_to(0, 0.2 + 0.3 * k);
+      core_pause_ns = pauses[k];
+      run_live(500);
+    end
 
     // a write of the value already held changes nothing
     write_registers(16'h0000, '{32'd3});
@@ -670,6 +780,19 @@ module rxfe_tb;
     check_configuration();
     if (restarts_seen[0] != 5 || restarts_seen[1] != 6)
       fail($sformatf("restarts seen %0d and %0d, expected 5 and 6", restarts_seen[0], restarts_seen[1]));
+
+    // 20 MHz with a primary frequency whose phases reach every entry of the cosine table. A full-scale
+    // input moves the mixer output by one step for an error of one in any entry.
+    set_pattern(FULL_SCALE_DC);
+    arm_mixer(16'h4321);
+    set_bandwidth(0, 16'h4321);
+    wait_restart(3000);
+    run_live(4000);
+    check_configuration();
+    mixer_armed = 1'b0;
+    $display("[%0t] mixer check: %0d primary samples at PRIMARY_FREQ %04h", $time, mixer_compared, mixer_freq);
+    if (mixer_compared < 64) fail($sformatf("mixer check: %0d primary samples compared", mixer_compared));
+    set_pattern(MIX);
   endtask
 
   task automatic replay(input request_t r);
@@ -815,6 +938,16 @@ module rxfe_tb;
     read_registers(16'h0100, defaults);
     wait_requests(3000);
     run_live(1000);
+
+    // DROPPED saturates
+    send_unknown(16'hFFFE);
+    read_registers(16'h0002, '{32'h0000_FFFE});
+    send_unknown(1);
+    read_registers(16'h0002, '{32'h0000_FFFF});
+    send_unknown(3);
+    read_registers(16'h0002, '{32'h0000_FFFF});
+    wait_requests(2000);
+    run_live(500);
   endtask
 
   // One reset pulse of each width at several phases against the peer clock, each followed by an access.
@@ -879,6 +1012,37 @@ module rxfe_tb;
     start_bench();
     run_live(1500);
     reset_sweep(0, 1);
+    break_replay_sweep();
+  endtask
+
+  // Two converter resets a sweep of word counts apart, so that some breaks meet half a beat pair and part of a
+  // history word. The beats after the second break and the replay that follows must hold only new samples.
+  task automatic break_replay_sweep();
+    int replays_before = replays_done;
+    for (int offset = 0; offset < 16; offset++) begin
+      longint seen;
+      align_to(0, 0.3);
+      expect_restart(1'b1, 1'b1);
+      reset_pulse(0, 3);
+      repeat (40 + offset) @(posedge clk_adc);
+      #(0.3 * ADC_PERIOD);
+      if (restart_due[0] || restart_due[1]) fail("no restart beat before the second converter reset");
+      expect_restart(1'b1, 1'b1);
+      reset_pulse(0, 3);
+      wait_restart(2500);
+      $display("[%0t] %0d converter cycles between resets: %0d full-band samples seen before the break", $time,
+               40 + offset, segment_samples);
+      run_live(300);
+
+      // the record holds every complete word seen live, and at most a few more
+      seen = full_index;
+      replay(replay_request(3, 1'b0, int'(seen / 8), int'((seen + 40) / 8), 1, 0, 3600));
+      // a read right behind the replay waits for its end beat
+      if (offset % 4 == 3) read_registers(16'h0000, '{32'd3});
+      wait_requests(3000);
+    end
+    if (replays_done - replays_before != 16)
+      fail($sformatf("%0d replays completed, expected 16", replays_done - replays_before));
   endtask
 
   task automatic test_reset_core();
@@ -899,6 +1063,23 @@ module rxfe_tb;
     reset_sweep(2, 1);
     reset_in_packet(2);
     if (drop_discs[0] == 0) fail("no full-band beat was marked after a baseband reset");
+
+    // A read held by a full output FIFO keeps the next packet waiting in the configuration FIFO. A baseband
+    // reset must flush that packet, while the read beats wait and then leave.
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+    #1500;
+    read_registers(16'h0000, '{32'd3, 32'd0});
+    send('{32'h3001_0010});
+    #200;
+    reset_pulse(2, 10);
+    #100;
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b1;
+    wait_requests(2000);
+    run_live(1000);
   endtask
 
   // Wait until the flags settle, then hold them to the model for a while.
