@@ -25,14 +25,32 @@ set growth [expr {$cell_area * $growth_ratio}]
 set content [expr {$cell_area + $growth + $macro_area}]
 set core_goal [expr {$content / $target_utilization}]
 
-# Height in whole rows and width in whole sites, rounded up.
+# Height in whole rows and width in whole sites.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} { break }
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_height [expr {ceil(sqrt($core_goal / $aspect_ratio) / $row_height) * $row_height}]
+
+# The macros' pins lie on the 48 nm M4 track grid, so a macro's y must be a multiple of it or the
+# router finds no access to its pins. The height steps by whole rows that are also whole tracks, so
+# that the north macros stay flush with the edge and on the grid.
+set pin_grid 0.048
+proc common_step {a b} {
+  set a_nm [expr {round($a * 1000)}]
+  set b_nm [expr {round($b * 1000)}]
+  set x $a_nm
+  set y $b_nm
+  while {$y != 0} {
+    set t [expr {$x % $y}]
+    set x $y
+    set y $t
+  }
+  return [expr {$a_nm / $x * $b_nm / 1000.0}]
+}
+set height_step [common_step $row_height $pin_grid]
+set core_height [expr {round(sqrt($core_goal / $aspect_ratio) / $height_step) * $height_step}]
 set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
 set core_area [expr {$core_width * $core_height}]
 
@@ -86,10 +104,14 @@ proc snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
 # Input FIFO: west edge, above and below the converter pin band, pins east
 set middle [snap [expr {$core_height / 2}] $row_height]
-lappend placements [lindex $input_fifo 0] 0 [expr {$middle + $pin_band / 2}] MY
-lappend placements [lindex $input_fifo 1] 0 [expr {$middle - $pin_band / 2 - $fifo_height}] MY
+lappend placements [lindex $input_fifo 0] 0 [snap [expr {$middle + $pin_band / 2}] $pin_grid] MY
+lappend placements [lindex $input_fifo 1] 0 [snap_down [expr {$middle - $pin_band / 2 - $fifo_height}] $pin_grid] MY
 
 # History: north edge from the west channel towards the centre, pins east
 set x [snap [expr {$fifo_width + $channel_width}] $site_width]
@@ -104,7 +126,7 @@ lappend placements [lindex $energy 0] $x 0 R0
 lappend placements [lindex $energy 1] [expr {$x + $energy_width}] 0 MY
 
 # Output FIFO: east edge at mid height, pins west
-lappend placements [lindex $output_fifo 0] [expr {$core_width - $fifo_width}] [expr {$middle - $fifo_height / 2}] R0
+lappend placements [lindex $output_fifo 0] [expr {$core_width - $fifo_width}] [snap [expr {$middle - $fifo_height / 2}] $pin_grid] R0
 
 foreach {inst x y orient} $placements {
   place_macro -macro_name [$inst getName] -orientation $orient -exact \

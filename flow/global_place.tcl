@@ -6,6 +6,11 @@ source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
+# PORT BUFFERS
+# Every switching port gets its own buffer, so that the port's load and drive stay the buffer's
+# whatever logic sits behind it. Clock ports feed their root muxes and are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
