@@ -11,7 +11,7 @@ export BUILD_DIR PLATFORM_DIR NETLIST SDC_FILE SDC_SHIFT_FILE
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 FLOW_CHECK := python3 scripts/check_floorplan.py
 
-.PHONY: floorplan scan_swap pdn global_place scan_stitch shift_check detail_place place picture check-floorplan check-floorplan-bad ci-flow
+.PHONY: floorplan scan_swap pdn global_place scan_stitch shift_check detail_place place cts picture check-floorplan check-floorplan-bad ci-flow
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan_swap: $(BUILD_DIR)/scan_swap.odb
@@ -20,6 +20,7 @@ global_place: $(BUILD_DIR)/global_place.odb
 scan_stitch: $(BUILD_DIR)/scan_stitch.odb
 shift_check: $(BUILD_DIR)/reports/shift_check.figures
 detail_place: $(BUILD_DIR)/detail_place.odb
+cts: $(BUILD_DIR)/cts.odb
 place: detail_place picture
 
 # STAGES
@@ -35,6 +36,22 @@ $(BUILD_DIR)/%.odb: flow/%.tcl $(FLOW_COMMON)
 	@echo "stage $*"
 	@$(PNR_TOOL) flow/$*.tcl > $(BUILD_DIR)/logs/$*.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/$*.log; exit 1; }
 	@test -f $@ || { echo "stage $* wrote no $@"; exit 1; }
+
+# CLOCK TREE
+# The first session builds the trees and repairs the functional mode, the second balances the scan
+# clock's branches and repairs shift hold. Each reads its own mode's constraints.
+define run_script
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "stage $(1)"
+	@$(PNR_TOOL) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+	@test -f $@ || { echo "stage $(1) wrote no $@"; exit 1; }
+endef
+
+$(BUILD_DIR)/cts_tree.odb: $(BUILD_DIR)/detail_place.odb flow/cts.tcl flow/clock_trunk.tcl $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_script,cts)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts_tree.odb flow/cts_shift.tcl flow/clock_trunk.tcl $(SDC_SHIFT_FILE) $(FLOW_COMMON)
+	$(call run_script,cts_shift)
 
 $(BUILD_DIR)/reports/shift_check.figures: $(BUILD_DIR)/scan_stitch.odb $(SDC_SHIFT_FILE) flow/shift_check.tcl $(FLOW_COMMON)
 	@echo "stage shift_check"
@@ -68,3 +85,86 @@ ci-flow: synth
 	@mkdir -p $(BUILD_DIR)/logs
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-floorplan
+
+# ROUTING TO GDS
+.PHONY: global_route detail_route route eco gds views signoff
+
+ROUTE_COMMON := $(FLOW_COMMON) flow/route_setup.tcl
+
+global_route: $(BUILD_DIR)/global_route.odb
+detail_route: $(BUILD_DIR)/detail_route.odb
+route: detail_route
+eco: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views.stamp
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(ROUTE_COMMON)
+$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(ROUTE_COMMON)
+
+# ECO
+# A round in each mode, each in a session of its own: functional, then shift, then functional again,
+# which normally finds nothing left and only confirms the layout. The last writes final.odb,
+# final.def and final.spef.
+define run_eco
+	@echo "stage eco, $(1) mode"
+	@ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(PNR_TOOL) flow/eco.tcl > $(BUILD_DIR)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/$(3).log; exit 1; }
+	@test -f $@ || { echo "stage eco wrote no $@"; exit 1; }
+endef
+
+ECO_COMMON := flow/eco.tcl $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
+
+$(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/detail_route.odb $(ECO_COMMON)
+	$(call run_eco,func,detail_route,eco_func)
+
+$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_func.odb $(ECO_COMMON)
+	$(call run_eco,shift,eco_func,eco_shift)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco_shift.odb $(ECO_COMMON)
+	$(call run_eco,func,eco_shift,final)
+
+# GDS
+# The macros have no layout in the kit and stay empty cells.
+KLAYOUT_PYTHON ?= python3
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeram7_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/def_to_gds.py
+	@echo "stage gds"
+	@$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(BUILD_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--cells $(gds)) \
+	  --allow-empty 'fake.*' --output $@ > $(BUILD_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/logs/gds.log
+
+# HAND-OFF VIEWS
+# One session each: a timing model per corner, and the constraints of each mode.
+VIEW_SESSIONS := model_slow model_fast func shift
+
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb flow/views.tcl $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
+	@rm -f $@
+	@for view in $(VIEW_SESSIONS); do \
+	  echo "view $$view"; \
+	  VIEW=$$view $(PNR_TOOL) flow/views.tcl > $(BUILD_DIR)/logs/views_$$view.log 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/logs/views_$$view.log; exit 1; }; \
+	done
+	@touch $@
+
+# SIGN-OFF
+# Sign-off reads the files that signoff/rxfe.toml names, so it runs on the default build folder only.
+# Every check-* target of the project runs after it, and any failure fails the target. The sign-off
+# run stays on a line of its own without $(MAKE), so that make -n does not start it.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
+PROJECT_CHECKS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
+
+signoff: $(BUILD_DIR)/final.gds
+	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff judges build/$(TOP), not $(BUILD_DIR)"; exit 1; }
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) || touch $(SIGNOFF_FAILED)
+	@for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
+	done
+	@test ! -f $(SIGNOFF_FAILED) || { echo "sign-off or a project check failed"; exit 1; }

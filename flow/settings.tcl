@@ -41,3 +41,19 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set sync_first_stage {*sync.stage1*}
 set domain_order {clk_adc clk_core clk_bb}
 set scan_band 5.4
+
+# CLOCK TREE
+set trunk_buffer BUFx24_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set trunk_layers M6-M7
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set tree_max_skew 25
+set clock_limits {
+  gate_clk_spread_slow_ps 20 gate_clk_spread_fast_ps 20
+  clk_core_insertion_slow_ps 350 clk_core_spread_slow_ps 80 clk_core_spread_fast_ps 80
+}
+set shift_limits {shift_spread_slow_ps 80 shift_spread_fast_ps 80}
+set balance_step 8
+set hold_margin 10
+set repair_setup_margin 5

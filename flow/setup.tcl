@@ -17,16 +17,30 @@ foreach macro $macro_masters {
   read_lef [file join $platform_dir lef $macro.lef]
 }
 
-# LIBERTY AT THE SLOW CORNER
+# LIBERTY
+# Stages up to placement read the slow corner alone. A stage that sets timing_corners before this file
+# gets each corner named there, with the macros' single view in every one.
 set lib_dir [file join $platform_dir lib NLDM]
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob [file join $lib_dir asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]] 0]
+set corner_codes {slow SS fast FF}
+proc read_corner_views {code args} {
+  global lib_dir macro_masters
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$args [lindex [lsort [glob [file join $lib_dir asap7sc7p5t_${group}_${vt}_${code}_nldm_2*.lib.gz]]] 0]
+    }
+    read_liberty {*}$args [file join $lib_dir asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib]
   }
-  read_liberty [file join $lib_dir asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+  foreach macro $macro_masters {
+    read_liberty {*}$args [file join $lib_dir $macro.lib]
+  }
 }
-foreach macro $macro_masters {
-  read_liberty [file join $lib_dir $macro.lib]
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    read_corner_views [dict get $corner_codes $corner] -corner $corner
+  }
+} else {
+  read_corner_views SS
 }
 
 # CONSTRAINTS

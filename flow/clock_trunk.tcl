@@ -1,0 +1,206 @@
+# NETLIST QUERIES
+proc find_inst {pattern master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master_pattern matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+  return [$iterm getNet]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc is_flop {inst} {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc flop_centroid {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [inst_centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $insts]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Register clock pins and macro clock pins below a net, through the buffers of a tree.
+proc tree_sinks {net} {
+  set flops {}
+  set others {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen $current]} { continue }
+    dict set seen $current 1
+    foreach iterm [net_loads $current] {
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        lappend flops $iterm
+      } elseif {[is_buffer $inst] || [string match ICG* [[$inst getMaster] getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+        }
+      } else {
+        lappend others $iterm
+      }
+    }
+  }
+  return [list $flops $others]
+}
+
+# Nets of a tree whose loads include a register, with their drivers.
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set has_flop 0
+    foreach iterm [net_loads $current] {
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        set has_flop 1
+      } elseif {[is_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+        }
+      }
+    }
+    if {$has_flop} { lappend leaves $current }
+  }
+  return $leaves
+}
+
+# The register behind a gate's enable, through any buffers and inverters that repair put there.
+proc enable_register {gate} {
+  set net [pin_net $gate ENA]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { break }
+    set inst [$driver getInst]
+    if {[is_flop $inst]} { return $inst }
+    if {![is_buffer $inst]} { break }
+    set net [pin_net $inst A]
+  }
+  error "no register found behind the enable of [$gate getName]"
+}
+
+# PLACEMENT HELPERS
+proc place_centred {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_inst {master_name name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "cell $master_name not found" }
+  set inst [odb::dbInst_create $block $master $name]
+  place_centred $inst $x $y
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc move_load {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# CLOCK ARRIVALS
+# Early and late arrival of the rising clock edge at a pin, in ps, at one corner.
+proc clock_arrival {pin_name corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]
+  foreach line [split $text \n] {
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      return [list $early $late]
+    }
+  }
+  return {}
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Least, mean and greatest late arrival over register clock pins, in ps.
+proc arrival_spread {iterms corner {sample 0}} {
+  if {$sample > 0 && [llength $iterms] > $sample} {
+    set step [expr {double([llength $iterms]) / $sample}]
+    set picked {}
+    for {set index 0} {$index < $sample} {incr index} {
+      lappend picked [lindex $iterms [expr {int($index * $step)}]]
+    }
+    set iterms $picked
+  }
+  set times {}
+  foreach iterm $iterms {
+    set arrival [clock_arrival [iterm_name $iterm] $corner]
+    if {[llength $arrival]} { lappend times [lindex $arrival 1] }
+  }
+  if {![llength $times]} { return {} }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+# BUDGETS
+# Figures over their limit, and limits with no figure, since a budget that was not measured is not met.
+proc budget_misses {figures limits} {
+  set values [dict create]
+  foreach line $figures {
+    dict set values [lindex $line 0] [lindex $line 1]
+  }
+  set misses {}
+  dict for {name limit} $limits {
+    if {![dict exists $values $name] || ![string is double -strict [dict get $values $name]]} {
+      lappend misses "$name not measured"
+    } elseif {!([dict get $values $name] <= $limit)} {
+      lappend misses "$name [dict get $values $name] over $limit"
+    }
+  }
+  return $misses
+}

@@ -1,0 +1,358 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir clock_trunk.tcl]
+
+read_db [file join $build_dir detail_place.odb]
+set unmatched [read_constraints $::env(SDC_FILE)]
+source [file join $platform_dir setRC.tcl]
+# The tree is routed on M5 and above, which has less than half the resistance the platform assumes for clocks.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# REGIONAL GATES
+set regions {hb1 hb2 primary chsel energy record}
+set gates [dict create]
+set gate_nets [dict create]
+foreach region $regions {
+  set gate [find_inst *g_${region}.* ICGx2*]
+  dict set gates $region $gate
+  dict set gate_nets $region [pin_net $gate GCLK]
+}
+
+set core_mux [find_inst u_core_mux.u_cell AO22*]
+set free_net [pin_net $core_mux Y]
+
+# Each gate goes to the centroid of the flops it clocks, and its enable register beside it.
+set moved_gates {}
+foreach region $regions {
+  set gate [dict get $gates $region]
+  set flops {}
+  foreach iterm [net_loads [dict get $gate_nets $region]] {
+    if {[is_flop [$iterm getInst]]} { lappend flops [$iterm getInst] }
+  }
+  lassign [flop_centroid $flops] x y
+  place_centred $gate $x $y
+  set register [enable_register $gate]
+  place_centred $register [expr {$x + [[$gate getMaster] getWidth] + [[$register getMaster] getWidth] / 2}] $y
+  lappend moved_gates [format "%s %d flops, gate at %.1f %.1f, enable %s" \
+    $region [llength $flops] [microns $x] [microns $y] [$register getName]]
+}
+puts [join $moved_gates \n]
+
+# ROOT MUXES
+# Each mux stands at its clock pin, so that the functional and the scan clock reach it by short wires.
+proc place_at_port {mux port} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 500), [$core yMax] - 500)}]
+  place_centred $mux $x $y
+  set select [find_inst "[string range [$mux getName] 0 end-7].u_select_inv" INV*]
+  place_centred $select $x [expr {$y + 540}]
+  return [list $x $y]
+}
+lassign [place_at_port $core_mux clk_core] mux_x mux_y
+place_at_port [find_inst u_adc_mux.u_cell AO22*] clk_adc
+place_at_port [find_inst u_bb_mux.u_cell AO22*] clk_bb
+
+# TRUNK
+# The root buffer stands beside the mux and drives one wire north to the centre buffer, which fans out to
+# the six gates and to the tap buffer of the ungated flops.
+set gate_xs {}
+set gate_ys {}
+dict for {region gate} $gates {
+  lassign [inst_centre $gate] x y
+  lappend gate_xs $x
+  lappend gate_ys $y
+}
+set centre_x [expr {([tcl::mathfunc::min {*}$gate_xs] + [tcl::mathfunc::max {*}$gate_xs]) / 2}]
+set centre_y [expr {([tcl::mathfunc::min {*}$gate_ys] + [tcl::mathfunc::max {*}$gate_ys]) / 2}]
+
+set trunk_root [new_inst $trunk_buffer clk_trunk_root [expr {$mux_x + 1500}] [expr {$mux_y + 1000}]]
+set trunk_centre [new_inst $trunk_buffer clk_trunk_centre $centre_x $centre_y]
+set root_net [new_net clk_trunk_root_net]
+set branch_net [new_net clk_trunk_net]
+set tap_net [new_net clk_free_tap_net]
+
+# Loads of the mux net: the gates join the branch net, the SRAMs come off until the tree stands, and the
+# ungated registers stay for the tap.
+set free_flops {}
+set sram_pins {}
+foreach iterm [net_loads $free_net] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    move_load $iterm $branch_net
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend sram_pins [list $iterm free]
+    $iterm disconnect
+  } else {
+    if {[is_flop $inst]} { lappend free_flops $inst }
+    move_load $iterm $tap_net
+  }
+}
+lassign [flop_centroid $free_flops] tap_x tap_y
+set trunk_tap [new_inst $tap_buffer clk_free_tap $tap_x $tap_y]
+
+[$trunk_root findITerm A] connect $free_net
+[$trunk_root findITerm Y] connect $root_net
+[$trunk_centre findITerm A] connect $root_net
+[$trunk_centre findITerm Y] connect $branch_net
+[$trunk_tap findITerm A] connect $branch_net
+[$trunk_tap findITerm Y] connect $tap_net
+global_connect
+puts [format "trunk: root %.1f %.1f, centre %.1f %.1f, ungated tap %.1f %.1f over %d flops" \
+  [microns [expr {$mux_x + 1500}]] [microns [expr {$mux_y + 1000}]] [microns $centre_x] [microns $centre_y] \
+  [microns $tap_x] [microns $tap_y] [llength $free_flops]]
+
+# SRAMs on the gated and the converter and baseband clocks come off too.
+set branches [dict merge $gate_nets [dict create free $tap_net \
+  adc [pin_net [find_inst u_adc_mux.u_cell AO22*] Y] bb [pin_net [find_inst u_bb_mux.u_cell AO22*] Y]]]
+dict for {branch net} $branches {
+  if {$branch eq "free"} { continue }
+  foreach iterm [net_loads $net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_pins [list $iterm $branch]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins held off the tree: [llength $sram_pins]"
+
+# The trunk is legalized with the moved gates and muxes, then fixed for the rest of the flow.
+detailed_placement
+set trunk_insts [list $core_mux $trunk_root $trunk_centre $trunk_tap {*}[dict values $gates]]
+foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [list $free_net $root_net $branch_net] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers $trunk_layers [$net getName]
+}
+
+# SUBTREES
+estimate_parasitics -placement
+set cells_before_tree [llength [$block getInsts]]
+clock_tree_synthesis -clk_nets [lmap net [dict values $branches] {$net getName}] \
+  -buf_list $tree_buffers -max_skew $tree_max_skew -apply_ndr none
+set tree_cells [expr {[llength [$block getInsts]] - $cells_before_tree}]
+
+# Each SRAM takes the leaf net of its own branch whose driver stands nearest its clock pin.
+foreach entry $sram_pins {
+  lassign $entry iterm branch
+  lassign [inst_centre [$iterm getInst]] pin_x pin_y
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets [dict get $branches $branch]] {
+    lassign [inst_centre [[net_driver $leaf] getInst]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s on %s, %.1f um from its driver" [iterm_name $iterm] [$best getName] [microns $best_distance]]
+}
+estimate_parasitics -placement
+
+# BALANCE
+# The builder balances each listed net on its own, so the earlier branches of clk_core are delayed below
+# their gate (or the tap buffer) until their midpoints meet the latest one. The gates' own pins stay put.
+set core_branches [concat $regions free]
+proc branch_spreads {} {
+  global core_branches branches
+  set spreads [dict create]
+  foreach branch $core_branches {
+    lassign [tree_sinks [dict get $branches $branch]] flops
+    dict set spreads $branch [arrival_spread $flops slow 200]
+  }
+  return $spreads
+}
+
+proc midpoint {spread} {
+  return [expr {([lindex $spread 0] + [lindex $spread 2]) / 2}]
+}
+
+set spreads [branch_spreads]
+set balance_cells 0
+set balance_lines {}
+dict for {branch spread} $spreads {
+  lappend balance_lines [format "  %-8s before: %.1f to %.1f ps" $branch [lindex $spread 0] [lindex $spread 2]]
+}
+set latest [tcl::mathfunc::max {*}[lmap spread [dict values $spreads] {midpoint $spread}]]
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  foreach branch $core_branches {
+    set deficit [expr {$latest - [midpoint [dict get $spreads $branch]]}]
+    if {$deficit < $balance_step} { continue }
+    set net [dict get $branches $branch]
+    set driver [[net_driver $net] getInst]
+    lassign [inst_centre $driver] x y
+    set location [list [microns [expr {$x + 600}]] [microns $y]]
+    # Larger steps take the slower threshold voltage.
+    set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
+    if {$branch eq "free"} {
+      # Ahead of the tap buffer, which keeps driving the subtree.
+      insert_buffer -load_pins [list [get_pins [$driver getName]/A]] -buffer_cell $cell \
+        -buffer_name clk_balance_$branch -net_name clk_balance_${branch}_net -location $location
+    } else {
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $cell \
+        -buffer_name clk_balance_$branch -net_name clk_balance_${branch}_net -location $location]
+      # The branch now starts behind the new buffer.
+      dict set branches $branch [pin_net [$block findInst [get_full_name $buffer]] Y]
+    }
+    incr balance_cells
+    incr added
+  }
+  if {!$added} { break }
+  estimate_parasitics -placement
+  set spreads [branch_spreads]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Repair keeps off the trunk, which was sized and placed by hand.
+set_dont_touch [lmap inst $trunk_insts {$inst getName}]
+set_dont_touch [lmap net [list $free_net $root_net $branch_net] {$net getName}]
+
+# TREE FIGURES
+proc gate_arrivals {corner} {
+  global gates
+  set arrivals [dict create]
+  dict for {region gate} $gates {
+    dict set arrivals $region [lindex [clock_arrival "[$gate getName]/CLK" $corner] 1]
+  }
+  return $arrivals
+}
+
+proc domain_spreads {} {
+  global branches core_branches
+  set lines {}
+  set core_flops {}
+  foreach branch $core_branches {
+    lappend core_flops {*}[lindex [tree_sinks [dict get $branches $branch]] 0]
+  }
+  foreach corner {slow fast} {
+    foreach {domain flops} [list clk_core $core_flops \
+        clk_adc [lindex [tree_sinks [dict get $branches adc]] 0] \
+        clk_bb [lindex [tree_sinks [dict get $branches bb]] 0]] {
+      lassign [arrival_spread $flops $corner] least mean most
+      lappend lines [format "${domain}_insertion_${corner}_ps %.1f" $most]
+      lappend lines [format "${domain}_spread_${corner}_ps %.1f" [expr {$most - $least}]]
+    }
+  }
+  return $lines
+}
+
+proc tree_figures {} {
+  global branches core_branches
+  set lines {}
+  foreach corner {slow fast} {
+    set arrivals [gate_arrivals $corner]
+    dict for {region time} $arrivals {
+      lappend lines [format "gate_${region}_clk_${corner}_ps %.1f" $time]
+    }
+    lappend lines [format "gate_clk_spread_${corner}_ps %.1f" \
+      [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
+  }
+  foreach branch $core_branches {
+    lassign [arrival_spread [lindex [tree_sinks [dict get $branches $branch]] 0] slow] least mean most
+    lappend lines [format "branch_${branch}_slow_ps %.1f %.1f %.1f" $least $mean $most]
+  }
+  return [concat $lines [domain_spreads]]
+}
+
+puts [join $balance_lines \n]
+puts [join [tree_figures] \n]
+puts "tree_cells $tree_cells"
+puts "balance_cells $balance_cells"
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets now follow the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+set unmatched [expr {$unmatched + [read_constraints $::env(SDC_FILE)]}]
+estimate_parasitics -placement
+
+proc timing_lines {tag} {
+  set lines {}
+  foreach {corner side name} {slow max setup fast min hold} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "${tag}_${name}_wns_${corner}_ps %.1f" [expr {1e12 * [sta::worst_slack_scene $scene $side]}]]
+    lappend lines [format "${tag}_${name}_tns_${corner}_ps %.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+  }
+  return $lines
+}
+
+proc write_reports {stage} {
+  set report [file join $::report_dir $stage.timing.rpt]
+  report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
+  report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 1 >> $report
+  report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -format end -digits 1 >> $report
+  set report [file join $::report_dir $stage.clock.rpt]
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1 >> $report
+    report_clock_skew -setup -scenes $corner -digits 1 >> $report
+    report_clock_skew -hold -scenes $corner -digits 1 >> $report
+  }
+}
+
+set before_repair [timing_lines tree]
+puts [join $before_repair \n]
+write_reports cts_tree
+
+# REPAIR
+set cells_before_repair [llength [$block getInsts]]
+repair_timing -setup -setup_margin $repair_setup_margin
+set setup_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before_repair - $setup_cells}]
+detailed_placement
+set placement_faults 0
+if {[catch {check_placement -verbose -report_file_name [file join $report_dir cts.placement.rpt]} message]} {
+  puts "placement: $message"
+  set placement_faults 1
+}
+estimate_parasitics -placement
+
+# FIGURES
+set figures [concat $before_repair [timing_lines repaired] [tree_figures] [report_utilization]]
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} { continue }
+  incr cells
+  if {[string match *_SL $name]} { incr slvt }
+}
+lappend figures "cells $cells"
+lappend figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+lappend figures "tree_cells $tree_cells"
+lappend figures "balance_cells $balance_cells"
+lappend figures "repair_setup_cells $setup_cells"
+lappend figures "repair_hold_cells $hold_cells"
+lappend figures "placement_faults $placement_faults"
+lappend figures "macro_faults [check_macros]"
+lappend figures "unconnected_supply_pins [count_open_supply_pins]"
+lappend figures "constraints_matching_nothing $unmatched"
+write_figures cts $figures
+write_reports cts
+
+set misses [budget_misses $figures $clock_limits]
+foreach miss $misses {
+  puts "clock budget missed: $miss"
+}
+if {[llength $misses]} { exit 1 }
+
+write_db [file join $build_dir cts_tree.odb]

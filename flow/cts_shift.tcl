@@ -1,0 +1,140 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir clock_trunk.tcl]
+
+# The shift constraints in a session of their own, since constraints cannot be taken back within one.
+read_db [file join $build_dir cts_tree.odb]
+set ::clock_tree_built 1
+set unmatched [read_constraints $::env(SDC_SHIFT_FILE)]
+source [file join $platform_dir setRC.tcl]
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# SCAN CLOCK BRANCHES
+# clk_scan reaches every flop through one of the three root muxes. Each domain whose flops see the scan
+# clock early is delayed on its scan branch, ahead of its mux, until its midpoint meets the latest one.
+# That is usually the clk_core tree, but the long wire to the east mux can make clk_bb the latest.
+set muxes [dict create \
+  clk_core [find_inst u_core_mux.u_cell AO22*] \
+  clk_adc [find_inst u_adc_mux.u_cell AO22*] \
+  clk_bb [find_inst u_bb_mux.u_cell AO22*]]
+set domain_flops [dict create]
+dict for {domain mux} $muxes {
+  dict set domain_flops $domain [lindex [tree_sinks [pin_net $mux Y]] 0]
+}
+
+proc domain_midpoints {corner sample} {
+  global domain_flops
+  set midpoints [dict create]
+  dict for {domain flops} $domain_flops {
+    lassign [arrival_spread $flops $corner $sample] least mean most
+    dict set midpoints $domain [expr {($least + $most) / 2}]
+  }
+  return $midpoints
+}
+
+set port_box [[$block findBTerm clk_scan] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + 1000}]
+set midpoints [domain_midpoints slow 200]
+set scan_cells 0
+set latest [tcl::mathfunc::max {*}[dict values $midpoints]]
+for {set round 0} {$round < 24} {incr round} {
+  set added 0
+  foreach domain {clk_core clk_adc clk_bb} {
+    set deficit [expr {$latest - [dict get $midpoints $domain]}]
+    if {$deficit < $balance_step} { continue }
+    set mux [dict get $muxes $domain]
+    # The first buffer stands at the port and drives the long wire, the delay cells stand at the mux.
+    set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
+    if {[net_driver [pin_net $mux B1]] eq ""} {
+      set location [list [microns $port_x] [microns $port_y]]
+      set cell [lindex $tree_buffers 1]
+    } else {
+      lassign [inst_centre $mux] x y
+      set location [list [microns $x] [microns [expr {$y + 1080}]]]
+    }
+    # The core mux belongs to the trunk, which is kept from repair, so it is opened for this one edit.
+    set kept [$mux isDoNotTouch]
+    $mux setDoNotTouch 0
+    insert_buffer -load_pins [list [get_pins [$mux getName]/B1]] -buffer_cell $cell \
+      -buffer_name clk_scan_delay_$domain -net_name clk_scan_delay_${domain}_net -location $location
+    $mux setDoNotTouch $kept
+    incr scan_cells
+    incr added
+  }
+  if {!$added} { break }
+  estimate_parasitics -placement
+  set midpoints [domain_midpoints slow 200]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# FIGURES
+proc shift_spreads {} {
+  global domain_flops
+  set lines {}
+  foreach corner {slow fast} {
+    set all_least {}
+    set all_most {}
+    dict for {domain flops} $domain_flops {
+      lassign [arrival_spread $flops $corner] least mean most
+      lappend lines [format "shift_${domain}_${corner}_ps %.1f %.1f %.1f" $least $mean $most]
+      lappend all_least $least
+      lappend all_most $most
+    }
+    lappend lines [format "shift_spread_${corner}_ps %.1f" \
+      [expr {[tcl::mathfunc::max {*}$all_most] - [tcl::mathfunc::min {*}$all_least]}]]
+  }
+  return $lines
+}
+
+proc timing_lines {tag} {
+  set lines {}
+  foreach {corner side name} {slow max setup fast min hold} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "${tag}_${name}_wns_${corner}_ps %.1f" [expr {1e12 * [sta::worst_slack_scene $scene $side]}]]
+    lappend lines [format "${tag}_${name}_tns_${corner}_ps %.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+  }
+  return $lines
+}
+
+set before_repair [timing_lines shift_tree]
+puts [join $before_repair \n]
+
+# HOLD REPAIR
+# Shift paths run from flop to flop through the scan inputs, which the functional constraints do not time.
+set cells_before_repair [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
+detailed_placement
+set placement_faults 0
+if {[catch {check_placement -verbose -report_file_name [file join $report_dir cts_shift.placement.rpt]} message]} {
+  puts "placement: $message"
+  set placement_faults 1
+}
+estimate_parasitics -placement
+
+set figures [concat $before_repair [timing_lines shift_repaired] [shift_spreads]]
+lappend figures "scan_branch_cells $scan_cells"
+lappend figures "shift_hold_cells $hold_cells"
+lappend figures "placement_faults $placement_faults"
+lappend figures "shift_constraints_matching_nothing $unmatched"
+write_figures cts_shift $figures
+
+set report [file join $report_dir cts_shift.timing.rpt]
+report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $report
+report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $report
+
+set misses [budget_misses $figures $shift_limits]
+foreach miss $misses {
+  puts "clock budget missed: $miss"
+}
+if {[llength $misses]} { exit 1 }
+
+write_db [file join $build_dir cts.odb]
+write_def [file join $build_dir cts.def]

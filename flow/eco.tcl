@@ -1,0 +1,193 @@
+source [file join [file dirname [info script]] route_setup.tcl]
+
+# MODE
+# Constraints cannot be taken back within a session, so each mode's round has a session of its own.
+set mode $::env(ECO_MODE)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set constraints [dict get [list func $::env(SDC_FILE) shift $::env(SDC_SHIFT_FILE)] $mode]
+
+read_db [file join $build_dir $input.odb]
+set ::clock_tree_built 1
+set unmatched [read_constraints $constraints]
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+set block [ord::get_db_block]
+read_routed_parasitics [file join $build_dir $input.spef]
+
+# LIMITS
+# Nets held constant by case analysis are left out of the slew and load checks here, but sign-off
+# checks them (the scan enable tree). The holds are lifted while limits are counted and repaired.
+proc held_ports {} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} { lappend held $port $value }
+  }
+  return $held
+}
+
+proc limit_violations {held} {
+  foreach {port value} $held { unset_case_analysis $port }
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+    [sta::max_fanout_violation_count]}]
+  foreach {port value} $held { set_case_analysis $value $port }
+  return $count
+}
+
+set held [held_ports]
+
+# WHAT IS LEFT
+set before [report_corner_figures ${output}_before]
+set setup_short [expr {[worst_slack -corner slow -max] < $repair_setup_margin}]
+set hold_short [expr {[worst_slack -corner fast -min] < $eco_hold_margin}]
+set limits_broken [limit_violations $held]
+puts "before the $mode ECO: [join $before {, }], limit violations $limits_broken"
+
+proc instance_state {inst} {
+  set location [$inst getLocation]
+  return [list [[$inst getMaster] getName] [lindex $location 0] [lindex $location 1] [$inst getOrient]]
+}
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_added 0
+set cells_resized 0
+set nets_rerouted 0
+set router_violations 0
+set edited [expr {$setup_short || $hold_short || $limits_broken > 0}]
+
+if {$edited} {
+  # SNAPSHOT
+  remove_fillers
+  array set old_state {}
+  foreach inst [$block getInsts] {
+    set old_state([$inst getId]) [instance_state $inst]
+  }
+  array set old_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set old_nets([$net getId]) [net_signature $net]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  if {$limits_broken > 0} {
+    foreach {port value} $held { unset_case_analysis $port }
+    repair_design -slew_margin 5 -cap_margin 5
+    foreach {port value} $held { set_case_analysis $value $port }
+  }
+  if {$setup_short} {
+    repair_timing -setup -setup_margin $repair_setup_margin
+  }
+  if {$hold_short} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+
+  # PLACEMENT OF NEW AND RESIZED CELLS
+  # Every cell that kept its master and place is locked, so that legalization cannot shift cells
+  # whose wires stay.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {[info exists old_state($id)] && $old_state($id) eq [instance_state $inst] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # TOUCHED NETS
+  # A net is routed again when its pins changed or one of its cells was added, resized or moved.
+  array set touched_net {}
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {![info exists old_state($id)]} {
+      incr cells_added
+    } elseif {$old_state($id) eq [instance_state $inst]} {
+      continue
+    } elseif {[lindex $old_state($id) 0] ne [[$inst getMaster] getName]} {
+      incr cells_resized
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { set touched_net([$net getId]) $net }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set id [$net getId]
+    if {![info exists old_nets($id)] || $old_nets($id) ne [net_signature $net]} {
+      set touched_net($id) $net
+    }
+  }
+  foreach id [array names touched_net] {
+    set wire [$touched_net($id) getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr nets_rerouted
+  }
+  puts "$mode ECO: $cells_added cells added, $cells_resized resized, $nets_rerouted nets to route again"
+
+  # ROUTE
+  global_route -end_incremental
+  set drc_report [file join $report_dir $output.drc.rpt]
+  detailed_route -output_drc $drc_report -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+  set router_violations [count_markers $drc_report]
+
+  # FILL
+  filler_placement $fill_cells
+  global_connect
+}
+
+set placement_faults 0
+if {[catch {check_placement -verbose -report_file_name [file join $report_dir $output.placement.rpt]} message]} {
+  puts "placement: $message"
+  set placement_faults 1
+}
+set antenna_nets [check_antennas -report_file [file join $report_dir $output.antenna.rpt]]
+
+write_db [file join $build_dir $output.odb]
+write_def [file join $build_dir $output.def]
+
+# TIMING AFTER THE ECO
+if {$edited} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef [file join $build_dir $output.spef]
+} else {
+  file copy -force [file join $build_dir $input.spef] [file join $build_dir $output.spef]
+}
+read_routed_parasitics [file join $build_dir $output.spef]
+
+set figures [list "eco_mode $mode"]
+set figures [concat $figures [report_corner_figures $output]]
+lappend figures "eco_edited $edited"
+lappend figures "eco_cells_added $cells_added"
+lappend figures "eco_cells_resized $cells_resized"
+lappend figures "eco_nets_rerouted $nets_rerouted"
+lappend figures "limit_violations [limit_violations $held]"
+lappend figures "router_violations $router_violations"
+lappend figures "antenna_nets $antenna_nets"
+lappend figures "placement_faults $placement_faults"
+lappend figures "unconnected_supply_pins [count_open_supply_pins]"
+lappend figures "constraints_matching_nothing $unmatched"
+write_figures $output $figures
+
+if {$router_violations || $antenna_nets || $placement_faults} {
+  exit 1
+}
