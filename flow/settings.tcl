@@ -1,7 +1,10 @@
 # OUTLINE
 set target_utilization 0.56
 set aspect_ratio 1.6
-set growth_ratio [expr {1100.0 / 7800.0}]
+# Growth of the cell area from synthesis to the routed layout: scan, taps, trees, hold and repair
+# buffers. Measured on the first routed run (8,864 um2 synthesized, 58.1% of a 24,260 um2 core
+# with 3,531 um2 of macros at the end), in place of the plan's estimate of 1,100 on 7,800.
+set growth_ratio 0.19
 set core_margin 2.16
 set site_name asap7sc7p5t
 
