@@ -38,6 +38,112 @@ proc limit_violations {held} {
 
 set held [held_ports]
 
+# SCAN CLOCK BRANCHES
+# The tree stage balances the three scan branches on placement estimates, which price the long scan
+# wires to the west and east muxes well above their routed delay, so the converter and baseband flops
+# come out early. The shift round balances them again on the extracted wires, with delay cells ahead of
+# each early mux's scan input (B1). Only those cells move the branches, so the flops' offsets below
+# their mux are measured once and the cells are then sized on the arrival at the mux output.
+if {$mode eq "shift"} {
+  source [file join $flow_dir clock_trunk.tcl]
+  set muxes [dict create \
+    clk_core [find_inst u_core_mux.u_cell AO22*] \
+    clk_adc [find_inst u_adc_mux.u_cell AO22*] \
+    clk_bb [find_inst u_bb_mux.u_cell AO22*]]
+  set domain_flops [dict create]
+  dict for {domain mux} $muxes {
+    dict set domain_flops $domain [lindex [tree_sinks [pin_net $mux Y]] 0]
+  }
+}
+
+proc mux_arrival {mux corner} {
+  return [lindex [clock_arrival "[$mux getName]/Y" $corner] 1]
+}
+
+# Earliest and latest flop of each domain at each corner, in ps.
+proc scan_windows {} {
+  global domain_flops
+  set windows [dict create]
+  dict for {domain flops} $domain_flops {
+    foreach corner {slow fast} {
+      lassign [arrival_spread $flops $corner] least mean most
+      dict set windows $domain $corner [list $least $most]
+    }
+  }
+  return $windows
+}
+
+proc scan_spread_lines {windows tag} {
+  set lines {}
+  foreach corner {slow fast} {
+    set least {}
+    set most {}
+    dict for {domain window} $windows {
+      lassign [dict get $window $corner] early late
+      lappend lines [format "${tag}_${domain}_${corner}_ps %.1f %.1f" $early $late]
+      lappend least $early
+      lappend most $late
+    }
+    lappend lines [format "${tag}_spread_${corner}_ps %.1f" \
+      [expr {[tcl::mathfunc::max {*}$most] - [tcl::mathfunc::min {*}$least]}]]
+  }
+  return $lines
+}
+
+proc scan_midpoints {offsets} {
+  global muxes
+  set midpoints [dict create]
+  dict for {domain mux} $muxes {
+    lassign [dict get $offsets $domain] early late
+    dict set midpoints $domain [expr {[mux_arrival $mux slow] + ($early + $late) / 2}]
+  }
+  return $midpoints
+}
+
+proc balance_scan_branches {windows} {
+  global muxes delay_buffers balance_step
+  set offsets [dict create]
+  dict for {domain mux} $muxes {
+    lassign [dict get $windows $domain slow] early late
+    set at_mux [mux_arrival $mux slow]
+    dict set offsets $domain [list [expr {$early - $at_mux}] [expr {$late - $at_mux}]]
+  }
+  set cells 0
+  for {set round 0} {$round < 24} {incr round} {
+    set midpoints [scan_midpoints $offsets]
+    set latest [tcl::mathfunc::max {*}[dict values $midpoints]]
+    set added 0
+    dict for {domain mux} $muxes {
+      set deficit [expr {$latest - [dict get $midpoints $domain]}]
+      if {$deficit < $balance_step} { continue }
+      set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
+      lassign [inst_centre $mux] x y
+      # The core mux belongs to the trunk, which is kept from repair, so it is opened for this one edit.
+      set kept [$mux isDoNotTouch]
+      $mux setDoNotTouch 0
+      insert_buffer -load_pins [list [get_pins [$mux getName]/B1]] -buffer_cell $cell \
+        -buffer_name clk_scan_balance_$domain -net_name clk_scan_balance_${domain}_net \
+        -location [list [microns $x] [microns [expr {$y + 1080}]]]
+      $mux setDoNotTouch $kept
+      incr cells
+      incr added
+    }
+    if {!$added} { break }
+  }
+  return $cells
+}
+
+set scan_before {}
+set scan_unbalanced 0
+if {$mode eq "shift"} {
+  set scan_before [scan_windows]
+  set midpoints [dict values [dict map {domain window} $scan_before {
+    expr {[tcl::mathop::+ {*}[dict get $window slow]] / 2}
+  }]]
+  set scan_unbalanced [expr {[tcl::mathfunc::max {*}$midpoints] - [tcl::mathfunc::min {*}$midpoints] >= $balance_step}]
+  puts [join [scan_spread_lines $scan_before shift_routed_before] \n]
+}
+
 # WHAT IS LEFT
 set before [report_corner_figures ${output}_before]
 set setup_short [expr {[worst_slack -corner slow -max] < $repair_setup_margin}]
@@ -65,7 +171,8 @@ set cells_added 0
 set cells_resized 0
 set nets_rerouted 0
 set router_violations 0
-set edited [expr {$setup_short || $hold_short || $limits_broken > 0}]
+set scan_cells 0
+set edited [expr {$setup_short || $hold_short || $limits_broken > 0 || $scan_unbalanced}]
 
 if {$edited} {
   # SNAPSHOT
@@ -82,6 +189,11 @@ if {$edited} {
 
   # REPAIR
   global_route -start_incremental
+  if {$scan_unbalanced} {
+    set scan_cells [balance_scan_branches $scan_before]
+    set hold_short [expr {[worst_slack -corner fast -min] < $eco_hold_margin}]
+    puts "scan branches: $scan_cells delay cells"
+  }
   if {$limits_broken > 0} {
     foreach {port value} $held { unset_case_analysis $port }
     repair_design -slew_margin 5 -cap_margin 5
@@ -186,8 +298,17 @@ lappend figures "antenna_nets $antenna_nets"
 lappend figures "placement_faults $placement_faults"
 lappend figures "unconnected_supply_pins [count_open_supply_pins]"
 lappend figures "constraints_matching_nothing $unmatched"
+lappend figures "scan_branch_cells $scan_cells"
+set misses {}
+if {$mode eq "shift"} {
+  set figures [concat $figures [scan_spread_lines $scan_before shift_routed_before] [scan_spread_lines [scan_windows] shift]]
+  set misses [budget_misses $figures $shift_limits]
+}
 write_figures $output $figures
+foreach miss $misses {
+  puts "clock budget missed: $miss"
+}
 
-if {$router_violations || $antenna_nets || $placement_faults} {
+if {$router_violations || $antenna_nets || $placement_faults || [llength $misses]} {
   exit 1
 }

@@ -112,7 +112,7 @@ define run_eco
 	@test -f $@ || { echo "stage eco wrote no $@"; exit 1; }
 endef
 
-ECO_COMMON := flow/eco.tcl $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
+ECO_COMMON := flow/eco.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
 
 $(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/detail_route.odb $(ECO_COMMON)
 	$(call run_eco,func,detail_route,eco_func)

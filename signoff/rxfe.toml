@@ -49,6 +49,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, transparent while the launching clock is low"
+
 # POWER
 [power]
 workload = "test=workload"
