@@ -88,7 +88,9 @@
       "+test=reset_core",
       "+test=reset_bb",
       "+test=cca",
-      "+test=workload"
+      "+test=workload",
+      "+test=scan",
+      "+test=threshold"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,11 +23,12 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/rxfe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # FLOW TO PLACEMENT
 step flow make --no-print-directory ci-flow
 step equivalence make --no-print-directory equiv
+step own-checks make --no-print-directory checks-bad check-xprop check-scan check-gating check-layout
 step early signoff run signoff/rxfe.toml --early build/rxfe/detail_place.def --out build/signoff/ci_early
 
 if [ "$failed" -gt 0 ]; then

@@ -22,6 +22,8 @@ module rxfe_tb;
   localparam int FULL_SCALE_DC = 7;       // not in the vectors, every sample is (2047, 0)
 
   localparam logic [31:0] THRESHOLD_DEFAULT = 32'h0004_0000;
+  localparam int SCAN_FULL_BEATS = 20;      // beats from the input FIFO's backlog in scan mode
+  localparam int SCAN_PRIMARY_BEATS = 2;
   localparam real ADC_PERIOD = 6.25;
   localparam real BB_PERIOD = 2.50075;    // 300 ppm off 2.5 ns, so the phase against clk_adc sweeps
 
@@ -101,6 +103,7 @@ module rxfe_tb;
   // Edges are placed from real-valued schedules so that the three clocks keep drifting against one another.
   real core_period = 0.941;
   real core_pause_ns = 0.0;               // clk_core is held low this long once, then runs on
+  bit  clocks_held = 1'b0;                // the functional clocks stop high at their next rising edge
 
   initial begin
     real next_edge;
@@ -108,6 +111,7 @@ module rxfe_tb;
     forever begin
       #(next_edge - $realtime);
       clk_core = ~clk_core;
+      if (clk_core && clocks_held) wait (!clocks_held);
       next_edge += core_period / 2.0;
       if (!clk_core && core_pause_ns > 0.0) begin
         next_edge += core_pause_ns;
@@ -122,6 +126,7 @@ module rxfe_tb;
     forever begin
       #(next_edge - $realtime);
       clk_adc = ~clk_adc;
+      if (clk_adc && clocks_held) wait (!clocks_held);
       next_edge += ADC_PERIOD / 2.0;
     end
   end
@@ -132,6 +137,7 @@ module rxfe_tb;
     forever begin
       #(next_edge - $realtime);
       clk_bb = ~clk_bb;
+      if (clk_bb && clocks_held) wait (!clocks_held);
       next_edge += BB_PERIOD / 2.0;
     end
   end
@@ -143,6 +149,8 @@ module rxfe_tb;
 
   // CONVERTER DRIVER
   // Every word passes through its inverse between 0.4 ns and its settling time, which varies from 0.4 to 2.8 ns.
+  // In scan mode the capture registers run on clk_scan, so the words follow that clock.
+  wire converter_clock = scan_mode ? clk_scan : clk_adc;
   int     pattern = MIX;
   int     pattern_next = MIX;
   longint word_index = 0;
@@ -152,7 +160,7 @@ module rxfe_tb;
     logic [95:0] word;
     real settle;
     forever begin
-      @(posedge clk_adc);
+      @(posedge converter_clock);
       if (pattern_next != pattern) begin
         pattern = pattern_next;
         pattern_edge_ns = $realtime + ADC_PERIOD;
@@ -578,7 +586,7 @@ module rxfe_tb;
   logic [7:0] cca_allowed = 8'hFF;        // bits of cca_busy that may be set
   bit   cca_hold = 1'b0;                  // no set bit of cca_expected may fall
 
-  always @(posedge clk_bb) begin
+  task automatic watch_outputs();
     bb_reset_edges = rst_bb_n ? 0 : bb_reset_edges + 1;
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
     if (armed) begin
@@ -604,7 +612,10 @@ module rxfe_tb;
       end
       if (!rst_bb_n) disc_required = '{1'b1, 1'b1};
     end
-  end
+  endtask
+
+  always @(posedge clk_bb) if (!scan_mode) watch_outputs();
+  always @(posedge clk_scan) if (scan_mode) watch_outputs();
 
   // CONFIGURATION DRIVER
   task automatic send(input logic [31:0] words[$], input real pause_before_last_ns = 0.0,
@@ -1200,6 +1211,67 @@ module rxfe_tb;
       fail($sformatf("%0d full-band samples in %0d converter cycles", full_index - first_index, cycles));
   endtask
 
+  // With scan_mode at 1 and scan_en at 0, every domain runs on clk_scan through its root mux. The core then
+  // reads a word every fourth cycle against one written every cycle, so the live streams must carry on
+  // unbroken from the input FIFO's backlog until the FIFO fills and starts to drop words.
+  task automatic test_scan();
+    int full_before;
+    int primary_before;
+    start_bench();
+    run_live(1500);
+
+    // functional clocks stopped high, roots switched while clk_scan is high too
+    clocks_held = 1'b1;
+    wait (clk_core && clk_adc && clk_bb);
+    @(posedge clk_scan);
+    #1;
+    scan_mode = 1'b1;
+    full_before = live_beats[0];
+    primary_before = live_beats[1];
+    #3000;
+    $display("[%0t] scan mode: %0d full-band and %0d primary beats", $time, live_beats[0] - full_before,
+             live_beats[1] - primary_before);
+    if (live_beats[0] - full_before < SCAN_FULL_BEATS || live_beats[1] - primary_before < SCAN_PRIMARY_BEATS)
+      fail($sformatf("scan mode: %0d full-band and %0d primary beats, expected %0d and %0d",
+                     live_beats[0] - full_before, live_beats[1] - primary_before, SCAN_FULL_BEATS,
+                     SCAN_PRIMARY_BEATS));
+  endtask
+
+  // A full-scale DC input at 20 MHz feeds subchannel 0 with (2046, 0), so its output and window are known
+  // exactly: 512 and 2^24 for both tap sets. The first sum lies exactly on a rounding step and the second 32
+  // below the next one, so a small accumulation error of either sign moves the flag. Every tap is an odd
+  // multiple of 8, which flips bit 4 of the partial sum at each product, so such an error cannot cancel.
+  task automatic test_threshold();
+    int lead_taps [2] = '{504, 520};
+    logic [31:0] window = 32'h0100_0000;
+    start_bench();
+    set_pattern(FULL_SCALE_DC);
+    write_registers(16'h0010, '{32'hFFFF_FFFF});
+    set_bandwidth(0, 16'h0000);
+    wait_restart(3000);
+    cca_allowed = 8'h01;
+    foreach (lead_taps[t]) begin
+      logic [31:0] taps[$];
+      taps.push_back(32'(lead_taps[t]));
+      for (int k = 1; k < CHSEL_TAPS; k++) taps.push_back(32'd248);
+      write_registers(16'h0100, taps);
+      #4000;
+      write_registers(16'h0010, '{window - 32'd1});
+      #200;
+      cca_expected = 8'h01;
+      cca_steady = 1'b1;
+      #600;
+      cca_steady = 1'b0;
+      write_registers(16'h0010, '{window});
+      #200;
+      cca_expected = 8'h00;
+      cca_steady = 1'b1;
+      #600;
+      cca_steady = 1'b0;
+      write_registers(16'h0010, '{32'hFFFF_FFFF});
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #300000;
@@ -1236,6 +1308,8 @@ module rxfe_tb;
       "reset_bb":    test_reset_bb();
       "cca":         test_cca();
       "workload":    test_workload();
+      "scan":        test_scan();
+      "threshold":   test_threshold();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 
