@@ -145,6 +145,7 @@ clock_tree_synthesis -clk_nets [lmap net [dict values $branches] {$net getName}]
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before_tree}]
 
 # Each SRAM takes the leaf net of its own branch whose driver stands nearest its clock pin.
+set sram_buffer_count 0
 foreach entry $sram_pins {
   lassign $entry iterm branch
   lassign [inst_centre [$iterm getInst]] pin_x pin_y
@@ -163,6 +164,14 @@ foreach entry $sram_pins {
   }
   $iterm connect $best
   puts [format "%s on %s, %.1f um from its driver" [iterm_name $iterm] [$best getName] [microns $best_distance]]
+
+  # A buffer of its own beside the leaf driver carries the SRAM's clock wire, so that the long wire and
+  # the macro's pin load stay off the leaf's flops, whose clock slew they had pushed over the limit.
+  lassign [inst_centre [[net_driver $best] getInst]] x y
+  incr sram_buffer_count
+  insert_buffer -load_pins [list [sta::find_pin [iterm_name $iterm]]] -buffer_cell [lindex $tree_buffers 2] \
+    -buffer_name sram_clock_$sram_buffer_count -net_name sram_clock_${sram_buffer_count}_net \
+    -location [list [microns $x] [microns [expr {$y + 270}]]]
 }
 estimate_parasitics -placement
 
