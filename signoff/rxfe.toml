@@ -42,6 +42,42 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "asynchronous assertion, release synchronized by two flops in the core domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_adc_n"]
+to = ["u_adc_reset.stage1", "u_adc_reset.stage2"]
+reason = "asynchronous assertion, release synchronized by two flops in the converter domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_bb_n"]
+to = ["u_bb_reset.stage1", "u_bb_reset.stage2"]
+reason = "asynchronous assertion, release synchronized by two flops in the baseband domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.write_gray", "u_input_fifo.read_gray", "u_input_fifo.write_request", "u_input_fifo.write_ack", "u_input_fifo.read_request", "u_input_fifo.read_ack",
+        "u_output_fifo.write_gray", "u_output_fifo.read_gray", "u_output_fifo.write_request", "u_output_fifo.write_ack", "u_output_fifo.read_request", "u_output_fifo.read_ack",
+        "u_cfg_fifo.write_gray", "u_cfg_fifo.read_gray", "u_cfg_fifo.write_request", "u_cfg_fifo.write_ack", "u_cfg_fifo.read_request", "u_cfg_fifo.read_ack",
+        "u_energy_detect.cca_flags"]
+reason = "Gray-coded FIFO pointers, the level flush request and acknowledge of each two-clock FIFO, and the busy flags, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_fifo.storage"]
+to = ["u_cfg_fifo.rd_data"]
+reason = "configuration words are held in the baseband-side storage until the core has seen the synchronized write pointer pass them"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
