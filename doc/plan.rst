@@ -413,7 +413,8 @@ skew and about 60 ps of clock and data OCV, leaves about 775 ps. Less about
 A stage holds at most two carry-propagate additions, or one carry-save tree
 and one carry-propagate addition, and every multiplier is split over two
 stages or more. Cells are LVT by default and SLVT where a path needs it, at
-most 35% of the cells.
+most 35% of the cells. Repair after placement may also use RVT cells on paths
+with slack, which lowers leakage.
 
 Hold is met at FF with 8 ps of uncertainty, in both modes. The macros' inputs
 need 50 ps of hold at every corner, so their input registers sit a few
@@ -427,12 +428,29 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle with the long side east to west, in the
-direction of the data flow. The first estimate is 7,800 um2 of cells and
+direction of the data flow. The first estimate was 7,800 um2 of cells and
 3,530 um2 of macros (three 256x64 at 702 um2, two 128x64 at 361 um2 and three
-64x64 at 234 um2). Scan flops, taps, the clock tree and repair add about
-1,100 um2, so at 56% the core is about 22,200 um2, 188 x 118 um. The outline
-is derived again from the area measured after the first clock tree and
-repair, and frozen at RTL freeze.
+64x64 at 234 um2), with about 1,100 um2 more for scan flops, taps, the clock
+tree and repair, which gave a core of about 188 x 118 um at 56%.
+
+The outline was derived again from the first routed run. Synthesis gives
+8,864 um2 of cells, and the cells grew by 19% up to the routed layout
+(scan, taps, trees, hold buffers), so the content is 8,864 x 1.19 + 3,531 =
+14,079 um2 and the core at 56% is 25,141 um2. The height steps by 2.16 um,
+which is a whole number of rows (0.27 um) and of the macros' 48 nm pin grid,
+so that every macro sits on that grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline at RTL freeze
+     - Value
+   * - Core
+     - 200.448 x 125.280 um, 25,112 um2, 1.60:1
+   * - Die
+     - 204.768 x 129.600 um, 26,538 um2 (2.16 um margin)
+   * - Expected utilization
+     - 56.1%
 
 * West: the ``adc_data`` pins in the middle of the edge with ``clk_adc`` among
   them, the capture registers beside them and the two input FIFO macros just
@@ -464,3 +482,10 @@ after the floorplan and stitched by location after global placement into 16
 chains whose lengths differ by at most one. A chain that passes from one
 clock tree to another gets a lockup latch. No chain ends on a synchronizer's
 first stage. The clock gates' test enable is ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen, with the outline above. A later change in ``rtl/`` needs a
+reason from a report, a review or a failing test, and is recorded in
+``runs/``. Coverage runs in continuous integration from the freeze on.
