@@ -1,5 +1,4 @@
 TOP := rxfe
-BUILD_CACHE ?= /var/cache/rxfe/build
 BUILD_DIR ?= build/$(TOP)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -35,10 +34,11 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
 
 # BUILD FOLDER
-# build/ is a link into the cache, so that results outlive the work tree.
+# A checkout builds into a plain build/ folder. A working copy that should keep its results beyond the
+# work tree gets build/ as a link into a cache folder, made by hand, so that a clean checkout always
+# starts empty.
 build:
-	mkdir -p $(BUILD_CACHE)
-	ln -sfn $(BUILD_CACHE) build
+	mkdir -p build
 
 $(BUILD_DIR)/logs: | build
 	mkdir -p $@
