@@ -57,12 +57,14 @@ $(BUILD_DIR)/reports/shift_check.figures: $(BUILD_DIR)/scan_stitch.odb $(SDC_SHI
 	@echo "stage shift_check"
 	@$(PNR_TOOL) flow/shift_check.tcl > $(BUILD_DIR)/logs/shift_check.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/shift_check.log; exit 1; }
 
-# PICTURE
+# PICTURES
+# The supply mesh is left out of the DEF that is drawn, because its straps hide the cells.
 picture: $(BUILD_DIR)/detail_place.png
 
-$(BUILD_DIR)/detail_place.png: $(BUILD_DIR)/detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/detail_place.def PICTURE_PNG=$@ \
-	  $(PICTURE_VIEWER) -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(BUILD_DIR)/$*.def > $(BUILD_DIR)/$*_cells.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$*_cells.def PICTURE_PNG=$@ \
+	  $(PICTURE_VIEWER) -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture_$*.log 2>&1
 	@test -f $@
 
 # CHECKS

@@ -9,4 +9,4 @@ foreach macro {fakeregfile_64x64 fakeram7_128x64 fakeram_256x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+save_image -resolution 0.2 $::env(PICTURE_PNG)
