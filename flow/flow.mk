@@ -159,13 +159,15 @@ $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb flow/views.tcl $(ROUTE_COMMON) 
 # Every check-* target of the project runs after it, and any failure fails the target. The sign-off
 # run stays on a line of its own without $(MAKE), so that make -n does not start it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# For example --record, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
 PROJECT_CHECKS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 
 signoff: $(BUILD_DIR)/final.gds
 	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff judges build/$(TOP), not $(BUILD_DIR)"; exit 1; }
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	@for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
