@@ -44,3 +44,12 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - not run
      - 55.8% of a 197.9 x 123.7 um core
      - ``02_first_placement.rst``
+   * - route-1
+     - GDS and whole sign-off
+     - +38.9
+     - 0
+     - +10.0
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,479 um2, 58.1%
+     - ``03_first_signoff.rst``
