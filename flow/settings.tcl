@@ -37,7 +37,10 @@ set scan_exclude {*u_core_reset.* *u_adc_reset.* *u_bb_reset.*}
 set lockup_cell DLLx1_ASAP7_75t_L
 
 # POWER GRID
-set mesh_pitch 21.6
+# The mesh straps alternate between the nets at half the pitch. The offset is from the core edge to
+# the first strap's centre.
+set mesh_pitch 10.8
+set mesh_offset 1.4
 set mesh_width 1.6
 set via_strap_width 0.544
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
