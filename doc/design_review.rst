@@ -29,7 +29,7 @@ First round
        each gate enable.
      - Bench: non-default thresholds and taps, core reset mid-traffic, defaults
        read back. Four-state run from power-up.
-     - see Status
+     - passes: config run reads defaults back after a core reset; check-xprop finds no unknown output
    * - L2
      - high
      - A 1 ns core reset clears the read pointer in less than one converter
@@ -37,7 +37,7 @@ First round
      - Reset handshake on every two-clock FIFO (interface, section Resets).
      - Bench: resets of 1, 3 and 10 ns at several phases, sequence checked
        against the model.
-     - see Status
+     - passes: reset_adc, reset_core and reset_bb runs
    * - L3
      - high
      - A reset of one side in the middle of a configuration packet makes a
@@ -46,7 +46,7 @@ First round
        packet. After a core reset the receiver discards the rest of the packet.
      - Bench: reset of each side at each word position, then a bandwidth packet
        that must apply.
-     - see Status
+     - passes: reset_core and reset_bb runs
    * - L4
      - high
      - After a core reset the delay-line RAM keeps old powers, so the moving sum
@@ -54,7 +54,7 @@ First round
      - Fill counter per macro. While it fills the oldest power reads as zero.
        Sums are zeroed at the restart.
      - Bench: tone, core reset, silence, at 160, 20 and 160 MHz. Four-state run.
-     - see Status
+     - passes: cca run and check-xprop
    * - L5
      - medium
      - A replay after a bandwidth change or a converter reset streams samples of
@@ -62,7 +62,7 @@ First round
      - A break starts a new record that keeps its own code. A replay returns only
        the current record.
      - Bench: 80 MHz, change to 160 MHz, replay 5 us later.
-     - see Status
+     - passes: replay run
    * - O1
      - high
      - A replay at 160 MHz fills the output FIFO in about 110 ns and live beats are
@@ -71,7 +71,7 @@ First round
        register per live stream.
      - Bench at 160 and 20 MHz, replay mid-stream with ``out_ready`` at 1: no live
        ``disc``, replay ends within about 3.5 us.
-     - see Status
+     - passes: replay run (3.2 us for 256 words)
    * - O2
      - medium
      - A gate opened only on the subchannel strobe gives one edge per sample, but
@@ -79,14 +79,14 @@ First round
      - The energy gate stays open until the access sequence ends.
      - Bench: eight tones at 160 MHz, every flag against the model, on RTL and
        netlist.
-     - see Status
+     - passes on the RTL and on the synthesized and final netlists (cca run, gatesim)
    * - O3
      - medium
      - A second replay soon after a first streams old samples, a silent hole and
        new samples with no flag.
      - The end of a replay is a break.
      - Bench at 20 MHz: replay, wait 20 us, replay again.
-     - see Status
+     - passes: replay run
    * - O4
      - medium
      - A long HB2 for full 160 MHz edge rejection puts the flag latency over
@@ -94,28 +94,28 @@ First round
      - HB1 and HB2 together are capped at 300 ns of group delay. The plan states
        the edge rejection that gives.
      - Bench: ``cca_latency_ns`` at the worst bandwidth.
-     - see Status
+     - passes: 3,309 ns at the worst bandwidth
    * - B1
      - high
      - Trunk, gate, subtree and scan mux add to about 373 ps with the late
        derate, over the 350 ps insertion limit.
      - Insertion split as mux 45, trunk 100, gate 35, subtree 150 ps.
      - Latency script after the clock tree at SS with derates.
-     - not run
+     - passes: 293.5 ps at SS with derates (route-2, check-clocks)
    * - B2
      - high
      - Three 24-bit carry-propagate additions take about 975 ps at SS in LVT.
      - About 670 ps of logic a stage: two carry-propagate additions, or one
        carry-save tree and one addition.
      - Trial synthesis and placement at SS, worst path per unit, SLVT share.
-     - see Status
+     - passes: WNS -10.1 ps placed, +33.6 ps routed, SLVT 5.4% (route-2)
    * - B3
      - medium
      - In shift mode the scan clock reaches core flops through the trunk about
        140 ps later than converter-side flops.
      - The scan clock's branches to the three root muxes are balanced.
      - Skew script in shift at SS and FF.
-     - not run
+     - passes: shift skew 18.4 ps at SS, 31.2 ps at FF (route-2)
    * - B4
      - medium
      - An outline sized at 56% from synthesized area ends near 61% once scan,
@@ -123,7 +123,7 @@ First round
      - The outline is derived from the area after the first clock tree and
        repair, and frozen at RTL freeze.
      - Floorplan check in CI; utilization after the tree and after routing.
-     - see Status
+     - passes: 56.2% on the routed layout of the re-derived outline (route-2)
    * - B5
      - medium
      - With the history macros and most logic east of centre, the east half is
@@ -144,7 +144,7 @@ Second round
      - Failing case
      - Fix
      - Test or run
-     - Status
+     - passes: 56.4% west, 56.0% east on the routed layout (route-2)
    * - R1
      - high
      - A side enters reset and clears its pointer while its flush request is
@@ -155,14 +155,14 @@ Second round
        the peer clears its own pointer and stops before acknowledging.
      - Bench: resets of each side at several phases, sequence checked, no
        replay beat without a command.
-     - see Status
+     - passes: reset_adc, reset_core and reset_bb runs
    * - R2
      - high
      - The window sum is never cleared at a restart, so energy from before a
        bandwidth change stays in it for good and the flag sticks.
      - All sums are zeroed in the same cycle as the fill counters restart.
      - Bench: busy channel, bandwidth change, silence. The flag must fall.
-     - see Status
+     - passes: cca run
    * - R3
      - high
      - A primary-channel change restarts the energy windows, although the
@@ -172,14 +172,14 @@ Second round
        a bandwidth change the active subchannels read busy until their windows
        are full.
      - Bench: primary change during a busy signal. The flag must not drop.
-     - see Status
+     - passes: cca run
    * - R4
      - medium
      - A replay with no stored samples sends no beat, so a baseband that waits for
        the end of replay hangs.
      - An empty replay sends one beat with ``replay_end`` and ``empty`` set.
      - Bench: replay right after a break, and two replays back to back.
-     - see Status
+     - passes: replay run
    * - R5
      - medium
      - After a break the packer pairs an old sample with a new one, and the
@@ -187,9 +187,11 @@ Second round
      - At a break the incomplete pair and the incomplete history word are
        discarded.
      - Bench: converter reset after an odd number of words, then replay.
-     - see Status
+     - passes: reset_adc run
 
 Status
 ------
 
-Status is filled in from the runs recorded in ``runs/``.
+The testbench statuses are from the nine runs on the RTL (all pass) and on
+the synthesized netlist, and from the project's own checks. Layout figures
+are in ``runs/``.

@@ -469,8 +469,11 @@ Macros are placed flush with the core edge, in N or FN orientation only,
 because their pins are on the left edge on M4, and the pin side faces the
 logic it serves. Channels of at least 10 um stay at pin sides, with soft
 blockages in their mouths. Signals route on M1 to M7. The grid has M1 and M2
-rails, M5 and M6 straps, short M7 straps for the via stacks, and M8 and M9
-meshes that carry the block's power pins. The static drop limit is 2% per
+rails, M5 and M6 straps at 5.4 um, M7 straps for the via stacks under the
+mesh, and M8 and M9 meshes that carry the block's power pins (19 M9 pin
+shapes per net). The mesh alternates the nets every 5.4 um, and its upright
+straps fill the core width so that both side edges, where the FIFO register
+files sit, have a strap of each net within 7 um. The static drop limit is 2% per
 rail, with 1.5 mW per 256x64 macro, 1.0 mW per 128x64 and 0.8 mW per 64x64,
 which are estimates because the SRAM models are abstract.
 

@@ -53,3 +53,12 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,479 um2, 58.1%
      - ``03_first_signoff.rst``
+   * - route-2
+     - GDS and whole sign-off, SIGNOFF OPEN
+     - +33.6
+     - 0
+     - +10.1
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,508 um2, 56.2%
+     - ``04_signoff_open.rst``
