@@ -91,9 +91,15 @@ check-xprop: | $(CHECK_DIR)
 	@$(call run_xprop,$(XPROP_SOURCES),)
 
 # The bad case swaps in an energy detector whose flags have lost their reset.
-XPROP_BAD_SOURCES = $(filter-out rtl/energy_detect.sv,$(XPROP_SOURCES)) $(CASES)/xprop_bad/energy_detect.sv
+XPROP_BAD_SOURCES = $(filter-out rtl/energy_detect.sv,$(XPROP_SOURCES)) $(CHECK_DIR)/xprop_bad/energy_detect.sv
 
-check-xprop-bad: | $(CHECK_DIR)
+# The bad case is the energy detector with the reset of its flags taken out, patched into a copy.
+$(CHECK_DIR)/xprop_bad/energy_detect.sv: rtl/energy_detect.sv $(CASES)/xprop_bad/energy_detect.patch | $(CHECK_DIR)
+	@mkdir -p $(dir $@)
+	@cp rtl/energy_detect.sv $@
+	@patch --quiet $@ $(CASES)/xprop_bad/energy_detect.patch
+
+check-xprop-bad: $(CHECK_DIR)/xprop_bad/energy_detect.sv | $(CHECK_DIR)
 	$(call expect_failure,check_xprop,$(call run_xprop,$(XPROP_BAD_SOURCES),_bad_run),MISS)
 
 # SCAN SHIFT
