@@ -452,6 +452,14 @@ so that every macro sits on that grid.
    * - Expected utilization
      - 56.1%
 
+From the freeze on, the outline is a fixed setting of the floorplan stage
+(``core_width``, ``core_height`` and ``core_margin`` in the flow settings), and
+no longer follows the netlist. The stage prints the utilization it expects on
+that outline (synthesized cells grown by 19%, plus the macros) and stops when
+it lies more than 2 points from 56%, which is the final layout's window. A
+netlist that stops there needs a new outline decision, recorded in ``runs/``.
+The floorplan check holds the placed die and core to the sizes above.
+
 * West: the ``adc_data`` pins in the middle of the edge with ``clk_adc`` among
   them, the capture registers beside them and the two input FIFO macros just
   inside.

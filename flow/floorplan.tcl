@@ -23,45 +23,42 @@ foreach inst [$block getInsts] {
 }
 set growth [expr {$cell_area * $growth_ratio}]
 set content [expr {$cell_area + $growth + $macro_area}]
-set core_goal [expr {$content / $target_utilization}]
 
-# Height in whole rows and width in whole sites.
+# FIXED OUTLINE
+# The outline is frozen, so a netlist that no longer fits stops here instead of moving the die.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} { break }
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-
-# The macros' pins lie on the 48 nm M4 track grid, so a macro's y must be a multiple of it or the
-# router finds no access to its pins. The height steps by whole rows that are also whole tracks, so
-# that the north macros stay flush with the edge and on the grid.
-set pin_grid 0.048
-proc common_step {a b} {
-  set a_nm [expr {round($a * 1000)}]
-  set b_nm [expr {round($b * 1000)}]
-  set x $a_nm
-  set y $b_nm
-  while {$y != 0} {
-    set t [expr {$x % $y}]
-    set x $y
-    set y $t
-  }
-  return [expr {$a_nm / $x * $b_nm / 1000.0}]
-}
-set height_step [common_step $row_height $pin_grid]
-set core_height [expr {round(sqrt($core_goal / $aspect_ratio) / $height_step) * $height_step}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
 set core_area [expr {$core_width * $core_height}]
+set expected_utilization [expr {100 * $content / $core_area}]
 
 puts "OUTLINE"
 puts [format "  standard cells      %6d cells  %9.1f um2" $cell_count $cell_area]
 puts [format "  growth at %.3f      %9.1f um2  (scan, taps, clock tree, repair)" $growth_ratio $growth]
 puts [format "  macros                           %9.1f um2" $macro_area]
 puts [format "  content                          %9.1f um2" $content]
-puts [format "  core at %.0f%%                      %9.1f um2" [expr {100 * $target_utilization}] $core_goal]
-puts [format "  core %.3f x %.3f um = %.1f um2, %.2f:1, utilization %.1f%%" \
-  $core_width $core_height $core_area [expr {$core_width / $core_height}] [expr {100 * $content / $core_area}]]
+puts [format "  core %.3f x %.3f um = %.1f um2, %.2f:1, expected utilization %.1f%%" \
+  $core_width $core_height $core_area [expr {$core_width / $core_height}] $expected_utilization]
+
+if {abs($expected_utilization - 100 * $target_utilization) > 100 * $utilization_tolerance} {
+  puts [format "Error: expected utilization %.1f%% is outside %.0f%% +/- %.0f points on the fixed outline" \
+    $expected_utilization [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+  exit 1
+}
+
+# The core height is a whole number of rows and of the macros' 48 nm pin grid, and the width a
+# whole number of sites, so that every macro sits on that grid.
+set pin_grid 0.048
+foreach {size step} [list $core_height $row_height $core_height $pin_grid $core_width $site_width] {
+  set steps [expr {$size / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    puts "Error: outline size $size um is not a whole number of $step um steps"
+    exit 1
+  }
+}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,6 +1,10 @@
 # OUTLINE
+# Fixed at RTL freeze. The floorplan stops when the netlist's expected utilization leaves the target
+# by more than the tolerance, which is the final layout's window.
+set core_width 200.448
+set core_height 125.280
 set target_utilization 0.56
-set aspect_ratio 1.6
+set utilization_tolerance 0.02
 # Growth of the cell area from synthesis to the routed layout: scan, taps, trees, hold and repair
 # buffers. Measured on the first routed run (8,864 um2 synthesized, 58.1% of a 24,260 um2 core
 # with 3,531 um2 of macros at the end), in place of the plan's estimate of 1,100 on 7,800.

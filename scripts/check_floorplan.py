@@ -11,6 +11,9 @@ import sys
 UTILIZATION_WINDOW = (52.0, 57.0)
 # Each half within 10 points of the target, about the spread that the macro rows leave the placer.
 HALF_WINDOW = (46.0, 66.0)
+# Outline frozen at RTL freeze, in um
+DIE_SIZE = (204.768, 129.600)
+CORE_SIZE = (200.448, 125.280)
 MIN_CHANNEL = 10.0
 EDGE_TOLERANCE = 0.01
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -120,9 +123,12 @@ def check_layout(layout, sizes, settings):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     middle = (core[0] + core[2]) / 2
     half_area = core_area / 2
-    report("core_um", f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f}", True)
-    aspect = (core[2] - core[0]) / (core[3] - core[1])
-    report("aspect_ratio", f"{aspect:.3f}", abs(aspect - float(settings["aspect_ratio"])) < 0.02)
+    die_size = (die[2] - die[0], die[3] - die[1])
+    core_size = (core[2] - core[0], core[3] - core[1])
+    report("die_um", f"{die_size[0]:.3f} x {die_size[1]:.3f}",
+           all(abs(a - b) <= EDGE_TOLERANCE for a, b in zip(die_size, DIE_SIZE)), f"fixed {DIE_SIZE}")
+    report("core_um", f"{core_size[0]:.3f} x {core_size[1]:.3f}",
+           all(abs(a - b) <= EDGE_TOLERANCE for a, b in zip(core_size, CORE_SIZE)), f"fixed {CORE_SIZE}")
 
     # UTILIZATION
     total = west = east = 0.0

@@ -71,3 +71,8 @@ min = 640
 [[goal]]
 figure = "bench_cca_latency_ns"
 max = 4000
+
+# Outline fixed at RTL freeze: die 204.768 x 129.600 um (core 200.448 x 125.280 um, 1.6:1)
+[[goal]]
+figure = "die_area_um2"
+max = 26538
