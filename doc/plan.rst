@@ -402,7 +402,14 @@ the gate's setup and OCV. The enable register is placed beside its gate.
 bus is timed against the forwarded clock at the pin, with a hold margin of
 0.4 ns less the capture registers' clock latency. In ``shift`` the scan clock
 reaches every flop through the three root muxes, and its branches to them are
-balanced so that shift skew stays within 80 ps at SS and FF.
+balanced so that shift skew stays within 80 ps at SS and FF. The 350 ps
+insertion limit holds for ``clk_scan`` as well. The core mux stands beside
+the ``clk_scan`` pin and takes it without a buffer, as it takes
+``clk_core``, so the scan clock's insertion is that of the core tree. One
+large buffer at the pin drives each long wire to the west and east muxes, and
+delay cells at those muxes bring their branches up to the core's. These nets
+are kept from timing repair, which would otherwise buffer them as data nets,
+because ``clk_scan`` is no clock in the functional constraints.
 
 Timing plan
 -----------

@@ -147,6 +147,35 @@ proc move_load {iterm net} {
   $iterm connect $net
 }
 
+# SCAN CLOCK BRANCHES
+# The nets from clk_scan to the root muxes are kept from repair, so each edit opens them and the mux,
+# inserts the cell ahead of the mux's scan input and keeps the new net and cell as well.
+proc insert_scan_cell {mux cell name location} {
+  set input [$mux findITerm B1]
+  set net [$input getNet]
+  set kept_mux [$mux isDoNotTouch]
+  $mux setDoNotTouch 0
+  $net setDoNotTouch 0
+  insert_buffer -load_pins [list [iterm_name $input]] -buffer_cell $cell \
+    -buffer_name $name -net_name ${name}_net -location $location
+  $mux setDoNotTouch $kept_mux
+  keep_scan_branch $mux
+}
+
+proc keep_scan_branch {mux} {
+  set net [pin_net $mux B1]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    $net setDoNotTouch 1
+    set driver [net_driver $net]
+    if {$driver eq ""} { return }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} { error "scan clock branch of [$mux getName] passes [$inst getName]" }
+    $inst setDoNotTouch 1
+    set net [pin_net $inst A]
+  }
+  error "scan clock branch of [$mux getName] is longer than 32 cells"
+}
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

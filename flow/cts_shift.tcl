@@ -37,11 +37,21 @@ proc domain_midpoints {corner sample} {
   return $midpoints
 }
 
+# The core mux stands beside the clk_scan pin and takes it directly, as it takes clk_core. A strong buffer
+# at the pin drives each of the long wires to the west and east muxes, so that they neither load nor
+# slow the core branch, whose tree sets the scan clock's insertion delay.
 set port_box [[$block findBTerm clk_scan] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMax] + 1000}]
+keep_scan_branch [dict get $muxes clk_core]
+foreach domain {clk_adc clk_bb} {
+  insert_scan_cell [dict get $muxes $domain] $scan_branch_buffer clk_scan_branch_$domain \
+    [list [microns $port_x] [microns $port_y]]
+}
+estimate_parasitics -placement
+
 set midpoints [domain_midpoints slow 200]
-set scan_cells 0
+set scan_cells 2
 set latest [tcl::mathfunc::max {*}[dict values $midpoints]]
 for {set round 0} {$round < 24} {incr round} {
   set added 0
@@ -49,21 +59,9 @@ for {set round 0} {$round < 24} {incr round} {
     set deficit [expr {$latest - [dict get $midpoints $domain]}]
     if {$deficit < $balance_step} { continue }
     set mux [dict get $muxes $domain]
-    # The first buffer stands at the port and drives the long wire, the delay cells stand at the mux.
     set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
-    if {[net_driver [pin_net $mux B1]] eq ""} {
-      set location [list [microns $port_x] [microns $port_y]]
-      set cell [lindex $tree_buffers 1]
-    } else {
-      lassign [inst_centre $mux] x y
-      set location [list [microns $x] [microns [expr {$y + 1080}]]]
-    }
-    # The core mux belongs to the trunk, which is kept from repair, so it is opened for this one edit.
-    set kept [$mux isDoNotTouch]
-    $mux setDoNotTouch 0
-    insert_buffer -load_pins [list [get_pins [$mux getName]/B1]] -buffer_cell $cell \
-      -buffer_name clk_scan_delay_$domain -net_name clk_scan_delay_${domain}_net -location $location
-    $mux setDoNotTouch $kept
+    lassign [inst_centre $mux] x y
+    insert_scan_cell $mux $cell clk_scan_delay_$domain [list [microns $x] [microns [expr {$y + 1080}]]]
     incr scan_cells
     incr added
   }
@@ -89,6 +87,7 @@ proc shift_spreads {} {
     }
     lappend lines [format "shift_spread_${corner}_ps %.1f" \
       [expr {[tcl::mathfunc::max {*}$all_most] - [tcl::mathfunc::min {*}$all_least]}]]
+    lappend lines [format "shift_insertion_${corner}_ps %.1f" [tcl::mathfunc::max {*}$all_most]]
   }
   return $lines
 }

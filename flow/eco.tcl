@@ -86,6 +86,7 @@ proc scan_spread_lines {windows tag} {
     }
     lappend lines [format "${tag}_spread_${corner}_ps %.1f" \
       [expr {[tcl::mathfunc::max {*}$most] - [tcl::mathfunc::min {*}$least]}]]
+    lappend lines [format "${tag}_insertion_${corner}_ps %.1f" [tcl::mathfunc::max {*}$most]]
   }
   return $lines
 }
@@ -118,13 +119,7 @@ proc balance_scan_branches {windows} {
       if {$deficit < $balance_step} { continue }
       set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
       lassign [inst_centre $mux] x y
-      # The core mux belongs to the trunk, which is kept from repair, so it is opened for this one edit.
-      set kept [$mux isDoNotTouch]
-      $mux setDoNotTouch 0
-      insert_buffer -load_pins [list [get_pins [$mux getName]/B1]] -buffer_cell $cell \
-        -buffer_name clk_scan_balance_$domain -net_name clk_scan_balance_${domain}_net \
-        -location [list [microns $x] [microns [expr {$y + 1080}]]]
-      $mux setDoNotTouch $kept
+      insert_scan_cell $mux $cell clk_scan_balance_$domain [list [microns $x] [microns [expr {$y + 1080}]]]
       incr cells
       incr added
     }

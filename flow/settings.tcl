@@ -63,7 +63,10 @@ set clock_limits {
   gate_clk_spread_slow_ps 20 gate_clk_spread_fast_ps 20
   clk_core_insertion_slow_ps 350 clk_core_spread_slow_ps 80 clk_core_spread_fast_ps 80
 }
-set shift_limits {shift_spread_slow_ps 80 shift_spread_fast_ps 80}
+set shift_limits {
+  shift_spread_slow_ps 80 shift_spread_fast_ps 80 shift_insertion_slow_ps 350 shift_insertion_fast_ps 350
+}
+set scan_branch_buffer BUFx12f_ASAP7_75t_L
 set balance_step 8
 set hold_margin 10
 set repair_setup_margin 5

@@ -54,11 +54,8 @@ def judge_run(run, mode, corner):
         figures = run["domains"][domain]
         insertion = figures["latest"]
         skew = figures["latest"] - figures["earliest"]
-        if mode == "func":
-            report(f"{label} {domain} insertion_ps", f"{insertion:.1f}", insertion <= INSERTION_LIMIT_PS,
-                   f"limit {INSERTION_LIMIT_PS:.0f}, {figures['count']} flops")
-        else:
-            print(f"info {label} {domain} insertion_ps: {insertion:.1f}, {figures['count']} flops")
+        report(f"{label} {domain} insertion_ps", f"{insertion:.1f}", insertion <= INSERTION_LIMIT_PS,
+               f"limit {INSERTION_LIMIT_PS:.0f}, {figures['count']} flops")
         report(f"{label} {domain} skew_ps", f"{skew:.1f}", skew <= SKEW_LIMIT_PS,
                f"limit {SKEW_LIMIT_PS:.0f}, earliest {figures['early_pin']}, latest {figures['late_pin']}")
     unexpected = sorted(set(run["domains"]) - set(expected))
