@@ -24,14 +24,22 @@ cts: $(BUILD_DIR)/cts.odb
 place: detail_place picture
 
 # STAGES
-$(BUILD_DIR)/floorplan.odb: $(NETLIST) $(SDC_FILE)
-$(BUILD_DIR)/scan_swap.odb: $(BUILD_DIR)/floorplan.odb
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/scan_swap.odb
-$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb
-$(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/global_place.odb
-$(BUILD_DIR)/detail_place.odb: $(BUILD_DIR)/scan_stitch.odb
+# A stage depends on a stamp of its inputs' content, which the stamp macro rewrites only when that
+# content or a tool version changes. A stage is thus redone for a changed input, not a newer date.
+define stage_inputs
+$(BUILD_DIR)/stamps/$(1).stamp: $(2) FORCE
+	@mkdir -p $(BUILD_DIR)/stamps
+	$$(call stamp,$(2))
+endef
 
-$(BUILD_DIR)/%.odb: flow/%.tcl $(FLOW_COMMON)
+$(eval $(call stage_inputs,floorplan,$(NETLIST) $(SDC_FILE) flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,scan_swap,$(BUILD_DIR)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,pdn,$(BUILD_DIR)/scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,global_place,$(BUILD_DIR)/pdn.odb flow/global_place.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,scan_stitch,$(BUILD_DIR)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,detail_place,$(BUILD_DIR)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)))
+
+$(BUILD_DIR)/%.odb: $(BUILD_DIR)/stamps/%.stamp
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo "stage $*"
 	@$(PNR_TOOL) flow/$*.tcl > $(BUILD_DIR)/logs/$*.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/$*.log; exit 1; }
@@ -47,13 +55,17 @@ define run_script
 	@test -f $@ || { echo "stage $(1) wrote no $@"; exit 1; }
 endef
 
-$(BUILD_DIR)/cts_tree.odb: $(BUILD_DIR)/detail_place.odb flow/cts.tcl flow/clock_trunk.tcl $(SDC_FILE) $(FLOW_COMMON)
+$(eval $(call stage_inputs,cts_tree,$(BUILD_DIR)/detail_place.odb flow/cts.tcl flow/clock_trunk.tcl $(SDC_FILE) $(FLOW_COMMON)))
+$(eval $(call stage_inputs,cts,$(BUILD_DIR)/cts_tree.odb flow/cts_shift.tcl flow/clock_trunk.tcl $(SDC_SHIFT_FILE) $(FLOW_COMMON)))
+$(eval $(call stage_inputs,shift_check,$(BUILD_DIR)/scan_stitch.odb $(SDC_SHIFT_FILE) flow/shift_check.tcl $(FLOW_COMMON)))
+
+$(BUILD_DIR)/cts_tree.odb: $(BUILD_DIR)/stamps/cts_tree.stamp
 	$(call run_script,cts)
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts_tree.odb flow/cts_shift.tcl flow/clock_trunk.tcl $(SDC_SHIFT_FILE) $(FLOW_COMMON)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/stamps/cts.stamp
 	$(call run_script,cts_shift)
 
-$(BUILD_DIR)/reports/shift_check.figures: $(BUILD_DIR)/scan_stitch.odb $(SDC_SHIFT_FILE) flow/shift_check.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/reports/shift_check.figures: $(BUILD_DIR)/stamps/shift_check.stamp
 	@echo "stage shift_check"
 	@$(PNR_TOOL) flow/shift_check.tcl > $(BUILD_DIR)/logs/shift_check.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/shift_check.log; exit 1; }
 
@@ -100,8 +112,8 @@ eco: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.stamp
 
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(ROUTE_COMMON)
-$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(ROUTE_COMMON)
+$(eval $(call stage_inputs,global_route,$(BUILD_DIR)/cts.odb flow/global_route.tcl $(ROUTE_COMMON)))
+$(eval $(call stage_inputs,detail_route,$(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(ROUTE_COMMON)))
 
 # ECO
 # A round in each mode, each in a session of its own: functional, then shift, then functional again,
@@ -116,13 +128,17 @@ endef
 
 ECO_COMMON := flow/eco.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
 
-$(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/detail_route.odb $(ECO_COMMON)
+$(eval $(call stage_inputs,eco_func,$(BUILD_DIR)/detail_route.odb $(ECO_COMMON)))
+$(eval $(call stage_inputs,eco_shift,$(BUILD_DIR)/eco_func.odb $(ECO_COMMON)))
+$(eval $(call stage_inputs,final,$(BUILD_DIR)/eco_shift.odb $(ECO_COMMON)))
+
+$(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/stamps/eco_func.stamp
 	$(call run_eco,func,detail_route,eco_func)
 
-$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_func.odb $(ECO_COMMON)
+$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/stamps/eco_shift.stamp
 	$(call run_eco,shift,eco_func,eco_shift)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco_shift.odb $(ECO_COMMON)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/final.stamp
 	$(call run_eco,func,eco_shift,final)
 
 # GDS
