@@ -101,7 +101,7 @@ ci-flow: synth
 	$(MAKE) check-floorplan
 
 # ROUTING TO GDS
-.PHONY: global_route detail_route route eco gds views signoff
+.PHONY: global_route detail_route route eco gds views signoff timing-paths
 
 ROUTE_COMMON := $(FLOW_COMMON) flow/route_setup.tcl
 
@@ -140,6 +140,20 @@ $(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/stamps/eco_shift.stamp
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/final.stamp
 	$(call run_eco,func,eco_shift,final)
+
+# WORST PATHS
+# The five worst setup paths at SS and hold paths at FF of each mode, one session each, and the hold
+# buffers by cause, for the run records.
+PATH_RUNS := func_SS func_FF shift_SS shift_FF
+
+timing-paths: $(BUILD_DIR)/final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	@for run in $(PATH_RUNS); do \
+	  echo "worst paths $$run"; \
+	  PATHS_MODE=$${run%_*} PATHS_CORNER=$${run#*_} PATHS_DB=$(BUILD_DIR)/final.odb \
+	  PATHS_RESULT=$(BUILD_DIR)/reports/paths_$$run.txt $(PNR_TOOL) scripts/timing_paths.tcl \
+	    > $(BUILD_DIR)/logs/paths_$$run.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/paths_$$run.log; exit 1; }; \
+	done
 
 # GDS
 # The macros have no layout in the kit and stay empty cells.
