@@ -216,6 +216,54 @@ proc arrival_spread {iterms corner {sample 0}} {
   return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
 }
 
+# SCAN DOMAINS
+# The three root muxes, and the flops below each, through which clk_scan reaches every flop.
+proc scan_muxes {} {
+  return [dict create \
+    clk_core [find_inst u_core_mux.u_cell AO22*] \
+    clk_adc [find_inst u_adc_mux.u_cell AO22*] \
+    clk_bb [find_inst u_bb_mux.u_cell AO22*]]
+}
+
+proc scan_domain_flops {muxes} {
+  set domain_flops [dict create]
+  dict for {domain mux} $muxes {
+    dict set domain_flops $domain [lindex [tree_sinks [pin_net $mux Y]] 0]
+  }
+  return $domain_flops
+}
+
+# Earliest and latest flop of each domain at each corner, in ps.
+proc scan_windows {} {
+  global domain_flops
+  set windows [dict create]
+  dict for {domain flops} $domain_flops {
+    foreach corner {slow fast} {
+      lassign [arrival_spread $flops $corner] least mean most
+      dict set windows $domain $corner [list $least $most]
+    }
+  }
+  return $windows
+}
+
+proc scan_spread_lines {windows tag} {
+  set lines {}
+  foreach corner {slow fast} {
+    set least {}
+    set most {}
+    dict for {domain window} $windows {
+      lassign [dict get $window $corner] early late
+      lappend lines [format "${tag}_${domain}_${corner}_ps %.1f %.1f" $early $late]
+      lappend least $early
+      lappend most $late
+    }
+    lappend lines [format "${tag}_spread_${corner}_ps %.1f" \
+      [expr {[tcl::mathfunc::max {*}$most] - [tcl::mathfunc::min {*}$least]}]]
+    lappend lines [format "${tag}_insertion_${corner}_ps %.1f" [tcl::mathfunc::max {*}$most]]
+  }
+  return $lines
+}
+
 # BUDGETS
 # Figures over their limit, and limits with no figure, since a budget that was not measured is not met.
 proc budget_misses {figures limits} {

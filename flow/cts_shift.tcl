@@ -18,14 +18,8 @@ estimate_parasitics -placement
 # clk_scan reaches every flop through one of the three root muxes. Each domain whose flops see the scan
 # clock early is delayed on its scan branch, ahead of its mux, until its midpoint meets the latest one.
 # That is usually the clk_core tree, but the long wire to the east mux can make clk_bb the latest.
-set muxes [dict create \
-  clk_core [find_inst u_core_mux.u_cell AO22*] \
-  clk_adc [find_inst u_adc_mux.u_cell AO22*] \
-  clk_bb [find_inst u_bb_mux.u_cell AO22*]]
-set domain_flops [dict create]
-dict for {domain mux} $muxes {
-  dict set domain_flops $domain [lindex [tree_sinks [pin_net $mux Y]] 0]
-}
+set muxes [scan_muxes]
+set domain_flops [scan_domain_flops $muxes]
 
 proc domain_midpoints {corner sample} {
   global domain_flops
@@ -73,25 +67,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # FIGURES
-proc shift_spreads {} {
-  global domain_flops
-  set lines {}
-  foreach corner {slow fast} {
-    set all_least {}
-    set all_most {}
-    dict for {domain flops} $domain_flops {
-      lassign [arrival_spread $flops $corner] least mean most
-      lappend lines [format "shift_${domain}_${corner}_ps %.1f %.1f %.1f" $least $mean $most]
-      lappend all_least $least
-      lappend all_most $most
-    }
-    lappend lines [format "shift_spread_${corner}_ps %.1f" \
-      [expr {[tcl::mathfunc::max {*}$all_most] - [tcl::mathfunc::min {*}$all_least]}]]
-    lappend lines [format "shift_insertion_${corner}_ps %.1f" [tcl::mathfunc::max {*}$all_most]]
-  }
-  return $lines
-}
-
 proc timing_lines {tag} {
   set lines {}
   foreach {corner side name} {slow max setup fast min hold} {
@@ -118,7 +93,7 @@ if {[catch {check_placement -verbose -report_file_name [file join $report_dir ct
 }
 estimate_parasitics -placement
 
-set figures [concat $before_repair [timing_lines shift_repaired] [shift_spreads]]
+set figures [concat $before_repair [timing_lines shift_repaired] [scan_spread_lines [scan_windows] shift]]
 lappend figures "scan_branch_cells $scan_cells"
 lappend figures "shift_hold_cells $hold_cells"
 lappend figures "placement_faults $placement_faults"

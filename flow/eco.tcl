@@ -46,49 +46,12 @@ set held [held_ports]
 # their mux are measured once and the cells are then sized on the arrival at the mux output.
 if {$mode eq "shift"} {
   source [file join $flow_dir clock_trunk.tcl]
-  set muxes [dict create \
-    clk_core [find_inst u_core_mux.u_cell AO22*] \
-    clk_adc [find_inst u_adc_mux.u_cell AO22*] \
-    clk_bb [find_inst u_bb_mux.u_cell AO22*]]
-  set domain_flops [dict create]
-  dict for {domain mux} $muxes {
-    dict set domain_flops $domain [lindex [tree_sinks [pin_net $mux Y]] 0]
-  }
+  set muxes [scan_muxes]
+  set domain_flops [scan_domain_flops $muxes]
 }
 
 proc mux_arrival {mux corner} {
   return [lindex [clock_arrival "[$mux getName]/Y" $corner] 1]
-}
-
-# Earliest and latest flop of each domain at each corner, in ps.
-proc scan_windows {} {
-  global domain_flops
-  set windows [dict create]
-  dict for {domain flops} $domain_flops {
-    foreach corner {slow fast} {
-      lassign [arrival_spread $flops $corner] least mean most
-      dict set windows $domain $corner [list $least $most]
-    }
-  }
-  return $windows
-}
-
-proc scan_spread_lines {windows tag} {
-  set lines {}
-  foreach corner {slow fast} {
-    set least {}
-    set most {}
-    dict for {domain window} $windows {
-      lassign [dict get $window $corner] early late
-      lappend lines [format "${tag}_${domain}_${corner}_ps %.1f %.1f" $early $late]
-      lappend least $early
-      lappend most $late
-    }
-    lappend lines [format "${tag}_spread_${corner}_ps %.1f" \
-      [expr {[tcl::mathfunc::max {*}$most] - [tcl::mathfunc::min {*}$least]}]]
-    lappend lines [format "${tag}_insertion_${corner}_ps %.1f" [tcl::mathfunc::max {*}$most]]
-  }
-  return $lines
 }
 
 proc scan_midpoints {offsets} {
