@@ -142,16 +142,32 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/def_to_gds.py
 	@tail -1 $(BUILD_DIR)/logs/gds.log
 
 # HAND-OFF VIEWS
-# One session each: a timing model per corner, and the constraints of each mode.
-VIEW_SESSIONS := model_slow model_fast func shift
+# One session each: a timing model per corner, the constraints of each mode with the abstract, netlist
+# and parasitics, then each written SDC read again on its own. The trunk report comes from the clock
+# check, so views of a layout that misses a clock limit are not made.
+VIEW_SESSIONS := model_slow model_fast func shift sdc_func sdc_shift
+VIEW_DIR := $(BUILD_DIR)/views
 
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb flow/views.tcl $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
+$(BUILD_DIR)/reports/trunk.rst: $(BUILD_DIR)/final.odb scripts/clock_latency.tcl scripts/check_clocks.py $(SDC_FILE) $(SDC_SHIFT_FILE)
+	@$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(BUILD_DIR)/final.odb
+	@test -f $@ || { echo "the clock check wrote no $@"; exit 1; }
+
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/trunk.rst flow/views.tcl \
+  scripts/check_abstract.py $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
 	@rm -f $@
+	@mkdir -p $(VIEW_DIR)
 	@for view in $(VIEW_SESSIONS); do \
 	  echo "view $$view"; \
 	  VIEW=$$view $(PNR_TOOL) flow/views.tcl > $(BUILD_DIR)/logs/views_$$view.log 2>&1 \
 	    || { tail -30 $(BUILD_DIR)/logs/views_$$view.log; exit 1; }; \
 	done
+	@grep -h '^abstract:\|figures compared' $(BUILD_DIR)/logs/views_func.log $(BUILD_DIR)/logs/views_sdc_*.log
+	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
+	cp $(BUILD_DIR)/reports/trunk.rst $(VIEW_DIR)/trunk.rst
+	cp $(BUILD_DIR)/chains.txt $(VIEW_DIR)/$(TOP)_chains.txt
+	@$(CHECK_PYTHON) scripts/check_abstract.py --lef $(VIEW_DIR)/$(TOP).lef > $(BUILD_DIR)/logs/views_abstract.log 2>&1 \
+	  || { cat $(BUILD_DIR)/logs/views_abstract.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/logs/views_abstract.log
 	@touch $@
 
 # SIGN-OFF
@@ -164,7 +180,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
 PROJECT_CHECKS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 
-signoff: $(BUILD_DIR)/final.gds
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp
 	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff judges build/$(TOP), not $(BUILD_DIR)"; exit 1; }
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)

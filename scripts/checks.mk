@@ -10,11 +10,11 @@ LAYOUT_DB = $(BUILD_DIR)/$(LAYOUT_STAGE).odb
 CLOCK_DB ?= $(BUILD_DIR)/$(CLOCK_STAGE).odb
 KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: checks checks-bad check-clocks check-gating check-layout check-xprop check-scan \
-  check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad
+.PHONY: checks checks-bad check-clocks check-gating check-layout check-xprop check-scan check-abstract \
+  check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad check-abstract-bad
 
-checks: check-clocks check-gating check-layout check-xprop check-scan
-checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad
+checks: check-clocks check-gating check-layout check-xprop check-scan check-abstract
+checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad check-abstract-bad
 
 $(CHECK_DIR):
 	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
@@ -125,3 +125,16 @@ check-scan: $(CHECK_DIR)/netlist.v $(CHECK_DIR)/kit_models.v $(CHECK_DIR)/chain_
 # The bad netlist has a chain one stage short.
 check-scan-bad: $(CHECK_DIR)/kit_models.v
 	$(call expect_failure,check_scan,$(call run_scan,$(CASES)/scan_bad/rxfe.v,$(CASES)/scan_bad/lengths.txt,_bad_run),MISS)
+
+# HAND-OFF VIEWS
+# The views are read and never made here, like the layout.
+VIEWS_MADE = test -f $(BUILD_DIR)/views.stamp || { echo "MISS cannot read: no views in $(BUILD_DIR)/views"; exit 2; }
+
+check-abstract: | $(CHECK_DIR)
+	@$(VIEWS_MADE)
+	$(CHECK_PYTHON) scripts/check_abstract.py --lef $(BUILD_DIR)/views/$(TOP).lef
+
+# The bad abstract is the one the router wrote before its obstructions were replaced: every layer is
+# closed over the pins, M8 and M9 included.
+check-abstract-bad: | $(CHECK_DIR)
+	$(call expect_failure,check_abstract,$(CHECK_PYTHON) scripts/check_abstract.py --lef $(CASES)/abstract_bad/rxfe.lef,^MISS)
