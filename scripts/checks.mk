@@ -10,11 +10,13 @@ LAYOUT_DB = $(BUILD_DIR)/$(LAYOUT_STAGE).odb
 CLOCK_DB ?= $(BUILD_DIR)/$(CLOCK_STAGE).odb
 KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: checks checks-bad check-clocks check-gating check-layout check-xprop check-scan check-abstract \
-  check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad check-abstract-bad
+.PHONY: checks checks-bad check-clocks check-gating check-layout check-xprop check-scan check-abstract check-model \
+  check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad check-abstract-bad check-model-bad \
+  model-bad-case
 
-checks: check-clocks check-gating check-layout check-xprop check-scan check-abstract
-checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad check-abstract-bad
+checks: check-clocks check-gating check-layout check-xprop check-scan check-abstract check-model
+checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad check-abstract-bad \
+  check-model-bad
 
 $(CHECK_DIR):
 	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
@@ -138,3 +140,46 @@ check-abstract: | $(CHECK_DIR)
 # closed over the pins, M8 and M9 included.
 check-abstract-bad: | $(CHECK_DIR)
 	$(call expect_failure,check_abstract,$(CHECK_PYTHON) scripts/check_abstract.py --lef $(CASES)/abstract_bad/rxfe.lef,^MISS)
+
+# Each corner is timed flat first, because the model's session takes the latency at the reference
+# pins from it.
+MODEL_RUNS := flat_slow model_slow flat_fast model_fast
+
+define time_model
+	MODEL_SESSION=$(1) MODEL_CORNER=$(2) MODEL_VIEWS=$(BUILD_DIR)/views MODEL_DB=$(BUILD_DIR)/final.odb \
+	  MODEL_LIB=$(3) MODEL_REFERENCES=$(CHECK_DIR)/model_flat_$(2).txt MODEL_RESULT=$(4) \
+	  $(PNR_TOOL) scripts/check_model.tcl > $(BUILD_DIR)/logs/model_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/model_$(1)_$(2).log; exit 2; }
+endef
+
+check-model: | $(CHECK_DIR)
+	@$(VIEWS_MADE)
+	@rm -f $(foreach run,$(MODEL_RUNS),$(CHECK_DIR)/model_$(run).txt)
+	@for run in $(MODEL_RUNS); do \
+	  session=$${run%_*}; corner=$${run#*_}; \
+	  echo "port timing of the $$session design, $$corner corner"; \
+	  $(call time_model,$$session,$$corner,$(BUILD_DIR)/views/$(TOP)_$$corner.lib,$(CHECK_DIR)/model_$$run.txt); \
+	done
+	$(CHECK_PYTHON) scripts/check_model.py --results $(CHECK_DIR) --models $(BUILD_DIR)/views
+
+# The bad case is a pair of models written in one session with both corners loaded, timed against the
+# flat layout. The slow model then has fast delays, and its setup slack reads about 200 ps too good.
+check-model-bad: | $(CHECK_DIR)
+	$(call expect_failure,check_model,$(CHECK_PYTHON) scripts/check_model.py --results $(CASES)/model_bad,^MISS)
+
+# Writes the bad case again from the current layout, after check-model.
+model-bad-case: | $(CHECK_DIR)
+	@test -f $(CHECK_DIR)/model_flat_slow.txt -a -f $(CHECK_DIR)/model_flat_fast.txt \
+	  || { echo "run make check-model first"; exit 2; }
+	@mkdir -p $(CHECK_DIR)/model_bad
+	@for corner in slow fast; do \
+	  echo "model of the $$corner corner from a session of both"; \
+	  MODEL_CORNER=$$corner MODEL_LIB=$(CHECK_DIR)/model_bad/$(TOP)_$$corner.lib \
+	    $(PNR_TOOL) $(CASES)/model_bad/write_model.tcl > $(BUILD_DIR)/logs/model_bad_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/model_bad_$$corner.log; exit 2; }; \
+	  $(call time_model,model,$$corner,$(CHECK_DIR)/model_bad/$(TOP)_$$corner.lib,$(CHECK_DIR)/model_bad/model_model_$$corner.txt); \
+	  { echo "# Written by make model-bad-case"; cat $(CHECK_DIR)/model_flat_$$corner.txt; } \
+	    > $(CASES)/model_bad/model_flat_$$corner.txt; \
+	  { echo "# Written by make model-bad-case, timing a model written with both corners loaded"; \
+	    cat $(CHECK_DIR)/model_bad/model_model_$$corner.txt; } > $(CASES)/model_bad/model_model_$$corner.txt; \
+	done
