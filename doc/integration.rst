@@ -1,102 +1,380 @@
 RXFE integration notes
 ======================
 
-RXFE is delivered as a hard block with one instance per receive chain. These
-notes cover what the chip level needs to place, connect and time it. Figures
-are from the last whole sign-off run (``runs/04_signoff_open.rst``).
+RXFE is a hard block, and the chip places four instances of it, one for each
+receive chain. Each instance takes its converter bus on the west edge, talks to
+the baseband on the east edge and gets its core clock, resets and scan ports on
+the south edge. These notes give what the chip level needs to place, power,
+route, clock and time the block.
 
-Views
------
+Figures in the tables come from two runs. Layout, pins, clocks, scan and the
+boundary timing were measured on the routed run of 5a7af45, which ``make
+views`` turned into the view set. Power and IR drop come from the last whole
+sign-off run, route-2 (``runs/04_signoff_open.rst``). The closing sign-off of
+the release will replace both, so the figures are kept to the tables.
 
-``make views`` writes the hand-off views into ``build/rxfe/views``, and
-``make gds`` the layout.
+Release
+-------
+
+These notes describe release 1.0 of RXFE, which is the commit named in the
+README.
+
+Instance
+--------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - Layout
-     - ``build/rxfe/final.gds`` (the three SRAM types are empty cells, to be
-       merged with their own layouts)
-   * - Abstract
-     - ``rxfe.lef``
-   * - Timing models
-     - ``rxfe_slow.lib`` (SS, 0.63 V, 100 C), ``rxfe_fast.lib`` (FF), each
-       written in a session of its own without a port driving cell
-   * - Netlist and parasitics
-     - ``rxfe.v``, ``rxfe.spef``
-   * - Constraints
-     - ``rxfe_func.sdc``, ``rxfe_shift.sdc``
+   * - Item
+     - Value
+   * - Die (the LEF's size)
+     - 204.768 x 129.600 um
+   * - Core
+     - 200.448 x 125.280 um, 2.16 um inside the die
+   * - Orientations
+     - R0 (N) and MY (FN)
+   * - Placement grid
+     - origin on a multiple of 2.16 um in y, and of 0.048 um in x (R0) or
+       0.048 um plus 0.024 um (MY)
 
-Outline and pins
-----------------
+The LEF declares ``SYMMETRY Y``. A mirror about the y axis keeps the eight
+SRAMs inside in N or FN, the orientations our floorplan allows them. A flip
+about the x axis or any turn would put them in other orientations and turn the
+pins across their layers' preferred directions, so it is not allowed. MY swaps
+the west and east edges, which suits two chains placed back to back.
 
-The die is 204.768 x 129.600 um with the core 2.16 um inside it. Signals use
-M1 to M7, and M8 and M9 carry power only. The supply pins are the block's M9
-straps, 19 per net at about 10.7 um pitch. The chip's grid must reach every
-one of them, because the block's drop of 1.2% (an estimate, with the SRAM
-power the specification states) was computed with all of them fed. The chip
-level's own drop comes on top of it, so the 2% limit is shared between the
-levels.
+The signal pins sit on the 48 nm tracks of M4 and M5, at 12 nm past a multiple
+of the pitch, as the kit's tracks do. The die is a whole number of tracks
+wide and high, so an R0 origin on the 48 nm grid keeps every pin on the
+chip's tracks. A mirrored
+block puts its south pins 24 nm off those tracks, which an origin shifted by
+24 nm in x brings back. The mirrored placement has not been routed at a chip
+level.
+
+Pins
+----
+
+Every signal pin is a 0.084 x 0.024 um shape that touches the die edge, on M4
+at the side edges and on M5 at the south edge. The positions are the pin
+centres in the DEF of the routed run of 5a7af45.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Span (um)
    * - west
-     - ``adc_data``, ``clk_adc`` among them, ``rst_adc_n``
+     - M4
+     - ``adc_data[95:0]``, ``clk_adc`` (y 58.476), ``rst_adc_n`` (y 63.180)
+     - y 53.868 to 63.180
    * - east
-     - ``out_*``, ``cfg_*``, ``cca_busy``, ``clk_bb``, ``rst_bb_n``
-   * - south, centre
-     - ``clk_core``, ``rst_core_n``, ``clk_scan``, ``scan_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+     - M4
+     - ``clk_bb`` (y 34.188), ``out_data[63:0]``, ``cca_busy[7:0]``,
+       ``cfg_ready``, ``cfg_valid``, ``cfg_data[31:0]``, ``rst_bb_n``
+       (y 80.844), ``out_valid``, ``out_ready``
+     - y 34.188 to 84.780
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``clk_core``
+       (x 95.532), ``clk_scan`` (x 95.724), ``scan_mode``, ``rst_core_n``
+       (x 103.116)
+     - x 87.468 to 113.388
+
+The order of the pins inside each span is in ``rxfe.lef``. ``doc/interface.rst``
+defines what each port carries.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. Its grid runs M1 and M2 rails, M5 and
+M6 straps at 5.4 um, M7 via straps, and a mesh on M8 and M9 whose straps
+alternate between the nets. The supply pins are the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - M9 supply pins
+     - 19 VDD and 19 VSS, 1.6 um wide, upright from y 2.151 to 127.449,
+       10.682 um apart within a net; first VSS at x 2.760 to 4.360, first
+       VDD at x 8.101 to 9.701
+     - 5a7af45
+   * - M8 mesh
+     - 23 straps, 1.6 um wide and 5.4 um apart, from x 2.760 to 201.977
+     - 5a7af45
+   * - Static IR drop, VDD / VSS
+     - 1.10% / 1.21% of the supply (estimate)
+     - route-2
+   * - Power at the workload
+     - 51.7 mW (estimate)
+     - route-2
+
+The drop was computed with every M9 pin held at the supply over its whole
+length, which is how the sign-off command feeds a block. The chip's grid must
+therefore meet every one of the 38 pins along its length, with its own M9
+straps laid over them or its bumps' straps dropped onto them. The budget of 2%
+is shared, so the chip's drop down to the block's pins must stay under 0.90%
+on VDD and 0.79% on VSS. A pin left unfed moves current into its neighbours
+and raises the block's drop beyond the figure above.
+
+Routing over the block
+----------------------
+
+The abstract closes M1 to M7 over the whole die, except for a notch of one
+track pitch around each signal pin. M8 is closed only under the 23 mesh
+straps, and M9 holds only the supply pins. The chip must bring its supply to
+every M9 pin. It may route signals across the block on M8 and M9 in the gaps
+between the straps. The block's parasitics hold no wire above M7 but its own
+mesh, so such wires add coupling to the block's M7 routing that its timing has
+not seen. We ask that chip clocks and wide fast buses be kept off the block,
+and that a net that crosses it be checked with flat extraction.
 
 Clocks
 ------
+
+The four clocks enter as in the table. The functional clocks are asynchronous
+to one another, and every crossing between them is inside the block. The
+insertion delay is the latest clock arrival at a flip-flop, with the 5% late
+derate, as ``make check-clocks`` measures it. The model latency is the range
+of the clock tree paths in the Liberty models at zero input slew, which
+includes the SRAMs' clock pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Source
      - Insertion SS / FF (ps)
      - Skew SS / FF (ps)
-   * - ``clk_core``
+     - Model latency SS / FF (ps)
+   * - ``clk_core``, 1.0625 GHz
+     - chip PLL
      - 293.5 / 176.4
      - 18.4 / 14.1
-   * - ``clk_adc``
+     - 244 to 325 / 146 to 193
+   * - ``clk_adc``, 160 MHz
+     - converter, forwarded with the bus
      - 113.9 / 66.2
      - 3.5 / 2.5
-   * - ``clk_bb``
+     - 90 to 104 / 54 to 61
+   * - ``clk_bb``, 400 MHz
+     - baseband
      - 153.8 / 90.0
      - 6.5 / 3.5
-   * - ``clk_scan`` (shift)
-     - through each root mux
+     - 129 to 189 / 76 to 109
+   * - ``clk_scan``, 100 MHz (shift)
+     - tester
+     - 363.6 / 208.6
      - 18.4 / 31.2
+     - not in the models
 
-The converter bus is timed against ``clk_adc`` at its pin, with the data
-window of 0.4 to 2.8 ns after each rising edge. The baseband ports are timed
-from the mean clock arrival at their registers, with 1.0 ns of input delay and
-1.1 ns of output delay, so the chip level sees them through the timing model
-with the block's clock latency included. The three functional clocks are
-asynchronous to one another, and the block holds every crossing inside.
+The chip's timer reads each block's latency from the models, so no offset is
+needed to time through them. A chip tree that balances a block against other
+sinks should take the insertion delay above as the block's pin delay. No
+functional path joins two instances, so the four ``clk_core`` pins need not
+be balanced with one another. In shift the chains of different instances meet
+only through the chip's own scan wiring.
 
-Resets and test
+``clk_core`` drives a placed trunk that ends at six regional clock gates. The
+trunk report (``trunk.rst`` in the view set) gives each gate's instance,
+position and clock-pin latency at SS and FF. On the routed run of 5a7af45 the
+gates lie within 5.2 ps of one another at SS and 5.6 ps at FF.
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset. Assertion takes effect
+at once, and release passes a two-flop synchronizer in the domain, so it
+takes effect on the second rising edge of that domain's clock. The two-clock
+FIFOs between the domains flush through a request and acknowledge handshake
+(``doc/interface.rst``, section Resets), which completes only while both of
+their clocks run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized by
+     - Effect of this reset alone
+   * - ``rst_adc_n``
+     - ``clk_adc``
+     - capture registers and the converter side of the input FIFO cleared;
+       samples dropped until the FIFO resumes, and the first sample after it
+       starts an input discontinuity
+   * - ``rst_core_n``
+     - ``clk_core``
+     - datapath, history, energy windows and registers back to their reset
+       values; every FIFO flushed; ``cfg_ready`` low until the core is out
+       of reset
+   * - ``rst_bb_n``
+     - ``clk_bb``
+     - output FIFO, configuration receiver and ``cca_busy`` cleared; the core
+       drops live beats during the flush and marks the next beat of each live
+       stream with ``disc``
+
+At power-up we expect the chip to start all three functional clocks, pull the
+three resets low together and release them in any order. A pulse of any
+length is enough, because each synchronizer holds its domain in reset until
+the second edge after the release. ``out_valid``, ``cfg_ready`` and
+``cca_busy`` stay 0 until the domains concerned are out of reset and the
+flushes have ended. A domain may later be reset alone, for any length, as long
+as the clocks of its neighbours keep running. With ``scan_mode`` high the
+synchronizers hold their outputs inactive, so the resets have no effect in
+test.
+
+Boundary timing
 ---------------
 
-Each domain's reset is asynchronous and active low, and may be asserted and
-released alone, for any length. The block flushes its FIFOs as
-``doc/interface.rst`` describes. In functional operation ``scan_mode`` and
-``scan_en`` must be tied or driven low. In shift mode both are high and
-``clk_scan`` clocks every flop through the three root muxes. The 16 chains
-have 791 or 792 flops each. Chains 0 to 4 come out true and chains 5 to 15
-inverted, because the scan flops have only an inverted output. The chains are
-listed in ``build/rxfe/chains.txt``.
+The converter bus is source synchronous. ``adc_data`` must change between
+0.4 ns and 2.8 ns after each rising edge of ``clk_adc``, measured at the
+block's pins. The chip should route the bus and its clock as one matched
+group and check that window at the block's pins at both corners, with the
+converter's own output window and the chip's skew inside it.
 
-Open items
-----------
+The baseband ports are budgeted from the mean clock arrival at the block's
+``clk_bb`` registers. The baseband has 1.0 ns after that arrival to drive
+``cfg_valid``, ``cfg_data`` and ``out_ready``, and ``out_valid``, ``out_data``,
+``cfg_ready`` and ``cca_busy`` must be captured with 1.1 ns of the 2.5 ns
+period left for the baseband. The minimum delays are 0 in both directions.
+At the chip these become register-to-register paths through the chip's
+``clk_bb`` tree. They should be timed through the Liberty models, with the
+clock propagated to each block's ``clk_bb`` pin and the chip's 5% derates on
+the model instances as on any cell. The models' delay arcs carry no derate of
+their own. Where the baseband is still a budget, its reference moves from the
+block's mean register arrival to the block's ``clk_bb`` pin by 139 ps at SS
+and 81 ps at FF (the mean of the early and late arrival at the reference
+register).
+
+``make check-model`` times each port group with the hand-off SDC, once flat on
+the routed layout and once through the models. The table gives the block's
+slack against these budgets and the difference between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup slack at SS, flat (ps)
+     - Model - flat (ps)
+     - Hold slack at FF, flat (ps)
+     - Model - flat (ps)
+   * - ``adc_data``
+     - 3,184.9
+     - -0.04
+     - 375.3
+     - +0.11
+   * - ``cfg_valid``, ``cfg_data``
+     - 856.0
+     - -0.36
+     - 22.3
+     - +0.02
+   * - ``out_ready``
+     - 876.9
+     - -0.06
+     - 25.7
+     - +0.03
+   * - ``out_valid``, ``out_data``
+     - 985.3
+     - -0.45
+     - 44.3
+     - -0.06
+   * - ``cfg_ready``
+     - 916.6
+     - -0.38
+     - 103.4
+     - -0.14
+   * - ``cca_busy``
+     - 973.2
+     - -0.59
+     - 51.1
+     - -0.06
+
+The resets, ``scan_in`` and ``scan_out`` are bounded in mode func by
+``set_max_delay -ignore_clock_latency`` (941 ps for the resets, one scan period
+for the scan ports). The models leave out exceptions given with ``-to``, so
+their arcs to ``scan_out`` are tighter than the block's constraints.
+
+Scan
+----
+
+Every flip-flop but those of the three reset synchronizers is a scan flop, in
+16 chains. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The scan
+flops have only an inverted output, so some chains come out inverted. Nine
+lockup latches sit where a chain passes from one clock tree to another, and
+add no shift stage. ``rxfe_chains.txt`` in the view set lists every chain in
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - At ``scan_out``
+   * - 0 to 4
+     - 792
+     - true
+   * - 5 to 15
+     - 791
+     - inverted
+
+In shift ``scan_mode`` and ``scan_en`` are both 1, and ``clk_scan`` reaches
+every flop through the root mux of each functional domain. ``scan_mode`` is a
+static test-mode select, and ``scan_en`` also opens every regional clock gate.
+The tester drives and samples the scan ports on ``clk_scan`` with the shift
+budgets of ``rxfe_shift.sdc`` (3.0 ns of input and output delay). In
+functional operation both must be tied or driven low, and ``clk_scan`` may be
+held.
+
+Views
+-----
+
+``make views`` writes the view set into ``build/rxfe/views``. Timing views are
+at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session of its
+own from constraints without a driving cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rxfe.gds``
+     - layout; the SRAMs are empty cells, to be merged with their own layouts
+   * - ``rxfe.lef``
+     - abstract: outline, signal pins, supply pins on M9, obstructions
+   * - ``rxfe_slow.lib``, ``rxfe_fast.lib``
+     - timing models at SS and FF, with port arcs against ``clk_adc``,
+       ``clk_bb`` and ``clk_core`` and the clock pins' latencies
+   * - ``rxfe.v``, ``rxfe.spef``
+     - routed netlist without taps and fill, and its parasitics (one
+       extraction for both corners)
+   * - ``rxfe_func.sdc``, ``rxfe_shift.sdc``
+     - resolved constraints of each mode for the routed netlist, with no
+       file or path outside the view set
+   * - ``trunk.rst``
+     - regional gate latencies of ``clk_core``
+   * - ``rxfe_chains.txt``
+     - scan chains in shift order
+
+The SDC files were read again on the routed layout in a session of their own
+and gave the same slack at both corners, at every port and over every
+endpoint, with the same unconstrained endpoints, as the project's
+constraints. Their baseband delays refer to a register inside the block
+(``-reference_pin``), so they serve only the block's own netlist.
+``make check-abstract`` and ``make check-model`` check the abstract and the
+models.
+
+Estimates
+---------
+
+The SRAMs are abstract models. Their timing views have a typical corner only,
+which the constraints derate by 10% on both sides, and their layouts are empty
+cells. The power, the IR drop and the SRAMs' timing therefore rest on the
+models' stated figures (1.5 mW for each 256x64, 1.0 mW for each 128x64 and
+0.8 mW for each 64x64) and are estimates. The chip's DRC and LVS must merge
+the real SRAM layouts.
 
 The block is not signed off: the mutant score over all modules is 24 of 30
-against 26 (``signoff/pending``). Power (51.7 mW at the workload) and IR drop
-rest on the abstract SRAM models and are estimates.
+against 26 (``signoff/pending``).

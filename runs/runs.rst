@@ -62,3 +62,12 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,508 um2, 56.2%
      - ``04_signoff_open.rst``
+   * - views-1
+     - hand-off views of the routed run of 5a7af45, no new layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``06_views.rst``
