@@ -39,8 +39,11 @@ or FN. ``check-abstract`` holds the LEF to the floorplan's edges and layers.
    * - threshold-voltage layers
      - six, closed
      - none
+   * - ``SYMMETRY``
+     - none
+     - ``Y``
    * - ``check-abstract``
-     - 4 misses
+     - 5 misses
      - 0 misses
 
 Constraints
