@@ -463,6 +463,84 @@ are 0 and ``cca_busy`` is 0.
 three ``clk_bb`` cycles after the core reset is asserted. A word taken in that
 window is discarded with the rest of its packet and has no effect.
 
+Reset release
+-------------
+
+A reset is released at the first rising edge of its domain's clock at which
+the pin is seen high. We call that edge A1, B1 or C1 for ``clk_adc``,
+``clk_bb`` and ``clk_core``, and number the later rising edges of the same
+clock from it, so A2 is the next edge of ``clk_adc``.
+
+The counts below hold when the other two clocks run at their nominal rates,
+the other two resets were released at least 1 us before, and the pin was low
+over at least 2 rising edges of ``clk_adc``, 4 of ``clk_bb`` or 32 of
+``clk_core``. A shorter pulse is still seen whole, but its flush may not have
+finished at the release, which can add a few edges. The counts were measured
+in the RTL simulation run sim-1 (record Gate activity and reset release in
+RTL simulation) and follow from the synchronizers as explained below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port event
+     - Rising edge at which it is seen
+   * - ``rst_adc_n``
+     - first converter word of the new stream
+     - the word on ``adc_data`` at A6, exactly
+   * - ``rst_bb_n``
+     - ``cfg_ready`` first high
+     - B8 if d is below 0.618 ns, otherwise B9
+   * - ``rst_bb_n``
+     - first transfer on ``out_valid``
+     - B10 if d is below 0.294 ns, otherwise B11
+   * - ``rst_core_n``
+     - ``cfg_ready`` first high
+     - 7th ``clk_bb`` edge after C1 if a ``clk_bb`` edge falls after C1 and
+       no later than C3, otherwise the 6th
+   * - ``rst_core_n``
+     - first transfer on ``out_valid``
+     - 26th to 29th ``clk_bb`` edge after C1
+
+Here d is the time from B3 to the next rising edge of ``clk_core``. Where d
+equals a threshold, or a ``clk_bb`` edge coincides with C3, the two edges
+meet and either count can occur.
+
+* ``rst_adc_n``. The synchronizer lets the capture register and the input
+  FIFO's write side out at A3, and the write side withdraws its flush request.
+  The core drops its acknowledge three ``clk_core`` cycles later, at most
+  2.82 ns. That round trip fits in one ``clk_adc`` period, so the write side
+  sees the acknowledge gone at A5 whatever the phase, and the first word it
+  writes is the one captured at A6. Every later word follows without a gap.
+* Telling that word from the output. The testbench numbers the words it drives
+  by the ``clk_adc`` edge that samples them. The first full-band beat after
+  the release has ``disc`` set, and from it the stream must equal the
+  reference model restarted at the word of A6. Consecutive words of the
+  driven sequence must differ, so that a restart one word earlier or later
+  gives other samples.
+* ``rst_bb_n``. The baseband sides of the configuration FIFO and the output
+  FIFO withdraw their flush requests at B3. The core answers on its third
+  ``clk_core`` edge after B3, 1.88 to 2.82 ns later. That round trip does not
+  fit in one ``clk_bb`` period, so the answer is seen at B4 or B5, and
+  ``cfg_ready`` rises at B8 only when the third core edge comes before B4
+  (d below one ``clk_bb`` period less two ``clk_core`` periods). The output
+  FIFO's first write lands on the sixth ``clk_core`` edge after B3 and is
+  seen at B5 only when d is below two ``clk_bb`` periods less five
+  ``clk_core`` periods. The beat count needs a live beat waiting in the core,
+  which holds while the converter streams at bandwidth code 3 with
+  ``out_ready`` high. That first beat is a full-band beat with ``disc`` set.
+* ``rst_core_n``. The core side of the configuration FIFO withdraws its flush
+  request at C3, and ``cfg_ready`` is first high at the sixth ``clk_bb`` edge
+  after C3. C3 is two ``clk_core`` periods (1.882 ns) after C1, so one
+  ``clk_bb`` edge at most lies between them. The first beat needs the whole
+  datapath to restart behind the input FIFO's flush with the converter side,
+  whose phase moves the first word by up to one ``clk_adc`` period (2.5
+  ``clk_bb`` periods). With the baseband phase on top, the first beat is seen
+  at the 26th to 29th ``clk_bb`` edge after C1, measured over 375 phases of
+  the three clocks with the converter streaming and ``out_ready`` high. The
+  bandwidth code is 3 after the reset, and the first beat is a full-band beat
+  with ``disc`` set.
+
 Latency and throughput
 ----------------------
 
