@@ -404,6 +404,180 @@ bus is timed against the forwarded clock at the pin, with a hold margin of
 reaches every flop through the three root muxes, and its branches to them are
 balanced so that shift skew stays within 80 ps at SS and FF.
 
+Gate activity
+-------------
+
+A gate passes a pulse at a rising edge of ``clk_core`` when its gated net
+rises at that edge. The enable is a register on the ungated clock, so an
+event in one cycle opens the gate for the edge that ends the next cycle. We
+count pulses on the nets ``u_hb_cascade.hb1_clk``,
+``u_hb_cascade.hb2_clk``, ``u_hb_cascade.primary_clk``, ``u_chsel.clk_chsel``,
+``u_energy_detect.clk_energy`` and ``u_record.clk_record``, in functional mode
+with every clock at its nominal rate. Edges are named as in the interface,
+section Reset release. C1 is the first edge at which ``rst_core_n`` is seen
+high, B1 the first ``clk_bb`` edge at which ``rst_bb_n`` is seen high, and
+the count goes on from there, so B3 comes two ``clk_bb`` edges after B1. The
+figures come from the RTL simulation run sim-1 (record Gate activity and reset
+release in RTL simulation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - ``g_hb1``
+     - ``g_hb2``
+     - ``g_primary``
+     - ``g_chsel``
+     - ``g_energy``
+     - ``g_record``
+   * - streaming at code 3, per 1,000 edges
+     - 903 to 904 (752 to 754)
+     - 601 to 603 (450 to 453)
+     - 961 to 967
+     - 1,000
+     - 126 to 133
+     - 384 to 388
+   * - streaming at code 2, per 1,000 edges
+     - 903 to 904 (752 to 754)
+     - 601 to 603 (450 to 453)
+     - 811 to 821
+     - 1,000
+     - 90 to 95
+     - 226 to 234
+   * - streaming at code 1, per 1,000 edges
+     - 903 to 904 (752 to 754)
+     - 601 to 603 (450 to 453)
+     - 659 to 673
+     - 912 to 919
+     - 72 to 76
+     - 137 to 143
+   * - streaming at code 0, per 1,000 edges
+     - 903 to 904 (752 to 754)
+     - 601 to 603 (450 to 453)
+     - 575 to 590
+     - 912 to 919
+     - 72 to 76
+     - 90 to 96
+   * - core reset, ``rst_core_n`` seen low at L edges
+     - L + 2
+     - L + 2
+     - L + 2
+     - L + 2
+     - L + 2
+     - L + 2
+   * - converter held in reset, after C3
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2
+   * - baseband reset
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2
+   * - write packet of N payload words, N at least 1
+     - N + 2, or N + 3 if it changes a setting
+     - N + 2, or N + 3 if it changes a setting
+     - N + 2, or N + 3 if it changes a setting
+     - N + 2, or N + 3 if it changes a setting
+     - N + 2, or N + 3 if it changes a setting
+     - N + 2, or N + 3 if it changes ``PRIMARY_FREQ`` alone, N + 4 if it
+       changes ``BANDWIDTH``
+   * - write packet with count 0, unknown opcode
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - read packet of N registers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3N
+   * - replay of an empty record
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3
+   * - replay of W words, W at least 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - every edge
+
+Streaming means the converter at 640 Msps and ``out_ready`` high, with no
+configuration word, and a window is any 1,000 consecutive edges from 4 us
+after the last restart. The core takes a converter word every 6 or 7 cycles,
+6.64 on average, and the ranges come from where those gaps fall against the
+window's ends and the stages' bursts. They hold for a core period of 0.941 ns
+and of exactly 1/1.0625 GHz, over 408 runs of clock phases and bandwidth
+change timings.
+
+* ``g_hb1`` passes exactly six pulses for each converter word and ``g_hb2``
+  four, when the cascade last restarted on the first sample of a word, as it
+  does at every input discontinuity and core reset. A bandwidth change that
+  meets the second or fourth sample of a word leaves ``g_hb1`` five pulses a
+  word, and one that meets the second or third sample leaves ``g_hb2`` three.
+  The figures in parentheses hold then, until the next discontinuity.
+* ``g_energy`` passes P + 3 pulses for each channel filter output, which
+  comes once every 8 converter words, with P = 1, 1, 2 and 4 active pairs at
+  codes 0 to 3. A window holds 18 or 19 outputs.
+* ``g_chsel`` is open at every edge at codes 2 and 3, because the pair
+  sequence of one HB2 sample spans 7 or 9 edges and the next sample comes 6 or
+  7 cycles later. At codes 0 and 1 the work spans 6 edges, or 7 for the
+  sample that completes an output, so the gate shuts for one edge after most
+  7-cycle gaps. An enable held on is therefore seen only at codes 0 and 1 or
+  when idle.
+* ``g_record`` passes 10, 15 and 41 pulses for every 16 converter words at
+  codes 0, 1 and 3 after a restart on a word's first sample. At code 2 the
+  count over 16 words varies from 23 to 26.
+* No gate stays shut at any code. Every code runs HB1, HB2 and the channel
+  filters, and HB3 to HB5 carry the full band, the primary channel or both.
+
+The other rows hold with the converter held in reset (``rst_adc_n`` low) and
+one event at a time, counted from the event until the gates are quiet again.
+
+* While the core reset is in force every enable is on. A gate passes a pulse
+  at each edge from the second edge after ``rst_core_n`` falls through C3,
+  which is L + 2 pulses for L edges seen low (L may be 0).
+* After C3 only ``g_record`` passes pulses, two on consecutive edges when the
+  output FIFO's flush ends. The first is the fifth ``clk_core`` edge after the
+  third ``clk_bb`` edge after C3, which is C13, C14 or C15 when
+  ``rst_core_n`` was low over at least 32 edges. From C17 on no gate passes a
+  pulse until the next event.
+* A baseband reset, with ``rst_bb_n`` low over at least 4 ``clk_bb`` edges,
+  gives ``g_record`` its two flush pulses on the sixth and seventh
+  ``clk_core`` edges after B3.
+* A write packet gives every gate one pulse for the header, one for each
+  payload word and one for the commit. A commit that changes ``BANDWIDTH`` or
+  ``PRIMARY_FREQ`` (a setting) adds one pulse to every gate, and a change of
+  ``BANDWIDTH`` adds one more to ``g_record``. Packets must be at least
+  200 ns apart for these counts, because a header taken in the cycle of a
+  bandwidth change shares its pulse. Every pulse of a packet comes within
+  100 ns of its last word's transfer at ``cfg_data``.
+* A read packet gives ``g_record`` three pulses for each register beat, all
+  of them before the last beat's transfer at ``out_data``.
+* A replay of W words holds ``g_record`` open at every edge from its start,
+  no later than the 20th ``clk_core`` edge after the header's transfer,
+  through the edge after the one that writes its end beat into the output
+  FIFO, also while ``out_ready`` is held low. With ``out_ready`` high after
+  that, the last pulse comes before the end beat's transfer at ``out_data``
+  and no more than 200 ns before it.
+
+An enable held on breaks every row taken with the converter in reset and every
+streaming row below 1,000. An enable held off breaks every row with pulses.
+
 Timing plan
 -----------
 
