@@ -366,8 +366,9 @@ Breaks and the discontinuity bit
 --------------------------------
 
 A live stream has a break at a core reset, a bandwidth change, an input
-discontinuity (after a converter-side reset or a flush of the input FIFO), and
-for the primary stream a ``PRIMARY_FREQ`` change. At a break the cascade
+discontinuity (after a converter-side reset, a flush of the input FIFO or a
+converter word dropped by a full input FIFO), and for the primary stream a
+``PRIMARY_FREQ`` change. At a break the cascade
 restarts, and an incomplete beat pair is discarded, so the first sample after
 the break starts a new beat. That beat has ``disc`` set.
 
@@ -416,6 +417,47 @@ holding register occupied replaces the held beat, which is dropped, and the
 new beat has ``disc`` set. Because the FIFO drains at 400 Mbeat/s and the live
 streams need at most 90 Mbeat/s, a live beat is dropped only while
 ``out_ready`` is held low.
+
+Memory access
+-------------
+
+The input FIFO and the history buffer keep their data in SRAM macros. What
+the ports see where a read and a write of one macro meet is as follows.
+
+The input FIFO's two 64x64 register files have a write port on ``clk_adc``
+and a read port on ``clk_core``, and each converter word takes one address.
+
+* The core reads a word only after its write has crossed the two-flop
+  pointer synchronizer, so a read never meets the write of its own address,
+  and every word that enters is read once, whole and in order.
+* The write side stops while 64 words are in use, so no word is overwritten
+  before it is read. A converter word that finds the FIFO full is dropped,
+  and the next word written starts an input discontinuity. The core can read
+  a word every fourth cycle, 265 M words/s against the 160 M words/s written,
+  so at the nominal rates the FIFO holds a few words and never fills. It
+  fills only when the core reads more slowly, while ``clk_core`` stops for
+  more than about 400 ns or in scan mode, where every domain runs on
+  ``clk_scan``.
+* A word read stays at the read port until the next read, and a write to its
+  address, 64 words later at the earliest, does not change it. The core takes
+  the four samples of a word in the four cycles after it arrives and never
+  stalls them.
+
+The history buffer's three 256x64 single-port SRAMs hold one word of eight
+samples per address. Words are written while recording and read only during a
+replay.
+
+* A read and a write never share a cycle, because recording is frozen from
+  the replay command until its end beat is written.
+* The last word completed before the freeze can be written in the cycle just
+  before the replay's first read, to the same address when the record holds
+  only that word. The read then returns the new word, so every word completed
+  before the command is replayed as recorded.
+* While ``out_ready`` is held low during a replay, the replay keeps its
+  current word at the read port for the whole stall, because nothing is
+  written while recording is frozen. After a stall of any length the replay
+  goes on with the beats it would have sent without it. Only live beats can be
+  dropped meanwhile, as the section Output arbitration describes.
 
 Resets
 ------
