@@ -529,7 +529,8 @@ change timings.
   does at every input discontinuity and core reset. A bandwidth change that
   meets the second or fourth sample of a word leaves ``g_hb1`` five pulses a
   word, and one that meets the second or third sample leaves ``g_hb2`` three.
-  The figures in parentheses hold then, until the next discontinuity.
+  The figures in parentheses hold then, until a later restart falls on the
+  first sample of a word.
 * ``g_energy`` passes P + 3 pulses for each channel filter output, which
   comes once every 8 converter words, with P = 1, 1, 2 and 4 active pairs at
   codes 0 to 3. A window holds 18 or 19 outputs.
