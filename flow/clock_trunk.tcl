@@ -149,8 +149,10 @@ proc move_load {iterm net} {
 
 # SCAN CLOCK BRANCHES
 # The nets from clk_scan to the root muxes are kept from repair, so each edit opens them and the mux,
-# inserts the cell ahead of the mux's scan input and keeps the new net and cell as well.
-proc insert_scan_cell {mux cell name location} {
+# inserts the cell ahead of the mux's scan input and keeps the new net and cell as well. Within an
+# incremental route the branch stays open until the caller keeps it, because a kept net is not routed
+# again and its delay would not change.
+proc insert_scan_cell {mux cell name location {keep 1}} {
   set input [$mux findITerm B1]
   set net [$input getNet]
   set kept_mux [$mux isDoNotTouch]
@@ -159,7 +161,7 @@ proc insert_scan_cell {mux cell name location} {
   insert_buffer -load_pins [list [iterm_name $input]] -buffer_cell $cell \
     -buffer_name $name -net_name ${name}_net -location $location
   $mux setDoNotTouch $kept_mux
-  keep_scan_branch $mux
+  if {$keep} { keep_scan_branch $mux }
 }
 
 proc keep_scan_branch {mux} {

@@ -72,21 +72,26 @@ proc balance_scan_branches {windows} {
     set at_mux [mux_arrival $mux slow]
     dict set offsets $domain [list [expr {$early - $at_mux}] [expr {$late - $at_mux}]]
   }
+  # The target is the latest branch as routed. A delay cell is about 20 ps, more than the step, so a
+  # target taken again each round would ratchet every branch up in turn.
   set cells 0
+  set latest [tcl::mathfunc::max {*}[dict values [scan_midpoints $offsets]]]
   for {set round 0} {$round < 24} {incr round} {
     set midpoints [scan_midpoints $offsets]
-    set latest [tcl::mathfunc::max {*}[dict values $midpoints]]
     set added 0
     dict for {domain mux} $muxes {
       set deficit [expr {$latest - [dict get $midpoints $domain]}]
       if {$deficit < $balance_step} { continue }
       set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
       lassign [inst_centre $mux] x y
-      insert_scan_cell $mux $cell clk_scan_balance_$domain [list [microns $x] [microns [expr {$y + 1080}]]]
+      insert_scan_cell $mux $cell clk_scan_balance_$domain [list [microns $x] [microns [expr {$y + 1080}]]] 0
       incr cells
       incr added
     }
     if {!$added} { break }
+  }
+  dict for {domain mux} $muxes {
+    keep_scan_branch $mux
   }
   return $cells
 }

@@ -142,6 +142,8 @@ foreach part [split_flops $flops $sizes] {
 
 # STITCH
 set lockup_master [$db findMaster $lockup_cell]
+set port_buffer_master [$db findMaster $scan_port_buffer]
+set core [$block getCoreArea]
 set lockups 0
 set listing {}
 lappend listing "# chain position instance cell domain"
@@ -199,7 +201,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbNet_destroy $old
     }
   }
-  $scan_out connect $net
+  # The port gets a buffer of its own, because the last flop's output also drives its logic.
+  set port_box [$scan_out getBBox]
+  set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  $buffer setLocation $port_x $port_y
+  $buffer setPlacementStatus PLACED
 }
 global_connect
 

@@ -39,6 +39,7 @@ set place_density 0.66
 set scan_chains 16
 set scan_exclude {*u_core_reset.* *u_adc_reset.* *u_bb_reset.*}
 set lockup_cell DLLx1_ASAP7_75t_L
+set scan_port_buffer BUFx4_ASAP7_75t_L
 
 # POWER GRID
 # The mesh straps alternate between the nets at half the pitch. The offset is from the core edge to

@@ -62,6 +62,15 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,508 um2, 56.2%
      - ``04_signoff_open.rst``
+   * - route-3
+     - GDS and whole sign-off, SIGNOFF FAIL (``port_buffers``)
+     - +34.6
+     - 0
+     - +9.7
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,538 um2
+     - ``08_scan_out_buffers.rst``
    * - views-1
      - hand-off views of the routed run of 5a7af45, no new layout
      -
