@@ -12,6 +12,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/energy_detect.sv",
+    "rtl/fifo_side.sv",
     "rtl/halfband.sv",
     "rtl/hb_cascade.sv",
     "rtl/history_buffer.sv",

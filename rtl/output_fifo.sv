@@ -15,10 +15,6 @@ module output_fifo (
   input  logic        out_ready
 );
 
-  function automatic logic [6:0] to_gray(input logic [6:0] binary);
-    return binary ^ (binary >> 1);
-  endfunction
-
   function automatic logic [6:0] to_binary(input logic [6:0] gray);
     logic [6:0] binary;
     binary[6] = gray[6];
@@ -30,85 +26,56 @@ module output_fifo (
 
   // WRITE SIDE
 
-  logic [6:0] write_binary;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0] write_binary;          // bit 6 only tells a full FIFO from an empty one
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0] write_binary_next;
   logic [6:0] write_gray;
   logic       write_request;
   logic       write_ack;
+  logic       write_clear;
+  logic       write_running_next;
   logic       write_running;
   logic [6:0] read_gray;
   logic       read_request;
   logic       read_ack;
-
   logic [6:0] read_gray_seen;
-  logic       read_request_seen;
-  logic       read_ack_seen;
-
-  sync_2ff #(.WIDTH(7)) u_read_gray_sync (
-    .clk      (clk_free),
-    .async_in (read_gray),
-    .sync_out (read_gray_seen)
-  );
-
-  sync_2ff #(.WIDTH(2)) u_read_flush_sync (
-    .clk      (clk_free),
-    .async_in ({read_request, read_ack}),
-    .sync_out ({read_request_seen, read_ack_seen})
-  );
-
-  logic       write_clear;
-  logic       write_pointers_zero;
   logic       write_enable;
-  logic       write_running_next;
-  logic [6:0] write_binary_next;
   logic [6:0] read_binary_seen;
   logic [6:0] used_next;
 
-  assign write_clear         = read_request_seen | (write_request & read_ack_seen);
-  assign write_pointers_zero = (write_gray == 7'd0) & (read_gray_seen == 7'd0);
-  assign write_enable        = wr_valid & wr_ready & ~write_clear;
-  assign write_running_next  = ~rst_core & ~write_request & ~write_ack & ~read_request_seen & ~read_ack_seen;
+  assign write_enable = wr_valid & wr_ready & ~write_clear;
 
-  always_comb begin
-    write_binary_next = write_binary;
-    if (write_clear) begin
-      write_binary_next = 7'd0;
-    end else if (write_enable) begin
-      write_binary_next = write_binary + 7'd1;
-    end
-  end
+  /* verilator lint_off PINCONNECTEMPTY */
+  fifo_side #(.WIDTH(7), .GRAY_EVERY_CYCLE(1'b1)) u_write_side (
+    .clk               (clk_free),
+    .rst               (rst_core),
+    .enable            (write_enable),
+    .binary            (write_binary),
+    .binary_next       (write_binary_next),
+    .gray              (write_gray),
+    .request           (write_request),
+    .ack               (write_ack),
+    .clear             (write_clear),
+    .running_next      (write_running_next),
+    .running           (write_running),
+    .peer_gray         (read_gray),
+    .peer_request      (read_request),
+    .peer_ack          (read_ack),
+    .peer_gray_seen    (read_gray_seen),
+    .peer_request_seen ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign used_next = write_binary_next - read_binary_seen;
-
-  always_ff @(posedge clk_free) begin
-    write_binary <= write_binary_next;
-    write_gray   <= to_gray(write_binary_next);
-  end
 
   // The read pointer is decoded a cycle late, which only delays freed space.
   always_ff @(posedge clk_free) begin
     read_binary_seen <= to_binary(read_gray_seen);
   end
 
-  // flush handshake
   always_ff @(posedge clk_free) begin
-    if (rst_core) begin
-      write_request <= 1'b1;
-    end else if (read_ack_seen & write_pointers_zero) begin
-      write_request <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    if (read_request_seen) begin
-      write_ack <= 1'b1;
-    end else if (write_pointers_zero) begin
-      write_ack <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    write_running <= write_running_next;
-    flushed       <= write_running_next & ~write_running & ~rst_core;
+    flushed <= write_running_next & ~write_running & ~rst_core;
   end
 
   always_ff @(posedge clk_free) begin
@@ -124,7 +91,9 @@ module output_fifo (
   // STORAGE
 
   logic       read_issue;
-  logic [6:0] read_binary;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0] read_binary;           // bit 6 only tells a full FIFO from an empty one
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] read_data;
 
   ram_2clk_64x64 u_ram (
@@ -140,50 +109,31 @@ module output_fifo (
 
   // READ SIDE
 
-  logic read_running;
-
+  logic       read_clear;
+  logic       read_running;
   logic [6:0] write_gray_seen;
   logic       write_request_seen;
-  logic       write_ack_seen;
 
-  sync_2ff #(.WIDTH(7)) u_write_gray_sync (
-    .clk      (clk_bb),
-    .async_in (write_gray),
-    .sync_out (write_gray_seen)
+  /* verilator lint_off PINCONNECTEMPTY */
+  fifo_side #(.WIDTH(7)) u_read_side (
+    .clk               (clk_bb),
+    .rst               (rst_bb),
+    .enable            (read_issue),
+    .binary            (read_binary),
+    .binary_next       (),
+    .gray              (read_gray),
+    .request           (read_request),
+    .ack               (read_ack),
+    .clear             (read_clear),
+    .running_next      (),
+    .running           (read_running),
+    .peer_gray         (write_gray),
+    .peer_request      (write_request),
+    .peer_ack          (write_ack),
+    .peer_gray_seen    (write_gray_seen),
+    .peer_request_seen (write_request_seen)
   );
-
-  sync_2ff #(.WIDTH(2)) u_write_flush_sync (
-    .clk      (clk_bb),
-    .async_in ({write_request, write_ack}),
-    .sync_out ({write_request_seen, write_ack_seen})
-  );
-
-  logic read_clear;
-  logic read_pointers_zero;
-
-  assign read_clear         = write_request_seen | (read_request & write_ack_seen);
-  assign read_pointers_zero = (read_gray == 7'd0) & (write_gray_seen == 7'd0);
-
-  // flush handshake
-  always_ff @(posedge clk_bb) begin
-    if (rst_bb) begin
-      read_request <= 1'b1;
-    end else if (write_ack_seen & read_pointers_zero) begin
-      read_request <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_bb) begin
-    if (write_request_seen) begin
-      read_ack <= 1'b1;
-    end else if (read_pointers_zero) begin
-      read_ack <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_bb) begin
-    read_running <= ~rst_bb & ~read_request & ~read_ack & ~write_request_seen & ~write_ack_seen;
-  end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // PREFETCH
 
@@ -202,16 +152,6 @@ module output_fifo (
   assign out_valid  = queue_valid[0] & ~rst_bb & ~write_request_seen;
   assign out_data   = queue_data[0];
   assign pop        = out_valid & out_ready;
-
-  always_ff @(posedge clk_bb) begin
-    if (read_clear) begin
-      read_binary <= 7'd0;
-      read_gray   <= 7'd0;
-    end else if (read_issue) begin
-      read_binary <= read_binary + 7'd1;
-      read_gray   <= to_gray(read_binary + 7'd1);
-    end
-  end
 
   always_ff @(posedge clk_bb) begin
     if (rst_bb | read_clear) begin
