@@ -48,18 +48,22 @@ EQUIV_BOX_ARGS = $(foreach macro,$(MACROS),--blackbox $(macro))
 EQUIV_LIB_LIST = $(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
 EQUIV_CLOCKS = 'clk_core', 'clk_adc', 'clk_bb', 'clk_scan'
 
-define EQUIV_RECIPE
-	@echo "equivalence of $(BUILD_DIR)/synth.v with the RTL"
-	@rm -rf $(EQUIV_DIR)
-	@mkdir -p $(EQUIV_DIR)/in
+# The reference of the sources $(2), written into the check's folder $(1), with the log $(3)
+define equiv_reference
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
 	@$(SYNTH_TOOL) ref --top rxfe $(EQUIV_LIB_ARGS) $(EQUIV_BOX_ARGS) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) $(MACRO_MODELS) \
-	  > $(BUILD_DIR)/logs/equiv_ref.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/equiv_ref.log; exit 1; }
+	  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(2) \
+	  > $(BUILD_DIR)/logs/$(3)_ref.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(3)_ref.log; exit 1; }
+endef
+
+# The proof of $(BUILD_DIR)/synth.v against the reference in the check's folder $(1)
+define equiv_run
 	@sed -e '1,/);/ s/,[[:space:]]*scan_out\([[:space:]]*[,)]\)/\1/' \
 	  -e 's/^\([[:space:]]*\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-	  $(BUILD_DIR)/synth.v > $(EQUIV_DIR)/in/net.v
-	@! grep -q 'output .*scan_out' $(EQUIV_DIR)/in/net.v || { echo "scan_out is still a port of the netlist copy"; exit 1; }
-	@cp -r $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/in/stages
+	  $(BUILD_DIR)/synth.v > $(1)/in/net.v
+	@! grep -q 'output .*scan_out' $(1)/in/net.v || { echo "scan_out is still a port of the netlist copy"; exit 1; }
+	@cp -r $(BUILD_DIR)/synth_stages $(1)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -77,11 +81,51 @@ define EQUIV_RECIPE
 	  "threads: $(EQUIV_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
 	  "report_json: 'report.json'" \
-	  "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/job.yaml
-	@cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	  "log_file: 'eqcheck.log'" > $(1)/job.yaml
+	@cd "$$(readlink -f $(1))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
 	  || { tail -20 run.log; exit 1; }
-	@grep -h 'Verdict' $(EQUIV_DIR)/run.log
+	@grep -h 'Verdict' $(1)/run.log
 endef
+
+define EQUIV_RECIPE
+	@echo "equivalence of $(BUILD_DIR)/synth.v with the RTL"
+	$(call equiv_reference,$(EQUIV_DIR),$(RTL_FILES) $(MACRO_MODELS),equiv)
+	$(call equiv_run,$(EQUIV_DIR))
+endef
+
+# EQUIVALENCE WITH THE FROZEN RTL
+# A change to the RTL after the freeze is proved to keep its behaviour: the netlist synthesized from
+# the working tree against a reference written from the RTL and macro models of FROZEN_REV, which
+# are taken from git into the build folder. Packages come first, as in RTL_FILES. The registers are
+# free, so names only guide the search. Where the change renamed registers, FROZEN_NAMES gives sed
+# rules that move the reference's wires to the new names, and a rename that meets a name already in
+# use stops the check.
+FROZEN_REV ?= 5a7af45
+FROZEN_NAMES ?= tools/frozen_names.sed
+FROZEN_DIR = $(BUILD_DIR)/frozen_rtl
+FROZEN_EQUIV_DIR = $(BUILD_DIR)/eqcheck_frozen
+FROZEN_FILES = $(shell git ls-tree --name-only $(FROZEN_REV) rtl/ | grep '_pkg\.sv$$') \
+  $(shell git ls-tree --name-only $(FROZEN_REV) rtl/ | grep '\.sv$$' | grep -v '_pkg\.sv$$') $(MACRO_MODELS)
+equiv_names = sed -n 's/^ *\(wire\|input\|output\) \(\[[^]]*\] \)\{0,1\}\(.*[^ ]\) *;$$/\3/p' $(1) | sort -u | wc -l
+
+.PHONY: equiv-frozen
+equiv-frozen: $(BUILD_DIR)/synth.v
+	@echo "equivalence of $(BUILD_DIR)/synth.v with the RTL of $(FROZEN_REV)"
+	@rm -rf $(FROZEN_DIR)
+	@test -n "$(filter rtl/%,$(FROZEN_FILES))" || { echo "no RTL found at $(FROZEN_REV)"; exit 1; }
+	@for file in $(FROZEN_FILES); do \
+	  mkdir -p $(FROZEN_DIR)/$$(dirname $$file) && git show $(FROZEN_REV):$$file > $(FROZEN_DIR)/$$file || exit 1; \
+	done
+	$(call equiv_reference,$(FROZEN_EQUIV_DIR),$(addprefix $(FROZEN_DIR)/,$(FROZEN_FILES)),equiv_frozen)
+	@if [ -n "$(FROZEN_NAMES)" ]; then \
+	  mv $(FROZEN_EQUIV_DIR)/in/ref.v $(FROZEN_EQUIV_DIR)/ref_frozen_names.v && \
+	  sed -E -f $(FROZEN_NAMES) $(FROZEN_EQUIV_DIR)/ref_frozen_names.v > $(FROZEN_EQUIV_DIR)/in/ref.v || exit 1; \
+	  renamed=$$(diff $(FROZEN_EQUIV_DIR)/ref_frozen_names.v $(FROZEN_EQUIV_DIR)/in/ref.v | grep -c '^>'); \
+	  [ "$$($(call equiv_names,$(FROZEN_EQUIV_DIR)/ref_frozen_names.v))" = "$$($(call equiv_names,$(FROZEN_EQUIV_DIR)/in/ref.v))" ] \
+	    || { echo "$(FROZEN_NAMES) gives two wires of the reference one name"; exit 1; }; \
+	  echo "$$renamed lines of the reference renamed by $(FROZEN_NAMES)"; \
+	fi
+	$(call equiv_run,$(FROZEN_EQUIV_DIR))
 
 comma := ,
 space := $(subst ,, )
