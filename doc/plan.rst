@@ -333,6 +333,13 @@ A sample stream has ``valid``, ``i[11:0]``, ``q[11:0]`` and ``first``.
      - ``cca_flags``
      - ``cca_busy``
 
+Each side of the three two-clock FIFOs is a ``fifo_side`` instance
+(``u_write_side``, ``u_read_side``), with the pointer width as a parameter.
+It holds the binary and Gray pointer, the ``sync_2ff`` synchronizers of the
+peer's Gray pointer and of its flush request and acknowledge, and the flush
+handshake. Storage, the SRAM wrappers and the output FIFO's read queue stay
+in the FIFO modules.
+
 The configuration bus carries registered one-cycle strobes from
 ``cfg_regs``: ``cfg_start`` (a header was taken, so every shadow register
 reloads from its active register), ``cfg_we`` with ``cfg_addr[15:0]`` and

@@ -66,9 +66,12 @@ reason = "asynchronous assertion, release synchronized by two flops in the baseb
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input_fifo.write_gray", "u_input_fifo.read_gray", "u_input_fifo.write_request", "u_input_fifo.write_ack", "u_input_fifo.read_request", "u_input_fifo.read_ack",
-        "u_output_fifo.write_gray", "u_output_fifo.read_gray", "u_output_fifo.write_request", "u_output_fifo.write_ack", "u_output_fifo.read_request", "u_output_fifo.read_ack",
-        "u_cfg_fifo.write_gray", "u_cfg_fifo.read_gray", "u_cfg_fifo.write_request", "u_cfg_fifo.write_ack", "u_cfg_fifo.read_request", "u_cfg_fifo.read_ack",
+from = ["u_input_fifo.u_write_side.gray", "u_input_fifo.u_write_side.request", "u_input_fifo.u_write_side.ack",
+        "u_input_fifo.u_read_side.gray", "u_input_fifo.u_read_side.request", "u_input_fifo.u_read_side.ack",
+        "u_output_fifo.u_write_side.gray", "u_output_fifo.u_write_side.request", "u_output_fifo.u_write_side.ack",
+        "u_output_fifo.u_read_side.gray", "u_output_fifo.u_read_side.request", "u_output_fifo.u_read_side.ack",
+        "u_cfg_fifo.u_write_side.gray", "u_cfg_fifo.u_write_side.request", "u_cfg_fifo.u_write_side.ack",
+        "u_cfg_fifo.u_read_side.gray", "u_cfg_fifo.u_read_side.request", "u_cfg_fifo.u_read_side.ack",
         "u_energy_detect.cca_flags"]
 reason = "Gray-coded FIFO pointers, the level flush request and acknowledge of each two-clock FIFO, and the busy flags, each through two flops"
 
