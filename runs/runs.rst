@@ -62,3 +62,12 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,508 um2, 56.2%
      - ``04_signoff_open.rst``
+   * - fifo-1
+     - GDS, sign-off of function, crossings and equivalence only
+     - +26.7 (flow)
+     - 0
+     - +9.9 (flow)
+     - 0 (global route)
+     - 0 (router), DRC not run
+     - 10,583 um2, 56.5%
+     - ``05_fifo_control.rst``
