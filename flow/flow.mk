@@ -83,6 +83,19 @@ check-floorplan-bad:
 	  grep -c '^MISS' $(BUILD_DIR)/logs/check_floorplan_bad.log | sed 's/^/broken floorplan rejected, misses: /'; \
 	fi
 
+# PLACED NETLIST
+# The netlist that the equivalence checker compares with the RTL. Taps and fill have no function and
+# no view in the libraries, so they are left out.
+PHYSICAL_CELLS := TAPCELL* FILLER*
+
+$(BUILD_DIR)/detail_place.v: $(BUILD_DIR)/detail_place.odb scripts/write_netlist.tcl
+	@echo "netlist of detail_place"
+	@NETLIST_DB=$< NETLIST_FILE=$@ NETLIST_LEAVE_OUT="$(PHYSICAL_CELLS)" $(PNR_TOOL) scripts/write_netlist.tcl \
+	  > $(BUILD_DIR)/logs/detail_place_netlist.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD_DIR)/logs/detail_place_netlist.log; exit 1; }
+	@test -s $@ || { echo "no netlist written from $<"; exit 1; }
+	@! grep -q '^ *TAPCELL\|^ *FILLER' $@ || { rm -f $@; echo "taps or fill left in $@"; exit 1; }
+
 ci-flow: synth
 	@mkdir -p $(BUILD_DIR)/logs
 	$(MAKE) check-floorplan-bad
