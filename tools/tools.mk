@@ -39,48 +39,91 @@ define SYNTH_RECIPE
 endef
 
 # EQUIVALENCE
-# The checker refuses inputs in its working folder and paths through links, so it runs in the real
-# folder with its inputs one level below. The scan outputs are taken off both designs, because the
-# chains are stitched after synthesis, and scan_en is held low.
-EQUIV_DIR = $(BUILD_DIR)/eqcheck
-EQUIV_LIB_ARGS = $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib))
+# The checker refuses inputs in its working folder and paths through links, so each job runs in the
+# real folder with its inputs one level below. The scan outputs are taken off both designs, because
+# the chains are stitched after synthesis, and scan_en is held low. The reference comes from the RTL
+# with the macros as boxes.
 EQUIV_BOX_ARGS = $(foreach macro,$(MACROS),--blackbox $(macro))
-EQUIV_LIB_LIST = $(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
 EQUIV_CLOCKS = 'clk_core', 'clk_adc', 'clk_bb', 'clk_scan'
+equiv_lib_list = $(subst $(space),$(comma) ,$(foreach lib,$(1) $(MACRO_LIBS),'$(lib)'))
 
-define EQUIV_RECIPE
-	@echo "equivalence of $(BUILD_DIR)/synth.v with the RTL"
-	@rm -rf $(EQUIV_DIR)
-	@mkdir -p $(EQUIV_DIR)/in
-	@$(SYNTH_TOOL) ref --top rxfe $(EQUIV_LIB_ARGS) $(EQUIV_BOX_ARGS) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) $(MACRO_MODELS) \
-	  > $(BUILD_DIR)/logs/equiv_ref.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/equiv_ref.log; exit 1; }
-	@sed -e '1,/);/ s/,[[:space:]]*scan_out\([[:space:]]*[,)]\)/\1/' \
-	  -e 's/^\([[:space:]]*\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-	  $(BUILD_DIR)/synth.v > $(EQUIV_DIR)/in/net.v
-	@! grep -q 'output .*scan_out' $(EQUIV_DIR)/in/net.v || { echo "scan_out is still a port of the netlist copy"; exit 1; }
-	@cp -r $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/in/stages
+# One job, run in folder $(1) on netlist $(2) with libraries $(3) and constants $(4). The checker's
+# exit code is kept in the folder for the recipe that judges it.
+define equiv_job
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) $(EQUIV_BOX_ARGS) \
+	  --remove-port scan_out --findings $(1)/in/ref.found -o $(1)/in/ref.v $(RTL_FILES) $(MACRO_MODELS) \
+	  > $(BUILD_DIR)/logs/$(notdir $(1))_ref.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(notdir $(1))_ref.log; exit 1; }
+	@sed -z 's/,[[:space:]]*scan_out\([[:space:]]*[,)]\)/\1/' $(2) \
+	  | sed 's/^\([[:space:]]*\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' > $(1)/in/net.v
+	@! sed -n '1,/);/p' $(1)/in/net.v | grep -q 'scan_out' || { echo "scan_out is still in the port list of the netlist copy"; exit 1; }
+	@! grep -q 'output .*scan_out' $(1)/in/net.v || { echo "scan_out is still an output of the netlist copy"; exit 1; }
+	@cp -r $(BUILD_DIR)/synth_stages $(1)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: 'rxfe'" \
-	  "verilog_design2_top: 'rxfe'" \
-	  "liberty_files: [$(EQUIV_LIB_LIST)]" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(call equiv_lib_list,$(3))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: [$(EQUIV_CLOCKS)]" \
 	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
+	  "constants: $(4)" \
 	  "hints: ['in/stages']" \
 	  "threads: $(EQUIV_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
 	  "report_json: 'report.json'" \
-	  "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/job.yaml
-	@cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
-	  || { tail -20 run.log; exit 1; }
-	@grep -h 'Verdict' $(EQUIV_DIR)/run.log
+	  "log_file: 'eqcheck.log'" > $(1)/job.yaml
+	@cd "$$(readlink -f $(1))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
+endef
+
+# Only exit 0 with its verdict line is a pass. No answer (2) within the budget fails like a difference.
+define equiv_pass
+	@code=$$(cat $(1)/exit_code 2>/dev/null); grep -h 'Verdict' $(1)/run.log; \
+	if [ "$$code" != 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' $(1)/run.log; then \
+	  tail -20 $(1)/run.log; echo "equivalence not proved (exit $${code:-none})"; exit 1; \
+	fi
+endef
+
+# A bad netlist passes only when the checker reports a difference (exit 1). A pass, no answer, a
+# refusal or a crash all fail.
+define equiv_reject
+	@code=$$(cat $(1)/exit_code 2>/dev/null); \
+	if [ "$$code" = 0 ]; then \
+	  grep -h 'Verdict' $(1)/run.log; echo "the bad netlist was proved equal to the RTL"; exit 1; \
+	elif [ "$$code" != 1 ] || ! grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/run.log; then \
+	  tail -20 $(1)/run.log; echo "the bad netlist ended without a difference (exit $${code:-none})"; exit 1; \
+	fi
+	@grep -h 'Found difference\|Verdict' $(1)/run.log
+endef
+
+# Synthesis maps to LVT and SLVT only, and holds scan_en alone.
+define EQUIV_RECIPE
+	@echo "equivalence of $(BUILD_DIR)/synth.v with the RTL"
+	$(call equiv_job,$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/synth.v,$(SLOW_LIBS),{scan_en: 0})
+	$(call equiv_pass,$(BUILD_DIR)/eqcheck)
+endef
+
+# The placed netlist holds scan flops, lockup latches, RVT cells from placement, and repair and port
+# buffers. It is compared in the functional mode, with scan_mode held low as well. The hints of
+# synthesis still guide the search after the scan swap, and without them the job ends with no answer.
+EQUIV_PLACED_LIBS = $(SLOW_LIBS) $(SLOW_RVT_LIBS)
+EQUIV_PLACED_CONSTANTS = {scan_en: 0$(comma) scan_mode: 0}
+
+define EQUIV_PLACED_RECIPE
+	@echo "equivalence of $(PLACED_NETLIST) with the RTL"
+	$(call equiv_job,$(BUILD_DIR)/eqcheck_placed,$(PLACED_NETLIST),$(EQUIV_PLACED_LIBS),$(EQUIV_PLACED_CONSTANTS))
+	$(call equiv_pass,$(BUILD_DIR)/eqcheck_placed)
+endef
+
+define EQUIV_PLACED_BAD_RECIPE
+	@echo "equivalence of $(EQUIV_BAD_NETLIST) with the RTL, which must fail"
+	$(call equiv_job,$(BUILD_DIR)/eqcheck_placed_bad,$(EQUIV_BAD_NETLIST),$(EQUIV_PLACED_LIBS),$(EQUIV_PLACED_CONSTANTS))
+	$(call equiv_reject,$(BUILD_DIR)/eqcheck_placed_bad)
 endef
 
 comma := ,
