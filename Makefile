@@ -3,7 +3,7 @@ BUILD_DIR ?= build/$(TOP)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv clean check-tools FORCE
+.PHONY: synth equiv equiv-placed equiv-placed-bad clean check-tools FORCE
 
 include tools/tools.mk
 
@@ -15,6 +15,7 @@ MACROS := fakeregfile_64x64 fakeram7_128x64 fakeram_256x64
 MACRO_MODELS := $(foreach macro,$(MACROS),macros/$(macro).sv)
 SDC_FUNC := constraints/rxfe_func.sdc
 SDC_SHIFT := constraints/rxfe_shift.sdc
+PLACED_NETLIST = $(BUILD_DIR)/detail_place.v
 
 # KIT VIEWS
 # Slow corner, LVT first because the first library sets the units, then SLVT for late paths.
@@ -33,7 +34,9 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 EQUIV_THREADS ?= 4
-EQUIV_WALL_S ?= 3600
+# Each proof takes under half a minute and a rejected bad netlist about a minute and a half, so a job
+# still running after five minutes has stalled, and ends CI's step with no answer, which fails it.
+EQUIV_WALL_S ?= 300
 
 # BUILD FOLDER
 # A checkout builds into a plain build/ folder. A working copy that should keep its results beyond the
@@ -63,6 +66,10 @@ $(BUILD_DIR)/synth.stamp: FORCE | $(BUILD_DIR)/logs
 $(BUILD_DIR)/equiv.stamp: $(BUILD_DIR)/synth.v FORCE | $(BUILD_DIR)/logs
 	$(call stamp,$(BUILD_DIR)/synth.v $(RTL_FILES) $(MACRO_MODELS) tools/tools.mk)
 
+# The hints of synthesis guide the placed proof, so synth.v is among its inputs.
+$(BUILD_DIR)/equiv_placed.stamp: $(PLACED_NETLIST) $(BUILD_DIR)/synth.v FORCE | $(BUILD_DIR)/logs
+	$(call stamp,$(PLACED_NETLIST) $(BUILD_DIR)/synth.v $(RTL_FILES) $(MACRO_MODELS) tools/tools.mk)
+
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
 
@@ -77,6 +84,22 @@ $(BUILD_DIR)/equiv.pass: $(BUILD_DIR)/equiv.stamp
 	@rm -f $@
 	$(EQUIV_RECIPE)
 	@touch $@
+
+equiv-placed: $(BUILD_DIR)/equiv_placed.pass
+
+$(BUILD_DIR)/equiv_placed.pass: $(BUILD_DIR)/equiv_placed.stamp
+	@rm -f $@
+	$(EQUIV_PLACED_RECIPE)
+	@touch $@
+
+# The bad netlist is the placed one with its first two-input AND made an OR, and the proof must find
+# the difference.
+EQUIV_BAD_NETLIST = $(BUILD_DIR)/detail_place_bad.v
+
+equiv-placed-bad: $(PLACED_NETLIST) $(BUILD_DIR)/synth.v
+	@sed '0,/^ AND2x2_ASAP7_75t_\([A-Z]*\) /s// OR2x2_ASAP7_75t_\1 /' $< > $(EQUIV_BAD_NETLIST)
+	@test "$$(diff $< $(EQUIV_BAD_NETLIST) | grep -c '^>')" -eq 1 || { echo "no AND2 cell changed in $<"; exit 1; }
+	$(EQUIV_PLACED_BAD_RECIPE)
 
 clean:
 	rm -rf $(BUILD_DIR)
