@@ -62,3 +62,12 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,508 um2, 56.2%
      - ``04_signoff_open.rst``
+   * - ci-equiv
+     - detailed placement in CI, placed netlist proved equal to the RTL
+     - -234.6
+     - -1,982.7
+     - not run
+     - not reported
+     - not run
+     - 54.4%
+     - ``08_placed_equivalence.rst``

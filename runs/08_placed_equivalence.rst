@@ -1,0 +1,92 @@
+Equivalence of the placed netlist
+=================================
+
+Until this run, CI proved only the synthesized netlist equal to the RTL. The
+requirements ask for the last netlist of the CI flow, which is the detailed
+placement. It differs from ``synth.v`` in ways that synthesis never sees:
+
+* every flop but the six of the reset synchronizers is a scan flop (12,661
+  ``SDFH`` cells), stitched into 16 chains of 791 or 792 flops with 9 lockup
+  latches;
+* 208 port buffers (134 inputs, 74 outputs) and the repair buffers of
+  placement are added;
+* timing-driven placement resizes cells into RVT, so 38,317 of the 63,501
+  placed cells are RVT, against none in synthesis.
+
+Set-up
+------
+
+The placed netlist (``build/rxfe/detail_place.v``) is written from
+``detail_place.odb`` with the taps left out, since they have no function and
+no timing view. The equivalence checker reads the RVT views of the slow corner
+beside the LVT and SLVT ones, and holds ``scan_mode`` and ``scan_en`` at 0,
+which is the functional mode. With ``scan_en`` at 0 the scan mux of every
+``SDFH`` passes ``D``, so the scan flops act as the flops of synthesis. The
+scan outputs are taken off both the reference and a copy of the netlist. The
+``scan_in`` ports and the lockup latches reach only scan inputs, and the
+latches are left without a partner among the registers.
+
+The stages that synthesis writes are still given to the checker as hints. They
+describe the way to ``synth.v`` and not to the placed netlist, but the
+register names survive the scan swap, and the hints served. A trial without
+them ended with no answer after 470 s, with no relation found between the
+registers, so they are kept. A hint is never taken as proof, so a stale one
+can cost time but cannot make a pass.
+
+To see the proof fail on a real difference, ``make equiv-placed-bad`` turns
+the first two-input AND of the placed netlist into an OR and expects a
+difference. The checker reported one at the write data of an energy detector
+RAM (``u_energy_detect.g_line[0].u_ram``). We also checked that each outcome
+other than the expected one fails its target: the bad copy's result judged as
+a proof, the good proof judged as a rejection, a missing job folder, and both
+jobs with a 5 s wall budget (no answer) all failed. The placed netlist's rule
+fails when taps are left in.
+
+Results
+-------
+
+The figures come from ``scripts/ci.sh`` on a clean clone with an empty
+environment, 4 checker threads and the machine shared with other jobs (load
+average 16 to 24). The checker's result lines are in ``tools/log_excerpts.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Netlists proved equal to the RTL in CI
+     - ``synth.v`` (59,803 cells)
+     - ``synth.v`` and ``detail_place.v`` (63,501 cells, 8 macros)
+   * - Placed proof, wall / CPU
+     - not run
+     - 22.1 s / 50.8 s
+   * - Placed proof, peak memory
+     - not run
+     - 1,663 MB
+   * - Bad copy rejected, wall
+     - not run
+     - 94.7 s (60 s of it spent on the hints)
+   * - CI steps for equivalence
+     - 24 s (``synth.v``)
+     - 24 + 23 + 96 s
+   * - Whole CI run
+     - not measured here
+     - 11 min 26 s, 7 steps passed
+
+The wall budget of each proof is 300 s, about thirteen times the placed proof
+and three times the bad case, so a stalled proof fails its step and CI stays
+near its 20-minute aim.
+
+Not checked
+-----------
+
+* The routed netlist is not proved in CI. A single proof of ``final.odb``
+  from an earlier full run, with the same settings, passed in 24 s.
+* The shift mode (``scan_en`` at 1) is not compared with the RTL. The shift
+  simulation through every chain covers it. A trial with ``scan_mode`` free
+  and only ``scan_en`` held also passed in 25 s, but CI holds both at 0.
+* Glitches on clocks and resets and the crossings are not looked at by this
+  proof, as in the ``synth.v`` proof, because the design has several clocks.
+* The bad case is one mutation of one cell. The line it changes depends on the
+  netlist's order, so a later netlist may change a different gate.
