@@ -34,9 +34,9 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 EQUIV_THREADS ?= 4
-# Each proof takes under half a minute and a rejected bad netlist about a minute and a half, so a job
-# still running after five minutes has stalled, and ends CI's step with no answer, which fails it.
-EQUIV_WALL_S ?= 300
+# A passing proof takes under half a minute, but reporting a difference has taken up to 215 s. A job
+# still running after ten minutes has stalled, and ends with no answer, which fails CI's step.
+EQUIV_WALL_S ?= 600
 
 # BUILD FOLDER
 # A checkout builds into a plain build/ folder. A working copy that should keep its results beyond the

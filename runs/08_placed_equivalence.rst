@@ -66,7 +66,7 @@ average 16 to 24). The checker's result lines are in ``tools/log_excerpts.rst``.
      - 1,663 MB
    * - Bad copy rejected, wall
      - not run
-     - 94.7 s (60 s of it spent on the hints)
+     - 94.7 s
    * - CI steps for equivalence
      - 24 s (``synth.v``)
      - 24 + 23 + 96 s
@@ -74,9 +74,14 @@ average 16 to 24). The checker's result lines are in ``tools/log_excerpts.rst``.
      - not measured here
      - 11 min 26 s, 7 steps passed
 
-The wall budget of each proof is 300 s, about thirteen times the placed proof
-and three times the bad case, so a stalled proof fails its step and CI stays
-near its 20-minute aim.
+We also merged this branch with main at ``3e4b497`` in a scratch clone and ran
+the flow to placement and the three jobs there. The placed proof passed in
+26.4 s. The bad copy was rejected in 214.8 s, and so was a copy with an output
+buffer turned into an inverter (213.3 s), so the time goes into reporting a
+difference rather than into the changed gate. Without hints the bad copy took
+139.7 s, and a 600 s budget did not change the 213 s. The first wall budget of
+300 s left too little room, so every proof now has 600 s. A passing proof
+still takes under 30 s, and a stalled one fails its step after ten minutes.
 
 Not checked
 -----------
