@@ -45,34 +45,44 @@ fails when taps are left in.
 Results
 -------
 
-The figures come from ``scripts/ci.sh`` on a clean clone with an empty
-environment, 4 checker threads and the machine shared with other jobs (load
-average 16 to 24). The checker's result lines are in ``tools/log_excerpts.rst``.
+The figures come from two runs of ``.ci/run`` on clean clones with only
+``HOME`` and ``PATH`` in the environment, and 4 checker threads. The first
+(commit ``57b03c6``) shared the machine with other jobs at a load average of
+16 to 24, and the second (``3aa9d7b``, wall budget 600 s) ran at a load of
+about 2. Both placed the same netlist. The checker's result lines are in
+``tools/log_excerpts.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Before
-     - After
+     - First run
+     - Second run
    * - Netlists proved equal to the RTL in CI
      - ``synth.v`` (59,803 cells)
      - ``synth.v`` and ``detail_place.v`` (63,501 cells, 8 macros)
+     - same
    * - Placed proof, wall / CPU
      - not run
      - 22.1 s / 50.8 s
+     - 21.4 s / 56.0 s
    * - Placed proof, peak memory
      - not run
      - 1,663 MB
+     - 1,639 MB
    * - Bad copy rejected, wall
      - not run
      - 94.7 s
+     - 76.8 s
    * - CI steps for equivalence
-     - 24 s (``synth.v``)
+     - one step (``synth.v``)
      - 24 + 23 + 96 s
-   * - Whole CI run
+     - 21 + 22 + 78 s
+   * - Whole CI run, 7 steps passed
      - not measured here
-     - 11 min 26 s, 7 steps passed
+     - 11 min 26 s
+     - 9 min 8 s
 
 We also merged this branch with main at ``3e4b497`` in a scratch clone and ran
 the flow to placement and the three jobs there. The placed proof passed in
