@@ -89,3 +89,12 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC not run
      - 10,583 um2, 56.5%
      - ``09_fifo_control.rst``
+   * - ci-equiv
+     - detailed placement in CI, placed netlist proved equal to the RTL
+     - -234.6
+     - -1,982.7
+     - not run
+     - not reported
+     - not run
+     - 54.4%
+     - ``10_placed_equivalence.rst``
