@@ -6,7 +6,7 @@ module xprop_tb;
   localparam real ADC_PERIOD = 6.25;
   localparam real BB_PERIOD = 2.5;
   localparam real SCAN_PERIOD = 10.0;
-  localparam real RUN_TIME = 4000.0;
+  localparam real PHASE_TIME = 4000.0;
 
   // DUT PORTS
   logic        clk_adc = 1'b0;
@@ -72,10 +72,17 @@ module xprop_tb;
 
   // RESETS
   // Every domain starts in reset, and the releases are spread so that each FIFO sees its peer leave reset.
+  // The second part of the run begins with a short core reset in mid-traffic, which cuts counters mid-count.
+  int part = 0;
+
   initial begin
     #40 rst_adc_n = 1'b1;
     #13.3 rst_core_n = 1'b1;
     #21.7 rst_bb_n = 1'b1;
+    #(PHASE_TIME - 75.0);
+    part = 1;
+    #0.37 rst_core_n = 1'b0;
+    #3.0 rst_core_n = 1'b1;
   end
 
   // CONFIGURATION
@@ -99,11 +106,26 @@ module xprop_tb;
     send_word(32'h0000_1000);
     #1500;
     send_word({4'd2, 12'd0, 16'h0000});   // replay
+
+    // after the core reset, a read in the first cycle that cfg_ready is high, then a replay and a
+    // converter reset
+    wait (part == 1 && rst_core_n === 1'b0);
+    @(negedge clk_bb);
+    while (cfg_ready !== 1'b0) @(negedge clk_bb);
+    while (cfg_ready !== 1'b1) @(negedge clk_bb);
+    send_word({4'd3, 12'd1, 16'h0000});
+    #1000;
+    send_word({4'd2, 12'd0, 16'h0000});
+    #1200;
+    rst_adc_n = 1'b0;
+    #3.0 rst_adc_n = 1'b1;
   end
 
   // CHECKS
+  localparam string PART_NAMES [2] = '{"power-up", "core reset"};
+
   int unknowns = 0;
-  int beats [4] = '{0, 0, 0, 0};
+  int beats [2][4] = '{default: 0};
   logic checking = 1'b0;
 
   initial begin
@@ -122,21 +144,26 @@ module xprop_tb;
         unknowns++;
       end
       if (out_valid === 1'b1 && out_ready && !$isunknown(out_data[63:62])) begin
-        beats[out_data[63:62]]++;
+        beats[part][out_data[63:62]]++;
       end
     end
   end
 
   initial begin
-    #(RUN_TIME);
-    $display("beats: full band %0d, primary %0d, replay %0d, register read %0d", beats[0], beats[1], beats[2],
-             beats[3]);
+    logic silent;
+    #(2.0 * PHASE_TIME);
+    silent = 1'b0;
+    foreach (PART_NAMES[p]) begin
+      $display("beats after %s: full band %0d, primary %0d, replay %0d, register read %0d", PART_NAMES[p], beats[p][0],
+               beats[p][1], beats[p][2], beats[p][3]);
+      for (int s = 0; s < 4; s++) if (beats[p][s] == 0) silent = 1'b1;
+    end
     $display("clk_bb cycles with an unknown control output: %0d, limit 0", unknowns);
     if (unknowns != 0) begin
       $error("MISS control outputs unknown after reset");
-    end else if (beats[0] == 0 || beats[1] == 0 || beats[2] == 0 || beats[3] == 0) begin
+    end else if (silent) begin
       // A stream that never ran left its out_data unchecked.
-      $error("MISS a stream gave no beat, so its data went unchecked");
+      $error("MISS a stream gave no beat after a reset, so its data went unchecked");
     end else begin
       $display("XPROP PASS");
     end
