@@ -820,6 +820,15 @@ module rxfe_tb;
     wait_requests(5000);
     run_live(2000);
 
+    // A second replay and a read wait in the configuration FIFO behind a running replay, so the core
+    // takes them in consecutive cycles once it ends. The second replay finds an empty record, and the
+    // read must wait for its end beat.
+    replay(replay_request(3, 1'b0, 30, 52, 0, 0, 3600));
+    replay(replay_request(3, 1'b1, 0, 0, 0, 0, 3600));
+    read_registers(16'h0000, '{32'd3});
+    wait_requests(5000);
+    run_live(2000);
+
     // short record since the end of the previous replay
     replay(replay_request(3, 1'b0, 30, 52, 2, replay_end_index - 8, 3600));
     wait_requests(5000);
@@ -847,7 +856,7 @@ module rxfe_tb;
     replay(replay_request(3, 1'b0, 26, 40, 1, 0, 3600));
     wait_requests(3000);
     run_live(500);
-    if (replays_done != 6) fail($sformatf("%0d replays completed, expected 6", replays_done));
+    if (replays_done != 8) fail($sformatf("%0d replays completed, expected 8", replays_done));
   endtask
 
   task automatic test_backpressure();
