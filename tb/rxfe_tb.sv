@@ -24,6 +24,7 @@ module rxfe_tb;
   localparam logic [31:0] THRESHOLD_DEFAULT = 32'h0004_0000;
   localparam int SCAN_FULL_BEATS = 20;      // beats from the input FIFO's backlog in scan mode
   localparam int SCAN_PRIMARY_BEATS = 2;
+  localparam int ADC_RELEASE_EDGES = 6;     // first word kept is the one on the bus at A6
   localparam real ADC_PERIOD = 6.25;
   localparam real BB_PERIOD = 2.50075;    // 300 ppm off 2.5 ns, so the phase against clk_adc sweeps
 
@@ -154,6 +155,7 @@ module rxfe_tb;
   int     pattern = MIX;
   int     pattern_next = MIX;
   longint word_index = 0;
+  longint bus_word = 0;                   // word index on the bus, captured at the next edge
   real    pattern_edge_ns = 0.0;          // capture edge of the first word of the current pattern
 
   initial begin
@@ -170,6 +172,7 @@ module rxfe_tb;
       settle = 0.1 * ((word_index * 7) % 25);
       word_index++;
       #0.4;
+      bus_word = word_index - 1;
       adc_data = ~word;
       #(settle);
       adc_data = word;
@@ -1028,9 +1031,204 @@ module rxfe_tb;
     end
   endtask
 
+  // RELEASE LATENCY
+  // The reset is released 0.3 of a period after a converter edge, so edge k after the release captures
+  // word bus_word + k - 1. The restart candidate that the first beats match names the first word kept.
+  task automatic converter_release(input real width_ns);
+    longint released_word;
+    int edges = 0;
+    align_to(0, 0.3);
+    expect_restart(1'b1, 1'b1);
+    rst_adc_n = 1'b0;
+    #(width_ns);
+    align_to(0, 0.3);
+    released_word = bus_word;
+    rst_adc_n = 1'b1;
+    wait_restart(2500);
+    run_live(300);
+    foreach (positions_full[k]) begin
+      longint candidate = positions_full[k] >> 32;
+      int found = int'((candidate / 4 - released_word % WORDS + WORDS) % WORDS) + 1;
+      if (candidate % 4 != 0) fail($sformatf("converter release: restart at sample %0d of a word", candidate % 4));
+      else if (edges != 0 && found != edges) fail("converter release: first word kept is ambiguous");
+      edges = found;
+    end
+    $display("[%0t] converter reset of %0.0f ns: first word kept at clk_adc edge %0d after the release", $time,
+             width_ns, edges);
+    if (edges == 0) fail("converter release: first word kept is not identified");
+    else if (edges != ADC_RELEASE_EDGES)
+      fail($sformatf("converter release: first word kept at clk_adc edge %0d, expected %0d", edges,
+                     ADC_RELEASE_EDGES));
+  endtask
+
+  // Rising edges of each clock, for the release counts.
+  real last_edge_ns [3] = '{0.0, 0.0, 0.0};  // clk_adc, clk_core, clk_bb
+  real release_c1_ns = 0.0;
+  real release_c3_ns = 0.0;
+  real release_d_ns = 0.0;
+
+  always @(posedge clk_adc) last_edge_ns[0] = $realtime;
+  always @(posedge clk_core) last_edge_ns[1] = $realtime;
+  always @(posedge clk_bb) last_edge_ns[2] = $realtime;
+
+  // The first access of a release test, a write of THRESHOLD[7] that waits at the port from the release on
+  // and is read back afterwards.
+  localparam logic [31:0] RELEASE_THRESHOLD = THRESHOLD_DEFAULT + 32'd7;
+
+  task automatic check_release_write();
+    read_registers(16'h0017, '{RELEASE_THRESHOLD});
+    wait_requests(2000);
+    write_registers(16'h0017, '{THRESHOLD_DEFAULT});
+  endtask
+
+  // Counts in clk_bb edges from B1, with d the time from B3 to the next clk_core edge. The release follows the
+  // first clk_bb edge that puts d near the given value.
+  task automatic baseband_release(input real d_target);
+    logic [31:0] words[$] = '{{4'd1, 12'd1, 16'h0017}, RELEASE_THRESHOLD};
+    int  edges = 0;
+    int  ready_edge = 0;
+    int  beat_edge = 0;
+    int  ready_expected [2];
+    int  beat_expected [2];
+
+    align_to(2, 0.3);
+    rst_bb_n = 1'b0;
+    #20;
+    for (int tries = 0; tries < 200; tries++) begin
+      real b3;
+      real core_next;
+      @(posedge clk_bb);
+      b3 = $realtime + 3.0 * BB_PERIOD;
+      core_next = last_edge_ns[1] + core_period * $ceil((b3 - last_edge_ns[1]) / core_period);
+      if (core_next - b3 > d_target - 0.08 && core_next - b3 < d_target + 0.08) break;
+    end
+    #(0.3 * BB_PERIOD);
+    rst_bb_n = 1'b1;
+    cfg_valid = 1'b1;
+    cfg_data = words[0];
+
+    while (edges < 40 && (beat_edge == 0 || words.size() > 0)) begin
+      @(posedge clk_bb);
+      edges++;
+      if (edges == 3) begin
+        release_d_ns = -1.0;
+        fork
+          begin
+            real b3 = $realtime;
+            @(posedge clk_core);
+            release_d_ns = $realtime - b3;
+          end
+        join_none
+      end
+      if (beat_edge == 0 && out_valid === 1'b1 && out_ready) begin
+        beat_edge = edges;
+        if (out_data[63:61] != 3'b001) fail($sformatf("baseband release: first beat %h is not full band with disc",
+                                                      out_data));
+      end
+      if (cfg_valid && cfg_ready === 1'b1) begin
+        if (ready_edge == 0) ready_edge = edges;
+        void'(words.pop_front());
+        #0.3;
+        if (words.size() > 0) cfg_data = words[0];
+        else cfg_valid = 1'b0;
+      end
+    end
+
+    // Where d lies within a picosecond of a threshold, either count is allowed.
+    ready_expected[0] = (release_d_ns < 0.618 + 0.001) ? 8 : 9;
+    ready_expected[1] = (release_d_ns < 0.618 - 0.001) ? 8 : 9;
+    beat_expected[0] = (release_d_ns < 0.294 + 0.001) ? 10 : 11;
+    beat_expected[1] = (release_d_ns < 0.294 - 0.001) ? 10 : 11;
+    $display("[%0t] baseband release, d %0.3f ns: cfg_ready high at B%0d, first beat at B%0d", $time, release_d_ns,
+             ready_edge, beat_edge);
+    if (release_d_ns < 0.0) fail("baseband release: no clk_core edge after B3");
+    if (ready_edge != ready_expected[0] && ready_edge != ready_expected[1])
+      fail($sformatf("baseband release, d %0.3f ns: cfg_ready high at B%0d, expected B%0d", release_d_ns, ready_edge,
+                     ready_expected[1]));
+    if (beat_edge != beat_expected[0] && beat_edge != beat_expected[1])
+      fail($sformatf("baseband release, d %0.3f ns: first beat at B%0d, expected B%0d", release_d_ns, beat_edge,
+                     beat_expected[1]));
+    check_release_write();
+    run_live(500);
+  endtask
+
+  // Counts in clk_bb edges after C1. cfg_ready comes one edge later when a clk_bb edge falls after C1 and no
+  // later than C3. The release is placed on either side of that case, at least 0.1 ns away from it.
+  task automatic core_release(input bit edge_before_c3);
+    logic [31:0] words[$] = '{{4'd1, 12'd1, 16'h0017}, RELEASE_THRESHOLD};
+    int  edges = 0;
+    int  ready_edge = 0;
+    int  beat_edge = 0;
+    real next_bb;
+    bit  tie;
+
+    config_code = 3;
+    config_freq = 16'h0000;
+    expect_restart(1'b1, 1'b1);
+    align_to(1, 0.5);
+    rst_core_n = 1'b0;
+    #40;
+    for (int tries = 0; tries < 200; tries++) begin
+      real c1;
+      @(posedge clk_core);
+      c1 = $realtime + core_period;
+      next_bb = last_edge_ns[2] + BB_PERIOD * $ceil((c1 - last_edge_ns[2]) / BB_PERIOD);
+      if (next_bb - c1 > 0.1 && ((next_bb - c1 < 2.0 * core_period - 0.1) == edge_before_c3) &&
+          (next_bb - c1 < 2.0 * core_period - 0.1 || next_bb - c1 > 2.0 * core_period + 0.1)) break;
+    end
+    release_c1_ns = 1.0e12;
+    release_c3_ns = 1.0e12;
+    #(0.5 * core_period);
+    rst_core_n = 1'b1;
+    fork
+      begin
+        @(posedge clk_core);
+        release_c1_ns = $realtime;
+        repeat (2) @(posedge clk_core);
+        release_c3_ns = $realtime;
+      end
+    join_none
+    cfg_valid = 1'b1;
+    cfg_data = words[0];
+
+    while (edges < 60 && (beat_edge == 0 || words.size() > 0)) begin
+      @(posedge clk_bb);
+      if ($realtime <= release_c1_ns) continue;
+      edges++;
+      if (edges == 1) next_bb = $realtime;
+      if (beat_edge == 0 && out_valid === 1'b1 && out_ready) begin
+        beat_edge = edges;
+        if (out_data[63:61] != 3'b001 || out_data[59:58] != 2'd3)
+          fail($sformatf("core release: first beat %h is not full band at code 3 with disc", out_data));
+      end
+      if (cfg_valid && cfg_ready === 1'b1) begin
+        if (ready_edge == 0) ready_edge = edges;
+        void'(words.pop_front());
+        #0.3;
+        if (words.size() > 0) cfg_data = words[0];
+        else cfg_valid = 1'b0;
+      end
+    end
+
+    tie = next_bb > release_c3_ns - 0.001 && next_bb < release_c3_ns + 0.001;
+    $display("[%0t] core release, first clk_bb edge %0.3f ns after C1 (C3 at %0.3f ns): cfg_ready high at edge %0d, first beat at edge %0d",
+             $time, next_bb - release_c1_ns, release_c3_ns - release_c1_ns, ready_edge, beat_edge);
+    if (!tie && ready_edge != ((next_bb <= release_c3_ns) ? 7 : 6))
+      fail($sformatf("core release: cfg_ready high at clk_bb edge %0d after C1, expected %0d", ready_edge,
+                     (next_bb <= release_c3_ns) ? 7 : 6));
+    if (tie && ready_edge != 6 && ready_edge != 7)
+      fail($sformatf("core release: cfg_ready high at clk_bb edge %0d after C1, expected 6 or 7", ready_edge));
+    if (beat_edge < 26 || beat_edge > 29)
+      fail($sformatf("core release: first beat at clk_bb edge %0d after C1, expected 26 to 29", beat_edge));
+    wait_restart(2500);
+    check_release_write();
+    run_live(500);
+  endtask
+
   task automatic test_reset_adc();
     start_bench();
     run_live(1500);
+    converter_release(200);
     reset_sweep(0, 1);
     break_replay_sweep();
   endtask
@@ -1071,6 +1269,8 @@ module rxfe_tb;
     set_bandwidth(3, 16'hD000);
     wait_restart(2000);
     run_live(800);
+    core_release(1'b1);
+    core_release(1'b0);
     reset_sweep(1, 2);
     reset_sweep(1, 0);
     reset_in_packet(1);
@@ -1080,6 +1280,9 @@ module rxfe_tb;
     start_bench();
     run_live(1500);
     drops_allowed = 1'b1;
+    baseband_release(0.15);
+    baseband_release(0.45);
+    baseband_release(0.80);
     reset_sweep(2, 1);
     reset_in_packet(2);
     if (drop_discs[0] == 0) fail("no full-band beat was marked after a baseband reset");
