@@ -25,6 +25,10 @@ module rxfe_tb;
   localparam int SCAN_FULL_BEATS = 20;      // beats from the input FIFO's backlog in scan mode
   localparam int SCAN_PRIMARY_BEATS = 2;
   localparam int ADC_RELEASE_EDGES = 6;     // first word kept is the one on the bus at A6
+  localparam real STREAM_SETTLE_NS = 4000.0;  // restart to the first streaming window
+  localparam real STREAM_WINDOW_NS = 1000.0;  // open for 1,000 clk_core edges and a margin
+  localparam real IDLE_DRAIN_NS = 2000.0;     // converter reset to the first gate event
+  localparam real EVENT_TAIL_NS = 400.0;      // last stimulus of a gate event to its end
   localparam real ADC_PERIOD = 6.25;
   localparam real BB_PERIOD = 2.50075;    // 300 ppm off 2.5 ns, so the phase against clk_adc sweeps
 
@@ -455,7 +459,9 @@ module rxfe_tb;
   int     replay_beats = 0;
   int     replays_done = 0;
   longint replay_end_index = 0;          // live full-band index when the last replay ended
-  real    replay_end_ns = 0.0;
+  real    replay_end_ns = 0.0;            // transfer of the last end beat
+  real    read_beat_ns = 0.0;             // transfer of the last register-read beat
+  real    last_word_ns = 0.0;             // transfer of the last configuration word
 
   function automatic request_t read_request(input int address, input logic [31:0] value);
     request_t r;
@@ -551,6 +557,7 @@ module rxfe_tb;
         return;
       end
       void'(requests.pop_front());
+      read_beat_ns = $realtime;
       if (data[61] || data[60] || data[57]) fail($sformatf("register read beat %h: disc, end or empty set", data));
       if (data[47:32] != r.address[15:0] || data[31:0] !== r.value)
         fail($sformatf("register read: expected address %04h value %08h, got address %04h value %08h",
@@ -620,6 +627,29 @@ module rxfe_tb;
   always @(posedge clk_bb) if (!scan_mode) watch_outputs();
   always @(posedge clk_scan) if (scan_mode) watch_outputs();
 
+  // GATE WINDOWS
+  // A bench that wraps this one counts the pulses of the regional gates in these windows. A streaming
+  // window is 1,000 clk_core edges of steady traffic, from 4 us after the last restart and with no
+  // configuration word. A gate event is one stimulus with the converter held in reset, counted until
+  // the gates are quiet again.
+  localparam int EVENT_NONE = 0;
+  localparam int EVENT_QUIET = 1;
+  localparam int EVENT_REPLAY = 2;
+  localparam int EVENT_EMPTY_REPLAY = 3;
+  localparam int EVENT_READ = 4;
+  localparam int EVENT_NO_WRITE = 5;       // write with count 0 and an unknown opcode
+  localparam int EVENT_WRITE = 6;
+  localparam int EVENT_WRITE_PRIMARY = 7;  // commit that changes PRIMARY_FREQ alone
+  localparam int EVENT_WRITE_BANDWIDTH = 8;
+  localparam int EVENT_BB_RESET = 9;
+  localparam int EVENT_CORE_RESET = 10;
+
+  int  stream_window_code = -1;           // bandwidth code of the open streaming window
+  bit  cascade_on_word = 1'b1;            // the cascade last restarted on the first sample of a word
+  real last_restart_ns = 0.0;
+  int  gate_event = EVENT_NONE;
+  int  gate_event_size = 0;               // payload words or registers of the event's packet
+
   // CONFIGURATION DRIVER
   task automatic send(input logic [31:0] words[$], input real pause_before_last_ns = 0.0,
                       input bit aligned = 1'b1);
@@ -636,6 +666,7 @@ module rxfe_tb;
       cfg_valid = 1'b1;
       cfg_data = words[k];
       do @(posedge clk_bb); while (cfg_ready !== 1'b1);
+      last_word_ns = $realtime;
       if (k == 0) begin
         while (staged.size() > 0) begin
           request_t r = staged.pop_front();
@@ -702,6 +733,8 @@ module rxfe_tb;
       expect_restart(full, primary);
       send(words);
     end
+    if (full) cascade_on_word = 1'b0;
+    last_restart_ns = $realtime;
     cca_allowed = 8'hFF;
   endtask
 
@@ -747,6 +780,7 @@ module rxfe_tb;
     rst_core_n = 1'b1;
     @(posedge clk_bb);
     armed = 1'b1;
+    last_restart_ns = $realtime;
     expect_restart(1'b1, 1'b1);
     wait_restart(2000);
   endtask
@@ -768,32 +802,45 @@ module rxfe_tb;
     // a write of the value already held changes nothing
     write_registers(16'h0000, '{32'd3});
     run_live(500);
+    stream_window();
 
     // held between the words of one packet, so the change must wait for the last word
     set_bandwidth(2, 16'h6000, 1000);
     wait_restart(2000);
     run_live(2000);
     check_configuration();
+    stream_window();
     set_bandwidth(1, 16'hC000);
     wait_restart(2000);
     run_live(2500);
     check_configuration();
+
+    // a converter reset restarts the cascade on the first sample of a word
+    align_to(0, 0.3);
+    expect_restart(1'b1, 1'b1);
+    reset_pulse(0, 10);
+    cascade_on_word = 1'b1;
+    last_restart_ns = $realtime;
+    wait_restart(2500);
+    stream_window();
     set_bandwidth(0, 16'h0000);
     wait_restart(3000);
     run_live(3500);
     check_configuration();
+    stream_window();
     set_bandwidth(3, 16'hD000);
     wait_restart(2000);
     run_live(1500);
     check_configuration();
+    stream_window();
 
     // primary channel alone: only the primary stream restarts
     set_bandwidth(3, 16'h0000);
     wait_restart(2000);
     run_live(1500);
     check_configuration();
-    if (restarts_seen[0] != 5 || restarts_seen[1] != 6)
-      fail($sformatf("restarts seen %0d and %0d, expected 5 and 6", restarts_seen[0], restarts_seen[1]));
+    if (restarts_seen[0] != 6 || restarts_seen[1] != 7)
+      fail($sformatf("restarts seen %0d and %0d, expected 6 and 7", restarts_seen[0], restarts_seen[1]));
 
     // 20 MHz with a primary frequency whose phases reach every entry of the cosine table. A full-scale
     // input moves the mixer output by one step for an error of one in any entry.
@@ -806,7 +853,113 @@ module rxfe_tb;
     mixer_armed = 1'b0;
     $display("[%0t] mixer check: %0d primary samples at PRIMARY_FREQ %04h", $time, mixer_compared, mixer_freq);
     if (mixer_compared < 64) fail($sformatf("mixer check: %0d primary samples compared", mixer_compared));
+    stream_window();
     set_pattern(MIX);
+    set_bandwidth(3, 16'h0000);
+    wait_restart(2000);
+    run_live(1500);
+    gate_events();
+  endtask
+
+  // GATE WINDOW STIMULUS
+  task automatic stream_window();
+    if ($realtime < last_restart_ns + STREAM_SETTLE_NS) #(last_restart_ns + STREAM_SETTLE_NS - $realtime);
+    stream_window_code = config_code;
+    #(STREAM_WINDOW_NS);
+    stream_window_code = -1;
+  endtask
+
+  task automatic open_event(input int kind, input int size = 0);
+    gate_event_size = size;
+    gate_event = kind;
+  endtask
+
+  task automatic close_event(input real tail_ns = EVENT_TAIL_NS);
+    #(tail_ns);
+    gate_event = EVENT_NONE;
+    #(EVENT_TAIL_NS);
+  endtask
+
+  // The record kept from the last run at code 3 is replayed with the converter in reset and out_ready held
+  // low, so the replay stalls with the output FIFO full. Every later event finds an empty record. The core
+  // reset comes last and puts the thresholds back.
+  task automatic gate_events();
+    logic [31:0] thresholds[$];
+    align_to(0, 0.5);
+    rst_adc_n = 1'b0;
+    #(IDLE_DRAIN_NS);
+
+    open_event(EVENT_QUIET);
+    close_event(2000);
+
+    open_event(EVENT_REPLAY);
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+    replay(replay_request(config_code, 1'b0, 16, 256, 0, 0, 0));
+    #2000;
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b1;
+    wait_requests(3000);
+    close_event();
+
+    open_event(EVENT_EMPTY_REPLAY);
+    replay(replay_request(config_code, 1'b1, 0, 0, 0, 0, 0));
+    wait_requests(1000);
+    close_event();
+
+    open_event(EVENT_READ, 2);
+    read_registers(16'h0000, '{32'(config_code), 32'(config_freq)});
+    wait_requests(1000);
+    close_event();
+
+    open_event(EVENT_NO_WRITE);
+    write_registers(16'h0000, '{});
+    send('{32'h9000_0005});
+    close_event();
+
+    for (int j = 0; j < 3; j++) thresholds.push_back(THRESHOLD_DEFAULT + 32'(j + 1));
+    open_event(EVENT_WRITE, 3);
+    write_registers(16'h0010, thresholds);
+    close_event();
+
+    open_event(EVENT_WRITE_PRIMARY, 1);
+    config_freq = 16'h2222;
+    write_registers(16'h0001, '{32'(config_freq)});
+    close_event();
+
+    open_event(EVENT_WRITE_BANDWIDTH, 2);
+    config_code = 2;
+    config_freq = 16'h6000;
+    write_registers(16'h0000, '{32'(config_code), 32'(config_freq)});
+    close_event();
+
+    open_event(EVENT_BB_RESET);
+    align_to(2, 0.3);
+    reset_pulse(2, 20);
+    close_event();
+
+    open_event(EVENT_CORE_RESET);
+    align_to(1, 0.5);
+    reset_pulse(1, 40);
+    config_code = 3;
+    config_freq = 16'h0000;
+    close_event();
+
+    open_event(EVENT_QUIET);
+    close_event(1000);
+
+    thresholds.delete();
+    for (int j = 0; j < 8; j++) thresholds.push_back(THRESHOLD_DEFAULT);
+    read_registers(16'h0010, thresholds);
+    wait_requests(1000);
+    expect_restart(1'b1, 1'b1);
+    align_to(0, 0.3);
+    rst_adc_n = 1'b1;
+    cascade_on_word = 1'b1;
+    wait_restart(3000);
+    run_live(1000);
   endtask
 
   task automatic replay(input request_t r);
