@@ -94,6 +94,15 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 [power]
 workload = "test=workload"
 
+# BENCHES
+# The gate-count bench wraps the testbench and reaches the six regional gate cells, which the
+# testbench itself may not do. It runs on the RTL only, for coverage and mutants.
+[[extra_bench]]
+top = "rxfe_gate_tb"
+files = ["tb/rxfe_tb.sv", "tb/rxfe_gate_tb.sv"]
+plusargs = ["+test=bandwidth"]
+timescale = "1ns/1ps"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "chsel_pkg"
