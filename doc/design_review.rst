@@ -30,6 +30,8 @@ First round
      - Bench: non-default thresholds and taps, core reset mid-traffic, defaults
        read back. Four-state run from power-up.
      - passes: config run reads defaults back after a core reset; check-xprop finds no unknown output
+       after power-up or after a core reset in mid-traffic; the gate-count bench sees every gate open
+       through a core reset and on every configuration strobe
    * - L2
      - high
      - A 1 ns core reset clears the read pointer in less than one converter
@@ -79,7 +81,8 @@ First round
      - The energy gate stays open until the access sequence ends.
      - Bench: eight tones at 160 MHz, every flag against the model, on RTL and
        netlist.
-     - passes on the RTL and on the synthesized and final netlists (cca run, gatesim)
+     - passes on the RTL and on the synthesized and final netlists (cca run, gatesim); the gate-count
+       bench holds ``g_energy`` to the plan's counts at every code
    * - O3
      - medium
      - A second replay soon after a first streams old samples, a silent hole and
@@ -192,6 +195,6 @@ Second round
 Status
 ------
 
-The testbench statuses are from the nine runs on the RTL (all pass) and on
-the synthesized netlist, and from the project's own checks. Layout figures
-are in ``runs/``.
+The testbench statuses are from its eleven runs on the RTL (all pass) and on
+the synthesized netlist, from the gate-count bench on the RTL, and from the
+project's own checks. Layout figures are in ``runs/``.
