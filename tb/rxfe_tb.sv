@@ -976,12 +976,13 @@ module rxfe_tb;
     wait_requests(5000);
     run_live(2000);
 
-    // A second replay and a read wait in the configuration FIFO behind a running replay, so the core
-    // takes them in consecutive cycles once it ends. The second replay finds an empty record, and the
-    // read must wait for its end beat.
+    // A read, a second replay and another read wait behind a running replay, so the core takes each
+    // command in the cycle after the one before it ends. The second replay finds an empty record. No
+    // beat may leave ahead of the command before it.
     replay(replay_request(3, 1'b0, 30, 52, 0, 0, 3600));
-    replay(replay_request(3, 1'b1, 0, 0, 0, 0, 3600));
     read_registers(16'h0000, '{32'd3});
+    replay(replay_request(3, 1'b1, 0, 0, 0, 0, 3600));
+    read_registers(16'h0001, '{32'd0});
     wait_requests(5000);
     run_live(2000);
 
