@@ -27,6 +27,8 @@ module rxfe_gate_tb;
   // PULSES
   int pulses [GATES] = '{default: 0};
   int probes_found = 0;
+  int windows_checked = 0;
+  int events_checked = 0;
 
   function automatic string counts_text(input int counts [GATES]);
     string text = "";
@@ -44,6 +46,19 @@ module rxfe_gate_tb;
   initial begin
     #1;
     if (probes_found != GATES) bench.fail($sformatf("%0d gate probes found, expected %0d", probes_found, GATES));
+  end
+
+  // A run that skipped its windows has not checked them. Nothing is printed here otherwise, because the
+  // testbench's verdict must stay the last line.
+  localparam int BANDWIDTH_WINDOWS = 6;   // streaming windows and gate events of the bandwidth run
+  localparam int BANDWIDTH_EVENTS = 11;
+
+  final begin
+    if (windows_checked == 0 && events_checked == 0) $error("gate-count bench: no window was checked");
+    else if (bench.test_name == "bandwidth" && (windows_checked != BANDWIDTH_WINDOWS ||
+                                                events_checked != BANDWIDTH_EVENTS))
+      $error($sformatf("gate-count bench: %0d streaming windows and %0d events checked, expected %0d and %0d",
+                       windows_checked, events_checked, BANDWIDTH_WINDOWS, BANDWIDTH_EVENTS));
   end
 
   // STREAMING WINDOWS
@@ -68,6 +83,7 @@ module rxfe_gate_tb;
                                         code, GATE_NAMES[g], count[g], STREAM_LOW[code][g], STREAM_HIGH[code][g]));
     end
     $display("[%0t] streaming at code %0d, pulses in 1000 edges:%s", $time, code, counts_text(count));
+    windows_checked++;
   endtask
 
   // EVENT TRACE
@@ -179,6 +195,7 @@ module rxfe_gate_tb;
 
     foreach (core_edges[k]) for (int g = 0; g < GATES; g++) total[g] += core_edges[k].pulsed[g];
     $display("[%0t] gate event, %s, pulses:%s", $time, name, counts_text(total));
+    events_checked++;
 
     case (event_kind)
       bench.EVENT_EMPTY_REPLAY: expected[RECORD] = 3;
