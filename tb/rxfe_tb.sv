@@ -24,6 +24,11 @@ module rxfe_tb;
   localparam logic [31:0] THRESHOLD_DEFAULT = 32'h0004_0000;
   localparam int SCAN_FULL_BEATS = 20;      // beats from the input FIFO's backlog in scan mode
   localparam int SCAN_PRIMARY_BEATS = 2;
+  localparam int ADC_RELEASE_EDGES = 6;     // first word kept is the one on the bus at A6
+  localparam real STREAM_SETTLE_NS = 4000.0;  // restart to the first streaming window
+  localparam real STREAM_WINDOW_NS = 1000.0;  // open for 1,000 clk_core edges and a margin
+  localparam real IDLE_DRAIN_NS = 2000.0;     // converter reset to the first gate event
+  localparam real EVENT_TAIL_NS = 400.0;      // last stimulus of a gate event to its end
   localparam real ADC_PERIOD = 6.25;
   localparam real BB_PERIOD = 2.50075;    // 300 ppm off 2.5 ns, so the phase against clk_adc sweeps
 
@@ -154,6 +159,7 @@ module rxfe_tb;
   int     pattern = MIX;
   int     pattern_next = MIX;
   longint word_index = 0;
+  longint bus_word = 0;                   // word index on the bus, captured at the next edge
   real    pattern_edge_ns = 0.0;          // capture edge of the first word of the current pattern
 
   initial begin
@@ -170,6 +176,7 @@ module rxfe_tb;
       settle = 0.1 * ((word_index * 7) % 25);
       word_index++;
       #0.4;
+      bus_word = word_index - 1;
       adc_data = ~word;
       #(settle);
       adc_data = word;
@@ -452,7 +459,9 @@ module rxfe_tb;
   int     replay_beats = 0;
   int     replays_done = 0;
   longint replay_end_index = 0;          // live full-band index when the last replay ended
-  real    replay_end_ns = 0.0;
+  real    replay_end_ns = 0.0;            // transfer of the last end beat
+  real    read_beat_ns = 0.0;             // transfer of the last register-read beat
+  real    last_word_ns = 0.0;             // transfer of the last configuration word
 
   function automatic request_t read_request(input int address, input logic [31:0] value);
     request_t r;
@@ -548,6 +557,7 @@ module rxfe_tb;
         return;
       end
       void'(requests.pop_front());
+      read_beat_ns = $realtime;
       if (data[61] || data[60] || data[57]) fail($sformatf("register read beat %h: disc, end or empty set", data));
       if (data[47:32] != r.address[15:0] || data[31:0] !== r.value)
         fail($sformatf("register read: expected address %04h value %08h, got address %04h value %08h",
@@ -617,6 +627,29 @@ module rxfe_tb;
   always @(posedge clk_bb) if (!scan_mode) watch_outputs();
   always @(posedge clk_scan) if (scan_mode) watch_outputs();
 
+  // GATE WINDOWS
+  // A bench that wraps this one counts the pulses of the regional gates in these windows. A streaming
+  // window is 1,000 clk_core edges of steady traffic, from 4 us after the last restart and with no
+  // configuration word. A gate event is one stimulus with the converter held in reset, counted until
+  // the gates are quiet again.
+  localparam int EVENT_NONE = 0;
+  localparam int EVENT_QUIET = 1;
+  localparam int EVENT_REPLAY = 2;
+  localparam int EVENT_EMPTY_REPLAY = 3;
+  localparam int EVENT_READ = 4;
+  localparam int EVENT_NO_WRITE = 5;       // write with count 0 and an unknown opcode
+  localparam int EVENT_WRITE = 6;
+  localparam int EVENT_WRITE_PRIMARY = 7;  // commit that changes PRIMARY_FREQ alone
+  localparam int EVENT_WRITE_BANDWIDTH = 8;
+  localparam int EVENT_BB_RESET = 9;
+  localparam int EVENT_CORE_RESET = 10;
+
+  int  stream_window_code = -1;           // bandwidth code of the open streaming window
+  bit  cascade_on_word = 1'b1;            // the cascade last restarted on the first sample of a word
+  real last_restart_ns = 0.0;
+  int  gate_event = EVENT_NONE;
+  int  gate_event_size = 0;               // payload words or registers of the event's packet
+
   // CONFIGURATION DRIVER
   task automatic send(input logic [31:0] words[$], input real pause_before_last_ns = 0.0,
                       input bit aligned = 1'b1);
@@ -633,6 +666,7 @@ module rxfe_tb;
       cfg_valid = 1'b1;
       cfg_data = words[k];
       do @(posedge clk_bb); while (cfg_ready !== 1'b1);
+      last_word_ns = $realtime;
       if (k == 0) begin
         while (staged.size() > 0) begin
           request_t r = staged.pop_front();
@@ -699,6 +733,8 @@ module rxfe_tb;
       expect_restart(full, primary);
       send(words);
     end
+    if (full) cascade_on_word = 1'b0;
+    last_restart_ns = $realtime;
     cca_allowed = 8'hFF;
   endtask
 
@@ -744,6 +780,7 @@ module rxfe_tb;
     rst_core_n = 1'b1;
     @(posedge clk_bb);
     armed = 1'b1;
+    last_restart_ns = $realtime;
     expect_restart(1'b1, 1'b1);
     wait_restart(2000);
   endtask
@@ -765,32 +802,45 @@ module rxfe_tb;
     // a write of the value already held changes nothing
     write_registers(16'h0000, '{32'd3});
     run_live(500);
+    stream_window();
 
     // held between the words of one packet, so the change must wait for the last word
     set_bandwidth(2, 16'h6000, 1000);
     wait_restart(2000);
     run_live(2000);
     check_configuration();
+    stream_window();
     set_bandwidth(1, 16'hC000);
     wait_restart(2000);
     run_live(2500);
     check_configuration();
+
+    // a converter reset restarts the cascade on the first sample of a word
+    align_to(0, 0.3);
+    expect_restart(1'b1, 1'b1);
+    reset_pulse(0, 10);
+    cascade_on_word = 1'b1;
+    last_restart_ns = $realtime;
+    wait_restart(2500);
+    stream_window();
     set_bandwidth(0, 16'h0000);
     wait_restart(3000);
     run_live(3500);
     check_configuration();
+    stream_window();
     set_bandwidth(3, 16'hD000);
     wait_restart(2000);
     run_live(1500);
     check_configuration();
+    stream_window();
 
     // primary channel alone: only the primary stream restarts
     set_bandwidth(3, 16'h0000);
     wait_restart(2000);
     run_live(1500);
     check_configuration();
-    if (restarts_seen[0] != 5 || restarts_seen[1] != 6)
-      fail($sformatf("restarts seen %0d and %0d, expected 5 and 6", restarts_seen[0], restarts_seen[1]));
+    if (restarts_seen[0] != 6 || restarts_seen[1] != 7)
+      fail($sformatf("restarts seen %0d and %0d, expected 6 and 7", restarts_seen[0], restarts_seen[1]));
 
     // 20 MHz with a primary frequency whose phases reach every entry of the cosine table. A full-scale
     // input moves the mixer output by one step for an error of one in any entry.
@@ -803,7 +853,113 @@ module rxfe_tb;
     mixer_armed = 1'b0;
     $display("[%0t] mixer check: %0d primary samples at PRIMARY_FREQ %04h", $time, mixer_compared, mixer_freq);
     if (mixer_compared < 64) fail($sformatf("mixer check: %0d primary samples compared", mixer_compared));
+    stream_window();
     set_pattern(MIX);
+    set_bandwidth(3, 16'h0000);
+    wait_restart(2000);
+    run_live(1500);
+    gate_events();
+  endtask
+
+  // GATE WINDOW STIMULUS
+  task automatic stream_window();
+    if ($realtime < last_restart_ns + STREAM_SETTLE_NS) #(last_restart_ns + STREAM_SETTLE_NS - $realtime);
+    stream_window_code = config_code;
+    #(STREAM_WINDOW_NS);
+    stream_window_code = -1;
+  endtask
+
+  task automatic open_event(input int kind, input int size = 0);
+    gate_event_size = size;
+    gate_event = kind;
+  endtask
+
+  task automatic close_event(input real tail_ns = EVENT_TAIL_NS);
+    #(tail_ns);
+    gate_event = EVENT_NONE;
+    #(EVENT_TAIL_NS);
+  endtask
+
+  // The record kept from the last run at code 3 is replayed with the converter in reset and out_ready held
+  // low, so the replay stalls with the output FIFO full. Every later event finds an empty record. The core
+  // reset comes last and puts the thresholds back.
+  task automatic gate_events();
+    logic [31:0] thresholds[$];
+    align_to(0, 0.5);
+    rst_adc_n = 1'b0;
+    #(IDLE_DRAIN_NS);
+
+    open_event(EVENT_QUIET);
+    close_event(2000);
+
+    open_event(EVENT_REPLAY);
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+    replay(replay_request(config_code, 1'b0, 16, 256, 0, 0, 0));
+    #2000;
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b1;
+    wait_requests(3000);
+    close_event();
+
+    open_event(EVENT_EMPTY_REPLAY);
+    replay(replay_request(config_code, 1'b1, 0, 0, 0, 0, 0));
+    wait_requests(1000);
+    close_event();
+
+    open_event(EVENT_READ, 2);
+    read_registers(16'h0000, '{32'(config_code), 32'(config_freq)});
+    wait_requests(1000);
+    close_event();
+
+    open_event(EVENT_NO_WRITE);
+    write_registers(16'h0000, '{});
+    send('{32'h9000_0005});
+    close_event();
+
+    for (int j = 0; j < 3; j++) thresholds.push_back(THRESHOLD_DEFAULT + 32'(j + 1));
+    open_event(EVENT_WRITE, 3);
+    write_registers(16'h0010, thresholds);
+    close_event();
+
+    open_event(EVENT_WRITE_PRIMARY, 1);
+    config_freq = 16'h2222;
+    write_registers(16'h0001, '{32'(config_freq)});
+    close_event();
+
+    open_event(EVENT_WRITE_BANDWIDTH, 2);
+    config_code = 2;
+    config_freq = 16'h6000;
+    write_registers(16'h0000, '{32'(config_code), 32'(config_freq)});
+    close_event();
+
+    open_event(EVENT_BB_RESET);
+    align_to(2, 0.3);
+    reset_pulse(2, 20);
+    close_event();
+
+    open_event(EVENT_CORE_RESET);
+    align_to(1, 0.5);
+    reset_pulse(1, 40);
+    config_code = 3;
+    config_freq = 16'h0000;
+    close_event();
+
+    open_event(EVENT_QUIET);
+    close_event(1000);
+
+    thresholds.delete();
+    for (int j = 0; j < 8; j++) thresholds.push_back(THRESHOLD_DEFAULT);
+    read_registers(16'h0010, thresholds);
+    wait_requests(1000);
+    expect_restart(1'b1, 1'b1);
+    align_to(0, 0.3);
+    rst_adc_n = 1'b1;
+    cascade_on_word = 1'b1;
+    wait_restart(3000);
+    run_live(1000);
   endtask
 
   task automatic replay(input request_t r);
@@ -817,6 +973,16 @@ module rxfe_tb;
 
     // full record at 160 MHz, with the live streams running
     replay(replay_request(3, 1'b0, 256, 256, 0, 0, 3600));
+    wait_requests(5000);
+    run_live(2000);
+
+    // A read, a second replay and another read wait behind a running replay, so the core takes each
+    // command in the cycle after the one before it ends. The second replay finds an empty record. No
+    // beat may leave ahead of the command before it.
+    replay(replay_request(3, 1'b0, 30, 52, 0, 0, 3600));
+    read_registers(16'h0000, '{32'd3});
+    replay(replay_request(3, 1'b1, 0, 0, 0, 0, 3600));
+    read_registers(16'h0001, '{32'd0});
     wait_requests(5000);
     run_live(2000);
 
@@ -847,7 +1013,7 @@ module rxfe_tb;
     replay(replay_request(3, 1'b0, 26, 40, 1, 0, 3600));
     wait_requests(3000);
     run_live(500);
-    if (replays_done != 6) fail($sformatf("%0d replays completed, expected 6", replays_done));
+    if (replays_done != 8) fail($sformatf("%0d replays completed, expected 8", replays_done));
   endtask
 
   task automatic test_backpressure();
@@ -1019,9 +1185,204 @@ module rxfe_tb;
     end
   endtask
 
+  // RELEASE LATENCY
+  // The reset is released 0.3 of a period after a converter edge, so edge k after the release captures
+  // word bus_word + k - 1. The restart candidate that the first beats match names the first word kept.
+  task automatic converter_release(input real width_ns);
+    longint released_word;
+    int edges = 0;
+    align_to(0, 0.3);
+    expect_restart(1'b1, 1'b1);
+    rst_adc_n = 1'b0;
+    #(width_ns);
+    align_to(0, 0.3);
+    released_word = bus_word;
+    rst_adc_n = 1'b1;
+    wait_restart(2500);
+    run_live(300);
+    foreach (positions_full[k]) begin
+      longint candidate = positions_full[k] >> 32;
+      int found = int'((candidate / 4 - released_word % WORDS + WORDS) % WORDS) + 1;
+      if (candidate % 4 != 0) fail($sformatf("converter release: restart at sample %0d of a word", candidate % 4));
+      else if (edges != 0 && found != edges) fail("converter release: first word kept is ambiguous");
+      edges = found;
+    end
+    $display("[%0t] converter reset of %0.0f ns: first word kept at clk_adc edge %0d after the release", $time,
+             width_ns, edges);
+    if (edges == 0) fail("converter release: first word kept is not identified");
+    else if (edges != ADC_RELEASE_EDGES)
+      fail($sformatf("converter release: first word kept at clk_adc edge %0d, expected %0d", edges,
+                     ADC_RELEASE_EDGES));
+  endtask
+
+  // Rising edges of each clock, for the release counts.
+  real last_edge_ns [3] = '{0.0, 0.0, 0.0};  // clk_adc, clk_core, clk_bb
+  real release_c1_ns = 0.0;
+  real release_c3_ns = 0.0;
+  real release_d_ns = 0.0;
+
+  always @(posedge clk_adc) last_edge_ns[0] = $realtime;
+  always @(posedge clk_core) last_edge_ns[1] = $realtime;
+  always @(posedge clk_bb) last_edge_ns[2] = $realtime;
+
+  // The first access of a release test, a write of THRESHOLD[7] that waits at the port from the release on
+  // and is read back afterwards.
+  localparam logic [31:0] RELEASE_THRESHOLD = THRESHOLD_DEFAULT + 32'd7;
+
+  task automatic check_release_write();
+    read_registers(16'h0017, '{RELEASE_THRESHOLD});
+    wait_requests(2000);
+    write_registers(16'h0017, '{THRESHOLD_DEFAULT});
+  endtask
+
+  // Counts in clk_bb edges from B1, with d the time from B3 to the next clk_core edge. The release follows the
+  // first clk_bb edge that puts d near the given value.
+  task automatic baseband_release(input real d_target);
+    logic [31:0] words[$] = '{{4'd1, 12'd1, 16'h0017}, RELEASE_THRESHOLD};
+    int  edges = 0;
+    int  ready_edge = 0;
+    int  beat_edge = 0;
+    int  ready_expected [2];
+    int  beat_expected [2];
+
+    align_to(2, 0.3);
+    rst_bb_n = 1'b0;
+    #20;
+    for (int tries = 0; tries < 200; tries++) begin
+      real b3;
+      real core_next;
+      @(posedge clk_bb);
+      b3 = $realtime + 3.0 * BB_PERIOD;
+      core_next = last_edge_ns[1] + core_period * $ceil((b3 - last_edge_ns[1]) / core_period);
+      if (core_next - b3 > d_target - 0.08 && core_next - b3 < d_target + 0.08) break;
+    end
+    #(0.3 * BB_PERIOD);
+    rst_bb_n = 1'b1;
+    cfg_valid = 1'b1;
+    cfg_data = words[0];
+
+    while (edges < 40 && (beat_edge == 0 || words.size() > 0)) begin
+      @(posedge clk_bb);
+      edges++;
+      if (edges == 3) begin
+        release_d_ns = -1.0;
+        fork
+          begin
+            real b3 = $realtime;
+            @(posedge clk_core);
+            release_d_ns = $realtime - b3;
+          end
+        join_none
+      end
+      if (beat_edge == 0 && out_valid === 1'b1 && out_ready) begin
+        beat_edge = edges;
+        if (out_data[63:61] != 3'b001) fail($sformatf("baseband release: first beat %h is not full band with disc",
+                                                      out_data));
+      end
+      if (cfg_valid && cfg_ready === 1'b1) begin
+        if (ready_edge == 0) ready_edge = edges;
+        void'(words.pop_front());
+        #0.3;
+        if (words.size() > 0) cfg_data = words[0];
+        else cfg_valid = 1'b0;
+      end
+    end
+
+    // Where d lies within a picosecond of a threshold, either count is allowed.
+    ready_expected[0] = (release_d_ns < 0.618 + 0.001) ? 8 : 9;
+    ready_expected[1] = (release_d_ns < 0.618 - 0.001) ? 8 : 9;
+    beat_expected[0] = (release_d_ns < 0.294 + 0.001) ? 10 : 11;
+    beat_expected[1] = (release_d_ns < 0.294 - 0.001) ? 10 : 11;
+    $display("[%0t] baseband release, d %0.3f ns: cfg_ready high at B%0d, first beat at B%0d", $time, release_d_ns,
+             ready_edge, beat_edge);
+    if (release_d_ns < 0.0) fail("baseband release: no clk_core edge after B3");
+    if (ready_edge != ready_expected[0] && ready_edge != ready_expected[1])
+      fail($sformatf("baseband release, d %0.3f ns: cfg_ready high at B%0d, expected B%0d", release_d_ns, ready_edge,
+                     ready_expected[1]));
+    if (beat_edge != beat_expected[0] && beat_edge != beat_expected[1])
+      fail($sformatf("baseband release, d %0.3f ns: first beat at B%0d, expected B%0d", release_d_ns, beat_edge,
+                     beat_expected[1]));
+    check_release_write();
+    run_live(500);
+  endtask
+
+  // Counts in clk_bb edges after C1. cfg_ready comes one edge later when a clk_bb edge falls after C1 and no
+  // later than C3. The release is placed on either side of that case, at least 0.1 ns away from it.
+  task automatic core_release(input bit edge_before_c3);
+    logic [31:0] words[$] = '{{4'd1, 12'd1, 16'h0017}, RELEASE_THRESHOLD};
+    int  edges = 0;
+    int  ready_edge = 0;
+    int  beat_edge = 0;
+    real next_bb;
+    bit  tie;
+
+    config_code = 3;
+    config_freq = 16'h0000;
+    expect_restart(1'b1, 1'b1);
+    align_to(1, 0.5);
+    rst_core_n = 1'b0;
+    #40;
+    for (int tries = 0; tries < 200; tries++) begin
+      real c1;
+      @(posedge clk_core);
+      c1 = $realtime + core_period;
+      next_bb = last_edge_ns[2] + BB_PERIOD * $ceil((c1 - last_edge_ns[2]) / BB_PERIOD);
+      if (next_bb - c1 > 0.1 && ((next_bb - c1 < 2.0 * core_period - 0.1) == edge_before_c3) &&
+          (next_bb - c1 < 2.0 * core_period - 0.1 || next_bb - c1 > 2.0 * core_period + 0.1)) break;
+    end
+    release_c1_ns = 1.0e12;
+    release_c3_ns = 1.0e12;
+    #(0.5 * core_period);
+    rst_core_n = 1'b1;
+    fork
+      begin
+        @(posedge clk_core);
+        release_c1_ns = $realtime;
+        repeat (2) @(posedge clk_core);
+        release_c3_ns = $realtime;
+      end
+    join_none
+    cfg_valid = 1'b1;
+    cfg_data = words[0];
+
+    while (edges < 60 && (beat_edge == 0 || words.size() > 0)) begin
+      @(posedge clk_bb);
+      if ($realtime <= release_c1_ns) continue;
+      edges++;
+      if (edges == 1) next_bb = $realtime;
+      if (beat_edge == 0 && out_valid === 1'b1 && out_ready) begin
+        beat_edge = edges;
+        if (out_data[63:61] != 3'b001 || out_data[59:58] != 2'd3)
+          fail($sformatf("core release: first beat %h is not full band at code 3 with disc", out_data));
+      end
+      if (cfg_valid && cfg_ready === 1'b1) begin
+        if (ready_edge == 0) ready_edge = edges;
+        void'(words.pop_front());
+        #0.3;
+        if (words.size() > 0) cfg_data = words[0];
+        else cfg_valid = 1'b0;
+      end
+    end
+
+    tie = next_bb > release_c3_ns - 0.001 && next_bb < release_c3_ns + 0.001;
+    $display("[%0t] core release, first clk_bb edge %0.3f ns after C1 (C3 at %0.3f ns): cfg_ready high at edge %0d, first beat at edge %0d",
+             $time, next_bb - release_c1_ns, release_c3_ns - release_c1_ns, ready_edge, beat_edge);
+    if (!tie && ready_edge != ((next_bb <= release_c3_ns) ? 7 : 6))
+      fail($sformatf("core release: cfg_ready high at clk_bb edge %0d after C1, expected %0d", ready_edge,
+                     (next_bb <= release_c3_ns) ? 7 : 6));
+    if (tie && ready_edge != 6 && ready_edge != 7)
+      fail($sformatf("core release: cfg_ready high at clk_bb edge %0d after C1, expected 6 or 7", ready_edge));
+    if (beat_edge < 26 || beat_edge > 29)
+      fail($sformatf("core release: first beat at clk_bb edge %0d after C1, expected 26 to 29", beat_edge));
+    wait_restart(2500);
+    check_release_write();
+    run_live(500);
+  endtask
+
   task automatic test_reset_adc();
     start_bench();
     run_live(1500);
+    converter_release(200);
     reset_sweep(0, 1);
     break_replay_sweep();
   endtask
@@ -1062,6 +1423,8 @@ module rxfe_tb;
     set_bandwidth(3, 16'hD000);
     wait_restart(2000);
     run_live(800);
+    core_release(1'b1);
+    core_release(1'b0);
     reset_sweep(1, 2);
     reset_sweep(1, 0);
     reset_in_packet(1);
@@ -1071,6 +1434,9 @@ module rxfe_tb;
     start_bench();
     run_live(1500);
     drops_allowed = 1'b1;
+    baseband_release(0.15);
+    baseband_release(0.45);
+    baseband_release(0.80);
     reset_sweep(2, 1);
     reset_in_packet(2);
     if (drop_discs[0] == 0) fail("no full-band beat was marked after a baseband reset");
