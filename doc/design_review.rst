@@ -192,6 +192,74 @@ Second round
      - Bench: converter reset after an odd number of words, then replay.
      - passes: reset_adc run
 
+Closure round
+-------------
+
+The last round came from the first whole sign-off runs, where the open
+mutants and the figures that no check judged pointed at gaps in the
+specification and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 30 20 9
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - medium
+     - The pointer, Gray-code and flush-handshake logic of the three two-clock
+       FIFOs is written three times, so a crossing fault has three places to
+       hide and a fix must be made three times.
+     - One module, ``fifo_side``, serves both sides of every FIFO. The change
+       to the frozen RTL is proved equal to the freeze.
+     - ``make equiv-frozen``, sign-off crossings and equivalence.
+     - passes: fifo-1 (``runs/09_fifo_control.rst``)
+   * - C2
+     - medium
+     - The regional gates' behaviour is not specified, so an enable held open
+       changes no output and no test can tell it from a working one.
+     - The plan specifies each gated net's pulses while streaming, when idle
+       and for each event (section Gate activity).
+     - Gate-count bench: streaming windows per bandwidth code and idle events.
+     - passes: gate-count bench on the RTL
+   * - C3
+     - medium
+     - No release latency is specified for the resets, so a converter reset
+       released one edge early is not wrong by any rule.
+     - The interface gives the edge of the first transfer after each reset
+       (section Reset release).
+     - Bench: reset_adc, reset_bb and reset_core runs, with an access in the
+       first ready cycle.
+     - passes: reset runs
+   * - C4
+     - medium
+     - The scan clock's insertion delay is printed but not judged, and it is
+       363.6 ps at SS against the 350 ps that holds per domain.
+     - The core mux takes ``clk_scan`` straight from the pin, strong buffers
+       drive the side branches, and the clock check judges ``clk_scan``.
+     - ``check-clocks`` in shift mode at SS and FF.
+     - passes: 325.9 / 192.3 ps (``runs/08_scan_out_buffers.rst``)
+   * - C5
+     - low
+     - The floorplan derives the outline from each netlist, so any change of
+       the netlist moves the die that was frozen with the RTL.
+     - The outline is a fixed setting, and the floorplan stops outside 56%
+       plus or minus 2 points.
+     - Floorplan check of die and core sizes.
+     - passes: 204.768 x 129.600 um die
+   * - C6
+     - low
+     - Continuous integration proves only the synthesized netlist, not the
+       last netlist of its flow.
+     - The placed netlist, with scan, lockup latches and repair buffers, is
+       proved equal to the RTL with the scan inputs held at 0.
+     - ``make equiv-placed`` in CI.
+     - passes: ``runs/10_placed_equivalence.rst``
+
 Status
 ------
 
