@@ -667,19 +667,44 @@ module rxfe_tb;
       cfg_data = words[k];
       do @(posedge clk_bb); while (cfg_ready !== 1'b1);
       last_word_ns = $realtime;
-      if (k == 0) begin
-        while (staged.size() > 0) begin
-          request_t r = staged.pop_front();
-          r.accepted_ns = $realtime;
-          r.table_id = stream_table[0];
-          r.snapshot = positions_full;
-          r.snapshot_index = full_index;
-          requests.push_back(r);
-        end
-      end
+      if (k == 0) take_staged(staged.size());
       #0.3;
       cfg_valid = 1'b0;
     end
+  endtask
+
+  // The next count staged requests become due with the word just taken.
+  task automatic take_staged(input int count);
+    for (int k = 0; k < count; k++) begin
+      request_t r = staged.pop_front();
+      r.accepted_ns = $realtime;
+      r.table_id = stream_table[0];
+      r.snapshot = positions_full;
+      r.snapshot_index = full_index;
+      requests.push_back(r);
+    end
+  endtask
+
+  // Words offered with gap idle cycles after each transfer, and held while cfg_ready is low. Word k makes
+  // releases[k] staged requests due.
+  task automatic send_spaced(input logic [31:0] words[$], input int releases[$], input int gap);
+    @(posedge clk_bb);
+    #0.3;
+    foreach (words[k]) begin
+      if (k > 0 && gap > 0) begin
+        cfg_valid = 1'b0;
+        cfg_data = ~words[k];
+        repeat (gap) @(posedge clk_bb);
+        #0.3;
+      end
+      cfg_valid = 1'b1;
+      cfg_data = words[k];
+      do @(posedge clk_bb); while (cfg_ready !== 1'b1);
+      last_word_ns = $realtime;
+      take_staged(releases[k]);
+      #0.3;
+    end
+    cfg_valid = 1'b0;
   endtask
 
   // Headers of unknown opcodes without payload, one a cycle.
@@ -1125,6 +1150,88 @@ module rxfe_tb;
     read_registers(16'h0002, '{32'h0000_FFFF});
     wait_requests(2000);
     run_live(500);
+
+    // A round is thirteen words, so over four rounds the stall meets every position of the FIFO pointers,
+    // once with the words back to back and once with gaps.
+    drops_allowed = 1'b1;
+    foreach (threshold_model[j]) threshold_model[j] = THRESHOLD_DEFAULT;
+    for (int round = 0; round < 8; round++) begin
+      run_live(2000);
+      config_backlog(round, round < 4 ? 0 : 3);
+    end
+    if (replays_done != 8) fail($sformatf("%0d replays completed behind a backlog, expected 8", replays_done));
+    run_live(1000);
+  endtask
+
+  // CONFIGURATION BACKLOG
+  // Longest run of clk_bb cycles in which cfg_ready refused a word on offer.
+  int cfg_refused = 0;
+  int cfg_refused_longest = 0;
+  logic [31:0] threshold_model [8];
+
+  always @(posedge clk_bb) begin
+    if (cfg_valid && cfg_ready === 1'b0 && rst_bb_n) begin
+      cfg_refused++;
+      if (cfg_refused > cfg_refused_longest) cfg_refused_longest = cfg_refused;
+    end else begin
+      cfg_refused = 0;
+    end
+  end
+
+  // A replay stalled by out_ready holds a read, and the read holds two overlapping threshold writes and a
+  // read of all eight thresholds, more words than the configuration FIFO takes. The first read must return
+  // the values from before the writes behind it, the second the last value written to each threshold.
+  task automatic config_backlog(input int round, input int gap);
+    logic [31:0] words[$];
+    int releases[$];
+
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+
+    staged.push_back(replay_request(config_code, 1'b0, 16, 256, 0, 0, 0));
+    words.push_back(32'h2000_0000);
+    releases.push_back(1);
+
+    staged.push_back(read_request(16'h0010, threshold_model[0]));
+    staged.push_back(read_request(16'h0011, threshold_model[1]));
+    words.push_back({4'd3, 12'd2, 16'h0010});
+    releases.push_back(2);
+
+    words.push_back({4'd1, 12'd4, 16'h0010});
+    releases.push_back(0);
+    for (int j = 0; j < 4; j++) begin
+      threshold_model[j] = 32'hA000_0000 | (32'(round) << 16) | 32'(j);
+      words.push_back(threshold_model[j]);
+      releases.push_back(0);
+    end
+    words.push_back({4'd1, 12'd4, 16'h0012});
+    releases.push_back(0);
+    for (int j = 2; j < 6; j++) begin
+      threshold_model[j] = 32'h5B00_0000 | (32'(round) << 16) | 32'(j);
+      words.push_back(threshold_model[j]);
+      releases.push_back(0);
+    end
+
+    foreach (threshold_model[j]) staged.push_back(read_request(16'h0010 + j, threshold_model[j]));
+    words.push_back({4'd3, 12'd8, 16'h0010});
+    releases.push_back(8);
+
+    cfg_refused_longest = 0;
+    fork
+      send_spaced(words, releases, gap);
+      begin
+        #1000;
+        @(posedge clk_bb);
+        #0.3;
+        out_ready = 1'b1;
+      end
+    join
+    wait_requests(4000);
+    $display("[%0t] backlog round %0d, gap %0d: cfg_ready refused a word for %0d cycles in a row", $time, round,
+             gap, cfg_refused_longest);
+    if (cfg_refused_longest < 40)
+      fail($sformatf("backlog round %0d: cfg_ready refused a word for only %0d cycles", round, cfg_refused_longest));
   endtask
 
   // One reset pulse of each width at several phases against the peer clock, each followed by an access.
