@@ -438,6 +438,7 @@ module rxfe_tb;
   // REPLAY AND READ EXPECTATIONS
   typedef struct {
     bit          replay;
+    bit          optional;                // a read that a flush may drop
     int          address;
     logic [31:0] value;
     int          code;
@@ -461,11 +462,13 @@ module rxfe_tb;
   longint replay_end_index = 0;          // live full-band index when the last replay ended
   real    replay_end_ns = 0.0;            // transfer of the last end beat
   real    read_beat_ns = 0.0;             // transfer of the last register-read beat
+  int     optional_reads = 0;             // optional reads answered
   real    last_word_ns = 0.0;             // transfer of the last configuration word
 
   function automatic request_t read_request(input int address, input logic [31:0] value);
     request_t r;
     r.replay = 1'b0;
+    r.optional = 1'b0;
     r.address = address;
     r.value = value;
     return r;
@@ -476,6 +479,7 @@ module rxfe_tb;
                                               input longint start_bound, input real limit_ns);
     request_t r;
     r.replay = 1'b1;
+    r.optional = 1'b0;
     r.code = code;
     r.empty = empty;
     r.words_min = words_min;
@@ -545,6 +549,9 @@ module rxfe_tb;
 
   task automatic check_side(input int stream, input logic [63:0] data);
     request_t r;
+    while (requests.size() > 0 && requests[0].optional &&
+           !(stream == 3 && data[47:32] == requests[0].address[15:0]))
+      void'(requests.pop_front());
     if (requests.size() == 0) begin
       fail($sformatf("stream %0d beat %h with no request outstanding", stream, data));
       return;
@@ -558,6 +565,7 @@ module rxfe_tb;
       end
       void'(requests.pop_front());
       read_beat_ns = $realtime;
+      if (r.optional) optional_reads++;
       if (data[61] || data[60] || data[57]) fail($sformatf("register read beat %h: disc, end or empty set", data));
       if (data[47:32] != r.address[15:0] || data[31:0] !== r.value)
         fail($sformatf("register read: expected address %04h value %08h, got address %04h value %08h",
@@ -686,7 +694,9 @@ module rxfe_tb;
   endtask
 
   // Words offered with gap idle cycles after each transfer, and held while cfg_ready is low. Word k makes
-  // releases[k] staged requests due.
+  // releases[k] staged requests due. Setting cfg_abort withdraws the word on offer and ends the task.
+  bit cfg_abort = 1'b0;
+
   task automatic send_spaced(input logic [31:0] words[$], input int releases[$], input int gap);
     @(posedge clk_bb);
     #0.3;
@@ -699,7 +709,8 @@ module rxfe_tb;
       end
       cfg_valid = 1'b1;
       cfg_data = words[k];
-      do @(posedge clk_bb); while (cfg_ready !== 1'b1);
+      do @(posedge clk_bb); while (cfg_ready !== 1'b1 && !cfg_abort);
+      if (cfg_ready !== 1'b1) break;
       last_word_ns = $realtime;
       take_staged(releases[k]);
       #0.3;
@@ -733,12 +744,20 @@ module rxfe_tb;
     send('{{4'd3, 12'(expected.size()), 16'(address)}});
   endtask
 
+  function automatic int required_requests();
+    int count = 0;
+    foreach (requests[k]) if (!requests[k].optional) count++;
+    return count;
+  endfunction
+
   task automatic wait_requests(input real timeout_ns);
     real start = $realtime;
-    while (requests.size() > 0 && $realtime - start < timeout_ns) #10;
-    if (requests.size() > 0)
-      fail($sformatf("%0d register reads or replays still unanswered after %0.0f ns", requests.size(), timeout_ns));
-    requests.delete();
+    while (required_requests() > 0 && $realtime - start < timeout_ns) #10;
+    if (required_requests() > 0) begin
+      fail($sformatf("%0d register reads or replays still unanswered after %0.0f ns", required_requests(),
+                     timeout_ns));
+      requests.delete();
+    end
   endtask
 
   // Commit BANDWIDTH and PRIMARY_FREQ in one packet and arm the restarts they cause.
@@ -1564,6 +1583,75 @@ module rxfe_tb;
     out_ready = 1'b1;
     wait_requests(2000);
     run_live(1000);
+    baseband_backlog();
+  endtask
+
+  // A baseband reset while a stalled replay holds a read and two threshold writes in the configuration path.
+  // The replay must still come out whole with one end beat, the writes must have no effect, and the next
+  // packets must apply. The read may be dropped by the flush or answered after the replay.
+  task automatic baseband_backlog();
+    logic [31:0] words[$];
+    int releases[$];
+    logic [31:0] values[$];
+    request_t r;
+
+    // The output FIFO fills with live beats first, so the replay writes no beat before the reset.
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+    #1500;
+
+    staged.push_back(replay_request(config_code, 1'b0, 16, 256, 0, 0, 0));
+    words.push_back(32'h2000_0000);
+    releases.push_back(1);
+    r = read_request(16'h0000, 32'(config_code));
+    r.optional = 1'b1;
+    staged.push_back(r);
+    words.push_back({4'd3, 12'd1, 16'h0000});
+    releases.push_back(1);
+    for (int j = 0; j < 8; j++) begin
+      if (j % 4 == 0) begin
+        words.push_back({4'd1, 12'd4, 16'(16'h0010 + j)});
+        releases.push_back(0);
+      end
+      words.push_back(32'hC000_0000 | 32'(j));
+      releases.push_back(0);
+    end
+
+    fork
+      send_spaced(words, releases, 0);
+    join_none
+    #400;
+    // The live index seen at the port lags the record by the stall, so the replay's samples are not placed.
+    if (requests.size() > 0 && requests[0].replay) requests[0].table_id = -1;
+    if (cfg_refused < 20) fail($sformatf("baseband backlog: cfg_ready refused a word for only %0d cycles",
+                                         cfg_refused));
+    cfg_abort = 1'b1;
+    wait (!cfg_valid);
+    @(posedge clk_bb);
+    #0.3;
+    cfg_abort = 1'b0;
+
+    reset_pulse(2, 10);
+    #100;
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b1;
+    wait_requests(4000);
+
+    for (int j = 0; j < 8; j++) values.push_back(THRESHOLD_DEFAULT);
+    read_registers(16'h0010, values);
+    values.delete();
+    for (int j = 0; j < 8; j++) values.push_back(32'hD000_0000 | 32'(j));
+    write_registers(16'h0010, values);
+    read_registers(16'h0010, values);
+    wait_requests(2000);
+    $display("[%0t] baseband backlog: the read behind the replay was %0s", $time,
+             optional_reads > 0 ? "answered" : "dropped by the flush");
+    values.delete();
+    for (int j = 0; j < 8; j++) values.push_back(THRESHOLD_DEFAULT);
+    write_registers(16'h0010, values);
+    run_live(1000);
   endtask
 
   // Wait until the flags settle, then hold them to the model for a while.
@@ -1787,7 +1875,7 @@ module rxfe_tb;
     endcase
 
     if (restart_due[0] || restart_due[1]) fail("a restart was armed and never seen");
-    if (requests.size() > 0) fail("register reads or replays left unanswered");
+    if (required_requests() > 0) fail("register reads or replays left unanswered");
     finish_bench();
   end
 
