@@ -1511,6 +1511,63 @@ module rxfe_tb;
     converter_release(200);
     reset_sweep(0, 1);
     break_replay_sweep();
+    input_backlog();
+  endtask
+
+  // INPUT FIFO BACKLOG
+  // clk_core is held low once for pause_ns, and the task returns as the hold begins.
+  task automatic hold_core(input real pause_ns);
+    core_pause_ns = pause_ns;
+    wait (core_pause_ns == 0.0);
+  endtask
+
+  task automatic check_word_start(input string what);
+    if (positions_full.size() == 0) fail($sformatf("%s: restart position not identified", what));
+    foreach (positions_full[k])
+      if ((positions_full[k] >> 32) % 4 != 0)
+        fail($sformatf("%s: restart at sample %0d of a word", what, (positions_full[k] >> 32) % 4));
+  endtask
+
+  // The converter writes 64 words in 400 ns, so a shorter hold of clk_core loses no word and a longer one
+  // drops words at the full FIFO. A converter reset during a hold must discard every word still waiting.
+  // After the reset only the beats already inside the core may precede the restart, which is a few beats.
+  // The 40 words waiting would give 20 more.
+  task automatic input_backlog();
+    real widths [3] = '{3.0, 20.0, 400.0};
+    hold_core(300);
+    run_live(1500);
+
+    expect_restart(1'b1, 1'b1);
+    hold_core(700);
+    wait_restart(3000);
+    run_live(300);
+    check_word_start("full input FIFO");
+    run_live(1000);
+
+    foreach (widths[w]) begin
+      int  full_before;
+      int  beats_before_restart = 0;
+      real start;
+      expect_restart(1'b1, 1'b1);
+      hold_core(400);
+      #250;
+      full_before = live_beats[0];
+      start = $realtime;
+      reset_pulse(0, widths[w]);
+      while (restart_due[0] && $realtime - start < 3000.0) begin
+        beats_before_restart = live_beats[0] - full_before;
+        @(posedge clk_bb);
+      end
+      wait_restart(3000);
+      $display("[%0t] converter reset of %0.0f ns during a hold: %0d full-band beats before the restart", $time,
+               widths[w], beats_before_restart);
+      if (beats_before_restart > 4)
+        fail($sformatf("converter reset of %0.0f ns during a hold: %0d full-band beats before the restart",
+                       widths[w], beats_before_restart));
+      run_live(300);
+      check_word_start("converter reset during a hold");
+      run_live(1000);
+    end
   endtask
 
   // Two converter resets a sweep of word counts apart, so that some breaks meet half a beat pair and part of a
