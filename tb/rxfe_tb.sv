@@ -438,6 +438,7 @@ module rxfe_tb;
   // REPLAY AND READ EXPECTATIONS
   typedef struct {
     bit          replay;
+    bit          optional;                // a read that a flush may drop
     int          address;
     logic [31:0] value;
     int          code;
@@ -461,11 +462,13 @@ module rxfe_tb;
   longint replay_end_index = 0;          // live full-band index when the last replay ended
   real    replay_end_ns = 0.0;            // transfer of the last end beat
   real    read_beat_ns = 0.0;             // transfer of the last register-read beat
+  int     optional_reads = 0;             // optional reads answered
   real    last_word_ns = 0.0;             // transfer of the last configuration word
 
   function automatic request_t read_request(input int address, input logic [31:0] value);
     request_t r;
     r.replay = 1'b0;
+    r.optional = 1'b0;
     r.address = address;
     r.value = value;
     return r;
@@ -476,6 +479,7 @@ module rxfe_tb;
                                               input longint start_bound, input real limit_ns);
     request_t r;
     r.replay = 1'b1;
+    r.optional = 1'b0;
     r.code = code;
     r.empty = empty;
     r.words_min = words_min;
@@ -545,6 +549,9 @@ module rxfe_tb;
 
   task automatic check_side(input int stream, input logic [63:0] data);
     request_t r;
+    while (requests.size() > 0 && requests[0].optional &&
+           !(stream == 3 && data[47:32] == requests[0].address[15:0]))
+      void'(requests.pop_front());
     if (requests.size() == 0) begin
       fail($sformatf("stream %0d beat %h with no request outstanding", stream, data));
       return;
@@ -558,6 +565,7 @@ module rxfe_tb;
       end
       void'(requests.pop_front());
       read_beat_ns = $realtime;
+      if (r.optional) optional_reads++;
       if (data[61] || data[60] || data[57]) fail($sformatf("register read beat %h: disc, end or empty set", data));
       if (data[47:32] != r.address[15:0] || data[31:0] !== r.value)
         fail($sformatf("register read: expected address %04h value %08h, got address %04h value %08h",
@@ -667,19 +675,47 @@ module rxfe_tb;
       cfg_data = words[k];
       do @(posedge clk_bb); while (cfg_ready !== 1'b1);
       last_word_ns = $realtime;
-      if (k == 0) begin
-        while (staged.size() > 0) begin
-          request_t r = staged.pop_front();
-          r.accepted_ns = $realtime;
-          r.table_id = stream_table[0];
-          r.snapshot = positions_full;
-          r.snapshot_index = full_index;
-          requests.push_back(r);
-        end
-      end
+      if (k == 0) take_staged(staged.size());
       #0.3;
       cfg_valid = 1'b0;
     end
+  endtask
+
+  // The next count staged requests become due with the word just taken.
+  task automatic take_staged(input int count);
+    for (int k = 0; k < count; k++) begin
+      request_t r = staged.pop_front();
+      r.accepted_ns = $realtime;
+      r.table_id = stream_table[0];
+      r.snapshot = positions_full;
+      r.snapshot_index = full_index;
+      requests.push_back(r);
+    end
+  endtask
+
+  // Words offered with gap idle cycles after each transfer, and held while cfg_ready is low. Word k makes
+  // releases[k] staged requests due. Setting cfg_abort withdraws the word on offer and ends the task.
+  bit cfg_abort = 1'b0;
+
+  task automatic send_spaced(input logic [31:0] words[$], input int releases[$], input int gap);
+    @(posedge clk_bb);
+    #0.3;
+    foreach (words[k]) begin
+      if (k > 0 && gap > 0) begin
+        cfg_valid = 1'b0;
+        cfg_data = ~words[k];
+        repeat (gap) @(posedge clk_bb);
+        #0.3;
+      end
+      cfg_valid = 1'b1;
+      cfg_data = words[k];
+      do @(posedge clk_bb); while (cfg_ready !== 1'b1 && !cfg_abort);
+      if (cfg_ready !== 1'b1) break;
+      last_word_ns = $realtime;
+      take_staged(releases[k]);
+      #0.3;
+    end
+    cfg_valid = 1'b0;
   endtask
 
   // Headers of unknown opcodes without payload, one a cycle.
@@ -708,12 +744,20 @@ module rxfe_tb;
     send('{{4'd3, 12'(expected.size()), 16'(address)}});
   endtask
 
+  function automatic int required_requests();
+    int count = 0;
+    foreach (requests[k]) if (!requests[k].optional) count++;
+    return count;
+  endfunction
+
   task automatic wait_requests(input real timeout_ns);
     real start = $realtime;
-    while (requests.size() > 0 && $realtime - start < timeout_ns) #10;
-    if (requests.size() > 0)
-      fail($sformatf("%0d register reads or replays still unanswered after %0.0f ns", requests.size(), timeout_ns));
-    requests.delete();
+    while (required_requests() > 0 && $realtime - start < timeout_ns) #10;
+    if (required_requests() > 0) begin
+      fail($sformatf("%0d register reads or replays still unanswered after %0.0f ns", required_requests(),
+                     timeout_ns));
+      requests.delete();
+    end
   endtask
 
   // Commit BANDWIDTH and PRIMARY_FREQ in one packet and arm the restarts they cause.
@@ -1125,6 +1169,88 @@ module rxfe_tb;
     read_registers(16'h0002, '{32'h0000_FFFF});
     wait_requests(2000);
     run_live(500);
+
+    // A round is thirteen words, so over four rounds the stall meets every position of the FIFO pointers,
+    // once with the words back to back and once with gaps.
+    drops_allowed = 1'b1;
+    foreach (threshold_model[j]) threshold_model[j] = THRESHOLD_DEFAULT;
+    for (int round = 0; round < 8; round++) begin
+      run_live(2000);
+      config_backlog(round, round < 4 ? 0 : 3);
+    end
+    if (replays_done != 8) fail($sformatf("%0d replays completed behind a backlog, expected 8", replays_done));
+    run_live(1000);
+  endtask
+
+  // CONFIGURATION BACKLOG
+  // Longest run of clk_bb cycles in which cfg_ready refused a word on offer.
+  int cfg_refused = 0;
+  int cfg_refused_longest = 0;
+  logic [31:0] threshold_model [8];
+
+  always @(posedge clk_bb) begin
+    if (cfg_valid && cfg_ready === 1'b0 && rst_bb_n) begin
+      cfg_refused++;
+      if (cfg_refused > cfg_refused_longest) cfg_refused_longest = cfg_refused;
+    end else begin
+      cfg_refused = 0;
+    end
+  end
+
+  // A replay stalled by out_ready holds a read, and the read holds two overlapping threshold writes and a
+  // read of all eight thresholds, more words than the configuration FIFO takes. The first read must return
+  // the values from before the writes behind it, the second the last value written to each threshold.
+  task automatic config_backlog(input int round, input int gap);
+    logic [31:0] words[$];
+    int releases[$];
+
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+
+    staged.push_back(replay_request(config_code, 1'b0, 16, 256, 0, 0, 0));
+    words.push_back(32'h2000_0000);
+    releases.push_back(1);
+
+    staged.push_back(read_request(16'h0010, threshold_model[0]));
+    staged.push_back(read_request(16'h0011, threshold_model[1]));
+    words.push_back({4'd3, 12'd2, 16'h0010});
+    releases.push_back(2);
+
+    words.push_back({4'd1, 12'd4, 16'h0010});
+    releases.push_back(0);
+    for (int j = 0; j < 4; j++) begin
+      threshold_model[j] = 32'hA000_0000 | (32'(round) << 16) | 32'(j);
+      words.push_back(threshold_model[j]);
+      releases.push_back(0);
+    end
+    words.push_back({4'd1, 12'd4, 16'h0012});
+    releases.push_back(0);
+    for (int j = 2; j < 6; j++) begin
+      threshold_model[j] = 32'h5B00_0000 | (32'(round) << 16) | 32'(j);
+      words.push_back(threshold_model[j]);
+      releases.push_back(0);
+    end
+
+    foreach (threshold_model[j]) staged.push_back(read_request(16'h0010 + j, threshold_model[j]));
+    words.push_back({4'd3, 12'd8, 16'h0010});
+    releases.push_back(8);
+
+    cfg_refused_longest = 0;
+    fork
+      send_spaced(words, releases, gap);
+      begin
+        #1000;
+        @(posedge clk_bb);
+        #0.3;
+        out_ready = 1'b1;
+      end
+    join
+    wait_requests(4000);
+    $display("[%0t] backlog round %0d, gap %0d: cfg_ready refused a word for %0d cycles in a row", $time, round,
+             gap, cfg_refused_longest);
+    if (cfg_refused_longest < 40)
+      fail($sformatf("backlog round %0d: cfg_ready refused a word for only %0d cycles", round, cfg_refused_longest));
   endtask
 
   // One reset pulse of each width at several phases against the peer clock, each followed by an access.
@@ -1385,6 +1511,63 @@ module rxfe_tb;
     converter_release(200);
     reset_sweep(0, 1);
     break_replay_sweep();
+    input_backlog();
+  endtask
+
+  // INPUT FIFO BACKLOG
+  // clk_core is held low once for pause_ns, and the task returns as the hold begins.
+  task automatic hold_core(input real pause_ns);
+    core_pause_ns = pause_ns;
+    wait (core_pause_ns == 0.0);
+  endtask
+
+  task automatic check_word_start(input string what);
+    if (positions_full.size() == 0) fail($sformatf("%s: restart position not identified", what));
+    foreach (positions_full[k])
+      if ((positions_full[k] >> 32) % 4 != 0)
+        fail($sformatf("%s: restart at sample %0d of a word", what, (positions_full[k] >> 32) % 4));
+  endtask
+
+  // The converter writes 64 words in 400 ns, so a shorter hold of clk_core loses no word and a longer one
+  // drops words at the full FIFO. A converter reset during a hold must discard every word still waiting.
+  // After the reset only the beats already inside the core may precede the restart, which is a few beats.
+  // The 40 words waiting would give 20 more.
+  task automatic input_backlog();
+    real widths [3] = '{3.0, 20.0, 400.0};
+    hold_core(300);
+    run_live(1500);
+
+    expect_restart(1'b1, 1'b1);
+    hold_core(700);
+    wait_restart(3000);
+    run_live(300);
+    check_word_start("full input FIFO");
+    run_live(1000);
+
+    foreach (widths[w]) begin
+      int  full_before;
+      int  beats_before_restart = 0;
+      real start;
+      expect_restart(1'b1, 1'b1);
+      hold_core(400);
+      #250;
+      full_before = live_beats[0];
+      start = $realtime;
+      reset_pulse(0, widths[w]);
+      while (restart_due[0] && $realtime - start < 3000.0) begin
+        beats_before_restart = live_beats[0] - full_before;
+        @(posedge clk_bb);
+      end
+      wait_restart(3000);
+      $display("[%0t] converter reset of %0.0f ns during a hold: %0d full-band beats before the restart", $time,
+               widths[w], beats_before_restart);
+      if (beats_before_restart > 4)
+        fail($sformatf("converter reset of %0.0f ns during a hold: %0d full-band beats before the restart",
+                       widths[w], beats_before_restart));
+      run_live(300);
+      check_word_start("converter reset during a hold");
+      run_live(1000);
+    end
   endtask
 
   // Two converter resets a sweep of word counts apart, so that some breaks meet half a beat pair and part of a
@@ -1456,6 +1639,75 @@ module rxfe_tb;
     #0.3;
     out_ready = 1'b1;
     wait_requests(2000);
+    run_live(1000);
+    baseband_backlog();
+  endtask
+
+  // A baseband reset while a stalled replay holds a read and two threshold writes in the configuration path.
+  // The replay must still come out whole with one end beat, the writes must have no effect, and the next
+  // packets must apply. The read may be dropped by the flush or answered after the replay.
+  task automatic baseband_backlog();
+    logic [31:0] words[$];
+    int releases[$];
+    logic [31:0] values[$];
+    request_t r;
+
+    // The output FIFO fills with live beats first, so the replay writes no beat before the reset.
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+    #1500;
+
+    staged.push_back(replay_request(config_code, 1'b0, 16, 256, 0, 0, 0));
+    words.push_back(32'h2000_0000);
+    releases.push_back(1);
+    r = read_request(16'h0000, 32'(config_code));
+    r.optional = 1'b1;
+    staged.push_back(r);
+    words.push_back({4'd3, 12'd1, 16'h0000});
+    releases.push_back(1);
+    for (int j = 0; j < 8; j++) begin
+      if (j % 4 == 0) begin
+        words.push_back({4'd1, 12'd4, 16'(16'h0010 + j)});
+        releases.push_back(0);
+      end
+      words.push_back(32'hC000_0000 | 32'(j));
+      releases.push_back(0);
+    end
+
+    fork
+      send_spaced(words, releases, 0);
+    join_none
+    #400;
+    // The live index seen at the port lags the record by the stall, so the replay's samples are not placed.
+    if (requests.size() > 0 && requests[0].replay) requests[0].table_id = -1;
+    if (cfg_refused < 20) fail($sformatf("baseband backlog: cfg_ready refused a word for only %0d cycles",
+                                         cfg_refused));
+    cfg_abort = 1'b1;
+    wait (!cfg_valid);
+    @(posedge clk_bb);
+    #0.3;
+    cfg_abort = 1'b0;
+
+    reset_pulse(2, 10);
+    #100;
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b1;
+    wait_requests(4000);
+
+    for (int j = 0; j < 8; j++) values.push_back(THRESHOLD_DEFAULT);
+    read_registers(16'h0010, values);
+    values.delete();
+    for (int j = 0; j < 8; j++) values.push_back(32'hD000_0000 | 32'(j));
+    write_registers(16'h0010, values);
+    read_registers(16'h0010, values);
+    wait_requests(2000);
+    $display("[%0t] baseband backlog: the read behind the replay was %0s", $time,
+             optional_reads > 0 ? "answered" : "dropped by the flush");
+    values.delete();
+    for (int j = 0; j < 8; j++) values.push_back(THRESHOLD_DEFAULT);
+    write_registers(16'h0010, values);
     run_live(1000);
   endtask
 
@@ -1680,7 +1932,7 @@ module rxfe_tb;
     endcase
 
     if (restart_due[0] || restart_due[1]) fail("a restart was armed and never seen");
-    if (requests.size() > 0) fail("register reads or replays left unanswered");
+    if (required_requests() > 0) fail("register reads or replays left unanswered");
     finish_bench();
   end
 
