@@ -496,7 +496,10 @@ No stale word is read after a flush, and no word is repeated.
      - Output FIFO, configuration receiver and ``cca_busy`` cleared. The core
        drops live beats while the output FIFO flushes, and sets ``disc`` on the
        next beat of each live stream. Replay and read beats wait. A partly
-       received packet in the core is dropped.
+       received packet in the core is dropped, and so are the configuration
+       words queued in the configuration FIFO. A read command that is already
+       waiting behind a running replay or read may be answered or dropped, so
+       the baseband must not count on its beats after its own reset.
 
 While its reset or a flush is in progress, ``out_valid`` and ``cfg_ready``
 are 0 and ``cca_busy`` is 0.
