@@ -7,11 +7,10 @@ the baseband on the east edge and gets its core clock, resets and scan ports on
 the south edge. These notes give what the chip level needs to place, power,
 route, clock and time the block.
 
-Figures in the tables come from two runs. Layout, pins, clocks, scan and the
-boundary timing were measured on the routed run of 5a7af45, which ``make
-views`` turned into the view set. Power and IR drop come from the last whole
-sign-off run, route-2 (``runs/04_signoff_open.rst``). The closing sign-off of
-the release will replace both, so the figures are kept to the tables.
+Every measured figure in these notes comes from the closing run, closing-1,
+of commit 93e3184. It built the block from the RTL with ``make signoff``,
+ended SIGNOFF PASS with every project check passing, and wrote the view set
+that the release hands over.
 
 Release
 -------
@@ -46,17 +45,16 @@ the west and east edges, which suits two chains placed back to back.
 The signal pins sit on the 48 nm tracks of M4 and M5, at 12 nm past a multiple
 of the pitch, as the kit's tracks do. The die is a whole number of tracks
 wide and high, so an R0 origin on the 48 nm grid keeps every pin on the
-chip's tracks. A mirrored
-block puts its south pins 24 nm off those tracks, which an origin shifted by
-24 nm in x brings back. The mirrored placement has not been routed at a chip
-level.
+chip's tracks. A mirrored block puts its south pins 24 nm off those tracks,
+which an origin shifted by 24 nm in x brings back. The mirrored placement has
+not been routed at a chip level.
 
 Pins
 ----
 
-Every signal pin is a 0.084 x 0.024 um shape that touches the die edge, on M4
-at the side edges and on M5 at the south edge. The positions are the pin
-centres in the DEF of the routed run of 5a7af45.
+Every signal pin is a shape 0.084 um deep and 0.024 um wide that touches the
+die edge, on M4 at the side edges and on M5 at the south edge. The positions
+are the pin centres in the DEF of closing-1.
 
 .. list-table::
    :header-rows: 1
@@ -71,19 +69,21 @@ centres in the DEF of the routed run of 5a7af45.
      - y 53.868 to 63.180
    * - east
      - M4
-     - ``clk_bb`` (y 34.188), ``out_data[63:0]``, ``cca_busy[7:0]``,
-       ``cfg_ready``, ``cfg_valid``, ``cfg_data[31:0]``, ``rst_bb_n``
-       (y 80.844), ``out_valid``, ``out_ready``
-     - y 34.188 to 84.780
+     - ``cfg_ready``, ``cfg_valid``, ``cfg_data[31:0]``, ``out_data[63:0]``,
+       ``clk_bb`` (y 32.940), ``cca_busy[7:0]``, ``rst_bb_n`` (y 38.220),
+       ``out_valid``, ``out_ready``
+     - y 28.524 to 80.076
    * - south
      - M5
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``clk_core``
-       (x 95.532), ``clk_scan`` (x 95.724), ``scan_mode``, ``rst_core_n``
-       (x 103.116)
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_mode``, ``clk_core``
+       (x 89.388), ``clk_scan`` (x 89.484), ``scan_out[15:0]``,
+       ``rst_core_n`` (x 99.660)
      - x 87.468 to 113.388
 
-The order of the pins inside each span is in ``rxfe.lef``. ``doc/interface.rst``
-defines what each port carries.
+The order of the pins inside each span is in ``rxfe.lef``. On the east edge
+the baseband buses are interleaved between y 28.524 and 49.740, and
+``cca_busy[5]``, ``cca_busy[6]`` and ``out_ready`` sit apart at y 79.884 to
+80.076. What each port carries is defined in RXFE interface, section Ports.
 
 Power
 -----
@@ -97,29 +97,30 @@ alternate between the nets. The supply pins are the M9 straps.
 
    * - Item
      - Value
-     - Run
    * - M9 supply pins
      - 19 VDD and 19 VSS, 1.6 um wide, upright from y 2.151 to 127.449,
-       10.682 um apart within a net; first VSS at x 2.760 to 4.360, first
-       VDD at x 8.101 to 9.701
-     - 5a7af45
+       10.682 um apart within a net (first VSS at x 2.760 to 4.360, first
+       VDD at x 8.101 to 9.701)
    * - M8 mesh
-     - 23 straps, 1.6 um wide and 5.4 um apart, from x 2.760 to 201.977
-     - 5a7af45
-   * - Static IR drop, VDD / VSS
-     - 1.10% / 1.21% of the supply (estimate)
-     - route-2
-   * - Power at the workload
-     - 51.7 mW (estimate)
-     - route-2
+     - 23 horizontal straps, 1.6 um wide, centred 5.4 um apart from y 3.560
+       to 122.360 and alternating between the nets (VSS from x 2.760 to
+       196.636, VDD from x 8.101 to 201.977)
+   * - Static IR drop at TT, VDD / VSS
+     - 1.10% (7.7 mV) / 1.21% (8.49 mV) of the supply (estimate)
+   * - Power at the workload, TT
+     - 51.8 mW (estimate)
 
-The drop was computed with every M9 pin held at the supply over its whole
-length, which is how the sign-off command feeds a block. The chip's grid must
-therefore meet every one of the 38 pins along its length, with its own M9
-straps laid over them or its bumps' straps dropped onto them. The budget of 2%
-is shared, so the chip's drop down to the block's pins must stay under 0.90%
-on VDD and 0.79% on VSS. A pin left unfed moves current into its neighbours
-and raises the block's drop beyond the figure above.
+The pins and the mesh were read from the DEF and LEF of closing-1, and the
+drop and the power from its sign-off report. The largest drop on VDD is at
+the input FIFO's high SRAM on the west edge, and on VSS at the output FIFO's
+SRAM on the east edge. The drop was computed with every M9 pin held at the
+supply over its whole length, which is how the sign-off command feeds a
+block. The chip's grid must therefore meet every one of the 38 pins along its
+length, with its own M9 straps laid over them or its bumps' straps dropped
+onto them. The budget of 2% is shared, so the chip's drop down to the block's
+pins must stay under 0.90% on VDD and 0.79% on VSS. A pin left unfed moves
+current into its neighbours and raises the block's drop beyond the figure
+above.
 
 Routing over the block
 ----------------------
@@ -139,9 +140,9 @@ Clocks
 The four clocks enter as in the table. The functional clocks are asynchronous
 to one another, and every crossing between them is inside the block. The
 insertion delay is the latest clock arrival at a flip-flop, with the 5% late
-derate, as ``make check-clocks`` measures it. The model latency is the range
-of the clock tree paths in the Liberty models at zero input slew, which
-includes the SRAMs' clock pins.
+derate, as ``make check-clocks`` measured it on closing-1. The model latency
+is the range of the clock tree paths of a rising edge in the Liberty models
+of closing-1 at zero input slew, which includes the SRAMs' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -153,24 +154,27 @@ includes the SRAMs' clock pins.
      - Model latency SS / FF (ps)
    * - ``clk_core``, 1.0625 GHz
      - chip PLL
-     - 293.5 / 176.4
-     - 18.4 / 14.1
-     - 244 to 325 / 146 to 193
+     - 304.1 / 181.3
+     - 23.4 / 16.6
+     - 248 to 328 / 148 to 194
    * - ``clk_adc``, 160 MHz
      - converter, forwarded with the bus
-     - 113.9 / 66.2
-     - 3.5 / 2.5
-     - 90 to 104 / 54 to 61
+     - 125.8 / 72.2
+     - 5.4 / 3.1
+     - 101 to 116 / 58 to 67
    * - ``clk_bb``, 400 MHz
      - baseband
-     - 153.8 / 90.0
-     - 6.5 / 3.5
-     - 129 to 189 / 76 to 109
+     - 143.7 / 83.3
+     - 3.6 / 2.9
+     - 122 to 175 / 71 to 100
    * - ``clk_scan``, 100 MHz (shift)
      - tester
-     - 363.6 / 208.6
-     - 18.4 / 31.2
+     - 313.7 / 185.5
+     - 23.4 / 17.6
      - not in the models
+
+Every clock, ``clk_scan`` included, is held to 350 ps of insertion and 80 ps
+of skew at both corners.
 
 The chip's timer reads each block's latency from the models, so no offset is
 needed to time through them. A chip tree that balances a block against other
@@ -181,8 +185,8 @@ only through the chip's own scan wiring.
 
 ``clk_core`` drives a placed trunk that ends at six regional clock gates. The
 trunk report (``trunk.rst`` in the view set) gives each gate's instance,
-position and clock-pin latency at SS and FF. On the routed run of 5a7af45 the
-gates lie within 5.2 ps of one another at SS and 5.6 ps at FF.
+position and clock-pin latency at SS and FF. In closing-1 the gates lie
+within 6.9 ps of one another at SS and 7.2 ps at FF.
 
 Resets
 ------
@@ -191,8 +195,8 @@ Each domain has its own asynchronous, active-low reset. Assertion takes effect
 at once, and release passes a two-flop synchronizer in the domain, so it
 takes effect on the second rising edge of that domain's clock. The two-clock
 FIFOs between the domains flush through a request and acknowledge handshake
-(``doc/interface.rst``, section Resets), which completes only while both of
-their clocks run.
+(RXFE interface, section Resets), which completes only while both of their
+clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +230,12 @@ as the clocks of its neighbours keep running. With ``scan_mode`` high the
 synchronizers hold their outputs inactive, so the resets have no effect in
 test.
 
+The rising edge at which each port event is first seen after a release
+(the first converter word, ``cfg_ready`` high and the first ``out_valid``
+transfer) is given exactly in RXFE interface, section Reset release,
+together with the pulse length and clock conditions under which those counts
+hold.
+
 Boundary timing
 ---------------
 
@@ -245,13 +255,14 @@ At the chip these become register-to-register paths through the chip's
 clock propagated to each block's ``clk_bb`` pin and the chip's 5% derates on
 the model instances as on any cell. The models' delay arcs carry no derate of
 their own. Where the baseband is still a budget, its reference moves from the
-block's mean register arrival to the block's ``clk_bb`` pin by 139 ps at SS
-and 81 ps at FF (the mean of the early and late arrival at the reference
-register).
+block's mean register arrival to the block's ``clk_bb`` pin by 130 ps at SS
+and 75 ps at FF in closing-1 (the mean of the early and late arrival at the
+reference register).
 
 ``make check-model`` times each port group with the hand-off SDC, once flat on
 the routed layout and once through the models. The table gives the block's
-slack against these budgets and the difference between the two.
+slack against these budgets in closing-1 and the difference between the two.
+The largest difference is 0.54 ps, against a tolerance of 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -262,35 +273,35 @@ slack against these budgets and the difference between the two.
      - Hold slack at FF, flat (ps)
      - Model - flat (ps)
    * - ``adc_data``
-     - 3,184.9
+     - 3,156.32
      - -0.04
-     - 375.3
-     - +0.11
+     - 374.30
+     - +0.19
    * - ``cfg_valid``, ``cfg_data``
-     - 856.0
-     - -0.36
-     - 22.3
-     - +0.02
+     - 907.67
+     - -0.51
+     - 27.68
+     - +0.05
    * - ``out_ready``
-     - 876.9
-     - -0.06
-     - 25.7
-     - +0.03
+     - 891.79
+     - -0.15
+     - 35.18
+     - +0.08
    * - ``out_valid``, ``out_data``
-     - 985.3
-     - -0.45
-     - 44.3
-     - -0.06
+     - 937.89
+     - -0.16
+     - 40.85
+     - -0.04
    * - ``cfg_ready``
-     - 916.6
-     - -0.38
-     - 103.4
-     - -0.14
+     - 963.53
+     - -0.39
+     - 90.36
+     - -0.12
    * - ``cca_busy``
-     - 973.2
-     - -0.59
-     - 51.1
-     - -0.06
+     - 962.52
+     - -0.54
+     - 41.55
+     - -0.05
 
 The resets, ``scan_in`` and ``scan_out`` are bounded in mode func by
 ``set_max_delay -ignore_clock_latency`` (941 ps for the resets, one scan period
@@ -301,11 +312,14 @@ Scan
 ----
 
 Every flip-flop but those of the three reset synchronizers is a scan flop, in
-16 chains. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The scan
-flops have only an inverted output, so some chains come out inverted. Nine
-lockup latches sit where a chain passes from one clock tree to another, and
-add no shift stage. ``rxfe_chains.txt`` in the view set lists every chain in
-order.
+16 chains. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each
+``scan_out`` pin is driven by a port buffer of its own, so the chip's scan
+wiring does not load the last flop's functional net. The scan flops have only
+an inverted output, so some chains come out inverted. Eight lockup latches
+sit where a chain passes from one clock tree to another, and add no shift
+stage. ``rxfe_chains.txt`` in the view set lists every chain in order. The
+lengths and polarities below come from a shift simulation of every chain on
+the netlist of closing-1.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +335,11 @@ order.
      - inverted
 
 In shift ``scan_mode`` and ``scan_en`` are both 1, and ``clk_scan`` reaches
-every flop through the root mux of each functional domain. ``scan_mode`` is a
+every flop through the root mux of each functional domain. The core mux takes
+``clk_scan`` straight from the pin, and a BUFx12f at the pin drives each of
+the long branches to the west (``clk_adc``) and east (``clk_bb``) muxes. The
+pin therefore loads the chip's scan clock with 5.4 fF at SS and 6.5 fF at FF
+in the models, against 0.8 and 0.9 fF on ``clk_core``. ``scan_mode`` is a
 static test-mode select, and ``scan_en`` also opens every regional clock gate.
 The tester drives and samples the scan ports on ``clk_scan`` with the shift
 budgets of ``rxfe_shift.sdc`` (3.0 ns of input and output delay). In
@@ -331,38 +349,51 @@ held.
 Views
 -----
 
-``make views`` writes the view set into ``build/rxfe/views``. Timing views are
-at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session of its
-own from constraints without a driving cell.
+``make views`` writes the view set into ``build/rxfe/views``, and the release
+hands over the set written by closing-1. Timing views are at SS (0.63 V,
+100 C) and FF (0.77 V, 0 C), each written in a session of its own from
+constraints without a driving cell.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Corners
    * - ``rxfe.gds``
      - layout; the SRAMs are empty cells, to be merged with their own layouts
+     - none
    * - ``rxfe.lef``
      - abstract: outline, signal pins, supply pins on M9, obstructions
+     - none
    * - ``rxfe_slow.lib``, ``rxfe_fast.lib``
-     - timing models at SS and FF, with port arcs against ``clk_adc``,
-       ``clk_bb`` and ``clk_core`` and the clock pins' latencies
-   * - ``rxfe.v``, ``rxfe.spef``
-     - routed netlist without taps and fill, and its parasitics (one
-       extraction for both corners)
+     - timing models, with port arcs against ``clk_adc``, ``clk_bb`` and
+       ``clk_core`` and the clock pins' latencies
+     - SS and FF, one file each
+   * - ``rxfe.v``
+     - routed netlist without taps and fill
+     - none
+   * - ``rxfe.spef``
+     - parasitics of ``rxfe.v``
+     - one extraction for SS and FF
    * - ``rxfe_func.sdc``, ``rxfe_shift.sdc``
      - resolved constraints of each mode for the routed netlist, with no
        file or path outside the view set
+     - SS and FF
    * - ``trunk.rst``
-     - regional gate latencies of ``clk_core``
+     - regional gate positions and latencies of ``clk_core``
+     - SS and FF
    * - ``rxfe_chains.txt``
      - scan chains in shift order
+     - none
 
 The SDC files were read again on the routed layout in a session of their own
 and gave the same slack at both corners, at every port and over every
 endpoint, with the same unconstrained endpoints, as the project's
-constraints. Their baseband delays refer to a register inside the block
-(``-reference_pin``), so they serve only the block's own netlist.
+constraints. In closing-1 that comparison covered 268 figures in mode func
+and 252 in mode shift, with no difference. Their baseband delays refer to a
+register inside the block (``-reference_pin``), so they serve only the
+block's own netlist.
 ``make check-abstract`` and ``make check-model`` check the abstract and the
 models.
 
@@ -375,6 +406,3 @@ cells. The power, the IR drop and the SRAMs' timing therefore rest on the
 models' stated figures (1.5 mW for each 256x64, 1.0 mW for each 128x64 and
 0.8 mW for each 64x64) and are estimates. The chip's DRC and LVS must merge
 the real SRAM layouts.
-
-The block is not signed off: the mutant score over all modules is 24 of 30
-against 26 (``signoff/pending``).
