@@ -98,3 +98,23 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - not run
      - 54.4%
      - ``10_placed_equivalence.rst``
+   * - route-4
+     - GDS, views and whole sign-off, SIGNOFF FAIL (``record`` only: figures
+       not yet recorded)
+     - +38.1
+     - 0
+     - +9.1
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,525 um2, 56.3%
+     - ``11_closing.rst``
+   * - closing-1
+     - clean checkout to GDS, views, whole sign-off with ``--record`` and
+       every project check, SIGNOFF PASS
+     - +38.1
+     - 0
+     - +9.1
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,525 um2, 56.3%
+     - ``11_closing.rst``
