@@ -9,7 +9,7 @@ PICTURE_VIEWER ?= openroad
 export BUILD_DIR PLATFORM_DIR NETLIST SDC_FILE SDC_SHIFT_FILE
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
-FLOW_CHECK := python3 scripts/check_floorplan.py
+FLOW_CHECK := PYTHONDONTWRITEBYTECODE=1 python3 scripts/check_floorplan.py
 
 .PHONY: floorplan scan_swap pdn global_place scan_stitch shift_check detail_place place cts picture check-floorplan check-floorplan-bad ci-flow
 

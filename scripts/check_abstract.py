@@ -6,6 +6,8 @@ import sys
 
 import numpy as np
 
+from check_report import report, verdict
+
 DIE_SIZE = (204.768, 129.600)
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MESH_LAYER = "M8"
@@ -22,15 +24,6 @@ PIN_SIDES = [
     ("south", [("clk_core", 1), ("rst_core_n", 1), ("clk_scan", 1), ("scan_mode", 1), ("scan_en", 1),
                ("scan_in[*]", 16), ("scan_out[*]", 16)]),
 ]
-
-misses = []
-
-
-def report(name, value, ok, detail=""):
-    status = "ok  " if ok else "MISS"
-    print(f"{status} {name}: {value}{'  ' + detail if detail else ''}")
-    if not ok:
-        misses.append(name)
 
 
 def read_lef(path):
@@ -186,8 +179,7 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         print(f"MISS cannot read: {error}")
         return 2
-    print(f"{len(misses)} misses")
-    return 1 if misses else 0
+    return verdict()
 
 
 if __name__ == "__main__":

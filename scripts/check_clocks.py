@@ -3,20 +3,14 @@ import argparse
 import sys
 import textwrap
 
+from check_report import report, verdict
+
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
 GATE_SPREAD_LIMIT_PS = 20.0
 REGIONS = ["g_hb1", "g_hb2", "g_primary", "g_chsel", "g_energy", "g_record"]
 RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 FUNCTIONAL_DOMAINS = ["clk_core", "clk_adc", "clk_bb"]
-
-misses = []
-
-
-def report(name, value, ok, detail=""):
-    print(f"{'ok  ' if ok else 'MISS'} {name}: {value}{'  ' + detail if detail else ''}")
-    if not ok:
-        misses.append(name)
 
 
 def read_run(path, mode, corner):
@@ -133,8 +127,7 @@ def main():
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"MISS cannot read: {error}")
         return 2
-    print(f"{len(misses)} misses")
-    return 1 if misses else 0
+    return verdict()
 
 
 if __name__ == "__main__":

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from check_report import report, verdict
+
 # Placed utilization may sit below the 56 % target by the clock tree and repair still to come (about
 # 2.5 points of the growth allowance), and above it only by a point before routing space is at risk.
 UTILIZATION_WINDOW = (52.0, 57.0)
@@ -29,15 +31,6 @@ MACRO_SIDES = [
     ("fakeram_256x64", "*history*", "north"),
     ("fakeram7_128x64", "*energy*", "south"),
 ]
-
-misses = []
-
-
-def report(name, value, ok, detail=""):
-    status = "ok  " if ok else "MISS"
-    print(f"{status} {name}: {value}{'  ' + detail if detail else ''}")
-    if not ok:
-        misses.append(name)
 
 
 def read_settings(path):
@@ -302,8 +295,7 @@ def main():
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
         print(f"MISS cannot read: {error}")
         return 2
-    print(f"{len(misses)} misses")
-    return 1 if misses else 0
+    return verdict()
 
 
 if __name__ == "__main__":

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from check_report import report, verdict
+
 GATED_SHARE_LIMIT_PCT = 85.0
 REGIONS = ["g_hb1", "g_hb2", "g_primary", "g_chsel", "g_energy", "g_record"]
 DOMAIN = "clk_core"
@@ -13,14 +15,6 @@ MAX_DEPTH = 64
 # Pin that a clock walks up through, by cell family. The root muxes are followed on their functional
 # input, because the share counts the functional tree.
 THROUGH = [("ICG", "CLK"), ("AO22", "A1"), ("BUF", "A"), ("HB", "A"), ("INV", "A"), ("CKINV", "A")]
-
-misses = []
-
-
-def report(name, value, ok, detail=""):
-    print(f"{'ok  ' if ok else 'MISS'} {name}: {value}{'  ' + detail if detail else ''}")
-    if not ok:
-        misses.append(name)
 
 
 def read_directions(lef_dir):
@@ -169,8 +163,7 @@ def main():
     share = 100.0 * sum(counts.values()) / total if total else 0.0
     report("gated_share_pct", f"{share:.1f}", total > 0 and share >= GATED_SHARE_LIMIT_PCT,
            f"limit {GATED_SHARE_LIMIT_PCT:.0f}, {sum(counts.values())} of {total} {DOMAIN} flops")
-    print(f"{len(misses)} misses")
-    return 1 if misses else 0
+    return verdict()
 
 
 if __name__ == "__main__":

@@ -5,6 +5,8 @@ import sys
 
 from check_floorplan import placed_box, read_def, read_settings, read_sizes
 
+from check_report import report, verdict
+
 # The outline is sized for 56 % with 1,100 um2 (about 5 points) of growth for scan, taps, clock tree and
 # repair. Two points either side is 40 % of that allowance: below, the outline is larger than the content
 # needs, and above, the growth has overrun its allowance and takes routing room.
@@ -18,14 +20,6 @@ SLVT_SHARE_LIMIT_PCT = 35.0
 FILLING = re.compile(r"^(FILLER|DECAP)")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
-
-misses = []
-
-
-def report(name, value, ok, detail=""):
-    print(f"{'ok  ' if ok else 'MISS'} {name}: {value}{'  ' + detail if detail else ''}")
-    if not ok:
-        misses.append(name)
 
 
 def main():
@@ -102,8 +96,7 @@ def main():
         share = 100 * flavours.get("SL", 0) / cells
         report("slvt_share_pct", f"{share:.1f}", share <= SLVT_SHARE_LIMIT_PCT,
                f"limit {SLVT_SHARE_LIMIT_PCT:.0f}, {flavours.get('SL', 0)} of {cells} cells")
-    print(f"{len(misses)} misses")
-    return 1 if misses else 0
+    return verdict()
 
 
 if __name__ == "__main__":

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from check_report import report, verdict
+
 # The hold margin that the ECO stage keeps on routed parasitics, so that a model error within it is
 # covered by margin the block already holds. The model and the flat design agreed within 0.6 ps on the
 # routed run of 5a7af45, which leaves room for the tables' interpolation at other slews and loads.
@@ -10,14 +12,6 @@ TOLERANCE_PS = 5.0
 GROUPS = ["adc_data", "cfg", "out_ready", "out", "cfg_ready", "cca_busy"]
 CORNERS = [("slow", "setup"), ("fast", "hold")]
 CLOCKS = ["clk_adc", "clk_bb", "clk_core"]
-
-misses = []
-
-
-def report(name, value, ok, detail=""):
-    print(f"{'ok  ' if ok else 'MISS'} {name}: {value}{'  ' + detail if detail else ''}")
-    if not ok:
-        misses.append(name)
 
 
 def read_result(path, session, corner, check):
@@ -80,8 +74,7 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         print(f"MISS cannot read: {error}")
         return 2
-    print(f"{len(misses)} misses")
-    return 1 if misses else 0
+    return verdict()
 
 
 if __name__ == "__main__":
