@@ -217,7 +217,7 @@ specification and the flow.
      - One module, ``fifo_side``, serves both sides of every FIFO. The change
        to the frozen RTL is proved equal to the freeze.
      - ``make equiv-frozen``, sign-off crossings and equivalence.
-     - passes: fifo-1 (``runs/09_fifo_control.rst``)
+     - passes: run fifo-1
    * - C2
      - medium
      - The regional gates' behaviour is not specified, so an enable held open
@@ -242,7 +242,7 @@ specification and the flow.
      - The core mux takes ``clk_scan`` straight from the pin, strong buffers
        drive the side branches, and the clock check judges ``clk_scan``.
      - ``check-clocks`` in shift mode at SS and FF.
-     - passes: 325.9 / 192.3 ps (``runs/08_scan_out_buffers.rst``)
+     - passes: 325.9 / 192.3 ps (route-3 rerun)
    * - C5
      - low
      - The floorplan derives the outline from each netlist, so any change of
@@ -258,7 +258,7 @@ specification and the flow.
      - The placed netlist, with scan, lockup latches and repair buffers, is
        proved equal to the RTL with the scan inputs held at 0.
      - ``make equiv-placed`` in CI.
-     - passes: ``runs/10_placed_equivalence.rst``
+     - passes: CI, placed proof in 24 s
 
 Status
 ------

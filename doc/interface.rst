@@ -4,7 +4,7 @@ RXFE interface
 This note defines what is seen at the ports of ``rxfe`` and through its
 configuration registers. It is the reference for the testbench and the
 reference model. Arithmetic inside the datapath is defined in the plan
-(``doc/plan.rst``, sections Datapath arithmetic and Coefficients).
+(RXFE plan, sections Datapath arithmetic and Coefficients).
 
 Ports
 -----

@@ -9,7 +9,7 @@ energy of every 20 MHz subchannel for clear-channel assessment, keeps the
 last 2,048 full-band samples for preamble replay, and streams the results to
 the baseband. It is one flat block, ``rxfe``, in ASAP7, with the datapath on
 ``clk_core`` at 1.0625 GHz (0.941 ns). The ports, packets, registers and
-reset behaviour are defined in ``doc/interface.rst``.
+reset behaviour are defined in the RXFE interface note.
 
 Clocks and modes
 ----------------

@@ -2,7 +2,7 @@ Second whole sign-off: every check passes but the mutant score
 ==============================================================
 
 This run rebuilt the block from the RTL with the fixes of the first sign-off
-(``03_first_signoff.rst``): the outline from the measured growth, a clock
+(record First routed layout and first whole sign-off): the outline from the measured growth, a clock
 buffer of its own for each SRAM, the shift-mode balance on the extracted
 layout, the lockup latches and crossings listed, and a power mesh at 10.8 um
 with straps over both side edges. It ran as ``make signoff
