@@ -459,6 +459,56 @@ replay.
   goes on with the beats it would have sent without it. Only live beats can be
   dropped meanwhile, as the section Output arbitration describes.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+A macro's clock energy is drawn at every edge of its clock pin, whether or
+not the cycle reads or writes, so every macro clock on ``clk_core`` or
+``clk_bb`` has a clock gate of its own beside the macro. The gate passes a
+rising edge of its parent clock when, and only when, the macro takes an
+access at that edge. An access is the macro's enable pin high at the edge:
+``ren_in`` or ``wen_in`` for a register file, ``ce_in`` for an SRAM. In
+shift mode ``scan_en`` holds every gate open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock pin
+     - Parent clock
+     - Pulses
+   * - input FIFO, both register files
+     - ``rclk``
+     - ``clk_core``
+     - one for each word the core reads, one word per converter clock
+   * - input FIFO, both register files
+     - ``wclk``
+     - ``clk_adc``
+     - every edge, not gated
+   * - output FIFO register file
+     - ``wclk``
+     - ``clk_core``
+     - one for each beat written
+   * - output FIFO register file
+     - ``rclk``
+     - ``clk_bb``
+     - one for each beat read into the prefetch queue
+   * - history SRAMs, all three
+     - ``clk``
+     - ``clk_core`` behind ``g_record``
+     - one for each history word written or read
+   * - energy delay-line SRAMs, each
+     - ``clk``
+     - ``clk_core`` behind ``g_energy``
+     - one for each read or write of that macro
+
+The rule holds at every edge in functional mode, in reset as well: no pulse
+comes without an access and no access without a pulse. A pulse lost at an
+access loses the read or write, which the ports see as a wrong or repeated
+sample or beat. A gate that opens without an access changes only power. The
+gate-count testbench counts each macro clock's pulses against its accesses
+at every edge of the parent clock.
+
 Resets
 ------
 
