@@ -7,6 +7,8 @@ EQUIV_TOOL := eqcheck
 # Simulator run of one top, and its option for a gate netlist without timing
 SIM_RUN := $(SIM_TOOL) sim --top
 SIM_GATE_OPTIONS := -nospecify
+# Threads of the run and of its build
+SIM_THREAD_OPTIONS := --threads 4 --build-threads 4
 
 SYNTH_VERSION := gatesyn 0.19.0
 PNR_VERSION := 0.25.0 laypnr
