@@ -183,3 +183,30 @@ model-bad-case: | $(CHECK_DIR)
 	  { echo "# Written by make model-bad-case, timing a model written with both corners loaded"; \
 	    cat $(CHECK_DIR)/model_bad/model_model_$$corner.txt; } > $(CASES)/model_bad/model_model_$$corner.txt; \
 	done
+
+# ENABLE DUTY
+# The workload run with the enable of every flop bank counted at its clock, and the table of what a gate
+# of each bank's own would save, priced from the sign-off power report. The targets do not start with
+# check-, because sign-off runs every such target and this one rewrites a document.
+DUTY_DIR = $(BUILD_DIR)/duty
+DUTY_LOG = $(DUTY_DIR)/workload.log
+DUTY_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv tb/rxfe_tb.sv tb/enable_duty_tb.sv
+DUTY_POWER ?= build/signoff/$(TOP)/power/instances.tsv
+DUTY_RUN ?= duty-1
+DUTY_TABLE ?= doc/enable_duty.rst
+
+.PHONY: enable-duty enable-duty-bad
+
+enable-duty: | $(CHECK_DIR)
+	@mkdir -p $(DUTY_DIR)
+	@echo "workload run of the enable-duty bench"
+	@$(SIM_RUN) enable_duty_tb $(SIM_THREAD_OPTIONS) $(DUTY_SOURCES) +test=workload > $(DUTY_LOG) 2>&1 \
+	  || { grep -E 'ERROR|DUTY error' $(DUTY_LOG) | head -20; tail -5 $(DUTY_LOG); echo "the workload run failed"; exit 1; }
+	$(CHECK_PYTHON) scripts/enable_duty.py --log $(DUTY_LOG) --power $(DUTY_POWER) --run $(DUTY_RUN) --output $(DUTY_TABLE)
+
+# The bad case is the log of the last run cut short, which has lost its last banks and its end line.
+enable-duty-bad: | $(CHECK_DIR)
+	@test -f $(DUTY_LOG) || { echo "run make enable-duty first"; exit 2; }
+	@head -n -4 $(DUTY_LOG) > $(DUTY_DIR)/workload_cut.log
+	$(call expect_failure,enable_duty,$(CHECK_PYTHON) scripts/enable_duty.py --log $(DUTY_DIR)/workload_cut.log \
+	  --power $(DUTY_POWER) --run $(DUTY_RUN),^MISS)
