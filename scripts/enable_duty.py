@@ -221,12 +221,13 @@ def write_document(path, run, banks, costs, sources):
         "together.")
     text += paragraph(
         "Each new gate adds an ``ICGx2`` cell (0.28 um2) and an ``SDFHx1`` enable register (0.36 um2). Its "
-        "enable must come from that register one cycle ahead, as the regional enables do, so it needs the "
-        "next-cycle form of the condition. A gate below a regional one adds a level to the region's tree. "
+        "enable must come from that register one cycle ahead, as the regional enables do, so the next-cycle "
+        "form of each condition is needed. A gate below a regional one adds a level to the region's tree. "
         "At closing-1 the ``clk_core`` insertion at SS was 304.1 ps with the late derate, 46 ps under its "
-        "limit, and one more gate takes most of that. The tree builder must then delay the domain's other "
-        "flops by the same amount to hold the skew, which adds buffers that this table does not price. A "
-        "bank on ``clk_free`` would get a gate of its own on the trunk instead.")
+        "limit, and one more gate takes most of that. The bank's flops would also see the clock about one "
+        "gate delay after their neighbours, which the skew limit and the hold margin of the paths into the "
+        "bank must absorb, unless the tree builder delays the rest of the domain with buffers that this "
+        "table does not price. A bank on ``clk_free`` would get a gate of its own on the trunk instead.")
     text += ["Notes:", ""]
     notes = [
         "The internal power of a flop also holds the energy of its data and output transitions, which a gate "
