@@ -153,12 +153,13 @@ def sources_differ(inputs):
 
 
 # SOURCE REVISION
+# The last commit that changed the RTL or the benches, so that the table does not change with later commits.
 def revision():
-    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
+    head = subprocess.run(["git", "log", "-1", "--format=%h", "--", *SOURCES], capture_output=True, text=True)
     clean = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", *SOURCES])
     untracked = subprocess.run(["git", "ls-files", "--others", "--exclude-standard", "--", *SOURCES],
                                capture_output=True, text=True)
-    if head.returncode != 0:
+    if head.returncode != 0 or not head.stdout.strip():
         return None, False
     return head.stdout.strip(), clean.returncode == 0 and not untracked.stdout.strip()
 
@@ -202,7 +203,7 @@ def write_document(path, run, banks, costs, sources):
     text += paragraph(
         f"The counts come from run {sources['run']}, the testbench's workload (``+test={run['test']}``, "
         f"``clk_core`` at {run['period_ns']:.3f} ns, bandwidth code {run['code']}, ``PRIMARY_FREQ`` "
-        f"{int(run['freq'], 16)}) on the RTL of commit "
+        f"{int(run['freq'], 16)}) on the RTL and testbenches of commit "
         f"{sources['commit']}, wrapped by ``tb/enable_duty_tb.sv``. They cover the streaming part of the run, "
         f"from {run['start_ns']:.0f} ns, 4 us after the last restart, to the end at {run['end_ns']:.0f} ns, "
         f"which is {run['core_edges']:,} ``clk_core`` edges.")
@@ -287,7 +288,7 @@ def main():
 
     commit, clean = revision()
     report("sources", commit or "no git revision", commit is not None and clean,
-           "" if clean else f"{', '.join(SOURCES)} differ from HEAD")
+           "" if clean else f"{', '.join(SOURCES)} differ from the last commit")
 
     if misses:
         return verdict()
