@@ -186,12 +186,13 @@ module energy_detect (
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_line
     ram_sp_128x64 u_ram (
-      .clk        (clk_energy),
-      .enable     (ram_read[macro] | ram_write[macro]),
-      .write      (ram_write[macro]),
-      .address    (ram_write[macro] ? ram_write_address : ram_read_address),
-      .write_data (ram_write_data),
-      .read_data  (ram_read_data[macro])
+      .clk         (clk_energy),
+      .test_enable (scan_en),
+      .enable      (ram_read[macro] | ram_write[macro]),
+      .write       (ram_write[macro]),
+      .address     (ram_write[macro] ? ram_write_address : ram_read_address),
+      .write_data  (ram_write_data),
+      .read_data   (ram_read_data[macro])
     );
   end
 

@@ -2,6 +2,7 @@
 module history_buffer (
   input  logic        clk,             // gated
   input  logic        rst_core,
+  input  logic        scan_en,
 
   input  logic        sample_valid,
   input  logic        sample_first,
@@ -190,12 +191,13 @@ module history_buffer (
 
   for (genvar m = 0; m < 3; m++) begin : g_bank
     ram_sp_256x64 u_ram (
-      .clk        (clk),
-      .enable     (ram_enable),
-      .write      (ram_write),
-      .address    (ram_address),
-      .write_data (word[64*m +: 64]),
-      .read_data  (read_word[64*m +: 64])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (ram_enable),
+      .write       (ram_write),
+      .address     (ram_address),
+      .write_data  (word[64*m +: 64]),
+      .read_data   (read_word[64*m +: 64])
     );
   end
 

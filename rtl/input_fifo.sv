@@ -5,9 +5,13 @@ module input_fifo (
   input  logic        wr_valid,
   input  logic [95:0] wr_data,
 
+  input  logic        scan_en,
+
   input  logic        clk_free,
   input  logic        rst_core,
   output logic        rd_available,
+  output logic        rd_available_next,
+  input  logic        rd_gate,        // a read comes at the next edge, registered by the reader
   input  logic        rd_enable,
   output logic [96:0] rd_data        // two cycles after rd_enable
 );
@@ -67,28 +71,40 @@ module input_fifo (
 
   // STORAGE
 
+  // The reader predicts each read a cycle ahead, and reset cancels the prediction, so the register
+  // files' read clock passes exactly the edges that read.
+  logic read_gate;
+
+  assign read_gate = rd_gate & ~rst_core;
+
   logic [63:0] low_read_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] high_read_data;       // bits 63:33 are unused
   /* verilator lint_on UNUSEDSIGNAL */
 
-  ram_2clk_64x64 u_ram_low (
+  ram_2clk_64x64 #(.GATE_READ(1'b1)) u_ram_low (
+    .test_enable   (scan_en),
     .write_clk     (clk_adc),
+    .write_gate    (1'b1),
     .write_enable  (write_enable),
     .write_address (write_binary[5:0]),
     .write_data    (wr_data[63:0]),
     .read_clk      (clk_free),
+    .read_gate     (read_gate),
     .read_enable   (rd_enable),
     .read_address  (read_binary[5:0]),
     .read_data     (low_read_data)
   );
 
-  ram_2clk_64x64 u_ram_high (
+  ram_2clk_64x64 #(.GATE_READ(1'b1)) u_ram_high (
+    .test_enable   (scan_en),
     .write_clk     (clk_adc),
+    .write_gate    (1'b1),
     .write_enable  (write_enable),
     .write_address (write_binary[5:0]),
     .write_data    ({31'd0, write_disc, wr_data[95:64]}),
     .read_clk      (clk_free),
+    .read_gate     (read_gate),
     .read_enable   (rd_enable),
     .read_address  (read_binary[5:0]),
     .read_data     (high_read_data)
@@ -125,8 +141,10 @@ module input_fifo (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // The flag is low for the cycle after a read, so reads are at least two cycles apart.
+  assign rd_available_next = read_running & ~rst_core & ~read_clear & ~rd_enable & (read_gray != write_gray_seen);
+
   always_ff @(posedge clk_free) begin
-    rd_available <= read_running & ~rst_core & ~read_clear & ~rd_enable & (read_gray != write_gray_seen);
+    rd_available <= rd_available_next;
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // Two-clock FIFO from the core to the baseband output port, 64 beats of 64 bits.
 module output_fifo (
+  input  logic        scan_en,
+
   input  logic        clk_free,
   input  logic        rst_core,
   input  logic        wr_valid,
@@ -96,12 +98,16 @@ module output_fifo (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] read_data;
 
-  ram_2clk_64x64 u_ram (
+  // Both macro clocks pass only the edges that write or read.
+  ram_2clk_64x64 #(.GATE_WRITE(1'b1), .GATE_READ(1'b1)) u_ram (
+    .test_enable   (scan_en),
     .write_clk     (clk_free),
+    .write_gate    (write_enable),
     .write_enable  (write_enable),
     .write_address (write_binary[5:0]),
     .write_data    (wr_data),
     .read_clk      (clk_bb),
+    .read_gate     (read_issue),
     .read_enable   (read_issue),
     .read_address  (read_binary[5:0]),
     .read_data     (read_data)

@@ -1,6 +1,7 @@
-// Single-port 128x64 SRAM with a registered read port.
+// Single-port 128x64 SRAM with a registered read port and a gate on its clock.
 module ram_sp_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,
@@ -8,11 +9,23 @@ module ram_sp_128x64 (
   output logic [63:0] read_data      // two cycles after a read
 );
 
+  // MACRO CLOCK
+  // The macro draws its clock energy at every edge, so its clock passes only the edges it is enabled at.
+  logic macro_clk;
+
+  clock_gate g_macro_clock (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  // MACRO
   logic [63:0] macro_data;
   logic        read_pending;
 
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

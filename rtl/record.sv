@@ -123,6 +123,7 @@ module record (
   history_buffer u_history (
     .clk            (clk_record),
     .rst_core       (rst_core),
+    .scan_en        (scan_en),
     .sample_valid   (fb_stage_valid),
     .sample_first   (fb_stage_first),
     .sample         (fb_stage_sample),

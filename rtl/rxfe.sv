@@ -92,19 +92,24 @@ module rxfe (
   );
 
   logic        fifo_available;
+  logic        fifo_available_next;
   logic        fifo_read;
+  logic        fifo_read_gate;
   logic [96:0] fifo_word;
 
   input_fifo u_input_fifo (
-    .clk_adc      (clk_adc_root),
-    .rst_adc      (rst_adc),
-    .wr_valid     (capture_valid),
-    .wr_data      (capture_word),
-    .clk_free     (clk_free),
-    .rst_core     (rst_core),
-    .rd_available (fifo_available),
-    .rd_enable    (fifo_read),
-    .rd_data      (fifo_word)
+    .clk_adc           (clk_adc_root),
+    .rst_adc           (rst_adc),
+    .wr_valid          (capture_valid),
+    .wr_data           (capture_word),
+    .scan_en           (scan_en),
+    .clk_free          (clk_free),
+    .rst_core          (rst_core),
+    .rd_available      (fifo_available),
+    .rd_available_next (fifo_available_next),
+    .rd_gate           (fifo_read_gate),
+    .rd_enable         (fifo_read),
+    .rd_data           (fifo_word)
   );
 
   logic        smp_valid;
@@ -114,16 +119,18 @@ module rxfe (
   logic        smp_first;
 
   sample_unpack u_sample_unpack (
-    .clk_free       (clk_free),
-    .rst_core       (rst_core),
-    .fifo_available (fifo_available),
-    .fifo_read      (fifo_read),
-    .fifo_data      (fifo_word),
-    .smp_valid      (smp_valid),
-    .smp_valid_next (smp_valid_next),
-    .smp_i          (smp_i),
-    .smp_q          (smp_q),
-    .smp_first      (smp_first)
+    .clk_free            (clk_free),
+    .rst_core            (rst_core),
+    .fifo_available      (fifo_available),
+    .fifo_available_next (fifo_available_next),
+    .fifo_read           (fifo_read),
+    .fifo_read_gate      (fifo_read_gate),
+    .fifo_data           (fifo_word),
+    .smp_valid           (smp_valid),
+    .smp_valid_next      (smp_valid_next),
+    .smp_i               (smp_i),
+    .smp_q               (smp_q),
+    .smp_first           (smp_first)
   );
 
   // CONFIGURATION
@@ -352,6 +359,7 @@ module rxfe (
   );
 
   output_fifo u_output_fifo (
+    .scan_en   (scan_en),
     .clk_free  (clk_free),
     .rst_core  (rst_core),
     .wr_valid  (ofifo_wr_valid),

@@ -3,7 +3,9 @@ module sample_unpack (
   input  logic        clk_free,
   input  logic        rst_core,
   input  logic        fifo_available,
+  input  logic        fifo_available_next,
   output logic        fifo_read,
+  output logic        fifo_read_gate,  // fifo_read of the next cycle
   input  logic [96:0] fifo_data,      // two cycles after fifo_read
   output logic        smp_valid,
   output logic        smp_valid_next,
@@ -29,6 +31,13 @@ module sample_unpack (
     end else if (read_spacing != 2'd0) begin
       read_spacing <= read_spacing - 2'd1;
     end
+  end
+
+  // READ CLOCK GATE
+  // A read at the next edge needs the word flag then and the spacing down to 0, which it reaches from 1
+  // or stays at. The flag's next value is low in the cycle of a read and in reset.
+  always_ff @(posedge clk_free) begin
+    fifo_read_gate <= fifo_available_next & ~read_spacing[1];
   end
 
   always_ff @(posedge clk_free) begin
