@@ -25,6 +25,7 @@ foreach region $regions {
   dict set gates $region $gate
   dict set gate_nets $region [pin_net $gate GCLK]
 }
+set regional_gates [lmap gate [dict values $gates] {$gate getName}]
 
 set core_mux [find_inst u_core_mux.u_cell AO22*]
 set free_net [pin_net $core_mux Y]
@@ -45,6 +46,32 @@ foreach region $regions {
     $region [llength $flops] [microns $x] [microns $y] [$register getName]]
 }
 puts [join $moved_gates \n]
+
+# MEMORY CLOCK GATES
+# Each macro's own clock gate stands just outside the macro at its clock pin, so that the gated wire is
+# short. Its clock pin is held off the tree with the macros' own pins, because sinks at the macros
+# stretched the leaf clusters and added 21 ps of insertion to clk_core and 41 ps to clk_bb.
+set memory_gates {}
+set memory_gate_names {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $regional_gates} { continue }
+  set macro_pin ""
+  foreach iterm [net_loads [pin_net $inst GCLK]] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
+  }
+  if {$macro_pin eq ""} { error "clock gate [$inst getName] drives no macro" }
+  set box [$macro_pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [inst_centre [$macro_pin getInst]] macro_x macro_y
+  set offset [expr {[[$inst getMaster] getWidth] / 2 + $dbu}]
+  set x [expr {$pin_x < $macro_x ? $pin_x - $offset : $pin_x + $offset}]
+  place_centred $inst $x $pin_y
+  lappend memory_gate_names [$inst getName]
+  lappend memory_gates [format "%s at %.1f %.1f for %s" [$inst getName] [microns $x] [microns $pin_y] [iterm_name $macro_pin]]
+}
+puts "memory clock gates: [llength $memory_gates]"
+puts [join $memory_gates \n]
 
 # ROOT MUXES
 # Each mux stands at its clock pin, so that the functional and the scan clock reach it by short wires.
@@ -88,9 +115,9 @@ set free_flops {}
 set sram_pins {}
 foreach iterm [net_loads $free_net] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[$inst getName] in $regional_gates} {
     move_load $iterm $branch_net
-  } elseif {[[$inst getMaster] isBlock]} {
+  } elseif {[[$inst getMaster] isBlock] || [$inst getName] in $memory_gate_names} {
     lappend sram_pins [list $iterm free]
     $iterm disconnect
   } else {
@@ -118,13 +145,13 @@ set branches [dict merge $gate_nets [dict create free $tap_net \
 dict for {branch net} $branches {
   if {$branch eq "free"} { continue }
   foreach iterm [net_loads $net] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] getName] in $memory_gate_names} {
       lappend sram_pins [list $iterm $branch]
       $iterm disconnect
     }
   }
 }
-puts "SRAM clock pins held off the tree: [llength $sram_pins]"
+puts "SRAM and memory gate clock pins held off the tree: [llength $sram_pins]"
 
 # The trunk is legalized with the moved gates and muxes, then fixed for the rest of the flow.
 detailed_placement
@@ -162,6 +189,21 @@ foreach entry $sram_pins {
       set best_distance $distance
     }
   }
+  # A memory clock gate takes the net above that leaf, so that the gate's own delay into the macro pin
+  # (25 fF) stands in for the leaf buffer's. Hung on the leaf, the macros were clocked 74 ps after
+  # their flops at FF, and hold into them took 1,200 more buffers.
+  set gate [$iterm getInst]
+  if {[$gate getName] in $memory_gate_names} {
+    set leaf_driver [[net_driver $best] getInst]
+    if {[is_buffer $leaf_driver]} { set best [pin_net $leaf_driver A] }
+    $gate swapMaster [$db findMaster $memory_gate_cell]
+    $iterm connect $best
+    lassign [inst_centre [[net_driver $best] getInst]] x y
+    puts [format "%s on %s, %.1f um from its driver" [iterm_name $iterm] [$best getName] \
+      [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
+    continue
+  }
+
   $iterm connect $best
   puts [format "%s on %s, %.1f um from its driver" [iterm_name $iterm] [$best getName] [microns $best_distance]]
 

@@ -59,6 +59,8 @@ set tap_buffer BUFx16f_ASAP7_75t_L
 set trunk_layers M6-M7
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# Memory clock gates each drive one macro clock pin of 25 fF
+set memory_gate_cell ICGx4_ASAP7_75t_L
 set tree_max_skew 25
 set clock_limits {
   gate_clk_spread_slow_ps 20 gate_clk_spread_fast_ps 20
