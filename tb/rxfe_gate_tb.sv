@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Pulse counts of the six regional clock gates, checked around the top-level testbench.
+// Pulse counts of the regional clock gates and the macro clocks, checked around the top-level testbench.
 module rxfe_gate_tb;
 
   rxfe_tb bench ();
@@ -43,9 +43,94 @@ module rxfe_gate_tb;
     return -1;
   endfunction
 
+  // MACRO CLOCKS
+  // Input FIFO writes run on clk_adc, which is not gated, so those two pins must pulse at every edge.
+  localparam int CLOCKS = 11;
+  localparam int CORE = 0;
+  localparam int BASEBAND = 1;
+  localparam int CONVERTER = 2;
+  localparam string PARENT_NAMES [3] = '{"clk_core", "clk_bb", "clk_adc"};
+  localparam string MACRO_PATHS [CLOCKS] = '{
+    "u_input_fifo.u_ram_low", "u_input_fifo.u_ram_high", "u_output_fifo.u_ram", "u_output_fifo.u_ram",
+    "u_record.u_history.g_bank[0].u_ram", "u_record.u_history.g_bank[1].u_ram", "u_record.u_history.g_bank[2].u_ram",
+    "u_energy_detect.g_line[0].u_ram", "u_energy_detect.g_line[1].u_ram",
+    "u_input_fifo.u_ram_low", "u_input_fifo.u_ram_high"};
+  localparam string MACRO_PINS [CLOCKS] = '{"rclk", "rclk", "wclk", "rclk", "clk", "clk", "clk", "clk", "clk",
+                                            "wclk", "wclk"};
+  localparam string ENABLE_PINS [CLOCKS] = '{"ren_in", "ren_in", "wen_in", "ren_in", "ce_in", "ce_in", "ce_in",
+                                             "ce_in", "ce_in", "wen_in", "wen_in"};
+  localparam string CLOCK_LABELS [CLOCKS] = '{"input_low.rclk", "input_high.rclk", "output.wclk", "output.rclk",
+                                              "history0", "history1", "history2", "energy0", "energy1",
+                                              "input_low.wclk", "input_high.wclk"};
+  localparam int MACRO_PARENTS [CLOCKS] = '{CORE, CORE, CORE, BASEBAND, CORE, CORE, CORE, CORE, CORE,
+                                            CONVERTER, CONVERTER};
+  localparam bit MACRO_GATED [CLOCKS] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0};
+
+  int macro_probes [CLOCKS] = '{default: 0};
+  int stray_probes = 0;
+  int macro_edges [CLOCKS] = '{default: 0};
+  int macro_accesses [CLOCKS] = '{default: 0};
+  int macro_pulses [CLOCKS] = '{default: 0};
+  bit macro_failed [CLOCKS] = '{default: 1'b0};
+  int parent_edges [3] = '{default: 0};   // functional edges since the first reset
+
+  always @(posedge bench.clk_core) if (bench.armed && !bench.scan_en && !bench.scan_mode) parent_edges[CORE]++;
+  always @(posedge bench.clk_bb) if (bench.armed && !bench.scan_en && !bench.scan_mode) parent_edges[BASEBAND]++;
+  always @(posedge bench.clk_adc) if (bench.armed && !bench.scan_en && !bench.scan_mode) parent_edges[CONVERTER]++;
+
+  // Letters and digits alone, so that a flattened netlist's escaped or joined names match too.
+  function automatic string name_letters(input string path);
+    string lower = path.tolower();
+    string letters = "";
+    for (int k = 0; k < lower.len(); k++)
+      if ((lower[k] >= "a" && lower[k] <= "z") || (lower[k] >= "0" && lower[k] <= "9"))
+        letters = {letters, lower.substr(k, k)};
+    return letters;
+  endfunction
+
+  function automatic int macro_clock_of(input string path, input string pin);
+    string letters = name_letters(path);
+    for (int c = 0; c < CLOCKS; c++) begin
+      string key = name_letters({MACRO_PATHS[c], ".u_macro"});
+      if (MACRO_PINS[c] != pin) continue;
+      for (int k = 0; k + key.len() <= letters.len(); k++)
+        if (letters.substr(k, k + key.len() - 1) == key) return c;
+    end
+    return -1;
+  endfunction
+
+  task automatic check_macro_edge(input int c, input logic enable, input int count, input real edge_ns);
+    int expected = MACRO_GATED[c] ? int'(enable === 1'b1) : 1;
+    string level;
+    macro_edges[c]++;
+    macro_accesses[c] += int'(enable === 1'b1);
+    macro_pulses[c] += count;
+    if (macro_failed[c] || (count == expected && !$isunknown(enable))) return;
+    macro_failed[c] = 1'b1;
+    if ($isunknown(enable)) level = "unknown";
+    else if (enable) level = "high";
+    else level = "low";
+    bench.fail($sformatf("%s.u_macro %s gave %s at the %s edge of %0.3f ns with %s %s, expected %s",
+                         MACRO_PATHS[c], MACRO_PINS[c], pulse_text(count), PARENT_NAMES[MACRO_PARENTS[c]], edge_ns,
+                         ENABLE_PINS[c], level, pulse_text(expected)));
+  endtask
+
+  function automatic string pulse_text(input int count);
+    case (count)
+      0:       return "no pulse";
+      1:       return "one pulse";
+      default: return $sformatf("%0d pulses", count);
+    endcase
+  endfunction
+
   initial begin
     #1;
     if (probes_found != GATES) bench.fail($sformatf("%0d gate probes found, expected %0d", probes_found, GATES));
+    foreach (macro_probes[c])
+      if (macro_probes[c] != 1)
+        bench.fail($sformatf("%0d probes found on %s.u_macro %s, expected 1", macro_probes[c], MACRO_PATHS[c],
+                             MACRO_PINS[c]));
+    if (stray_probes != 0) bench.fail($sformatf("%0d macro clock pins are not in the list", stray_probes));
   end
 
   // A run that skipped its windows has not checked them. Nothing is printed here otherwise, because the
@@ -59,6 +144,12 @@ module rxfe_gate_tb;
                                                 events_checked != BANDWIDTH_EVENTS))
       $error($sformatf("gate-count bench: %0d streaming windows and %0d events checked, expected %0d and %0d",
                        windows_checked, events_checked, BANDWIDTH_WINDOWS, BANDWIDTH_EVENTS));
+    // The last edge of each clock is still waiting for its pulses when the run ends.
+    foreach (macro_edges[c])
+      if (macro_edges[c] == 0 || macro_edges[c] + 2 < parent_edges[MACRO_PARENTS[c]])
+        $error($sformatf("gate-count bench: %0d of %0d %s edges checked on %s.u_macro %s", macro_edges[c],
+                         parent_edges[MACRO_PARENTS[c]], PARENT_NAMES[MACRO_PARENTS[c]], MACRO_PATHS[c],
+                         MACRO_PINS[c]));
   end
 
   // STREAMING WINDOWS
@@ -69,11 +160,19 @@ module rxfe_gate_tb;
   task automatic check_stream(input int code, input bit on_word);
     int start_count [GATES];
     int count [GATES];
+    int start_pulses [CLOCKS];
+    int start_accesses [CLOCKS];
+    string macro_text = "";
     @(posedge bench.clk_core);
     #(bench.core_period / 5.0);
     start_count = pulses;
+    start_pulses = macro_pulses;
+    start_accesses = macro_accesses;
     repeat (1000) @(posedge bench.clk_core);
     #(bench.core_period / 5.0);
+    foreach (macro_pulses[c])
+      macro_text = {macro_text, $sformatf(" %s %0d/%0d", CLOCK_LABELS[c], macro_pulses[c] - start_pulses[c],
+                                          macro_accesses[c] - start_accesses[c])};
     foreach (count[g]) begin
       bit in_range;
       count[g] = pulses[g] - start_count[g];
@@ -83,6 +182,7 @@ module rxfe_gate_tb;
                                         code, GATE_NAMES[g], count[g], STREAM_LOW[code][g], STREAM_HIGH[code][g]));
     end
     $display("[%0t] streaming at code %0d, pulses in 1000 edges:%s", $time, code, counts_text(count));
+    $display("[%0t] streaming at code %0d, macro pulses/accesses in 1000 edges:%s", $time, code, macro_text);
     windows_checked++;
   endtask
 
@@ -329,3 +429,58 @@ module rxfe_gate_probe (
 endmodule
 
 bind ICGx2_ASAP7_75t_L rxfe_gate_probe probe (.GCLK(GCLK));
+
+// Each macro clock pin is judged at the next edge of its parent clock. The enable and the pulse count are
+// both read as sampled before an edge, so no update at that edge can race the check. The enable seen at
+// edge N is the one the macro took, and the pulses gained up to edge N+1 belong to edge N.
+module rxfe_macro_probe #(
+  parameter string PIN = ""
+) (
+  input logic CLK,
+  input logic ENABLE
+);
+
+  int   clock;
+  int   parent;
+  int   pulses = 0;
+  bit   pending = 1'b0;                   // the previous parent edge waits for its pulses
+  logic pending_enable;
+  int   pending_pulses;
+  real  pending_ns;
+
+  wire functional = !rxfe_gate_tb.bench.scan_en && !rxfe_gate_tb.bench.scan_mode;
+
+  initial begin
+    clock = rxfe_gate_tb.macro_clock_of($sformatf("%m"), PIN);
+    if (clock >= 0) begin
+      parent = rxfe_gate_tb.MACRO_PARENTS[clock];
+      rxfe_gate_tb.macro_probes[clock]++;
+    end else begin
+      parent = -1;
+      rxfe_gate_tb.stray_probes++;
+    end
+  end
+
+  always @(posedge CLK) pulses++;
+
+  always @(posedge rxfe_gate_tb.bench.clk_core) if (parent == rxfe_gate_tb.CORE) take_edge();
+  always @(posedge rxfe_gate_tb.bench.clk_bb) if (parent == rxfe_gate_tb.BASEBAND) take_edge();
+  always @(posedge rxfe_gate_tb.bench.clk_adc) if (parent == rxfe_gate_tb.CONVERTER) take_edge();
+
+  // Enables are unknown until the first reset has acted in a four-state run, and those edges are skipped.
+  task automatic take_edge();
+    int   count = $sampled(pulses);
+    logic enable = $sampled(ENABLE);
+    if (pending) rxfe_gate_tb.check_macro_edge(clock, pending_enable, count - pending_pulses, pending_ns);
+    pending = $sampled(functional) && (rxfe_gate_tb.bench.armed || !$isunknown(enable));
+    pending_enable = enable;
+    pending_pulses = count;
+    pending_ns = $realtime;
+  endtask
+
+endmodule
+
+bind fakeregfile_64x64 rxfe_macro_probe #(.PIN("rclk")) read_probe (.CLK(rclk), .ENABLE(ren_in));
+bind fakeregfile_64x64 rxfe_macro_probe #(.PIN("wclk")) write_probe (.CLK(wclk), .ENABLE(wen_in));
+bind fakeram_256x64 rxfe_macro_probe #(.PIN("clk")) probe (.CLK(clk), .ENABLE(ce_in));
+bind fakeram7_128x64 rxfe_macro_probe #(.PIN("clk")) probe (.CLK(clk), .ENABLE(ce_in));
