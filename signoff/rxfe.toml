@@ -104,8 +104,8 @@ figure = "power_mw"
 max = 44.0
 
 # BENCHES
-# The gate-count bench wraps the testbench and reaches the six regional gate cells, which the
-# testbench itself may not do. It runs on the RTL only, for coverage and mutants.
+# The gate-count bench wraps the testbench and reaches the six regional gate cells and the macros,
+# which the testbench itself may not do. It runs on the RTL only, for coverage and mutants.
 [[extra_bench]]
 top = "rxfe_gate_tb"
 files = ["tb/rxfe_tb.sv", "tb/rxfe_gate_tb.sv"]
