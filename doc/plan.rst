@@ -405,6 +405,15 @@ The enable path has a budget of about 941 - 150 - 28 - 40 = 720 ps (leaf
 latency of the launching register, setup uncertainty, skew allowance), less
 the gate's setup and OCV. The enable register is placed beside its gate.
 
+Each macro clock on ``clk_core`` or ``clk_bb`` has a gate of its own that
+opens only at the macro's accesses (interface, section Memory clocks). The
+nine memory gates are placed at the macros' clock pins and sized up to ICGx4
+in layout, because each drives a 25 fF pin. Their clock pins are kept off the
+tree builder's clusters, like the pins of the ungated macro clocks, and are
+then hung on the net one level above the nearest leaf, so that the gate's
+delay takes the place of a leaf buffer's. ``scan_en`` holds them open in
+shift, as it does the regional gates.
+
 ``clk_adc`` and ``clk_bb`` have short ordinary trees, because the converter
 bus is timed against the forwarded clock at the pin, with a hold margin of
 0.4 ns less the capture registers' clock latency. In ``shift`` the scan clock
@@ -612,6 +621,180 @@ views give 218 ps clock-to-output with only a typical corner.
 
 Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and
 ``set_false_path -hold``, each with its reason in the constraints.
+
+Power
+-----
+
+The block's power is the sign-off command's power check at the testbench's
+workload run (``test=workload``: the converter streaming at 640 Msps at
+bandwidth code 3), in mode ``func`` at the TT corner with
+``clk_core`` at 0.941 ns. The chip carries four instances of the block, so
+release 1.1 holds it to 44.0 mW, 15% below release 1.0, as a goal of the
+sign-off configuration. The SRAMs' share rests on their abstract views, which
+give a clock energy in Liberty and a fixed allowance of 8.9 mW for the eight
+macros, so every figure here is an estimate.
+
+The tables come from ``scripts/power_breakdown.py`` on the power reports of
+run power-1 (the layout of release 1.0) and run power-2 (memory clock
+gates). Registers, clock gates and macros keep their unit in the instance
+names. Clock-tree and logic cells do not, so they are only counted by kind.
+
+.. list-table:: Power by kind, mW
+   :header-rows: 1
+
+   * - Kind
+     - power-1
+     - power-2
+   * - macro
+     - 24.54
+     - 12.74
+   * - sequential
+     - 14.65
+     - 14.68
+   * - clock
+     - 6.39
+     - 5.91
+   * - combinational
+     - 6.21
+     - 6.13
+   * - total
+     - 51.80
+     - 39.46
+   * - leakage, in the above
+     - 1.11
+     - 1.10
+
+.. list-table:: Macro and register power by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - Sequential cells
+     - Macros, power-1
+     - Registers, power-1
+     - Macros, power-2
+     - Registers, power-2
+   * - ``u_input_fifo``
+     - 171
+     - 6.85
+     - 0.19
+     - 1.99
+     - 0.20
+   * - ``u_output_fifo``
+     - 416
+     - 4.07
+     - 0.26
+     - 0.62
+     - 0.27
+   * - ``u_chsel.g_lane[*]``
+     - 2936
+     - 0.00
+     - 4.33
+     - 0.00
+     - 4.34
+   * - ``u_hb_cascade.primary_stage[*]``
+     - 3129
+     - 0.00
+     - 3.94
+     - 0.00
+     - 3.95
+   * - ``u_record.u_history``
+     - 443
+     - 3.70
+     - 0.23
+     - 0.55
+     - 0.23
+   * - ``u_chsel``
+     - 1447
+     - 0.00
+     - 2.04
+     - 0.00
+     - 2.03
+   * - ``u_energy_detect``
+     - 1196
+     - 1.02
+     - 0.35
+     - 0.69
+     - 0.35
+   * - ``u_hb_cascade.u_hb2``
+     - 1043
+     - 0.00
+     - 1.01
+     - 0.00
+     - 1.01
+   * - ``u_hb_cascade.u_hb1``
+     - 549
+     - 0.00
+     - 0.86
+     - 0.00
+     - 0.86
+   * - other units
+     - 1351
+     - 0.00
+     - 1.46
+     - 0.00
+     - 1.46
+
+Release 1.0 spent its power as follows (run power-1).
+
+* Macros, 24.5 mW. Their views charge 1.345 pJ at each rising and each
+  falling edge of every clock pin, enabled or not, which is 2.86 mW for a pin
+  on ``clk_core``. Six pins ran at every ``clk_core`` edge or behind a
+  regional gate, and the output FIFO's read pin at every ``clk_bb`` edge, so
+  15.6 mW was clock energy at edges that mostly neither read nor wrote. The
+  other 8.9 mW is the fixed allowance.
+* Registers, 14.6 mW, 1.2 to 1.5 uW for a flop whose clock passes every edge.
+  ``g_hb1``, ``g_primary`` and ``g_chsel`` are open at 90% to 100% of edges at
+  the workload (section Gate activity), so the regional gates save little
+  there.
+* Clock tree, 6.4 mW, of which 4.6 mW in the leaf buffers. Logic, 6.2 mW.
+  Leakage, 1.1 mW at TT, is counted in each kind.
+
+The gate-count testbench counts each macro's accesses per 1,000 ``clk_core``
+edges at the workload's code 3: 151 reads of the input FIFO, 84 writes and 85
+reads (of 377 ``clk_bb`` edges) of the output FIFO, 18 accesses of each
+history SRAM and 72 to 74 of each energy delay line.
+
+.. list-table:: Measures, largest first
+   :header-rows: 1
+
+   * - Measure
+     - Expected saving
+     - Cost
+     - Test
+     - Outcome
+   * - Memory clock gates (section Clock structure)
+     - 11.8 mW: 4.9 on the input FIFO, 3.5 on the output FIFO, 3.1 on the
+       history, 0.3 on the delay lines
+     - nine ICGx4 cells and one enable register, no tree level for any flop,
+       macro clocks one gate delay after the level above their leaf, 4.8 ps
+       more ``clk_core`` insertion (run power-2)
+     - gate-count testbench, every macro clock edge against its enable; the
+       main testbench loses data at a missed access; placed netlist proof
+     - taken: 12.3 mW in run power-2, 11.8 of it in the macros and
+       0.5 in the clock tree
+   * - Gates of their own for flop banks below the regional gates
+     - 6.1 mW for the 15 best of 54 banks, listed in Enable duty of the flop
+       banks: the channel filter's tap registers (1.4 mW, idle while
+       streaming), its four accumulator rows (2.3 mW) and the delay lines of
+       HB3 to HB5 (1.9 mW)
+     - one gate level for those flops, 25 to 35 ps at SS against the 41 ps
+       left under the 350 ps insertion limit, or delay cells on every other
+       branch; later capture on the channel filter, whose paths are the
+       block's worst for setup; a registered next-cycle enable and a test for
+       each bank
+     - would need pulse counts per bank gate in the gate-count testbench
+     - not taken in release 1.1, because the memory gates reach the goal
+       with margin; first in line if the budget falls
+   * - Leaf buffers of the clock tree
+     - under 1 mW from larger clusters or smaller buffers
+     - clock slew and skew, balance against the trunk
+     - clock checks
+     - not taken
+   * - Leakage and data activity
+     - leakage is 1.1 mW in all, logic 6.2 mW
+     - Vt swaps by slack, operand isolation
+     - sign-off power
+     - not taken, too small for a layout change
 
 Floorplan
 ---------

@@ -118,3 +118,32 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,525 um2, 56.3%
      - ``11_closing.rst``
+   * - power-1
+     - sign-off power check alone on the layout of fc8a2f4 (release 1.0)
+     - +38.1 (closing-1)
+     - 0
+     - +9.1 (closing-1)
+     -
+     -
+     - 51.8 mW at the workload
+     - ``12_memory_clocks.rst``
+   * - gates-1 to gates-3
+     - GDS, memory clock gate trials, the first with sign-off clocks, slack
+       and power
+     - +20.1 to +37.9
+     - 0
+     - +5.1 to +9.9
+     - 0 (global route)
+     - 0 (router), DRC not run
+     - 39.4 mW (first trial)
+     - ``12_memory_clocks.rst``
+   * - power-2
+     - GDS, views and whole sign-off, SIGNOFF FAIL (``record`` only: release
+       1.0 figures recorded)
+     - +37.6
+     - 0
+     - +9.9
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,460 um2, 56.0%, 39.5 mW
+     - ``12_memory_clocks.rst``

@@ -65,41 +65,55 @@ def figure(report, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Power of a sign-off run by kind and by unit.")
-    parser.add_argument("run", help="output folder of a sign-off run that ran the power check")
+    parser = argparse.ArgumentParser(description="Power of sign-off runs by kind and by unit.")
+    parser.add_argument("runs", nargs="+", metavar="NAME=FOLDER",
+                        help="run name and the output folder of a sign-off run that ran the power check")
     parser.add_argument("--units", type=int, default=12, help="units listed before the rest are summed")
     args = parser.parse_args()
-    run = pathlib.Path(args.run)
-    report = json.loads((run / "report.json").read_text())
-    if report["checks"].get("power", {}).get("status") != "pass":
-        sys.exit(f"{run}: the power check did not pass")
-    units, _ = read_instances(run / "power" / "instances.tsv")
 
-    total = figure(report, "power_mw")
+    names = []
+    reports = []
+    tables = []
+    for entry in args.runs:
+        name, separator, folder = entry.partition("=")
+        if not separator or not name or not folder:
+            sys.exit(f"'{entry}' is not NAME=FOLDER")
+        run = pathlib.Path(folder)
+        report = json.loads((run / "report.json").read_text())
+        if report["checks"].get("power", {}).get("status") != "pass":
+            sys.exit(f"{run}: the power check did not pass")
+        names.append(name)
+        reports.append(report)
+        tables.append(read_instances(run / "power" / "instances.tsv")[0])
+
     print(".. list-table:: Power by kind, mW")
     print("   :header-rows: 1\n")
-    print("   * - Kind\n     - Power")
+    print("   * - Kind" + "".join(f"\n     - {name}" for name in names))
     for kind in KINDS:
-        print(f"   * - {kind}\n     - {figure(report, kind + '_power_mw'):.2f}")
-    print(f"   * - total, leakage {figure(report, 'leakage_power_mw'):.2f} included\n     - {total:.2f}")
+        print(f"   * - {kind}" + "".join(f"\n     - {figure(report, kind + '_power_mw'):.2f}" for report in reports))
+    print("   * - total" + "".join(f"\n     - {figure(report, 'power_mw'):.2f}" for report in reports))
+    print("   * - leakage, in the above" +
+          "".join(f"\n     - {figure(report, 'leakage_power_mw'):.2f}" for report in reports))
     print()
 
     print(".. list-table:: Macro and register power by unit, mW")
     print("   :header-rows: 1\n")
-    print("   * - Unit\n     - Macros\n     - Registers and gates\n     - Cells")
-    ranked = sorted(units.items(), key=lambda item: -(item[1]["macro"] + item[1]["sequential"]))
-    rest = collections.Counter()
-    for position, (unit, power) in enumerate(ranked):
-        if position >= args.units:
-            rest.update(power)
-            continue
-        cells = power["count_sequential"] + power["count_macro"]
-        print(f"   * - ``{unit}``\n     - {1e3 * power['macro']:.2f}\n     - {1e3 * power['sequential']:.2f}\n"
-              f"     - {cells}")
-    if rest:
-        cells = rest["count_sequential"] + rest["count_macro"]
-        print(f"   * - other units\n     - {1e3 * rest['macro']:.2f}\n     - {1e3 * rest['sequential']:.2f}\n"
-              f"     - {cells}")
+    print("   * - Unit\n     - Sequential cells" + "".join(f"\n     - Macros, {name}\n     - Registers, {name}" for name in names))
+    first = tables[0]
+    ranked = sorted(first, key=lambda unit: -(first[unit]["macro"] + first[unit]["sequential"]))
+    listed = ranked[:args.units]
+    rows = [(f"``{unit}``", [table.get(unit, collections.Counter()) for table in tables]) for unit in listed]
+    rest = [collections.Counter() for _ in tables]
+    for column, table in enumerate(tables):
+        for unit, power in table.items():
+            if unit not in listed:
+                rest[column].update(power)
+    rows.append(("other units", rest))
+    for label, powers in rows:
+        line = f"   * - {label}\n     - {powers[0]['count_sequential']}"
+        for power in powers:
+            line += f"\n     - {1e3 * power['macro']:.2f}\n     - {1e3 * power['sequential']:.2f}"
+        print(line)
 
 
 if __name__ == "__main__":
