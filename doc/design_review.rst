@@ -242,7 +242,7 @@ specification and the flow.
      - The core mux takes ``clk_scan`` straight from the pin, strong buffers
        drive the side branches, and the clock check judges ``clk_scan``.
      - ``check-clocks`` in shift mode at SS and FF.
-     - passes: 325.9 / 192.3 ps (route-3 rerun)
+     - passes: 318.5 / 187.5 ps (closing-2)
    * - C5
      - low
      - The floorplan derives the outline from each netlist, so any change of
@@ -259,6 +259,57 @@ specification and the flow.
        proved equal to the RTL with the scan inputs held at 0.
      - ``make equiv-placed`` in CI.
      - passes: CI, placed proof in 24 s
+
+Power round
+-----------
+
+The power work of release 1.1 started from the breakdown of release 1.0's
+power report (plan, section Power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 30 20 9
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - high
+     - The macro clocks on ``clk_core`` run at every edge, and the macros'
+       views charge their clock energy at each one, so 15.6 mW of release
+       1.0's 51.8 mW went to edges that neither read nor wrote.
+     - Each macro clock on ``clk_core`` and ``clk_bb`` has a gate of its own
+       that passes only the edges of the macro's accesses (interface, section
+       Memory clocks).
+     - Sign-off power against the goal of 44.0 mW.
+     - passes: 39.5 mW (closing-2)
+   * - P2
+     - medium
+     - A memory gate that opens without an access changes only power, so no
+       port tells it from a working one.
+     - The interface states the pulse rule for every edge, in reset too.
+     - Gate-count bench: every edge of each gated macro clock against the
+       macro's enable. It fails on all nine gated pins of release 1.0's RTL.
+     - passes: gate-count bench on the RTL
+   * - P3
+     - low
+     - The main testbench catches exactly the 26 of 30 mutants that a release
+       needs, and it is locked, so one more survivor fails a release.
+     - Each new enable is made so that a gate shut at an access loses data
+       that the main testbench sees. A gate held open is left to the
+       gate-count bench.
+     - Sign-off mutants in every whole run.
+     - open: 26 of 30 by the main testbench (closing-2), no margin
+   * - P4
+     - low
+     - The status of C4 gave the figures of a rerun, not those of the latest
+       closing run.
+     - Each status names the run its figures come from, the latest one.
+     - None.
+     - done
 
 Status
 ------

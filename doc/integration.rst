@@ -7,16 +7,21 @@ the baseband on the east edge and gets its core clock, resets and scan ports on
 the south edge. These notes give what the chip level needs to place, power,
 route, clock and time the block.
 
-Every measured figure in these notes comes from the closing run, closing-1,
-of commit 93e3184. It built the block from the RTL with ``make signoff``,
+Every measured figure in these notes comes from the closing run, closing-2,
+of commit 85e088f. It built the block from the RTL with ``make signoff``,
 ended SIGNOFF PASS with every project check passing, and wrote the view set
 that the release hands over.
 
 Release
 -------
 
-These notes describe release 1.0 of RXFE, which is the commit named in the
-README.
+These notes describe release 1.1 of RXFE, which is the commit named in the
+README. Release 1.1 has the function, ports, outline and pin layers of release
+1.0. It gates every macro clock on ``clk_core`` and ``clk_bb`` at the macro,
+which takes the power at the workload from 51.8 mW to 39.5 mW. The pin
+positions on the east and south edges moved with the placement, as the Pins
+section gives, so a chip floorplan made with the views of release 1.0 must take
+the new LEF.
 
 Instance
 --------
@@ -54,7 +59,7 @@ Pins
 
 Every signal pin is a shape 0.084 um deep and 0.024 um wide that touches the
 die edge, on M4 at the side edges and on M5 at the south edge. The positions
-are the pin centres in the DEF of closing-1.
+are the pin centres in the DEF of closing-2.
 
 .. list-table::
    :header-rows: 1
@@ -70,20 +75,21 @@ are the pin centres in the DEF of closing-1.
    * - east
      - M4
      - ``cfg_ready``, ``cfg_valid``, ``cfg_data[31:0]``, ``out_data[63:0]``,
-       ``clk_bb`` (y 32.940), ``cca_busy[7:0]``, ``rst_bb_n`` (y 38.220),
+       ``clk_bb`` (y 27.660), ``cca_busy[7:0]``, ``rst_bb_n`` (y 32.364),
        ``out_valid``, ``out_ready``
-     - y 28.524 to 80.076
+     - y 26.988 to 49.740
    * - south
      - M5
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_mode``, ``clk_core``
-       (x 89.388), ``clk_scan`` (x 89.484), ``scan_out[15:0]``,
-       ``rst_core_n`` (x 99.660)
-     - x 87.468 to 113.388
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_mode``, ``clk_scan``
+       (x 90.828), ``clk_core`` (x 91.020), ``scan_out[15:0]``,
+       ``rst_core_n`` (x 113.388)
+     - x 87.564 to 113.388
 
 The order of the pins inside each span is in ``rxfe.lef``. On the east edge
-the baseband buses are interleaved between y 28.524 and 49.740, and
-``cca_busy[5]``, ``cca_busy[6]`` and ``out_ready`` sit apart at y 79.884 to
-80.076. What each port carries is defined in RXFE interface, section Ports.
+the baseband buses are interleaved over the whole span, with ``cca_busy``
+between y 34.764 and 37.068 and ``out_valid`` and ``out_ready`` at y 48.876
+and 48.972. What each port carries is defined in RXFE interface, section
+Ports.
 
 Power
 -----
@@ -106,19 +112,20 @@ alternate between the nets. The supply pins are the M9 straps.
        to 122.360 and alternating between the nets (VSS from x 2.760 to
        196.636, VDD from x 8.101 to 201.977)
    * - Static IR drop at TT, VDD / VSS
-     - 1.10% (7.7 mV) / 1.21% (8.49 mV) of the supply (estimate)
+     - 0.47% (3.30 mV) / 0.40% (2.78 mV) of the supply (estimate)
    * - Power at the workload, TT
-     - 51.8 mW (estimate)
+     - 39.5 mW (estimate)
 
-The pins and the mesh were read from the DEF and LEF of closing-1, and the
+The pins and the mesh were read from the DEF and LEF of closing-2, and the
 drop and the power from its sign-off report. The largest drop on VDD is at
-the input FIFO's high SRAM on the west edge, and on VSS at the output FIFO's
-SRAM on the east edge. The drop was computed with every M9 pin held at the
+the input FIFO's high SRAM and on VSS at its low SRAM, both on the west edge.
+The workload streams the converter at 640 Msps at bandwidth code 3 (RXFE
+plan, section Power, which also gives the power by kind and by unit). The drop was computed with every M9 pin held at the
 supply over its whole length, which is how the sign-off command feeds a
 block. The chip's grid must therefore meet every one of the 38 pins along its
 length, with its own M9 straps laid over them or its bumps' straps dropped
 onto them. The budget of 2% is shared, so the chip's drop down to the block's
-pins must stay under 0.90% on VDD and 0.79% on VSS. A pin left unfed moves
+pins must stay under 1.53% on VDD and 1.60% on VSS. A pin left unfed moves
 current into its neighbours and raises the block's drop beyond the figure
 above.
 
@@ -140,9 +147,9 @@ Clocks
 The four clocks enter as in the table. The functional clocks are asynchronous
 to one another, and every crossing between them is inside the block. The
 insertion delay is the latest clock arrival at a flip-flop, with the 5% late
-derate, as ``make check-clocks`` measured it on closing-1. The model latency
+derate, as ``make check-clocks`` measured it on closing-2. The model latency
 is the range of the clock tree paths of a rising edge in the Liberty models
-of closing-1 at zero input slew, which includes the SRAMs' clock pins.
+of closing-2 at zero input slew, which includes the SRAMs' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -154,23 +161,23 @@ of closing-1 at zero input slew, which includes the SRAMs' clock pins.
      - Model latency SS / FF (ps)
    * - ``clk_core``, 1.0625 GHz
      - chip PLL
-     - 304.1 / 181.3
-     - 23.4 / 16.6
-     - 248 to 328 / 148 to 194
+     - 308.9 / 183.4
+     - 32.9 / 22.0
+     - 245 to 317 / 145 to 185
    * - ``clk_adc``, 160 MHz
      - converter, forwarded with the bus
-     - 125.8 / 72.2
-     - 5.4 / 3.1
-     - 101 to 116 / 58 to 67
+     - 103.2 / 60.4
+     - 2.9 / 2.8
+     - 85 to 95 / 50 to 56
    * - ``clk_bb``, 400 MHz
      - baseband
-     - 143.7 / 83.3
-     - 3.6 / 2.9
-     - 122 to 175 / 71 to 100
+     - 143.3 / 82.7
+     - 8.4 / 5.4
+     - 117 to 157 / 68 to 88
    * - ``clk_scan``, 100 MHz (shift)
      - tester
-     - 313.7 / 185.5
-     - 23.4 / 17.6
+     - 318.5 / 187.5
+     - 32.9 / 22.0
      - not in the models
 
 Every clock, ``clk_scan`` included, is held to 350 ps of insertion and 80 ps
@@ -185,8 +192,12 @@ only through the chip's own scan wiring.
 
 ``clk_core`` drives a placed trunk that ends at six regional clock gates. The
 trunk report (``trunk.rst`` in the view set) gives each gate's instance,
-position and clock-pin latency at SS and FF. In closing-1 the gates lie
-within 6.9 ps of one another at SS and 7.2 ps at FF.
+position and clock-pin latency at SS and FF. In closing-2 the gates lie
+within 5.4 ps of one another at SS and 5.7 ps at FF. Each SRAM clock on
+``clk_core`` and ``clk_bb`` passes a clock gate of its own beside the macro,
+which opens only at the macro's accesses (RXFE interface, section Memory
+clocks). ``scan_en`` holds these gates open in shift, as it does the regional
+gates.
 
 Resets
 ------
@@ -255,14 +266,14 @@ At the chip these become register-to-register paths through the chip's
 clock propagated to each block's ``clk_bb`` pin and the chip's 5% derates on
 the model instances as on any cell. The models' delay arcs carry no derate of
 their own. Where the baseband is still a budget, its reference moves from the
-block's mean register arrival to the block's ``clk_bb`` pin by 130 ps at SS
-and 75 ps at FF in closing-1 (the mean of the early and late arrival at the
+block's mean register arrival to the block's ``clk_bb`` pin by 127 ps at SS
+and 73 ps at FF in closing-2 (the mean of the early and late arrival at the
 reference register).
 
 ``make check-model`` times each port group with the hand-off SDC, once flat on
 the routed layout and once through the models. The table gives the block's
-slack against these budgets in closing-1 and the difference between the two.
-The largest difference is 0.54 ps, against a tolerance of 5 ps.
+slack against these budgets in closing-2 and the difference between the two.
+The largest difference is 0.46 ps, against a tolerance of 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -273,35 +284,35 @@ The largest difference is 0.54 ps, against a tolerance of 5 ps.
      - Hold slack at FF, flat (ps)
      - Model - flat (ps)
    * - ``adc_data``
-     - 3,156.32
-     - -0.04
-     - 374.30
-     - +0.19
+     - 3,144.60
+     - -0.03
+     - 383.30
+     - +0.17
    * - ``cfg_valid``, ``cfg_data``
-     - 907.67
-     - -0.51
-     - 27.68
-     - +0.05
+     - 937.77
+     - -0.33
+     - 38.31
+     - +0.03
    * - ``out_ready``
-     - 891.79
-     - -0.15
-     - 35.18
-     - +0.08
-   * - ``out_valid``, ``out_data``
-     - 937.89
+     - 947.93
      - -0.16
-     - 40.85
-     - -0.04
-   * - ``cfg_ready``
-     - 963.53
-     - -0.39
-     - 90.36
-     - -0.12
-   * - ``cca_busy``
-     - 962.52
-     - -0.54
-     - 41.55
+     - 43.47
+     - +0.10
+   * - ``out_valid``, ``out_data``
+     - 1,002.94
+     - -0.46
+     - 42.86
      - -0.05
+   * - ``cfg_ready``
+     - 997.62
+     - -0.40
+     - 78.23
+     - -0.09
+   * - ``cca_busy``
+     - 1,031.01
+     - -0.39
+     - 40.79
+     - -0.04
 
 The resets, ``scan_in`` and ``scan_out`` are bounded in mode func by
 ``set_max_delay -ignore_clock_latency`` (941 ps for the resets, one scan period
@@ -319,7 +330,7 @@ an inverted output, so some chains come out inverted. Eight lockup latches
 sit where a chain passes from one clock tree to another, and add no shift
 stage. ``rxfe_chains.txt`` in the view set lists every chain in order. The
 lengths and polarities below come from a shift simulation of every chain on
-the netlist of closing-1.
+the netlist of closing-2.
 
 .. list-table::
    :header-rows: 1
@@ -327,10 +338,10 @@ the netlist of closing-1.
    * - Chains
      - Flops each
      - At ``scan_out``
-   * - 0 to 4
+   * - 0 to 5
      - 792
      - true
-   * - 5 to 15
+   * - 6 to 15
      - 791
      - inverted
 
@@ -350,7 +361,7 @@ Views
 -----
 
 ``make views`` writes the view set into ``build/rxfe/views``, and the release
-hands over the set written by closing-1. Timing views are at SS (0.63 V,
+hands over the set written by closing-2. Timing views are at SS (0.63 V,
 100 C) and FF (0.77 V, 0 C), each written in a session of its own from
 constraints without a driving cell.
 
@@ -390,7 +401,7 @@ constraints without a driving cell.
 The SDC files were read again on the routed layout in a session of their own
 and gave the same slack at both corners, at every port and over every
 endpoint, with the same unconstrained endpoints, as the project's
-constraints. In closing-1 that comparison covered 268 figures in mode func
+constraints. In closing-2 that comparison covered 268 figures in mode func
 and 252 in mode shift, with no difference. Their baseband delays refer to a
 register inside the block (``-reference_pin``), so they serve only the
 block's own netlist.

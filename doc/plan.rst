@@ -414,6 +414,14 @@ then hung on the net one level above the nearest leaf, so that the gate's
 delay takes the place of a leaf buffer's. ``scan_en`` holds them open in
 shift, as it does the regional gates.
 
+The history and delay-line gates take the macros' enables, which are
+registers. The input FIFO's read gate takes a register in ``sample_unpack``
+that predicts the read a cycle ahead, cleared by the core reset. The output
+FIFO's gates take its write and read strobes, which come from registers
+through a few gates, because a registered copy would have to repeat the
+arbiter's next state. The gates' own latches hold each enable through the
+high phase.
+
 ``clk_adc`` and ``clk_bb`` have short ordinary trees, because the converter
 bus is timed against the forwarded clock at the pin, with a hold margin of
 0.4 ns less the capture registers' clock latency. In ``shift`` the scan clock

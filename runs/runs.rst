@@ -147,3 +147,13 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,460 um2, 56.0%, 39.5 mW
      - ``12_memory_clocks.rst``
+   * - closing-2
+     - clean checkout of 85e088f to GDS, views, whole sign-off with
+       ``--record`` and every project check, SIGNOFF PASS; release run PASS
+     - +37.6
+     - 0
+     - +9.9
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,460 um2, 56.0%, 39.5 mW
+     - ``13_release_1_1.rst``

@@ -27,7 +27,8 @@ if {![file exists $spef]} {
 read_spef $spef
 
 # CLOCK REGIONS
-# A register's region is the first regional gate or root mux found walking back from its clock pin.
+# A register's region is the first regional gate or root mux found walking back from its clock pin,
+# through buffers and the macros' own gates.
 proc clock_region {inst_name} {
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} { return port }
@@ -47,7 +48,9 @@ proc clock_region {inst_name} {
     set name [$driver getName]
     if {[regexp {(g_[a-z0-9]+)\.} $name -> gate]} { return $gate }
     if {[regexp {^u_(core|adc|bb)_mux\.} $name -> root]} { return "${root} ungated" }
+    # A macro's own clock gate is passed through to the region above it.
     set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
     if {$input eq "NULL"} { return "unknown [[$driver getMaster] getName]" }
     set net [$input getNet]
   }
