@@ -279,8 +279,9 @@ power report (plan, section Power).
    * - P1
      - high
      - The macro clocks on ``clk_core`` run at every edge, and the macros'
-       views charge their clock energy at each one, so 15.6 mW of release
-       1.0's 51.8 mW went to edges that neither read nor wrote.
+       views charge their clock energy at each one, so 14.6 mW of release
+       1.0's 51.8 mW was macro clock energy, most of it at edges that neither
+       read nor wrote.
      - Each macro clock on ``clk_core`` and ``clk_bb`` has a gate of its own
        that passes only the edges of the macro's accesses (interface, section
        Memory clocks).

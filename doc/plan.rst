@@ -746,16 +746,17 @@ Release 1.0 spent its power as follows (run power-1).
 
 * Macros, 24.5 mW. Their views charge 1.345 pJ at each rising and each
   falling edge of every clock pin, enabled or not, which is 2.86 mW for a pin
-  on ``clk_core``. Six pins ran at every ``clk_core`` edge or behind a
-  regional gate, and the output FIFO's read pin at every ``clk_bb`` edge, so
-  15.6 mW was clock energy at edges that mostly neither read nor wrote. The
-  other 8.9 mW is the fixed allowance.
+  on ``clk_core``. Eight pins ran on ``clk_core``, at every edge or behind a
+  regional gate, the output FIFO's read pin at every ``clk_bb`` edge and the
+  input FIFO's write pins at every ``clk_adc`` edge, so 14.6 mW was clock
+  energy, most of it at edges that neither read nor wrote. The other 9.9 mW is
+  the fixed allowance and 1.0 mW of the macros' leakage.
 * Registers, 14.6 mW, 1.2 to 1.5 uW for a flop whose clock passes every edge.
   ``g_hb1``, ``g_primary`` and ``g_chsel`` are open at 90% to 100% of edges at
   the workload (section Gate activity), so the regional gates save little
   there.
-* Clock tree, 6.4 mW, of which 4.6 mW in the leaf buffers. Logic, 6.2 mW.
-  Leakage, 1.1 mW at TT, is counted in each kind.
+* Clock tree, 6.4 mW, of which 5.1 mW in the leaf buffers and their nets.
+  Logic, 6.2 mW. Leakage, 1.1 mW at TT, is counted in each kind.
 
 The gate-count testbench counts each macro's accesses per 1,000 ``clk_core``
 edges at the workload's code 3: 151 reads of the input FIFO, 84 writes and 85
