@@ -66,11 +66,11 @@ Checks
 ------
 
 The flow ran from synthesis to GDS (``make gds``) in 2 minutes 25 seconds. The sign-off command with
-``--only lock,design,bench,coverage,crossings,equiv,rtl,structure`` gave:
+``--only lock,design,bench,coverage,crossings,equiv,rtl,structure`` gave the lines below. The lock
+check had no locked files to compare in that working folder and was not applicable.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  structure    7 of 7 items passed, 51 s
    PASS  design       14 of 14 items passed, 52 s
    PASS  equiv        6 of 6 items passed, 125 s
