@@ -281,7 +281,9 @@ def main():
     differ = sources_differ(inputs)
     report("power RTL", "same as this tree" if not differ else "differs", not differ, ", ".join(differ))
 
-    regional = [power for name, power in gates.items() if name.endswith(".u_cell")]
+    # The macros' own clock gates are also cells of the kit's gate, so the regional ones go by name.
+    regional = [power for name, power in gates.items()
+                if name.endswith(".u_cell") and any(f"{region}.u_cell" in name for region in REGIONS)]
     report("regional gates", len(regional), len(regional) == REGIONAL_GATES)
     enables = {name: flops[name]["total"] for name in ENABLE_REGISTERS if name in flops}
     report("enable registers", len(enables), len(enables) == len(ENABLE_REGISTERS))
