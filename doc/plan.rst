@@ -875,6 +875,121 @@ chains whose lengths differ by at most one. A chain that passes from one
 clock tree to another gets a lockup latch. No chain ends on a synchronizer's
 first stage. The clock gates' test enable is ``scan_en``.
 
+Spare cells and ECOs
+--------------------
+
+From release 1.2 the base layers (cells, fill and everything below M1
+routing) are meant to outlive a late fix, so the block carries spare cells
+for a metal-only ECO, decoupling capacitance in its empty rows and pins that
+stay where the chip floorplan took them.
+
+**Mix.** A cluster holds the gates that late fixes of this design need:
+control logic and state machines in ``cfg_regs``, the FIFO controls and the
+record unit, comparators and counters in energy detection and the history
+buffer, and an occasional missed enable on a register bank.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - Count
+     - Use
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+     - polarity fixes, a mux select, the stronger one for a net of fanout
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - a hold or slew fix on a changed net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - control terms and qualifiers, the commonest fix
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1, 1
+     - state decode and three-way qualifiers
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - a term added to an enable without changing its polarity
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - a comparator bit, a counter's next-state bit, a parity
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+     - two-level terms and comparator reduction
+   * - ``AO22x1``
+     - 1
+     - a mux with one inverter, or the hold mux of a flop with an enable
+   * - ``SDFHx1``
+     - 2
+     - a state bit, a counter bit or a pipeline stage
+   * - ``ICGx1``
+     - 1
+     - a clock gate for a spare flop, where an enable is better gated than muxed
+   * - ``TIELOx1``
+     - 2
+     - tie-offs of the cluster's inputs
+
+That is 21 logic cells and two tie cells a cluster, 3.1 um2.
+
+**Count and spread.** Clusters stand on a grid of 25 um over the core. A grid
+point inside a macro or its halo moves to the nearest row space outside it,
+and clusters are added where a point of the standard-cell area is still more
+than 18 um from a cluster. With about 35 clusters that is about 740 spare
+logic cells, 1.1% of the 67,449 placed cells of release 1.1, and no point of
+the standard-cell area is more than 20 um from a cluster. Cells are named
+``spare_<cluster>_<kind>_<index>`` so that every report can find them.
+
+**Tie-offs.** Every input of a spare is tied low by one of the cluster's two
+``TIELOx1`` cells, and every output is left open. A fix releases an input by
+moving it from the tie net to a functional net, which is a change of metal
+and vias only. Spares are created after global placement, legalized with the
+rest, then fixed and marked dont_touch.
+
+**Clocking.** A metal-only fix cannot add a clock buffer, so each spare flop
+and the cluster's clock gate are clocked from the start. They are sinks of a
+leaf net of their clock region, placed before the trees are built so that the
+tree builder balances them with the functional flops. The cluster's two flops
+go to the two regions with most flops around it, and every region of
+``clk_core`` (the six gated ones and the free one) and the ``clk_adc`` and
+``clk_bb`` logic has spare flops. The cost is the clock pins of about 105
+cells, about 0.1 mW in the trees and no measurable skew, against a new
+clock wire of unknown length if the flops were left unclocked.
+
+**Scan.** Spare flops are out of the chains, with ``SI``, ``SE`` and ``D``
+tied low. A fix that replaces a chain flop moves its ``SI`` and its ``QN``
+load to the spare, so that the chain keeps its length and order. A spare
+flop that adds new state stays unscanned.
+
+**Cost.** About 108 um2 of cells, 0.43 points of utilization on the frozen
+outline, which has to stay within 0.5 points of 56%. The spares have no
+timing paths, so they take no hold buffers. The recovery below pays for
+them.
+
+**Decap and fill.** Empty rows take the kit's ``DECAP`` cells where they
+route clean and fillers elsewhere, inserted before detailed routing, with
+more near the clock trunk, the regional gates and the densest logic.
+Utilization counts neither decap nor fill, as at release 1.0.
+
+**Pins.** Release 1.1's pin shapes are a committed view, which the floorplan
+places instead of running the pin placer, so the LEF pins of 1.2 equal those
+of 1.1.
+
+**Hold buffers.** Release 1.1 has 3,397 hold buffers, 1,408 of them on chain
+hops into scan inputs within one region. The chains are stitched by location
+before the trees exist, so neighbours in a chain often sit on different leaf
+nets. Once the trees stand, each chain is ordered again by leaf net within
+its domain segments, so that a hop stays on one leaf where it can.
+
+**ECO stage.** A fix starts from the routed database of its base release.
+The patch is a list of netlist changes mapped onto spares (connections to
+spare pins, tie-offs released, functional nets reconnected). The stage keeps
+every cell, filler and decap where it is, destroys and routes again only the
+nets whose pins changed, and writes the database, DEF, GDS and netlist. The
+base of the first fix is release 1.2's routed database, which a clean
+checkout rebuilds from the release commit with the flow's pinned thread
+count, and whose DEF is compared with the released one by a stored hash.
+The sign-off configuration of a fix holds a ``[frozen]`` section with that
+base as start and ``base_layers``, ``pins`` and ``outline`` kept.
+
 RTL freeze
 ----------
 
