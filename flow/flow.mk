@@ -176,13 +176,18 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeregfile_64x64 fakeram7_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The GDS of DEF $(1), written to $(2) with the log $(3)
+define def_to_gds
+	@$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--cells $(gds)) \
+	  --allow-empty 'fake.*' --output $(2) > $(3) 2>&1 \
+	  || { rm -f $(2); tail -20 $(3); exit 1; }
+	@tail -1 $(3)
+endef
+
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/def_to_gds.py
 	@echo "stage gds"
-	@$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(BUILD_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--cells $(gds)) \
-	  --allow-empty 'fake.*' --output $@ > $(BUILD_DIR)/logs/gds.log 2>&1 \
-	  || { rm -f $@; tail -20 $(BUILD_DIR)/logs/gds.log; exit 1; }
-	@tail -1 $(BUILD_DIR)/logs/gds.log
+	$(call def_to_gds,$(BUILD_DIR)/final.def,$@,$(BUILD_DIR)/logs/gds.log)
 
 # HAND-OFF VIEWS
 # One session each: a timing model per corner, the constraints of each mode with the abstract, netlist
