@@ -107,6 +107,7 @@ clean:
 FORCE:
 
 include flow/flow.mk
+include flow/metal_eco.mk
 -include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION

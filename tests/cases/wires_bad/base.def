@@ -1,0 +1,20 @@
+VERSION 5.8 ;
+DESIGN rxfe ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 4 ;
+    - u_gate NAND2x1_ASAP7_75t_L + PLACED ( 10000 2160 ) N ;
+    - u_load INVx2_ASAP7_75t_L + PLACED ( 12000 2160 ) N ;
+    - spare_0_nand2_0 NAND2x1_ASAP7_75t_L + FIXED ( 14000 2160 ) N ;
+    - spare_0_tielo_0 TIELOx1_ASAP7_75t_L + FIXED ( 16000 2160 ) N ;
+END COMPONENTS
+NETS 4 ;
+    - a ( u_gate A ) + USE SIGNAL
+      + ROUTED M2 ( 10000 2300 ) ( 11000 * ) ;
+    - y ( u_gate Y ) ( u_load A ) + USE SIGNAL
+      + ROUTED M2 ( 10200 2300 ) ( 12000 * ) ;
+    - tie ( spare_0_tielo_0 L ) ( spare_0_nand2_0 A ) ( spare_0_nand2_0 B ) + USE SIGNAL
+      + ROUTED M2 ( 14000 2300 ) ( 16000 * ) ;
+    - other ( u_load Y ) + USE SIGNAL
+      + ROUTED M3 ( 12100 2300 ) ( * 4000 ) ;
+END NETS
+END DESIGN
