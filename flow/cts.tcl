@@ -54,7 +54,8 @@ puts [join $moved_gates \n]
 set memory_gates {}
 set memory_gate_names {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $regional_gates} { continue }
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $regional_gates ||
+      [string match spare_* [$inst getName]]} { continue }
   set macro_pin ""
   foreach iterm [net_loads [pin_net $inst GCLK]] {
     if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
@@ -276,6 +277,13 @@ estimate_parasitics -placement
 # Repair keeps off the trunk, which was sized and placed by hand.
 set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 set_dont_touch [lmap net [list $free_net $root_net $branch_net] {$net getName}]
+
+# Spare flops and the spare clock gates were left free for the tree builder, which moves their clock pins.
+set clocked_spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} { lappend clocked_spares [$inst getName] }
+}
+set_dont_touch $clocked_spares
 
 # TREE FIGURES
 proc gate_arrivals {corner} {

@@ -9,6 +9,16 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+
+# Spare cells stay where they are from here on.
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spare_count
+  }
+}
+puts "spare cells fixed: $spare_count"
 set placement_faults 0
 if {[catch {check_placement -verbose -report_file_name [file join $report_dir detail_place.placement.rpt]} message]} {
   puts "placement: $message"

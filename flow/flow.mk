@@ -11,12 +11,13 @@ export BUILD_DIR PLATFORM_DIR NETLIST SDC_FILE SDC_SHIFT_FILE
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 FLOW_CHECK := PYTHONDONTWRITEBYTECODE=1 python3 scripts/check_floorplan.py
 
-.PHONY: floorplan scan_swap pdn global_place scan_stitch shift_check detail_place place cts picture check-floorplan check-floorplan-bad ci-flow
+.PHONY: floorplan scan_swap pdn global_place spares scan_stitch shift_check detail_place place cts picture check-floorplan check-floorplan-bad ci-flow
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan_swap: $(BUILD_DIR)/scan_swap.odb
 pdn: $(BUILD_DIR)/pdn.odb
 global_place: $(BUILD_DIR)/global_place.odb
+spares: $(BUILD_DIR)/spares.odb
 scan_stitch: $(BUILD_DIR)/scan_stitch.odb
 shift_check: $(BUILD_DIR)/reports/shift_check.figures
 detail_place: $(BUILD_DIR)/detail_place.odb
@@ -36,7 +37,8 @@ $(eval $(call stage_inputs,floorplan,$(NETLIST) $(SDC_FILE) flow/floorplan.tcl $
 $(eval $(call stage_inputs,scan_swap,$(BUILD_DIR)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call stage_inputs,pdn,$(BUILD_DIR)/scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call stage_inputs,global_place,$(BUILD_DIR)/pdn.odb flow/global_place.tcl $(FLOW_COMMON)))
-$(eval $(call stage_inputs,scan_stitch,$(BUILD_DIR)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,spares,$(BUILD_DIR)/global_place.odb flow/spares.tcl flow/clock_trunk.tcl $(FLOW_COMMON)))
+$(eval $(call stage_inputs,scan_stitch,$(BUILD_DIR)/spares.odb flow/scan_stitch.tcl $(FLOW_COMMON)))
 $(eval $(call stage_inputs,detail_place,$(BUILD_DIR)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)))
 
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/stamps/%.stamp

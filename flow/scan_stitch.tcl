@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db [file join $build_dir global_place.odb]
+read_db [file join $build_dir spares.odb]
 set unmatched [read_constraints $::env(SDC_FILE)]
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use
@@ -49,7 +49,7 @@ proc clock_domain {net} {
 set flops {}
 set first_stage [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} { continue }
   set domain [clock_domain [[$inst findITerm CLK] getNet]]
   if {$domain eq ""} {
     error "no clock domain found for [$inst getName]"

@@ -35,6 +35,26 @@ set supply_pin_layer M9
 # PLACEMENT
 set place_density 0.66
 
+# SPARE CELLS
+# A 25 um grid of clusters leaves no point of the rows more than 18 um from one; 20 um is the limit.
+set spare_columns 8
+set spare_rows 5
+set spare_fill_reach 18.0
+set spare_region_sample 40
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_ties 2
+set spare_mix {
+  inv2 INVx2_ASAP7_75t_L 2    inv4 INVx4_ASAP7_75t_L 1
+  buf2 BUFx2_ASAP7_75t_L 1    buf4 BUFx4_ASAP7_75t_L 1
+  nand2 NAND2x1_ASAP7_75t_L 2 nor2 NOR2x1_ASAP7_75t_L 2
+  nand3 NAND3x1_ASAP7_75t_L 1 nor3 NOR3x1_ASAP7_75t_L 1
+  and2 AND2x2_ASAP7_75t_L 1   or2 OR2x2_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1   xnor2 XNOR2x1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1 oai22 OAI22x1_ASAP7_75t_L 1
+  ao22 AO22x1_ASAP7_75t_L 1   flop SDFHx1_ASAP7_75t_L 2
+  icg ICGx1_ASAP7_75t_L 1
+}
+
 # SCAN
 set scan_chains 16
 set scan_exclude {*u_core_reset.* *u_adc_reset.* *u_bb_reset.*}
