@@ -2,7 +2,7 @@
 # The base is the routed layout of a released commit, built again from that commit alone into a folder
 # of its own, with the thread count that tools/tools.mk pins. Its DEF must hash to the value recorded
 # for the release in BASE_HASHES, or the fix stops before any edit.
-BASE_REV ?= 9b70fc4
+BASE_REV ?= ee3a4f4
 BASE_HASHES := flow/base_def.sha256
 BASE_ROOT = build/base/$(BASE_REV)
 BASE_BUILD = $(BASE_ROOT)/build/$(TOP)

@@ -57,7 +57,10 @@ set touched {}
 foreach line $patch {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} { continue }
-  lassign $line verb pin net_name
+  # Split by hand, since a list would take the backslashes out of escaped names
+  if {![regexp {^(\S+)\s+(\S+)(?:\s+(\S+))?$} $line -> verb pin net_name]} {
+    error "cannot read the edit: $line"
+  }
   set iterm [find_iterm $pin]
   set old [$iterm getNet]
   switch -- $verb {
@@ -77,14 +80,29 @@ foreach line $patch {
       error "unknown edit: $line"
     }
   }
+  if {($verb eq "disconnect") != ($net_name eq "")} { error "cannot read the edit: $line" }
+  set net NULL
+  if {$net_name ne ""} { set net [find_net $net_name] }
+
+  # Spares, their tie nets and the clock tree are dont_touch, which the database enforces on every
+  # connection. The mark is lifted for the edit alone.
+  set held {}
+  foreach object [list [$iterm getInst] $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
   if {$old ne "NULL"} {
     lappend touched [$old getName]
     $iterm disconnect
   }
-  if {$verb ne "disconnect"} {
-    set net [find_net $net_name]
+  if {$net ne "NULL"} {
     $iterm connect $net
-    lappend touched $net_name
+    lappend touched [$net getName]
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
   }
   puts "edit: $line"
   incr edits
