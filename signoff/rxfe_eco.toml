@@ -1,0 +1,16 @@
+include = "signoff/rxfe_common.toml"
+
+# A metal-only fix is judged in its own build folder against the base release it was patched from,
+# whose synthesized netlist still holds the function.
+[vars]
+build = "build/eco_trial"
+base = "build/base/ee3a4f4/build/rxfe"
+
+[files]
+synth = "$base/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+[frozen]
+start = "$base/final.def"
+keep = ["base_layers", "pins", "outline"]
