@@ -144,6 +144,15 @@ write_spef [file join $build_dir final.spef]
 read_routed_parasitics [file join $build_dir final.spef]
 
 set figures [report_corner_figures patch]
+
+# The worst paths through the nets of the patch, tie nets aside
+set signal_nets {}
+foreach name $touched {
+  if {![tie_net [find_net $name]]} { lappend signal_nets [get_nets $name] }
+}
+set paths_report [file join $report_dir patch.paths.rpt]
+report_checks -corner slow -path_delay max -through $signal_nets -group_path_count 3 -digits 1 > $paths_report
+report_checks -corner fast -path_delay min -through $signal_nets -group_path_count 3 -digits 1 >> $paths_report
 lappend figures "patch_edits $edits"
 lappend figures "patch_nets [llength $touched]"
 lappend figures "router_violations $router_violations"
