@@ -157,3 +157,14 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,460 um2, 56.0%, 39.5 mW
      - ``13_release_1_1.rst``
+   * - eco-trial
+     - metal-only fix of four cells on spares, base ee3a4f4 rebuilt to its
+       hash; sign-off frozen, equiv, rtl, routing, slack, drc PASS (not
+       released)
+     - +35.3
+     - 0
+     - +9.8
+     - not counted (incremental route)
+     - 0 (router), DRC pass
+     - base cells, none moved, 16 nets rerouted
+     - ``16_eco_trial.rst``

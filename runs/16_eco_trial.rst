@@ -1,0 +1,275 @@
+Metal-only fix trial
+====================
+
+A late fix of release 1.2 changes metal and vias alone. It starts from the
+routed database of its base release, connects spare cells in place of the
+logic it changes, and routes only the nets whose pins changed. The stage is
+``make metal-eco``. It reads a patch (``PATCH``, a file of ``flow/patches/``),
+applies it to the base's ``final.odb`` in a folder of its own
+(``PATCH_BUILD``, by default ``build/eco_trial``), and writes ``final.odb``,
+``final.def``, ``final.spef``, ``final.gds`` and the netlist ``final.v``
+there. The trial of this run is not released.
+
+Base
+----
+
+``make base`` exports the base commit (``BASE_REV``) with ``git archive``
+into ``build/base/<rev>/`` and runs the flow's ``make gds`` there, so the
+place-and-route tool runs at the pinned 8 threads and nothing of the working
+copy takes part. The rebuilt ``final.def`` is then compared with the SHA-256
+that ``flow/base_def.sha256`` holds for that commit, and a difference stops
+the stage before any edit. ``make base-hash`` writes the line of a commit from
+a released DEF (``RELEASED_DEF``, by default ``build/rxfe/final.def``), so at
+release 1.2 it runs on the closing run's build, and only ``BASE_REV``, the
+``base`` path of ``signoff/rxfe_eco.toml`` and the new hash line change.
+
+Release 1.2 has no commit yet, so the mechanism was proved on two main
+commits, 9b70fc4 (the layout of release 1.1) and ee3a4f4 (spare cells). The
+released DEF of each was a ``make gds`` in a working copy at that commit, and
+the rebuild was ``make base`` from the export.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - ``final.def`` SHA-256, released and rebuilt
+     - Rebuild
+     - Other files
+   * - 9b70fc4
+     - ``55952258...1294f0f0``, equal
+     - 3 min 41 s
+     - ``synth.v``, ``final.odb``, ``final.spef`` equal
+   * - ee3a4f4
+     - ``c62f1fa2...44fc2bca42``, equal
+     - 3 min 12 s
+     - ``synth.v``, ``final.odb``, ``final.spef`` equal
+
+The GDS is not hashed, because KLayout writes the time into every structure
+header (948 bytes differ between two equal layouts). ``make base-bad`` appends
+one line to the rebuilt DEF and must see the comparison fail. It did::
+
+   the base ee3a4f40f057... differs from the release: 97479fc0..., released c62f1fa2...
+
+Patch and stage
+---------------
+
+A patch holds one edit a line, with pins as ``INSTANCE/PIN`` and names as
+the DEF writes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - The pin before
+     - Effect
+   * - ``connect PIN NET``
+     - open
+     - joins ``NET``
+   * - ``release PIN NET``
+     - on a net driven by a tie cell
+     - leaves the tie net for ``NET``
+   * - ``move PIN NET``
+     - on any net
+     - leaves it for ``NET``
+   * - ``disconnect PIN``
+     - on a net
+     - left open
+
+``flow/metal_eco.tcl`` starts the incremental global route, applies the edits
+(lifting dont_touch on the spare, its tie net or a clock net for the edit
+alone), destroys the wires of every net that lost or gained a pin, ends the
+incremental route and runs the detailed router. No cell is placed or filled.
+``scripts/compare_wires.py`` then compares every component and net of the new
+DEF with the base's. It fails the stage on a moved, added or removed cell and
+on a net whose pins changed outside the patch, and lists the other nets whose
+wires changed. ``make patch-wires-bad`` runs it on a small pair of DEFs with a
+moved cell and such a net, and passes only on those two misses. A patch line
+that does not match its pin (a ``release`` on a pin that is not tied, for
+example) stops the stage with the line's pin named.
+
+The first patch (``flow/patches/nand_swap.patch``) swapped A and B of a NAND2
+(``_070880_``) on the base 9b70fc4. It rerouted 2 nets in 35 s from base to
+GDS and netlist, and no other wire changed. Sign-off passed frozen (3 of 3)
+and equiv (6 of 6) on it, and was then killed while available memory was down
+to about 1 GB, so its other checks did not run.
+
+Trial patch
+-----------
+
+``flow/patches/eco_trial.patch`` rebuilds four cells of the write address
+counter of ``cfg_regs`` (``write_address <= write_address + 16'd1``) from
+spares on the base ee3a4f4, with the function unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Old cell
+     - Role
+     - Spare
+     - Distance
+   * - ``_108192_`` (XOR2x2)
+     - next state of bit 6
+     - ``spare_40_xor2_0`` (XOR2x1)
+     - 16 um
+   * - ``u_cfg_regs.write_address[6]`` (SDFHx1, leaf 23 of the free clock)
+     - bit 6
+     - ``spare_40_flop_0`` (SDFHx1, leaf 14 of the free clock)
+     - 17 um
+   * - ``_081183_`` (NAND2x1)
+     - carry term of bit 8
+     - ``spare_12_nand2_0``
+     - 7 um
+   * - ``_081184_`` (NOR2x1)
+     - carry term of bit 9
+     - ``spare_12_nor2_0``
+     - 6 um
+
+Each spare takes its inputs by ``release`` from the cluster's tie nets, the
+old cell's output is disconnected and the spare's output joins that net. The
+spare flop takes the old flop's ``D``, ``SI`` and ``SE`` nets and drives its
+``QN`` net, which holds the next chain flop's ``SI``, so the chain keeps its
+order. The old cells keep their places and inputs with their outputs open.
+The old flop thus stays a copy of the register under its RTL name. With its
+inputs tied low instead, that name would take a different next state in the
+equivalence checks. The plan's spare flops hang on their region's
+clock before the trees are built, and cluster 40's first flop is a sink of a
+leaf of the free clock, the old flop's region.
+
+The stage made 17 edits on 15 nets and took about 30 s.
+
+::
+
+   cells_changed 0
+   nets_rerouted 15
+   other_nets_changed 1
+   other_nets_total 75825
+
+.. list-table:: Nets rerouted (wire length without vias)
+   :header-rows: 1
+
+   * - Net
+     - Pins before / after
+     - Base
+     - Trial
+   * - ``_060162_``, ``_060229_`` (XOR inputs)
+     - 2 / 3 each
+     - 0.3, 0.4 um
+     - 18.2, 18.9 um
+   * - ``_060230_`` (next state of bit 6)
+     - 2 / 3
+     - 0.6 um
+     - 21.3 um
+   * - ``_008245_`` (bit 6 ``QN``)
+     - 5 / 5
+     - 5.6 um
+     - 28.2 um
+   * - ``_001173_`` (scan input of bit 6)
+     - 4 / 5
+     - 4.8 um
+     - 26.4 um
+   * - ``net606`` (scan enable)
+     - 17 / 18
+     - 63.7 um
+     - 81.6 um
+   * - ``_027845_``, ``_028305_``, ``_028306_``, ``_028307_``, ``_008248_``
+       (carry terms)
+     - one more pin on each but ``_028307_``, whose driver changes
+     - 11.1 um
+     - 47.9 um
+   * - tie nets of clusters 12 and 40 (four)
+     - 24 or 25 / 21 to 23
+     - 47.6 um
+     - 44.9 um
+
+The total wire grew from 337,950 um to 338,103 um, and the vias from 622,899
+to 622,964. The router needed four passes (5, 2, 1 and 0 markers, all on
+M2). One other net changed. The router took a single M2 patch rectangle off
+``net2715`` at (121.689, 42.507), a neighbour of the rebuilt carry terms.
+Sign-off's frozen check counts the same 16 nets rerouted. One net in 75,825 is
+few enough that the DEF splice, which would hold every other wire, was not
+tried.
+
+Sign-off
+--------
+
+``signoff run signoff/rxfe_eco.toml --only frozen,equiv,rtl,routing,slack,drc
+--out build/signoff/eco_trial`` took 22 min 53 s. The configuration includes
+``rxfe_common.toml``, takes the DEF and GDS of ``build/eco_trial`` and the
+base's ``synth.v``, and its ``[frozen]`` section starts from the base's
+``final.def`` and keeps ``base_layers``, ``pins`` and ``outline``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+     - Notes
+   * - frozen
+     - PASS, 3 of 3
+     - 340 s
+     - cells added, removed, resized, moved 0; nets rerouted 16
+   * - equiv
+     - PASS, 6 of 6
+     - 400 s
+     - functional mode only, scan outputs not compared
+   * - rtl
+     - PASS, 7 of 7
+     - 1355 s
+     - 883 of 39,218 points (``u_chsel.b_sum_i`` and others) rest on 20,000
+       random cycles
+   * - routing
+     - PASS, 6 of 6
+     - 994 s
+     - router violations 0
+   * - slack
+     - PASS, 42 of 42
+     - 386 s
+     - both modes, SS, TT and FF
+   * - drc
+     - PASS, 3 of 3
+     - 1011 s
+     - 55 of 273 windows, 0 violations, 42,343 stock markers
+
+.. list-table:: Slack, ps
+   :header-rows: 1
+
+   * - Figure
+     - Base ee3a4f4
+     - Trial
+   * - Setup at SS, func / shift
+     - +35.3 / +893.1
+     - +35.3 / +893.1
+   * - Hold at FF, func / shift
+     - +9.8 / +9.8
+     - +9.8 / +9.8
+   * - Worst setup through the patched nets (flow, SS)
+     -
+     - +121.7 (``write_address[0]`` to ``write_address[15]``)
+   * - Worst hold through the patched nets (flow, FF)
+     -
+     - +18.5 (``cfg_wdata[10]`` to ``spare_40_flop_0``, scan input)
+
+The base's figures come from ``signoff run signoff/rxfe.toml -D
+build=build/base/ee3a4f4/build/rxfe --only slack`` (42 of 42 passed). The
+worst paths of the block do not pass the patch, so its slack figures are those
+of the base to the tenth of a picosecond.
+
+Not checked
+-----------
+
+* The shift simulation through every chain (``check-scan``) and the other
+  project checks did not run on the trial, and ``chains.txt`` of the base
+  still names ``u_cfg_regs.write_address[6]`` where the spare flop now stands.
+  The shift mode is covered by slack alone.
+* DRC ran on the command's sample of 55 windows. Two of them hold parts of
+  the patch (107 to 118 by 29 to 41 um, and 116 to 127 by 39 to 50 um), and
+  none holds cluster 40. The router's own check of the whole die passed.
+* The proof of the base hash used a working copy's build as the released DEF,
+  not a closing run, and both builds ran on this machine with the tool
+  versions of ``tools/``. Another tool version will change the DEF and stop
+  the stage, as intended.
+* The spare XOR2x1 replaces an XOR2x2, and the old cells' inputs still load
+  their nets. Neither shows in the slack above.
+* The patch names nets as synthesis named them in the base, so it serves only
+  that base.
