@@ -178,48 +178,34 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # PINS
-proc edge_spans {edge low high macros side} {
-  # Stretches of an edge that macros flush with it cover, for place_pins -exclude.
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set spans {}
-  foreach inst $macros {
-    set box [$inst getBBox]
-    if {$side eq "x" && abs([$box xMin] - $low) < 2 || $side eq "X" && abs([$box xMax] - $high) < 2} {
-      lappend spans "$edge:[expr {double([$box yMin]) / $dbu - 1}]-[expr {double([$box yMax]) / $dbu + 1}]"
-    }
-    if {$side eq "y" && abs([$box yMin] - $low) < 2} {
-      lappend spans "$edge:[expr {double([$box xMin]) / $dbu - 1}]-[expr {double([$box xMax]) / $dbu + 1}]"
-    }
+# The pins are fixed from release 1.1 on: every signal pin takes its shape from the committed pin view
+# instead of the pin placer, and the supply pins come from the grid stage as before.
+set view [open $pin_view]
+set pin_text [read $view]
+close $view
+set placed_pins 0
+foreach {entry name layer x0 y0 x1 y1 status x y} [regexp -all -inline -- \
+    {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $pin_text] {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "pin view names $name, which the netlist does not have" }
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $tech_layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  $bpin setPlacementStatus PLACED
+  incr placed_pins
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  incr signal_ports
+  if {[llength [$bterm getBPins]] != 1} {
+    error "port [$bterm getName] has [llength [$bterm getBPins]] pins after the pin view"
   }
-  return $spans
 }
-
-set adc_ports {}
-for {set bit 0} {$bit < 48} {incr bit} { lappend adc_ports "adc_data\[$bit\]" }
-lappend adc_ports clk_adc
-for {set bit 48} {$bit < 96} {incr bit} { lappend adc_ports "adc_data\[$bit\]" }
-lappend adc_ports rst_adc_n
-set band_low [expr {$core_margin + $middle - $pin_band / 2 + 1}]
-set band_high [expr {$core_margin + $middle + $pin_band / 2 - 1}]
-set_io_pin_constraint -pin_names $adc_ports -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names $adc_ports -group -order
-
-set east_ports [get_ports {out_* cfg_* cca_busy* clk_bb rst_bb_n}]
-set_io_pin_constraint -pin_names $east_ports -region right:*
-
-set south_low [expr {$core_margin + $core_width / 2 - $south_pin_span / 2}]
-set south_high [expr {$core_margin + $core_width / 2 + $south_pin_span / 2}]
-set south_ports [get_ports {clk_core rst_core_n clk_scan scan_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_low-$south_high
-
-set exclude {}
-foreach span [concat \
-    [edge_spans left [$core_box xMin] [$core_box xMax] $macros x] \
-    [edge_spans right [$core_box xMin] [$core_box xMax] $macros X] \
-    [edge_spans bottom [$core_box yMin] [$core_box yMax] $macros y]] {
-  lappend exclude -exclude $span
+if {$placed_pins != $signal_ports} {
+  error "pin view placed $placed_pins pins for $signal_ports signal ports"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclude
+puts "pins from the view: $placed_pins"
 
 # CHECKS
 set misses 0

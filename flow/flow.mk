@@ -215,6 +215,33 @@ $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_
 	@tail -1 $(BUILD_DIR)/logs/views_abstract.log
 	@touch $@
 
+# PIN VIEW
+# The pins are fixed from release 1.1 on. The view is written from that release's final layout, which is
+# rebuilt from its commit in a folder of its own, and pin-view-check compares a fresh view with the
+# committed one.
+PIN_VIEW := flow/pins.def
+PIN_RELEASE ?= 85e088f
+PIN_RELEASE_NAME ?= release 1.1
+PIN_BASE = build/base/$(PIN_RELEASE)
+PIN_BASE_DEF = $(PIN_BASE)/src/build/rxfe/final.def
+
+.PHONY: pin-view pin-view-check
+
+$(PIN_BASE_DEF):
+	@rm -rf $(PIN_BASE)
+	@mkdir -p $(PIN_BASE)/src
+	git archive $(PIN_RELEASE) | tar -x -C $(PIN_BASE)/src
+	$(MAKE) --no-print-directory -C $(PIN_BASE)/src eco
+
+pin-view: $(PIN_BASE_DEF)
+	python3 scripts/pin_view.py --def $< --source "$(PIN_RELEASE_NAME) (commit $(PIN_RELEASE)), final.def" \
+	  --output $(PIN_VIEW)
+
+pin-view-check: $(PIN_BASE_DEF)
+	python3 scripts/pin_view.py --def $< --source "$(PIN_RELEASE_NAME) (commit $(PIN_RELEASE)), final.def" \
+	  --output $(PIN_BASE)/pins.def
+	@diff -q $(PIN_VIEW) $(PIN_BASE)/pins.def && echo "$(PIN_VIEW) equals the pin view of $(PIN_RELEASE_NAME)"
+
 # SIGN-OFF
 # Sign-off reads the files that signoff/rxfe.toml names, so it runs on the default build folder only.
 # Every check-* target of the project runs after it, and any failure fails the target. The sign-off
@@ -225,7 +252,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
 PROJECT_CHECKS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 
-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp $(PIN_BASE_DEF)
 	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff judges build/$(TOP), not $(BUILD_DIR)"; exit 1; }
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)

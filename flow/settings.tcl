@@ -25,8 +25,7 @@ set tap_distance 25
 set row_min_width 14.0
 
 # PINS AND LAYERS
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
+set pin_view [file join [file dirname [info script]] pins.def]
 set south_pin_span 30.0
 set signal_layer_min M2
 set signal_layer_max M7
