@@ -198,7 +198,7 @@ $(BUILD_DIR)/reports/trunk.rst: $(BUILD_DIR)/final.odb scripts/clock_latency.tcl
 	@test -f $@ || { echo "the clock check wrote no $@"; exit 1; }
 
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/trunk.rst flow/views.tcl \
-  scripts/check_abstract.py $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
+  scripts/check_abstract.py scripts/spare_view.py $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
 	@rm -f $@
 	@mkdir -p $(VIEW_DIR)
 	@for view in $(VIEW_SESSIONS); do \
@@ -210,6 +210,7 @@ $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_
 	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
 	cp $(BUILD_DIR)/reports/trunk.rst $(VIEW_DIR)/trunk.rst
 	cp $(BUILD_DIR)/chains.txt $(VIEW_DIR)/$(TOP)_chains.txt
+	@$(CHECK_PYTHON) scripts/spare_view.py --def $(BUILD_DIR)/final.def --output $(VIEW_DIR)/$(TOP)_spares.txt
 	@$(CHECK_PYTHON) scripts/check_abstract.py --lef $(VIEW_DIR)/$(TOP).lef > $(BUILD_DIR)/logs/views_abstract.log 2>&1 \
 	  || { cat $(BUILD_DIR)/logs/views_abstract.log; exit 1; }
 	@tail -1 $(BUILD_DIR)/logs/views_abstract.log
