@@ -10,13 +10,13 @@ LAYOUT_DB = $(BUILD_DIR)/$(LAYOUT_STAGE).odb
 CLOCK_DB ?= $(BUILD_DIR)/$(CLOCK_STAGE).odb
 KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: checks checks-bad check-clocks check-gating check-layout check-xprop check-scan check-abstract check-model \
-  check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad check-abstract-bad check-model-bad \
-  model-bad-case
+.PHONY: checks checks-bad check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract \
+  check-model check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad check-scan-bad \
+  check-abstract-bad check-model-bad model-bad-case
 
-checks: check-clocks check-gating check-layout check-xprop check-scan check-abstract check-model
-checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-xprop-bad check-scan-bad check-abstract-bad \
-  check-model-bad
+checks: check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract check-model
+checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad check-scan-bad \
+  check-abstract-bad check-model-bad
 
 $(CHECK_DIR):
 	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
@@ -79,6 +79,23 @@ check-layout: | $(CHECK_DIR)
 check-layout-bad: | $(CHECK_DIR)
 	$(call expect_failure,check_layout,$(CHECK_PYTHON) scripts/check_layout.py \
 	  --def $(CASES)/layout_bad/final.def --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef,^MISS)
+
+# SPARE CELLS
+check-spares: $(CHECK_DIR)/netlist.v
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) --netlist $< --lef-dir $(PLATFORM_DIR)/lef
+
+# The bad cases are written from the layout under check: one without the cluster whose loss leaves the
+# largest hole, and one with a spare's output joined to a functional net.
+SPARES_BAD = $(CHECK_DIR)/spares_bad
+
+check-spares-bad: $(CHECK_DIR)/netlist.v
+	@rm -rf $(SPARES_BAD)
+	@$(CHECK_PYTHON) scripts/spare_cases.py --def $(LAYOUT_DEF) --netlist $< --lef-dir $(PLATFORM_DIR)/lef \
+	  --output $(SPARES_BAD) || { echo "no bad cases written from $(LAYOUT_DEF)"; exit 2; }
+	$(call expect_failure,check_spares_hole,$(CHECK_PYTHON) scripts/check_spares.py --def $(SPARES_BAD)/hole/layout.def \
+	  --netlist $(SPARES_BAD)/hole/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS largest_distance_um)
+	$(call expect_failure,check_spares_output,$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) \
+	  --netlist $(SPARES_BAD)/output/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS spare_outputs_connected)
 
 # UNKNOWNS AFTER RESET
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv
