@@ -27,7 +27,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # Limits of the spare plan, in um and percent
 REACH_LIMIT = 20.0
 SHARE_LIMIT_PCT = 1.0
-# Half the 1 um that is asked for, so that a hole is found within 0.35 um of its worst point.
+# At this step a hole is measured within 0.35 um of its worst point.
 SAMPLE_STEP = 0.5
 
 
