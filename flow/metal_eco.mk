@@ -1,10 +1,11 @@
 # BASE OF A METAL-ONLY FIX
-# The base is the routed layout of a released commit, built again from that commit alone into a folder
-# of its own, with the thread count that tools/tools.mk pins. Its DEF must hash to the value recorded
-# for the release in BASE_HASHES, or the fix stops before any edit.
+# The base is the routed layout of a released commit, built again from that commit alone in
+# build/base/<rev>/src, as the pin view's base is, with the thread count that tools/tools.mk pins.
+# Its DEF must hash to the value recorded for the release in BASE_HASHES, or the fix stops before
+# any edit.
 BASE_REV ?= ee3a4f4
 BASE_HASHES := flow/base_def.sha256
-BASE_ROOT = build/base/$(BASE_REV)
+BASE_ROOT = build/base/$(BASE_REV)/src
 BASE_BUILD = $(BASE_ROOT)/build/$(TOP)
 
 .PHONY: base base-bad base-hash metal-eco patch-wires-bad
