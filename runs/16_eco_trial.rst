@@ -13,15 +13,16 @@ there. The trial of this run is not released.
 Base
 ----
 
-``make base`` exports the base commit (``BASE_REV``) with ``git archive``
-into ``build/base/<rev>/`` and runs the flow's ``make gds`` there, so the
-place-and-route tool runs at the pinned 8 threads and nothing of the working
-copy takes part. The rebuilt ``final.def`` is then compared with the SHA-256
-that ``flow/base_def.sha256`` holds for that commit, and a difference stops
-the stage before any edit. ``make base-hash`` writes the line of a commit from
-a released DEF (``RELEASED_DEF``, by default ``build/rxfe/final.def``), so at
-release 1.2 it runs on the closing run's build, and only ``BASE_REV``, the
-``base`` path of ``signoff/rxfe_eco.toml`` and the new hash line change.
+``make base`` exports the base commit (``BASE_REV``) with ``git archive`` into
+``build/base/<rev>/src``, as for the pin view, and runs the flow's ``make
+gds`` there, so the place-and-route tool runs at the pinned 8 threads and
+nothing of the working copy takes part. The rebuilt ``final.def`` is then
+compared with the SHA-256 that ``flow/base_def.sha256`` holds for that commit,
+and a difference stops the stage before any edit. ``make base-hash`` writes
+the line of a commit from a released DEF (``RELEASED_DEF``, by default
+``build/rxfe/final.def``), so at release 1.2 it runs on the closing run's
+build, and only ``BASE_REV``, the ``base`` path of ``signoff/rxfe_eco.toml``
+and the new hash line change.
 
 Release 1.2 has no commit yet, so the mechanism was proved on two main
 commits, 9b70fc4 (the layout of release 1.1) and ee3a4f4 (spare cells). The
@@ -193,7 +194,9 @@ Sign-off
 --------
 
 ``signoff run signoff/rxfe_eco.toml --only frozen,equiv,rtl,routing,slack,drc
---out build/signoff/eco_trial`` took 22 min 53 s. The configuration includes
+--out build/signoff/eco_trial`` took 17 min 54 s. A first run with the same
+files, before the base folder moved to ``src``, gave the same results in
+22 min 53 s at a higher load. The configuration includes
 ``rxfe_common.toml``, takes the DEF and GDS of ``build/eco_trial`` and the
 base's ``synth.v``, and its ``[frozen]`` section starts from the base's
 ``final.def`` and keeps ``base_layers``, ``pins`` and ``outline``.
@@ -207,28 +210,28 @@ base's ``synth.v``, and its ``[frozen]`` section starts from the base's
      - Notes
    * - frozen
      - PASS, 3 of 3
-     - 340 s
+     - 262 s
      - cells added, removed, resized, moved 0; nets rerouted 16
    * - equiv
      - PASS, 6 of 6
-     - 400 s
+     - 382 s
      - functional mode only, scan outputs not compared
    * - rtl
      - PASS, 7 of 7
-     - 1355 s
+     - 1057 s
      - 883 of 39,218 points (``u_chsel.b_sum_i`` and others) rest on 20,000
        random cycles
    * - routing
      - PASS, 6 of 6
-     - 994 s
+     - 735 s
      - router violations 0
    * - slack
      - PASS, 42 of 42
-     - 386 s
+     - 276 s
      - both modes, SS, TT and FF
    * - drc
      - PASS, 3 of 3
-     - 1011 s
+     - 750 s
      - 55 of 273 windows, 0 violations, 42,343 stock markers
 
 .. list-table:: Slack, ps
