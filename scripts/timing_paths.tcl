@@ -182,6 +182,29 @@ if {$corner eq "FF" && $mode eq "func"} {
   dict for {cause count} $causes {
     puts $channel "hold_buffers $cause $count"
   }
+
+  # HOLD BUFFER AND CELL AREA
+  # Cell area leaves out the macros, taps and fill, as the runs table counts it.
+  set area_unit [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set hold_count 0
+  set hold_area 0.0
+  set cell_count 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { continue }
+    set area [expr {[$master getWidth] * [$master getHeight] / $area_unit}]
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  puts $channel "hold_buffer_count $hold_count"
+  puts $channel [format "hold_buffer_area_um2 %.1f" $hold_area]
+  puts $channel "cells $cell_count"
+  puts $channel [format "cell_area_um2 %.1f" $cell_area]
 }
 close $channel
 puts "worst paths written to $result_file"
