@@ -273,6 +273,8 @@ for {set round 0} {$round < 12} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
+source [file join $flow_dir scan_order.tcl]
+
 # Repair keeps off the trunk, which was sized and placed by hand.
 set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 set_dont_touch [lmap net [list $free_net $root_net $branch_net] {$net getName}]

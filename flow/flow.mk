@@ -55,7 +55,8 @@ define run_script
 	@test -f $@ || { echo "stage $(1) wrote no $@"; exit 1; }
 endef
 
-$(eval $(call stage_inputs,cts_tree,$(BUILD_DIR)/detail_place.odb flow/cts.tcl flow/clock_trunk.tcl $(SDC_FILE) $(FLOW_COMMON)))
+$(eval $(call stage_inputs,cts_tree,$(BUILD_DIR)/detail_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/scan_order.tcl \
+  $(SDC_FILE) $(FLOW_COMMON)))
 $(eval $(call stage_inputs,cts,$(BUILD_DIR)/cts_tree.odb flow/cts_shift.tcl flow/clock_trunk.tcl $(SDC_SHIFT_FILE) $(FLOW_COMMON)))
 $(eval $(call stage_inputs,shift_check,$(BUILD_DIR)/scan_stitch.odb $(SDC_SHIFT_FILE) flow/shift_check.tcl $(FLOW_COMMON)))
 

@@ -49,7 +49,7 @@ proc clock_domain {net} {
 set flops {}
 set first_stage [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $scan_spare_pattern [$inst getName]]} { continue }
   set domain [clock_domain [[$inst findITerm CLK] getNet]]
   if {$domain eq ""} {
     error "no clock domain found for [$inst getName]"

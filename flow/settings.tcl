@@ -73,3 +73,8 @@ set scan_branch_buffer BUFx12f_ASAP7_75t_L
 set balance_step 8
 set hold_margin 10
 set repair_setup_margin 5
+
+# SCAN ORDER
+set scan_spare_pattern spare_*
+# Improvement passes over each path at most
+set scan_order_passes 20
