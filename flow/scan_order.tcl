@@ -188,81 +188,35 @@ proc nearest {nodes point} {
   return $best
 }
 
-# CLOCK REGIONS
-# A leaf's region is the first cell above it that is not a buffer: a regional gate or a root mux.
-set scan_region_of [dict create]
-proc leaf_region {leaf} {
-  global scan_region_of
-  set name [$leaf getName]
-  if {![dict exists $scan_region_of $name]} {
-    set net $leaf
-    for {set depth 0} {$depth < 40} {incr depth} {
-      set driver [net_driver $net]
-      if {$driver eq "" || ![is_buffer [$driver getInst]]} { break }
-      set net [pin_net [$driver getInst] A]
-    }
-    dict set scan_region_of $name [expr {$driver eq "" ? [$net getName] : [[$driver getInst] getName]}]
-  }
-  return [dict get $scan_region_of $name]
-}
-
-proc centroid {members} {
-  set sum_x 0
-  set sum_y 0
-  foreach member $members {
-    incr sum_x [lindex $member 1]
-    incr sum_y [lindex $member 2]
-  }
-  set count [llength $members]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-# Keys of a dict of points in a short path, with the given key last when it is there.
-proc key_path {centres start finish last} {
-  set nodes {}
-  dict for {key centre} $centres {
-    if {$key ne $last} { lappend nodes [list $key {*}$centre] }
-  }
-  if {![dict exists $centres $last]} {
-    return [short_path $nodes $start $finish]
-  }
-  return [concat [short_path $nodes $start [dict get $centres $last]] [list $last]]
-}
-
 # ORDER OF A SEGMENT
-# Flops are grouped by clock region, then by leaf net. Regions are visited in a short path from the
-# element before the segment to the one after it, the leaves of each region in a short path, and each
-# leaf's flops from the one nearest the previous leaf to the one nearest the next. A lockup's own leaf,
-# when the segment has one, is visited last.
+# Flops are grouped by their leaf net. The groups are visited in a short path from the element before
+# the segment to the one after it, and each group in a short path from the flop nearest the previous
+# group to the one nearest the next. A lockup's own leaf, when the segment has one, is visited last.
 proc order_segment {flops start finish last_leaf last_in_chain} {
   set groups [dict create]
-  set region_members [dict create]
-  set region_leaves [dict create]
   foreach inst $flops {
-    set leaf [pin_net $inst CLK]
-    set member [list $inst {*}[inst_centre $inst]]
-    dict lappend groups [$leaf getName] $member
-    dict lappend region_members [leaf_region $leaf] $member
-    dict set region_leaves [leaf_region $leaf] [$leaf getName] 1
+    dict lappend groups [[pin_net $inst CLK] getName] [list $inst {*}[inst_centre $inst]]
   }
-  set centres [dict map {leaf members} $groups {centroid $members}]
-  set region_centres [dict map {region members} $region_members {centroid $members}]
-  set last_region ""
-  if {[dict exists $groups $last_leaf]} {
-    set last_region [leaf_region [[ord::get_db_block] findNet $last_leaf]]
+  set centres [dict create]
+  dict for {leaf members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set count [llength $members]
+    dict set centres $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
 
-  set regions [key_path $region_centres $start $finish $last_region]
-  set leaves {}
-  set here $start
-  foreach region $regions next_region [lrange $regions 1 end] {
-    set next [expr {$next_region eq "" ? $finish : [dict get $region_centres $next_region]}]
-    set leaf_centres [dict filter $centres script {leaf centre} {
-      dict exists [dict get $region_leaves $region] $leaf
-    }]
-    set path [key_path $leaf_centres $here $next $last_leaf]
-    lappend leaves {*}$path
-    set here [dict get $centres [lindex $path end]]
+  set nodes {}
+  dict for {leaf centre} $centres {
+    if {$leaf ne $last_leaf} { lappend nodes [list $leaf {*}$centre] }
+  }
+  if {[dict exists $centres $last_leaf]} {
+    set leaves [concat [short_path $nodes $start [dict get $centres $last_leaf]] [list $last_leaf]]
+  } else {
+    set leaves [short_path $nodes $start $finish]
   }
 
   set order {}
