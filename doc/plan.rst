@@ -873,7 +873,9 @@ Every flop but the reset synchronizers' is a scan flop (``SDFH``), swapped
 after the floorplan and stitched by location after global placement into 16
 chains whose lengths differ by at most one. A chain that passes from one
 clock tree to another gets a lockup latch. No chain ends on a synchronizer's
-first stage. The clock gates' test enable is ``scan_en``.
+first stage. Once the trees stand, and before hold repair, the flops of each
+domain segment are ordered again leaf net by leaf net, and the listing of
+the chains follows that order. The clock gates' test enable is ``scan_en``.
 
 Spare cells and ECOs
 --------------------
@@ -977,7 +979,10 @@ of 1.1.
 hops into scan inputs within one region. The chains are stitched by location
 before the trees exist, so neighbours in a chain often sit on different leaf
 nets. Once the trees stand, each chain is ordered again by leaf net within
-its domain segments, so that a hop stays on one leaf where it can.
+its domain segments, so that a hop stays on one leaf where it can. That
+leaves 2,425 hold buffers of 202.4 um2, against 275.4 um2, and takes 69.6 um2
+off the cell area, about two thirds of the spares' cost (run order-1, record
+Scan chain order by clock leaf).
 
 **ECO stage.** A fix starts from the routed database of its base release.
 The patch is a list of netlist changes mapped onto spares (connections to

@@ -157,3 +157,33 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,460 um2, 56.0%, 39.5 mW
      - ``13_release_1_1.rst``
+   * - order-0
+     - GDS and worst paths of 9b70fc4 (release 1.1's layout), sign-off
+       slack, clocks and electrical
+     - +37.6
+     - 0
+     - +9.9
+     - 0 (global route)
+     - 0 (router), DRC not run
+     - 10,460 um2, 56.0%, 3,397 hold buffers
+     - ``15_chain_order.rst``
+   * - order-1
+     - GDS and worst paths, chains ordered by leaf, sign-off slack, clocks
+       and electrical
+     - +36.3
+     - 0
+     - +9.9
+     - 0 (global route)
+     - 0 (router), DRC not run
+     - 10,390 um2, 55.7%, 2,425 hold buffers
+     - ``15_chain_order.rst``
+   * - order-2
+     - GDS and worst paths, chains ordered by region and leaf, sign-off
+       slack, clocks and electrical
+     - +31.2
+     - 0
+     - +1.3
+     - 0 (global route)
+     - 0 (router), DRC not run
+     - 10,361 um2, 55.6%, 2,211 hold buffers
+     - ``15_chain_order.rst``
