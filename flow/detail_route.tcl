@@ -6,6 +6,11 @@ set unmatched [read_constraints $::env(SDC_FILE)]
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use
 
+# DECAP
+# Placed ahead of the router, because decap cells added after it can break spacing to the wires.
+source [file join $flow_dir clock_trunk.tcl]
+source [file join $flow_dir decap.tcl]
+
 # DETAILED ROUTE
 set drc_report [file join $report_dir detail_route.drc.rpt]
 detailed_route -output_drc $drc_report -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
@@ -46,6 +51,7 @@ set figures [report_corner_figures detail_route]
 lappend figures "router_violations $router_violations"
 lappend figures "antenna_nets $antenna_nets"
 lappend figures "placement_faults $placement_faults"
+set figures [concat $figures $decap_figures]
 lappend figures "unconnected_supply_pins [count_open_supply_pins]"
 lappend figures "constraints_matching_nothing $unmatched"
 write_figures detail_route $figures

@@ -137,9 +137,22 @@ set router_violations 0
 set scan_cells 0
 set edited [expr {$setup_short || $hold_short || $limits_broken > 0 || $scan_unbalanced}]
 
+proc decap_places {} {
+  global block decap_cells
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $decap_cells} { dict set places [$inst getName] [instance_state $inst] }
+  }
+  return $places
+}
+set decap_before [decap_places]
+
 if {$edited} {
   # SNAPSHOT
-  remove_fillers
+  # Fill only. remove_fillers takes every spacer cell, and the kit's decap cells are spacers too.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
+  }
   array set old_state {}
   foreach inst [$block getInsts] {
     set old_state([$inst getId]) [instance_state $inst]
@@ -230,6 +243,13 @@ if {$edited} {
   global_connect
 }
 
+# Decap is fixed, so the round may neither move nor drop it.
+set decap_after [decap_places]
+set decap_changed 0
+dict for {name place} $decap_before {
+  if {![dict exists $decap_after $name] || [dict get $decap_after $name] ne $place} { incr decap_changed }
+}
+
 set placement_faults 0
 if {[catch {check_placement -verbose -report_file_name [file join $report_dir $output.placement.rpt]} message]} {
   puts "placement: $message"
@@ -262,6 +282,8 @@ lappend figures "placement_faults $placement_faults"
 lappend figures "unconnected_supply_pins [count_open_supply_pins]"
 lappend figures "constraints_matching_nothing $unmatched"
 lappend figures "scan_branch_cells $scan_cells"
+lappend figures "decap_cells [dict size $decap_after]"
+lappend figures "decap_cells_moved_or_lost $decap_changed"
 set misses {}
 if {$mode eq "shift"} {
   set figures [concat $figures [scan_spread_lines $scan_before shift_routed_before] [scan_spread_lines [scan_windows] shift]]
@@ -272,6 +294,6 @@ foreach miss $misses {
   puts "clock budget missed: $miss"
 }
 
-if {$router_violations || $antenna_nets || $placement_faults || [llength $misses]} {
+if {$router_violations || $antenna_nets || $placement_faults || $decap_changed || [llength $misses]} {
   exit 1
 }

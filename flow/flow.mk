@@ -126,7 +126,7 @@ gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.stamp
 
 $(eval $(call stage_inputs,global_route,$(BUILD_DIR)/cts.odb flow/global_route.tcl $(ROUTE_COMMON)))
-$(eval $(call stage_inputs,detail_route,$(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(ROUTE_COMMON)))
+$(eval $(call stage_inputs,detail_route,$(BUILD_DIR)/global_route.odb flow/detail_route.tcl flow/decap.tcl flow/clock_trunk.tcl $(ROUTE_COMMON)))
 
 # ECO
 # A round in each mode, each in a session of its own: functional, then shift, then functional again,

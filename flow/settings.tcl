@@ -73,3 +73,16 @@ set scan_branch_buffer BUFx12f_ASAP7_75t_L
 set balance_step 8
 set hold_margin 10
 set repair_setup_margin 5
+
+# DECAP
+# Decap goes into the empty sites before detailed routing: every gap near the clock trunk and the
+# regional gates, every gap in the densest bins, and elsewhere only gaps of 3.24 um or more, which
+# leaves about half of the free sites there to the repair cells of the ECO rounds. The kit's Liberty has
+# no decap cells, so the power figures do not see them, and RVT is taken as the flavour of least leakage.
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap_clock_cells {clk_trunk_root clk_trunk_centre clk_free_tap}
+set decap_clock_gates {hb1 hb2 primary chsel energy record}
+set decap_clock_radius 10.0
+set decap_bin_size 10.0
+set decap_density_min 0.68
+set decap_elsewhere_gap 3.24
