@@ -198,7 +198,7 @@ if {[info exists model_corner]} {
 
 if {$view eq "func"} {
   # NETLIST AND PARASITICS
-  write_verilog -remove_cells [concat $tap_cell $fill_cells] [file join $view_dir $top.v]
+  write_verilog -remove_cells [concat $tap_cell $fill_cells $decap_cells] [file join $view_dir $top.v]
   file copy -force [file join $build_dir final.spef] [file join $view_dir $top.spef]
 
   # ABSTRACT
