@@ -166,7 +166,7 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (global route)
      - 0 (router), DRC not run
      - 10,460 um2, 56.0%, 3,397 hold buffers
-     - ``15_chain_order.rst``
+     - ``16_chain_order.rst``
    * - order-1
      - GDS and worst paths, chains ordered by leaf, sign-off slack, clocks
        and electrical
@@ -176,7 +176,7 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (global route)
      - 0 (router), DRC not run
      - 10,390 um2, 55.7%, 2,425 hold buffers
-     - ``15_chain_order.rst``
+     - ``16_chain_order.rst``
    * - order-2
      - GDS and worst paths, chains ordered by region and leaf, sign-off
        slack, clocks and electrical
@@ -186,7 +186,7 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (global route)
      - 0 (router), DRC not run
      - 10,361 um2, 55.6%, 2,211 hold buffers
-     - ``15_chain_order.rst``
+     - ``16_chain_order.rst``
    * - eco-trial
      - metal-only fix of four cells on spares, base ee3a4f4 rebuilt to its
        hash; sign-off frozen, equiv, rtl, routing, slack, drc PASS (not
@@ -197,4 +197,4 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - not counted (incremental route)
      - 0 (router), DRC pass
      - base cells, none moved, 16 nets rerouted
-     - ``16_eco_trial.rst``
+     - ``17_eco_trial.rst``
