@@ -242,7 +242,7 @@ specification and the flow.
      - The core mux takes ``clk_scan`` straight from the pin, strong buffers
        drive the side branches, and the clock check judges ``clk_scan``.
      - ``check-clocks`` in shift mode at SS and FF.
-     - passes: 318.5 / 187.5 ps (closing-2)
+     - passes: 325.0 / 190.6 ps (closing-3)
    * - C5
      - low
      - The floorplan derives the outline from each netlist, so any change of
@@ -286,7 +286,7 @@ power report (plan, section Power).
        that passes only the edges of the macro's accesses (interface, section
        Memory clocks).
      - Sign-off power against the goal of 44.0 mW.
-     - passes: 39.5 mW (closing-2)
+     - passes: 39.5 mW (closing-3)
    * - P2
      - medium
      - A memory gate that opens without an access changes only power, so no
@@ -303,13 +303,73 @@ power report (plan, section Power).
        that the main testbench sees. A gate held open is left to the
        gate-count bench.
      - Sign-off mutants in every whole run.
-     - open: 26 of 30 by the main testbench (closing-2), no margin
+     - open: 26 of 30 by the main testbench (closing-3), no margin
    * - P4
      - low
      - The status of C4 gave the figures of a rerun, not those of the latest
        closing run.
      - Each status names the run its figures come from, the latest one.
      - None.
+     - done
+
+ECO base round
+--------------
+
+Release 1.2 adds spare cells, decap, fixed pins and the metal-only fix stage
+(plan, section Spare cells and ECOs). These are the cases that its runs
+brought up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 30 20 9
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - medium
+     - The decap takes sites where the shift round of the timing ECO put
+       hold buffers, so hold at FF fell from +9.9 ps to +6.7 ps on the
+       release 1.1 layout.
+     - None in the flow. The margin stays above the 6 ps that flat timing
+       at a chip level read worse than a block alone.
+     - Sign-off slack.
+     - open: +6.5 ps (closing-3)
+   * - E2
+     - medium
+     - A spare flop on the converter tree made the tree builder add a level,
+       and ``clk_adc`` insertion rose from 103.2 to 141.8 ps at SS.
+     - None. It is inside the 350 ps limit, and the models carry the new
+       latency to the chip.
+     - ``check-clocks``.
+     - passes: 141.8 / 80.0 ps (closing-3)
+   * - E3
+     - medium
+     - A fix that adds routing next to old wires could move them, and a
+       moved wire outside the patch would not show in the patch's list.
+     - The stage compares every cell and every net's wiring with the base,
+       and fails on a moved cell or a net whose pins changed outside the
+       patch. Other nets whose wires changed are listed.
+     - ``make patch-wires-bad`` in CI, and the trial patch.
+     - passes: one other net touched in the trial (eco-trial-2)
+   * - E4
+     - low
+     - The spare check traces a spare clock pin up through any buffer,
+       inverter or root mux to a clock port, so a spare on a data net
+       buffered from a clock port would pass as ungated.
+     - None.
+     - ``make check-spares``.
+     - open
+   * - E5
+     - low
+     - A replaced flop stays in place with its inputs, as a copy of the
+       register under the RTL's name, and its old scan position moves to the
+       spare. A spare flop that adds new state is not scanned.
+     - Stated in the plan and the integration notes.
+     - Trial patch with sign-off equivalence.
      - done
 
 Status

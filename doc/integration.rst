@@ -7,21 +7,23 @@ the baseband on the east edge and gets its core clock, resets and scan ports on
 the south edge. These notes give what the chip level needs to place, power,
 route, clock and time the block.
 
-Every measured figure in these notes comes from the closing run, closing-2,
-of commit 85e088f. It built the block from the RTL with ``make signoff``,
-ended SIGNOFF PASS with every project check passing, and wrote the view set
-that the release hands over.
+Every measured figure in these notes comes from the closing run, closing-3,
+of the release commit that the README names. It built the block from the
+RTL with ``make signoff``, ended SIGNOFF PASS with every project check
+passing, and wrote the view set that the release hands over.
 
 Release
 -------
 
-These notes describe release 1.1 of RXFE, which is the commit named in the
-README. Release 1.1 has the function, ports, outline and pin layers of release
-1.0. It gates every macro clock on ``clk_core`` and ``clk_bb`` at the macro,
-which takes the power at the workload from 51.8 mW to 39.5 mW. The pin
-positions on the east and south edges moved with the placement, as the Pins
-section gives, so a chip floorplan made with the views of release 1.0 must take
-the new LEF.
+These notes describe release 1.2 of RXFE, which is the commit named in the
+README. Release 1.2 has the function, ports, outline and pins of release 1.1,
+and its LEF pins equal those of 1.1, so a chip floorplan made with the views
+of release 1.1 stands. It is the base for late fixes in metal alone: 41
+clusters of spare cells sit in the base layers, the empty rows hold decap,
+and a scripted stage maps a fix onto the spares (section Spare cells and
+fixes). Release 1.1 gated every macro clock at the macro, which took the
+power at the workload from 51.8 mW to 39.5 mW. Pins moved between releases
+1.0 and 1.1, and are fixed from 1.1 on.
 
 Instance
 --------
@@ -59,7 +61,10 @@ Pins
 
 Every signal pin is a shape 0.084 um deep and 0.024 um wide that touches the
 die edge, on M4 at the side edges and on M5 at the south edge. The positions
-are the pin centres in the DEF of closing-2.
+are the pin centres in the DEF of closing-3. They are those of release 1.1,
+which the floorplan reads from a view of 1.1's layout, and the sign-off
+command's frozen check found pins, pin order and outline unchanged against
+that layout.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +121,7 @@ alternate between the nets. The supply pins are the M9 straps.
    * - Power at the workload, TT
      - 39.5 mW (estimate)
 
-The pins and the mesh were read from the DEF and LEF of closing-2, and the
+The pins and the mesh were read from the DEF and LEF of closing-3, and the
 drop and the power from its sign-off report. The largest drop on VDD is at
 the input FIFO's high SRAM and on VSS at its low SRAM, both on the west edge.
 The workload streams the converter at 640 Msps at bandwidth code 3 (RXFE
@@ -147,9 +152,9 @@ Clocks
 The four clocks enter as in the table. The functional clocks are asynchronous
 to one another, and every crossing between them is inside the block. The
 insertion delay is the latest clock arrival at a flip-flop, with the 5% late
-derate, as ``make check-clocks`` measured it on closing-2. The model latency
+derate, as ``make check-clocks`` measured it on closing-3. The model latency
 is the range of the clock tree paths of a rising edge in the Liberty models
-of closing-2 at zero input slew, which includes the SRAMs' clock pins.
+of closing-3 at zero input slew, which includes the SRAMs' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -161,23 +166,23 @@ of closing-2 at zero input slew, which includes the SRAMs' clock pins.
      - Model latency SS / FF (ps)
    * - ``clk_core``, 1.0625 GHz
      - chip PLL
-     - 308.9 / 183.4
-     - 32.9 / 22.0
-     - 245 to 317 / 145 to 185
+     - 315.2 / 186.3
+     - 32.4 / 20.4
+     - 252 to 316 / 150 to 184
    * - ``clk_adc``, 160 MHz
      - converter, forwarded with the bus
-     - 103.2 / 60.4
-     - 2.9 / 2.8
-     - 85 to 95 / 50 to 56
+     - 141.8 / 80.0
+     - 2.5 / 2.3
+     - 119 to 131 / 67 to 74
    * - ``clk_bb``, 400 MHz
      - baseband
-     - 143.3 / 82.7
-     - 8.4 / 5.4
-     - 117 to 157 / 68 to 88
+     - 147.5 / 84.8
+     - 7.1 / 5.3
+     - 122 to 162 / 70 to 89
    * - ``clk_scan``, 100 MHz (shift)
      - tester
-     - 318.5 / 187.5
-     - 32.9 / 22.0
+     - 325.0 / 190.6
+     - 32.4 / 23.7
      - not in the models
 
 Every clock, ``clk_scan`` included, is held to 350 ps of insertion and 80 ps
@@ -192,8 +197,10 @@ only through the chip's own scan wiring.
 
 ``clk_core`` drives a placed trunk that ends at six regional clock gates. The
 trunk report (``trunk.rst`` in the view set) gives each gate's instance,
-position and clock-pin latency at SS and FF. In closing-2 the gates lie
-within 5.4 ps of one another at SS and 5.7 ps at FF. Each SRAM clock on
+position and clock-pin latency at SS and FF. In closing-3 the gates lie
+within 5.5 ps of one another at SS and 5.7 ps at FF. The converter tree has
+one level more than in release 1.1, because a spare flop joined it, and its
+insertion rose from 103.2 to 141.8 ps at SS. Each SRAM clock on
 ``clk_core`` and ``clk_bb`` passes a clock gate of its own beside the macro,
 which opens only at the macro's accesses (RXFE interface, section Memory
 clocks). ``scan_en`` holds these gates open in shift, as it does the regional
@@ -266,14 +273,14 @@ At the chip these become register-to-register paths through the chip's
 clock propagated to each block's ``clk_bb`` pin and the chip's 5% derates on
 the model instances as on any cell. The models' delay arcs carry no derate of
 their own. Where the baseband is still a budget, its reference moves from the
-block's mean register arrival to the block's ``clk_bb`` pin by 127 ps at SS
-and 73 ps at FF in closing-2 (the mean of the early and late arrival at the
+block's mean register arrival to the block's ``clk_bb`` pin by 133 ps at SS
+and 76 ps at FF in closing-3 (the mean of the early and late arrival at the
 reference register).
 
 ``make check-model`` times each port group with the hand-off SDC, once flat on
 the routed layout and once through the models. The table gives the block's
-slack against these budgets in closing-2 and the difference between the two.
-The largest difference is 0.46 ps, against a tolerance of 5 ps.
+slack against these budgets in closing-3 and the difference between the two.
+The largest difference is 0.40 ps, against a tolerance of 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -284,35 +291,35 @@ The largest difference is 0.46 ps, against a tolerance of 5 ps.
      - Hold slack at FF, flat (ps)
      - Model - flat (ps)
    * - ``adc_data``
-     - 3,144.60
+     - 3,167.31
      - -0.03
-     - 383.30
-     - +0.17
+     - 360.24
+     - +0.05
    * - ``cfg_valid``, ``cfg_data``
-     - 937.77
-     - -0.33
-     - 38.31
-     - +0.03
+     - 941.37
+     - -0.31
+     - 27.62
+     - +0.04
    * - ``out_ready``
-     - 947.93
-     - -0.16
-     - 43.47
-     - +0.10
+     - 946.69
+     - -0.17
+     - 33.49
+     - +0.08
    * - ``out_valid``, ``out_data``
-     - 1,002.94
-     - -0.46
-     - 42.86
+     - 1,040.83
+     - -0.07
+     - 40.35
      - -0.05
    * - ``cfg_ready``
-     - 997.62
+     - 1,035.71
      - -0.40
-     - 78.23
+     - 76.14
      - -0.09
    * - ``cca_busy``
-     - 1,031.01
-     - -0.39
-     - 40.79
-     - -0.04
+     - 1,054.33
+     - -0.37
+     - 40.39
+     - -0.05
 
 The resets, ``scan_in`` and ``scan_out`` are bounded in mode func by
 ``set_max_delay -ignore_clock_latency`` (941 ps for the resets, one scan period
@@ -326,11 +333,13 @@ Every flip-flop but those of the three reset synchronizers is a scan flop, in
 16 chains. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each
 ``scan_out`` pin is driven by a port buffer of its own, so the chip's scan
 wiring does not load the last flop's functional net. The scan flops have only
-an inverted output, so some chains come out inverted. Eight lockup latches
+an inverted output, so some chains come out inverted. Seven lockup latches
 sit where a chain passes from one clock tree to another, and add no shift
-stage. ``rxfe_chains.txt`` in the view set lists every chain in order. The
+stage. Within each clock domain the flops of a chain are ordered by leaf net
+of the clock tree, so the order differs from release 1.1 while the lengths
+do not. ``rxfe_chains.txt`` in the view set lists every chain in order. The
 lengths and polarities below come from a shift simulation of every chain on
-the netlist of closing-2.
+the netlist of closing-3. Spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -357,11 +366,78 @@ budgets of ``rxfe_shift.sdc`` (3.0 ns of input and output delay). In
 functional operation both must be tied or driven low, and ``clk_scan`` may be
 held.
 
+Spare cells and fixes
+---------------------
+
+Release 1.2 is the base for fixes in metal and vias alone. Its base layers
+hold 41 clusters of spare cells, one within 18.1 um of every point of the
+rows, and its empty rows hold decap. ``rxfe_spares.txt`` in the view set
+lists each cluster's centre and every spare cell with its place. A cluster
+has 21 logic cells and two ``TIELOx1`` ties, all LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells a cluster
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+   * - ``NAND3x1``, ``NOR3x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+   * - ``XOR2x1``, ``XNOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1 each
+   * - ``SDFHx1``
+     - 2
+   * - ``ICGx1``
+     - 1
+
+Every spare input is tied low by a tie of its cluster and every output is
+open. The cells are fixed and dont_touch, and named
+``spare_<cluster>_<kind>_<index>``. The two flops and the clock gate of each
+cluster sit on a leaf net of a clock region, balanced with the functional
+flops by the tree, so a fix needs no new clock buffer. The flops are in no
+scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock region
+     - Spare flops
+   * - ``clk_core`` behind ``g_hb1``, ``g_hb2``
+     - 2, 4
+   * - ``clk_core`` behind ``g_primary``, ``g_chsel``
+     - 18, 22
+   * - ``clk_core`` behind ``g_energy``, ``g_record``
+     - 11, 12
+   * - ``clk_core`` ungated
+     - 8
+   * - ``clk_adc``, ``clk_bb``
+     - 1, 4
+
+A fix is a patch of netlist edits on the spares (connect, release a tie,
+move a load, disconnect an old output). ``make metal-eco`` rebuilds the
+released layout from its commit, stops unless its DEF equals the released
+one by a stored hash, applies the patch and routes again only the nets whose
+pins changed. Cells, fill, decap and pins stay where they are, so the chip
+takes a new GDS, netlist, parasitics and timing models with the LEF
+unchanged. A fix that replaces a flop leaves the old flop in place with its
+inputs connected and its output open, and moves its scan position to the
+spare.
+
+The decap is 22,425 RVT ``DECAP`` cells of 5,578.5 um2 in the rows, with
+every gap near the clock trunk and the regional gates taken and the rest
+where gaps are wide enough. The kit's Liberty has no decap cell, so the
+decap is in neither the netlist nor the power and drop figures.
+
 Views
 -----
 
 ``make views`` writes the view set into ``build/rxfe/views``, and the release
-hands over the set written by closing-2. Timing views are at SS (0.63 V,
+hands over the set written by closing-3. Timing views are at SS (0.63 V,
 100 C) and FF (0.77 V, 0 C), each written in a session of its own from
 constraints without a driving cell.
 
@@ -382,7 +458,7 @@ constraints without a driving cell.
        ``clk_core`` and the clock pins' latencies
      - SS and FF, one file each
    * - ``rxfe.v``
-     - routed netlist without taps and fill
+     - routed netlist without taps, fill and decap, spares included
      - none
    * - ``rxfe.spef``
      - parasitics of ``rxfe.v``
@@ -397,11 +473,15 @@ constraints without a driving cell.
    * - ``rxfe_chains.txt``
      - scan chains in shift order
      - none
+   * - ``rxfe_spares.txt``
+     - spare clusters with their centres, and every spare cell with its
+       cell, kind, place and orientation
+     - none
 
 The SDC files were read again on the routed layout in a session of their own
 and gave the same slack at both corners, at every port and over every
 endpoint, with the same unconstrained endpoints, as the project's
-constraints. In closing-2 that comparison covered 268 figures in mode func
+constraints. In closing-3 that comparison covered 268 figures in mode func
 and 252 in mode shift, with no difference. Their baseband delays refer to a
 register inside the block (``-reference_pin``), so they serve only the
 block's own netlist.
@@ -415,5 +495,6 @@ The SRAMs are abstract models. Their timing views have a typical corner only,
 which the constraints derate by 10% on both sides, and their layouts are empty
 cells. The power, the IR drop and the SRAMs' timing therefore rest on the
 models' stated figures (1.5 mW for each 256x64, 1.0 mW for each 128x64 and
-0.8 mW for each 64x64) and are estimates. The chip's DRC and LVS must merge
+0.8 mW for each 64x64) and are estimates. The decap has no capacitance or
+leakage in the kit's views, so what it adds to the supply is not measured. The chip's DRC and LVS must merge
 the real SRAM layouts.

@@ -932,13 +932,14 @@ buffer, and an occasional missed enable on a register bank.
 
 That is 21 logic cells and two tie cells a cluster, 3.1 um2.
 
-**Count and spread.** Clusters stand on a grid of 25 um over the core. A grid
-point inside a macro or its halo moves to the nearest row space outside it,
-and clusters are added where a point of the standard-cell area is still more
-than 18 um from a cluster. With about 35 clusters that is about 740 spare
-logic cells, 1.1% of the 67,449 placed cells of release 1.1, and no point of
-the standard-cell area is more than 20 um from a cluster. Cells are named
-``spare_<cluster>_<kind>_<index>`` so that every report can find them.
+**Count and spread.** Clusters stand on an 8 x 5 grid over the core, at
+25.1 um in both directions. A grid point on a macro or its halo moves to the
+nearest row point outside it, and a cluster is added where a row point is
+still more than 18 um from one. On the frozen floorplan that gives 41
+clusters (one added beside the energy macros), 861 spare logic cells and 82
+ties, 1.28% of the 67,261 placed cells of release 1.2, and the farthest row
+point is 18.1 um from a cluster (``make check-spares``, closing-3). Cells are
+named ``spare_<cluster>_<kind>_<index>`` so that every report can find them.
 
 **Tie-offs.** Every input of a spare is tied low by one of the cluster's two
 ``TIELOx1`` cells, and every output is left open. A fix releases an input by
@@ -961,19 +962,28 @@ tied low. A fix that replaces a chain flop moves its ``SI`` and its ``QN``
 load to the spare, so that the chain keeps its length and order. A spare
 flop that adds new state stays unscanned.
 
-**Cost.** About 108 um2 of cells, 0.43 points of utilization on the frozen
-outline, which has to stay within 0.5 points of 56%. The spares have no
-timing paths, so they take no hold buffers. The recovery below pays for
-them.
+**Cost.** The spares take 126.1 um2 with their ties, 0.50 points of
+utilization on the frozen outline, which has to stay within 0.5 points of
+56%. They have no timing paths, so they take no hold buffers, and they draw
+0.09 mW at the workload (run spares-power, an estimate). The chain order
+below pays for most of the area.
 
-**Decap and fill.** Empty rows take the kit's ``DECAP`` cells where they
-route clean and fillers elsewhere, inserted before detailed routing, with
-more near the clock trunk, the regional gates and the densest logic.
-Utilization counts neither decap nor fill, as at release 1.0.
+**Decap and fill.** Empty rows take the kit's RVT ``DECAP`` cells where they
+route clean and fillers elsewhere, inserted before detailed routing. Every
+gap within 10 um of the trunk buffers and the regional gates takes decap, as
+does every gap in a 10 um bin whose rows are at least 68% covered by logic.
+Elsewhere only gaps of 3.24 um or more take decap, which leaves about half
+of those free sites to the repair cells of the timing ECO rounds. Release
+1.2 holds 22,425 decap cells of 5,578.5 um2. Utilization counts neither
+decap nor fill, as at release 1.0. The kit's Liberty has no decap cell, so
+the power, leakage and drop figures cannot show them (record Decap in the
+empty rows).
 
 **Pins.** Release 1.1's pin shapes are a committed view, which the floorplan
 places instead of running the pin placer, so the LEF pins of 1.2 equal those
-of 1.1.
+of 1.1. The sign-off command's frozen check holds pins, pin order and
+outline against release 1.1's layout, which ``make`` rebuilds from commit
+85e088f.
 
 **Hold buffers.** Release 1.1 has 3,397 hold buffers, 1,408 of them on chain
 hops into scan inputs within one region. The chains are stitched by location
@@ -982,7 +992,10 @@ nets. Once the trees stand, each chain is ordered again by leaf net within
 its domain segments, so that a hop stays on one leaf where it can. That
 leaves 2,425 hold buffers of 202.4 um2, against 275.4 um2, and takes 69.6 um2
 off the cell area, about two thirds of the spares' cost (run order-1, record
-Scan chain order by clock leaf).
+Scan chain order by clock leaf). Release 1.2, with the spares and decap as
+well, has 2,323 hold buffers of 193.8 um2: 281 on chain hops, 343 behind
+input ports, 1,556 within one region and 143 between regions, and its
+utilization is 56.2% (closing-3).
 
 **ECO stage.** A fix starts from the routed database of its base release.
 The patch is a list of netlist changes mapped onto spares (connections to

@@ -157,6 +157,36 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,460 um2, 56.0%, 39.5 mW
      - ``13_release_1_1.rst``
+   * - spares-1
+     - GDS of ee3a4f4, spare cells after global placement; sign-off power
+       and IR alone (spares-power), frozen alone (frozen-1)
+     - +27.3 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0 (global route)
+     - 0 (router), DRC not run
+     - 10,597 um2, 56.6%, 39.6 mW
+     - ``14_spare_cells.rst``
+   * - decap-0
+     - GDS of 9b70fc4 (release 1.1's layout), sign-off placement, power,
+       IR, routing, DRC, LVS and slack
+     - +37.6
+     - 0
+     - +9.9
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,460 um2, 56.0%, 39.5 mW
+     - ``15_decap.rst``
+   * - decap-1
+     - GDS of 9fa299e, decap in the empty rows before detailed routing,
+       same sign-off checks
+     - +37.7
+     - 0
+     - +6.7
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,460 um2, 56.0%, 20,616 decap cells
+     - ``15_decap.rst``
    * - order-0
      - GDS and worst paths of 9b70fc4 (release 1.1's layout), sign-off
        slack, clocks and electrical
@@ -187,7 +217,7 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC not run
      - 10,361 um2, 55.6%, 2,211 hold buffers
      - ``16_chain_order.rst``
-   * - eco-trial
+   * - eco-trial-1
      - metal-only fix of four cells on spares, base ee3a4f4 rebuilt to its
        hash; sign-off frozen, equiv, rtl, routing, slack, drc PASS (not
        released)
