@@ -3,7 +3,7 @@
 # build/base/<rev>/src, as the pin view's base is, with the thread count that tools/tools.mk pins.
 # Its DEF must hash to the value recorded for the release in BASE_HASHES, or the fix stops before
 # any edit.
-BASE_REV ?= ee3a4f4
+BASE_REV ?= 37d0555
 BASE_HASHES := flow/base_def.sha256
 BASE_ROOT = build/base/$(BASE_REV)/src
 BASE_BUILD = $(BASE_ROOT)/build/$(TOP)

@@ -4,7 +4,7 @@ include = "signoff/rxfe_common.toml"
 # whose synthesized netlist still holds the function.
 [vars]
 build = "build/eco_trial"
-base = "build/base/ee3a4f4/src/build/rxfe"
+base = "build/base/37d0555/src/build/rxfe"
 
 [files]
 synth = "$base/synth.v"
