@@ -258,13 +258,67 @@ build=build/base/ee3a4f4/build/rxfe --only slack`` (42 of 42 passed). The
 worst paths of the block do not pass the patch, so its slack figures are those
 of the base to the tenth of a picosecond.
 
+Trial on release 1.2
+--------------------
+
+Once release 1.2 was cut (commit 37d0555), ``make base-hash`` took the hash
+of its closing run's ``final.def`` (``2b284efa...95bf812b``), ``BASE_REV`` and
+the base of ``signoff/rxfe_eco.toml`` moved to 37d0555, and the same patch
+ran on it as run eco-trial-2. The chains are ordered by leaf net in release
+1.2, so the scan input of bit 6 is now ``_001176_``, and that one line of the
+patch changed. Every other net and spare of the patch is as on ee3a4f4.
+``make metal-eco`` rebuilt the base from the commit in 3 min 54 s, found its
+DEF equal to the released one, and applied the patch.
+
+::
+
+   base 37d05556299d...: final.def equals the released one (2b284efa...95bf812b)
+   cells_changed 0
+   nets_rerouted 15
+   other_nets_changed 1
+   other_nets_total 74614
+
+The one other net is again ``net2715``. ``signoff run signoff/rxfe_eco.toml
+--only frozen,equiv,rtl,routing,slack,drc --out build/signoff/eco_trial_2``
+passed all six checks in 15 min, with nothing else running (a first try
+beside the release run was killed for memory after the frozen check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Notes
+   * - frozen
+     - PASS, 3 of 3
+     - base layers, pins and outline 0 changes; cells added, removed,
+       resized, moved 0; nets rerouted 16
+   * - equiv
+     - PASS, 6 of 6
+     - functional mode only
+   * - rtl
+     - PASS, 7 of 7
+     - 886 of 39,218 points rest on 20,000 random cycles
+   * - routing
+     - PASS, 6 of 6
+     - router violations 0
+   * - slack
+     - PASS, 42 of 42
+     - setup +35.5 / +897.1 ps (func / shift), hold +6.5 ps, as the base
+   * - drc
+     - PASS, 3 of 3
+     - 55 of 273 windows, 0 violations
+
+``make check-scan BUILD_DIR=build/eco_trial``, with the base's chain listing
+copied into that folder, shifted all 16 chains their length, so the spare
+flop carries the chain where the old flop stood.
+
 Not checked
 -----------
 
-* The shift simulation through every chain (``check-scan``) and the other
-  project checks did not run on the trial, and ``chains.txt`` of the base
-  still names ``u_cfg_regs.write_address[6]`` where the spare flop now stands.
-  The shift mode is covered by slack alone.
+* The project checks other than ``check-scan`` did not run on the trials,
+  and the base's ``chains.txt`` still names ``u_cfg_regs.write_address[6]``
+  where the spare flop now stands.
 * DRC ran on the command's sample of 55 windows. Two of them hold parts of
   the patch (107 to 118 by 29 to 41 um, and 116 to 127 by 39 to 50 um), and
   none holds cluster 40. The router's own check of the whole die passed.

@@ -37,6 +37,10 @@ the gate-count testbench sees.
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rxfe: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
+The LEF of closing-3 has the 247 pins of release 1.1's LEF, each with the
+same shapes, layers and ports; the comparison read both abstracts, release
+1.1's written by ``make views`` in its rebuild from 85e088f.
+
 Its ``final.def`` hashes to ``2b284efa...95bf812b``, the value that
 ``flow/base_def.sha256`` holds for 37d0555, and the same as the build in the
 working copy before the release commit.

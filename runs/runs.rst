@@ -228,3 +228,25 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - base cells, none moved, 16 nets rerouted
      - ``17_eco_trial.rst``
+   * - closing-3
+     - clean checkout of 37d0555 to GDS, views, whole sign-off with
+       ``--record`` and every project check, SIGNOFF PASS; release run
+       (release-3) PASS
+     - +35.5
+     - 0
+     - +6.5
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,510 um2, 56.2%, 39.5 mW
+     - ``18_release_1_2.rst``
+   * - eco-trial-2
+     - the same patch on release 1.2 (37d0555) rebuilt to its hash; sign-off
+       frozen, equiv, rtl, routing, slack, drc PASS; check-scan PASS (not
+       released)
+     - +35.5
+     - 0
+     - +6.5
+     - not counted (incremental route)
+     - 0 (router), DRC pass
+     - base cells, none moved, 16 nets rerouted
+     - ``17_eco_trial.rst``
