@@ -292,6 +292,18 @@ before the current packet is complete (this happens only after a reset of
 the baseband side) drops the partial packet, so none of its writes take
 effect.
 
+From release 1.2.1 a write packet dropped this way is counted in
+``DROPPED``. The count is made when the header that cuts the packet is
+taken, whatever that header's opcode and count. A header adds at most one to
+``DROPPED``, so a header that both cuts a write packet and carries an
+unknown opcode adds one. A packet with an unknown opcode that is cut by a
+header is not counted again, because it was counted at its own header. A
+write with count 0, a read and a replay have no payload and are never cut. A
+header that arrives after the last payload word of a write packet is a
+normal header, even in the cycle where the core holds headers back for the
+commit. A core reset ends any packet in progress without a count, and the
+first header after it cuts nothing.
+
 Registers
 ---------
 
@@ -321,7 +333,9 @@ Registers
      - 15:0
      - 0
      - ro
-     - packets dropped for an unknown opcode, saturating at 0xFFFF
+     - packets dropped, saturating at 0xFFFF: each header with an unknown
+       opcode, and from release 1.2.1 each header that cuts a write packet
+       short (one count per header)
    * - 0x0010 + *j*
      - ``THRESHOLD[j]``
      - 31:0

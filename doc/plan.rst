@@ -1014,3 +1014,36 @@ RTL freeze
 The RTL is frozen, with the outline above. A later change in ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in
 ``runs/``. Coverage runs in continuous integration from the freeze on.
+
+Change record
+-------------
+
+**Release 1.2.1: cut write packets counted in ``DROPPED``.** After a reset
+of the baseband side, the baseband software cannot tell whether the write
+packet it was sending took effect. The core drops that partial packet when
+the next header arrives (RXFE interface, section Configuration packets), and
+until release 1.2 nothing recorded it. The chip's software asked for the drop
+to be counted, so that it can read ``DROPPED`` after a baseband reset and
+send the packet again if the count moved.
+
+From release 1.2.1 the header that cuts a write packet adds one to
+``DROPPED``, unless it already adds one for its own unknown opcode. The
+counter's width, saturation, reset value and read-only access, every other
+register, every port and pin, and every budget stay as they were. The
+RXFE interface, sections Configuration packets and Registers, gives the
+rule.
+
+The change is the one exception to the RTL freeze, and it stays inside
+``cfg_regs``. Its reason is the change request above, a change of function
+that no flow or constraint can make. The counter's increment gains one term,
+the packet state being a write, taken with a header:
+
+.. code-block:: systemverilog
+
+   if ((unknown opcode | packet_state == PACKET_WRITE) & dropped != 16'hFFFF)
+     dropped <= dropped + 1;
+
+Release 1.2.1 keeps release 1.2's base layers and is a metal-only fix on its
+spare cells (section Spare cells and ECOs). The new RTL is synthesized as the
+reference netlist of the fix, and sign-off proves the patched layout equal to
+it. The next full spin builds the new RTL from the start.
