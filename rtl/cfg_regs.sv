@@ -74,6 +74,8 @@ module cfg_regs (
   logic [3:0]  opcode;
   logic [11:0] count;
   logic        count_zero;
+  logic        opcode_unknown;
+  logic        write_cut;
   logic        last_payload;
   logic        start_next;
   logic        write_next;
@@ -89,10 +91,15 @@ module cfg_regs (
   assign opcode       = word_data[31:28];
   assign count        = word_data[27:16];
   assign count_zero   = count == 12'd0;
+  assign opcode_unknown = (opcode != OPCODE_WRITE) & (opcode != OPCODE_REPLAY) & (opcode != OPCODE_READ);
   assign last_payload = words_left == 12'd1;
 
   assign start_next = take_header & (opcode == OPCODE_WRITE) & ~count_zero;
   assign write_next = take_payload & (packet_state == PACKET_WRITE);
+
+  // A header taken while a write packet still waits for payload cuts it, and the cut is counted
+  // in DROPPED, once per header (release 1.2.1).
+  assign write_cut = packet_state == PACKET_WRITE;
 
   // PACKET STATE
 
@@ -104,6 +111,9 @@ module cfg_regs (
       dropped      <= 16'd0;
     end else if (take_header) begin
       words_left <= count;
+      if ((opcode_unknown | write_cut) & (dropped != 16'hFFFF)) begin
+        dropped <= dropped + 16'd1;
+      end
       case (opcode)
         OPCODE_WRITE: begin
           packet_state <= count_zero ? PACKET_IDLE : PACKET_WRITE;
@@ -117,9 +127,6 @@ module cfg_regs (
         end
         default: begin
           packet_state <= count_zero ? PACKET_IDLE : PACKET_SKIP;
-          if (dropped != 16'hFFFF) begin
-            dropped <= dropped + 16'd1;
-          end
         end
       endcase
     end else begin
