@@ -301,8 +301,15 @@ header is not counted again, because it was counted at its own header. A
 write with count 0, a read and a replay have no payload and are never cut. A
 header that arrives after the last payload word of a write packet is a
 normal header, even in the cycle where the core holds headers back for the
-commit. A core reset ends any packet in progress without a count, and the
-first header after it cuts nothing.
+commit. A read whose header cuts a write packet returns a ``DROPPED`` value
+that already includes that cut. A core reset ends any packet in progress
+without a count, and the first header after it cuts nothing.
+
+Only a packet whose header the core has taken can be cut and counted. Words
+still in the configuration FIFO at a reset of the baseband side are flushed
+(section Resets), and a packet whose header was among them is lost without a
+count. An unchanged ``DROPPED`` therefore does not show that a packet took
+effect. To know that, the baseband must read back the registers it wrote.
 
 Registers
 ---------
@@ -560,8 +567,10 @@ No stale word is read after a flush, and no word is repeated.
      - Output FIFO, configuration receiver and ``cca_busy`` cleared. The core
        drops live beats while the output FIFO flushes, and sets ``disc`` on the
        next beat of each live stream. Replay and read beats wait. A partly
-       received packet in the core is dropped, and so are the configuration
-       words queued in the configuration FIFO. A read command that is already
+       received packet in the core is dropped, and a write packet dropped
+       this way is counted in ``DROPPED`` when the next header is taken. The
+       configuration words queued in the configuration FIFO are dropped
+       without a count. A read command that is already
        waiting behind a running replay or read may be answered or dropped, so
        the baseband must not count on its beats after its own reset.
 
