@@ -372,6 +372,165 @@ brought up.
      - Trial patch with sign-off equivalence.
      - done
 
+Release 1.2.1 change round
+--------------------------
+
+Release 1.2.1 makes ``DROPPED`` also count a write packet cut short by a
+header (plan, section Change record). We worked the cases below through
+``cfg_regs``, the receiver and the configuration FIFO cycle by cycle. Each
+test runs in the testbench run ``dropped`` as the check named in its row.
+Every part of a test starts with a read of ``DROPPED``, and D is that value.
+In the stimulus the words sent before a baseband reset are given 100 ns to
+reach the core, and ``rst_bb_n`` is then low for 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 30 20 9
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - high
+     - A write packet cut by a baseband reset after k of its payload words
+       (k from 0 to count - 1) is dropped at the next header, and release
+       1.2 records nothing, so the software cannot tell that the write was
+       lost. The Resets table also said only that the packet is dropped.
+     - The header that cuts a write packet adds one to ``DROPPED``. In
+       ``cfg_regs`` the increment also fires for a header taken while the
+       packet state is write. The Resets table names the count.
+     - ``dropped F1``: header ``0x1004_0000`` and k words of value 1,
+       baseband reset, read of ``DROPPED``, for k = 0 to 4. It reads D + 1
+       and ``BANDWIDTH`` stays 3 for k below 4. For k = 4 it reads D and
+       ``BANDWIDTH`` reads 1.
+     - open
+   * - F2
+     - medium
+     - A header with an unknown opcode that cuts a write packet meets both
+       rules, and a reading of the rule as two separate counts adds two.
+     - One count per header, whatever the reasons.
+     - ``dropped F2``: ``0x1004_0000`` and one word, baseband reset,
+       ``0x7000_0000``, read. Again with ``0x7002_0000`` and its two words as
+       the cutting header. Each part reads D + 1.
+     - open
+   * - F3
+     - medium
+     - A skip packet (unknown opcode, count 3) cut by a header is a dropped
+       partial packet too, and could be counted twice.
+     - Only a write packet's cut counts. The skip packet was counted at its
+       own header.
+     - ``dropped F3``: ``0x7003_0000`` and one word, baseband reset,
+       ``0x1000_0000``, read: D + 1. Again with ``0x8001_0000`` as the
+       cutting header: D + 2.
+     - open
+   * - F4
+     - low
+     - A cut at saturation could wrap the counter, or a header that both
+       cuts and is unknown could add two past 0xFFFE.
+     - The cut shares the one saturating increment.
+     - ``dropped F4``: unknown headers up to 0xFFFE, a cut write by
+       ``0x7000_0000``, read: 0xFFFF. A further cut write by ``0x1000_0000``,
+       read: 0xFFFF.
+     - open
+   * - F5
+     - medium
+     - A core reset around the header that cuts a write packet. The header
+       may be taken at the last edge before the reset, in the reset, or
+       held in the FIFO, and a cut left pending by a baseband reset must
+       not count after the core reset.
+     - The core reset clears ``DROPPED`` and the packet state, the first
+       header after it cuts nothing, and the receiver drops the rest of a
+       packet started before it.
+     - ``dropped F5``: ``0x1004_0000`` and two words, baseband reset, then
+       ``0x7000_0000`` with a core reset of 3 ns swept over 16 offsets
+       around it, ``0x1001_0000`` and 2, read: 0, and ``BANDWIDTH`` reads 2.
+     - open
+   * - F6
+     - low
+     - A write with count 0 has no payload, so it must never count as cut,
+       while as a header it can cut a write packet.
+     - A write with count 0 leaves the packet state idle and cuts like any
+       header.
+     - ``dropped F6``: ``0x1000_0000``, read: D. Then ``0x1004_0000`` and
+       one word, baseband reset, ``0x1000_0000``, read: D + 1.
+     - open
+   * - F7
+     - medium
+     - A header right behind the last payload word waits one cycle for the
+       commit, and a cut decided on the delayed header would count a
+       complete packet.
+     - The packet state is idle from the last payload word, so the held
+       header cuts nothing.
+     - ``dropped F7``: ``0x1001_0000``, 1 and a read of ``DROPPED`` sent
+       back to back with ``cfg_valid`` held: D, and ``BANDWIDTH`` reads 1.
+     - open
+   * - F8
+     - medium
+     - The first text left open whether a read that cuts a write packet
+       returns ``DROPPED`` before or after its own cut.
+     - The read returns the value with the cut, because the count is
+       registered when the header is taken and the value is captured at
+       least two cycles later. The interface says so.
+     - ``dropped F8``: ``0x1004_0000`` and one word, baseband reset, read:
+       D + 1 from that read, and D + 1 from a second read.
+     - open
+   * - F9
+     - low
+     - A replay, or a read with count 0, has no payload and gives no read
+       beat, yet as a header it cuts a write packet.
+     - Both count the cut. The replay runs as usual.
+     - ``dropped F9``: ``0x1004_0000`` and one word, baseband reset,
+       ``0x2000_0000``, its end beat, read: D + 1. Again with
+       ``0x3000_0000`` as the cutting header: D + 1.
+     - open
+   * - F10
+     - low
+     - A header held back by a pending read or replay could be taken as a
+       cut when the hold ends.
+     - The packet state is idle while a read or replay holds headers, so a
+       held header cuts nothing.
+     - ``dropped F10``: ``0x1004_0000`` and one word, baseband reset,
+       ``out_ready`` low, read of ``DROPPED`` held by the output FIFO,
+       ``0x1000_0000`` behind it, ``out_ready`` high, read. Both reads
+       return D + 1.
+     - open
+   * - F11
+     - low
+     - Back-to-back cuts, where the header that cuts one write packet starts
+       another that is cut in turn.
+     - Each cutting header adds one.
+     - ``dropped F11``: ``0x1004_0000`` and one word, baseband reset,
+       ``0x1004_0001``, baseband reset, read: D + 2.
+     - open
+   * - F12
+     - high
+     - A baseband reset while the write header is still in the
+       configuration FIFO (just sent, or held behind a read or replay)
+       flushes the whole packet. No write takes effect and ``DROPPED`` does
+       not move, so software that resends only when the count moved loses
+       the write. Which words reached the core at the reset depends on the
+       FIFO's timing.
+     - Must change in the software rule of the change record. The interface
+       now says that such a packet is lost without a count and that only a
+       read-back shows that a write took effect. ``cfg_regs`` never sees
+       the flushed header, so the RTL stays as it is.
+     - ``dropped F12``: ``out_ready`` low, read of ``BANDWIDTH`` held by the
+       output FIFO, ``0x1001_0000`` and 1 queued behind it, baseband reset,
+       ``out_ready`` high, read of ``BANDWIDTH`` and ``DROPPED``: 3 and D.
+     - open
+   * - F13
+     - medium
+     - The reference model counts only unknown opcodes and applies whole
+       packets, so it has no cut and disagrees with the RTL after a
+       baseband reset in a write packet.
+     - The model's register class must count a cut write packet at the next
+       header, one count per header, saturating.
+     - ``dropped F1`` to ``dropped F12`` compared with the model.
+     - open
+
 Status
 ------
 
