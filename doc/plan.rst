@@ -1024,7 +1024,11 @@ packet it was sending took effect. The core drops that partial packet when
 the next header arrives (RXFE interface, section Configuration packets), and
 until release 1.2 nothing recorded it. The chip's software asked for the drop
 to be counted, so that it can read ``DROPPED`` after a baseband reset and
-send the packet again if the count moved.
+send the packet again if the count moved. A packet whose header was still in
+the configuration FIFO at the reset is flushed whole without a count, so the
+count alone cannot show that every packet in flight took effect, and the
+software must read back the registers of any packet it sent just before the
+reset (design review, round Release 1.2.1 change, row F12).
 
 From release 1.2.1 the header that cuts a write packet adds one to
 ``DROPPED``, unless it already adds one for its own unknown opcode. The
@@ -1040,8 +1044,8 @@ the packet state being a write, taken with a header:
 
 .. code-block:: systemverilog
 
-   if ((unknown opcode | packet_state == PACKET_WRITE) & dropped != 16'hFFFF)
-     dropped <= dropped + 1;
+   if (take_header & (opcode_unknown | packet_state == PACKET_WRITE) & dropped != 16'hFFFF)
+     dropped <= dropped + 16'd1;
 
 Release 1.2.1 keeps release 1.2's base layers and is a metal-only fix on its
 spare cells (section Spare cells and ECOs). The new RTL is synthesized as the
