@@ -174,19 +174,29 @@ def replay_beats(record, code):
 
 
 # REGISTERS
+PACKET_IDLE = 0
+PACKET_WRITE = 1
+PACKET_SKIP = 2
+
+
 class Registers:
-    """Active registers, shadow commit and the DROPPED counter."""
+    """Active registers, packet decode with its shadow commit, and the DROPPED counter."""
 
     def __init__(self, taps=None):
         self.default_taps = list(chsel_default() if taps is None else taps)
         self.reset()
 
     def reset(self):
+        """Core reset: every register to its reset value, and any packet ended without a count."""
         self.bandwidth = 3
         self.primary_freq = 0
         self.dropped = 0
         self.thresholds = [THRESHOLD_DEFAULT] * 8
         self.taps = list(self.default_taps)
+        self.state = PACKET_IDLE
+        self.words_left = 0
+        self.address = 0
+        self.shadow_writes = []
 
     def read(self, address):
         if address == ADDR_BANDWIDTH:
@@ -212,22 +222,100 @@ class Registers:
             tap = value & 0xFFFF
             self.taps[address - ADDR_CHSEL_TAP] = tap - 0x10000 if tap & 0x8000 else tap
 
-    def packet(self, words):
-        """Apply one complete packet; return the beats it produces (register reads only)."""
-        header = words[0]
-        opcode = header >> 28
-        count = (header >> 16) & 0xFFF
-        address = header & 0xFFFF
-        if opcode == OP_WRITE:
-            for k, value in enumerate(words[1:1 + count]):
-                self.write((address + k) & 0xFFFF, value)
-            return []
+    def count_drop(self):
+        self.dropped = min(self.dropped + 1, 0xFFFF)
+
+    def take(self, word, header):
+        """Take one word as the core does, header or payload; return the beats it produces."""
+        if not header:
+            return self.take_payload(word)
+
+        opcode = word >> 28
+        count = (word >> 16) & 0xFFF
+        address = word & 0xFFFF
+        unknown = opcode not in (OP_WRITE, OP_REPLAY, OP_READ)
+
+        # A header that finds a write packet still waiting for payload cuts it (release 1.2.1).
+        # Its writes are lost with the shadow, and the header counts once, whatever its own opcode.
+        if unknown or self.state == PACKET_WRITE:
+            self.count_drop()
+        self.shadow_writes = []
+        self.state = PACKET_IDLE
+        self.words_left = count
+        self.address = address
+
         if opcode == OP_READ:
             return [read_beat(address + k, self.read((address + k) & 0xFFFF)) for k in range(count)]
-        if opcode == OP_REPLAY:
-            return []
-        self.dropped = min(self.dropped + 1, 0xFFFF)
+        if opcode == OP_WRITE and count > 0:
+            self.state = PACKET_WRITE
+        elif unknown and count > 0:
+            self.state = PACKET_SKIP
         return []
+
+    def take_payload(self, word):
+        # payload without a header, the rest of a packet ended by a core reset
+        if self.state == PACKET_IDLE:
+            return []
+
+        if self.state == PACKET_WRITE:
+            self.shadow_writes.append((self.address, word))
+            self.address = (self.address + 1) & 0xFFFF
+        self.words_left -= 1
+        if self.words_left == 0:
+            if self.state == PACKET_WRITE:
+                for address, value in self.shadow_writes:
+                    self.write(address, value)
+            self.shadow_writes = []
+            self.state = PACKET_IDLE
+        return []
+
+    def packet(self, words):
+        """Apply one complete packet; return the beats it produces (register reads only)."""
+        beats = []
+        for k, word in enumerate(words):
+            beats += self.take(word, k == 0)
+        return beats
+
+
+class ConfigPath:
+    """Configuration receiver and core registers, with the resets that can cut a packet.
+
+    A word sent before a reset is taken to have reached the core, so a baseband reset cuts a packet
+    only after its header has arrived.
+    """
+
+    def __init__(self, taps=None):
+        self.registers = Registers(taps)
+        self.words_left = 0
+        self.discard = False
+
+    def send(self, word):
+        """One word from the baseband; return the beats it produces."""
+        if self.words_left == 0:
+            self.words_left = packet_length(word) - 1
+            return self.registers.take(word, True)
+
+        self.words_left -= 1
+        if self.discard:
+            self.discard = self.words_left != 0
+            return []
+        return self.registers.take(word, False)
+
+    def send_packet(self, words):
+        beats = []
+        for word in words:
+            beats += self.send(word)
+        return beats
+
+    def reset_baseband(self):
+        """The receiver starts over, so the next word is a header, and the core keeps its packet."""
+        self.words_left = 0
+        self.discard = False
+
+    def reset_core(self):
+        """The core ends its packet, and the receiver drops the rest of any packet it had started."""
+        self.registers.reset()
+        self.discard = self.words_left != 0
 
 
 def read_beat(address, value):
