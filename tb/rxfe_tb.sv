@@ -86,12 +86,13 @@ module rxfe_tb;
   // RESULT
   string test_name;
   int    error_count = 0;
+  int    error_limit = 10;                // +error_limit=N lets a run report more misses before it stops
   bit    armed = 1'b0;                    // outputs are judged only after the first reset
 
   task automatic fail(input string message);
     error_count++;
     $display("[%0t] ERROR %s", $time, message);
-    if (error_count >= 10) finish_bench();
+    if (error_count >= error_limit) finish_bench();
   endtask
 
   bit finished = 1'b0;
@@ -254,11 +255,12 @@ module rxfe_tb;
     return list;
   endfunction
 
-  function automatic position_list_t skip_positions(input position_list_t list, input int code, input int stream);
+  function automatic position_list_t skip_positions(input position_list_t list, input int code, input int stream,
+                                                   input int fewest);
     position_list_t grown;
     int period = (stream == 0) ? full_period(code) : PERIOD >> 5;
     foreach (list[k]) begin
-      for (int d = 1; d <= LENGTH / 2 + period; d++) begin
+      for (int d = fewest; d <= LENGTH / 2 + period; d++) begin
         longint candidate = list[k] >> 32;
         longint index = (list[k] & 32'hFFFF_FFFF) + 2 * d;
         bit seen = 1'b0;
@@ -277,6 +279,7 @@ module rxfe_tb;
     position_list_t list = (stream == 0) ? positions_full : positions_primary;
     position_list_t kept;
     bit restarted = 1'b0;
+    bit flushed = disc_required[stream];
 
     live_beats[stream]++;
     if (data[60] || data[57] || data[56]) fail($sformatf("%s beat %0d: end, empty or reserved bit set (%h)",
@@ -298,7 +301,8 @@ module rxfe_tb;
       list = restart_positions();
     end else if (disc && drops_allowed) begin
       drop_discs[stream]++;
-      list = skip_positions(list, stream_code[stream], stream);
+      // A flush marks the next beat even when no beat of the stream was lost.
+      list = skip_positions(list, stream_code[stream], stream, flushed ? 0 : 1);
     end else if (disc) begin
       fail($sformatf("%s beat %0d: disc set with no break", name, live_beats[stream]));
       stream_table[stream] = -1;
@@ -439,6 +443,8 @@ module rxfe_tb;
   typedef struct {
     bit          replay;
     bit          optional;                // a read that a flush may drop
+    bit          any_value;               // a read whose value is only recorded
+    string       label;                   // case named in a failed read
     int          address;
     logic [31:0] value;
     int          code;
@@ -464,11 +470,14 @@ module rxfe_tb;
   real    read_beat_ns = 0.0;             // transfer of the last register-read beat
   int     optional_reads = 0;             // optional reads answered
   real    last_word_ns = 0.0;             // transfer of the last configuration word
+  logic [31:0] last_read_value;           // value of the last register-read beat
 
   function automatic request_t read_request(input int address, input logic [31:0] value);
     request_t r;
     r.replay = 1'b0;
     r.optional = 1'b0;
+    r.any_value = 1'b0;
+    r.label = "";
     r.address = address;
     r.value = value;
     return r;
@@ -566,8 +575,11 @@ module rxfe_tb;
       void'(requests.pop_front());
       read_beat_ns = $realtime;
       if (r.optional) optional_reads++;
+      last_read_value = data[31:0];
       if (data[61] || data[60] || data[57]) fail($sformatf("register read beat %h: disc, end or empty set", data));
-      if (data[47:32] != r.address[15:0] || data[31:0] !== r.value)
+      if (r.label != "" && data[47:32] == r.address[15:0] && !r.any_value && data[31:0] !== r.value)
+        fail($sformatf("%s: register %04h read %08h, expected %08h", r.label, r.address[15:0], data[31:0], r.value));
+      else if (data[47:32] != r.address[15:0] || (!r.any_value && data[31:0] !== r.value))
         fail($sformatf("register read: expected address %04h value %08h, got address %04h value %08h",
                        r.address[15:0], r.value, data[47:32], data[31:0]));
       return;
@@ -1914,6 +1926,7 @@ module rxfe_tb;
     end
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.941;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    void'($value$plusargs("error_limit=%d", error_limit));
     $display("test %s, clk_core period %0.3f ns", test_name, core_period);
 
     case (test_name)
