@@ -91,7 +91,8 @@
       "+test=cca",
       "+test=workload",
       "+test=scan",
-      "+test=threshold"
+      "+test=threshold",
+      "+test=dropped"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1902,6 +1902,257 @@ module rxfe_tb;
     end
   endtask
 
+  // DROPPED COUNT
+  // A packet is cut only after a baseband reset in its middle, which makes the receiver mark the next word
+  // as a header. A word still in the configuration FIFO at that reset is flushed, and a header flushed
+  // there opens no packet in the core, so the words of a packet to be cut are given time to land first.
+  localparam real CFG_LAND_NS = 20.0;
+  localparam logic [31:0] CUT_VALUE = 32'hC000_0000;   // payload of the packets that are cut
+
+  int dropped_count = 0;                  // DROPPED as the rule gives it
+
+  // Later checks count on from the value read, so that a miss is reported once.
+  task automatic check_dropped(input string label, input int expected);
+    request_t r = read_request(16'h0002, 32'(expected));
+    real answered = read_beat_ns;
+    r.label = {"dropped ", label};
+    staged.push_back(r);
+    send('{{4'd3, 12'd1, 16'h0002}});
+    wait_requests(2000);
+    dropped_count = (read_beat_ns != answered) ? int'(last_read_value[15:0]) : expected;
+  endtask
+
+  task automatic check_thresholds(input string label);
+    foreach (threshold_model[j]) begin
+      request_t r = read_request(16'h0010 + j, threshold_model[j]);
+      r.label = {"dropped ", label};
+      staged.push_back(r);
+    end
+    send('{{4'd3, 12'd8, 16'h0010}});
+    wait_requests(2000);
+  endtask
+
+  task automatic write_thresholds(input int first, input logic [31:0] values[$]);
+    write_registers(16'h0010 + first, values);
+    foreach (values[k]) threshold_model[first + k] = values[k];
+  endtask
+
+  // The header and the first payload words of a write to the thresholds, left open by a baseband reset
+  task automatic cut_write(input int count, input int taken);
+    logic [31:0] words[$];
+    words.push_back({4'd1, 12'(count), 16'h0010});
+    for (int k = 0; k < taken; k++) words.push_back(CUT_VALUE | 32'(k));
+    send(words);
+    #(CFG_LAND_NS);
+    reset_pulse(2, 10);
+  endtask
+
+  task automatic wait_cfg_ready();
+    for (int c = 0; c < 40 && cfg_ready !== 1'b1; c++) @(posedge clk_bb);
+    #0.3;
+  endtask
+
+  // A replay stalled by a full output FIFO holds the read behind it, and the read holds the core, so the
+  // writes behind them queue and then reach the core one a cycle. Each header behind a last payload word
+  // then meets the cycle held for the commit.
+  task automatic queued_writes();
+    logic [31:0] words[$];
+    int releases[$] = '{1, 1, 0, 0, 0, 0, 0, 0, 0};
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+    #1500;
+    staged.push_back(replay_request(config_code, 1'b0, 16, 256, 0, 0, 0));
+    staged.push_back(read_request(16'h0017, threshold_model[7]));
+    words = '{32'h2000_0000, {4'd3, 12'd1, 16'h0017}, {4'd1, 12'd1, 16'h0010}, 32'h0007_0000,
+              {4'd1, 12'd2, 16'h0011}, 32'h0007_0001, 32'h0007_0002, {4'd1, 12'd1, 16'h0013}, 32'h0007_0003};
+    fork
+      send_spaced(words, releases, 0);
+      begin
+        // The live index seen at the port lags the record by the stall, so the replay's samples are not placed.
+        #400;
+        foreach (requests[k]) if (requests[k].replay) requests[k].table_id = -1;
+        #600;
+        @(posedge clk_bb);
+        #0.3;
+        out_ready = 1'b1;
+      end
+    join
+    wait_requests(4000);
+    for (int j = 0; j < 4; j++) threshold_model[j] = 32'h0007_0000 + 32'(j);
+  endtask
+
+  task automatic dropped_f1();
+    for (int taken = 0; taken < 4; taken++) begin
+      cut_write(4, taken);
+      write_thresholds(7, '{32'h0005_0000 + 32'(taken)});
+      check_dropped($sformatf("F1: cut after %0d of 4 payload words", taken), dropped_count + 1);
+    end
+    check_thresholds("F1: after the cuts");
+
+    // complete packets, followed at once, across a baseband reset, and queued
+    write_thresholds(0, '{32'h0006_0000, 32'h0006_0001, 32'h0006_0002, 32'h0006_0003});
+    write_thresholds(7, '{32'h0006_0007});
+    check_dropped("F1: header right after the last payload word", dropped_count);
+    write_thresholds(0, '{32'h0006_0010, 32'h0006_0011, 32'h0006_0012, 32'h0006_0013});
+    #(CFG_LAND_NS);
+    reset_pulse(2, 10);
+    write_thresholds(7, '{32'h0006_0017});
+    check_dropped("F1: baseband reset after the last payload word", dropped_count);
+    queued_writes();
+    check_dropped("F1: headers queued behind the last payload word", dropped_count);
+    check_thresholds("F1: after the complete packets");
+  endtask
+
+  task automatic dropped_f2();
+    cut_write(4, 2);
+    send('{32'h9000_0017});
+    check_dropped("F2: cut by an unknown header of count 0", dropped_count + 1);
+    // the unknown packet's payload looks like a write of BANDWIDTH
+    cut_write(4, 1);
+    send('{32'hE002_0010, 32'h1001_0000, 32'h0000_0001});
+    check_dropped("F2: cut by an unknown header of count 2", dropped_count + 1);
+    check_thresholds("F2: after the cuts");
+  endtask
+
+  task automatic dropped_f3();
+    send('{32'h5003_0010, 32'h0000_0001});
+    #(CFG_LAND_NS);
+    reset_pulse(2, 10);
+    write_thresholds(7, '{32'h0008_0000});
+    check_dropped("F3: skip packet cut by a write header", dropped_count + 1);
+    send('{32'h6002_0010});
+    #(CFG_LAND_NS);
+    reset_pulse(2, 10);
+    send('{32'hA000_0000});
+    check_dropped("F3: skip packet cut by an unknown header", dropped_count + 2);
+    check_thresholds("F3: after the cuts");
+  endtask
+
+  task automatic dropped_f4();
+    send_unknown(16'hFFFD - dropped_count);
+    check_dropped("F4: unknown headers up to 0xFFFD", 16'hFFFD);
+    cut_write(4, 1);
+    write_thresholds(7, '{32'h0009_0000});
+    check_dropped("F4: cut at 0xFFFD", 16'hFFFE);
+    cut_write(4, 2);
+    send('{32'hB000_0000});
+    check_dropped("F4: cut by an unknown header at 0xFFFE", 16'hFFFF);
+    cut_write(4, 3);
+    write_thresholds(7, '{32'h0009_0001});
+    check_dropped("F4: cut at 0xFFFF", 16'hFFFF);
+    cut_write(4, 0);
+    send('{32'hC000_0000});
+    check_dropped("F4: cut by an unknown header at 0xFFFF", 16'hFFFF);
+    check_thresholds("F4: after the cuts");
+  endtask
+
+  // The core reset is placed from well before to well after the cutting header lands. DROPPED holds one
+  // count before each reset and must read 0 on either side. THRESHOLD[7], which the header's packet
+  // writes, shows which side the packet landed on.
+  task automatic dropped_f5();
+    real offsets [11] = '{-300.0, -4.0, -1.5, 0.5, 2.5, 4.0, 5.5, 7.0, 9.0, 12.0, 300.0};
+    foreach (offsets[p]) begin
+      string label = $sformatf("F5: core reset %0.1f ns from the cutting header", offsets[p]);
+      logic [31:0] value = 32'h000A_0000 + 32'(p);
+      request_t r = read_request(16'h0017, value);
+      send_unknown(1);
+      cut_write(4, 2);
+      // the live beats marked for the flush come first, so that none is taken for the restart
+      for (int c = 0; c < 400 && (disc_required[0] || disc_required[1]); c++) @(posedge clk_bb);
+      wait_cfg_ready();
+      config_code = 3;
+      config_freq = 16'h0000;
+      expect_restart(1'b1, 1'b1);
+      fork
+        begin
+          if (offsets[p] > 0) #(offsets[p]);
+          reset_pulse(1, 10);
+        end
+        begin
+          if (offsets[p] < 0) #(-offsets[p]);
+          send('{{4'd1, 12'd1, 16'h0017}, value}, 0, 1'b0);
+        end
+      join
+      wait_restart(3000);
+      foreach (threshold_model[j]) threshold_model[j] = THRESHOLD_DEFAULT;
+      check_dropped(label, 0);
+
+      r.any_value = 1'b1;
+      staged.push_back(r);
+      send('{{4'd3, 12'd1, 16'h0017}});
+      wait_requests(2000);
+      threshold_model[7] = last_read_value;
+      $display("[%0t] %s: its packet %0s", $time, label,
+               last_read_value == value ? "landed after the reset" : "was lost in the reset");
+    end
+    check_thresholds("F5: after the resets");
+  endtask
+
+  // The read header behind the count-0 write that cuts shows that no packet is left open.
+  task automatic dropped_f6();
+    write_registers(16'h0010, '{});
+    #(CFG_LAND_NS);
+    reset_pulse(2, 10);
+    write_thresholds(7, '{32'h000B_0000});
+    check_dropped("F6: write of count 0, a baseband reset and a header", dropped_count);
+    cut_write(4, 2);
+    write_registers(16'h0010, '{});
+    check_dropped("F6: cut by a write header of count 0", dropped_count + 1);
+    check_thresholds("F6: after the cuts");
+  endtask
+
+  // A read of DROPPED that cuts a write returns the count that its own header made.
+  task automatic dropped_commands();
+    cut_write(3, 1);
+    check_dropped("read: a read of DROPPED cuts a write", dropped_count + 1);
+    cut_write(3, 2);
+    replay(replay_request(3, 1'b0, 1, 256, 0, 0, 3600));
+    wait_requests(5000);
+    check_dropped("replay: a replay cuts a write", dropped_count + 1);
+    check_thresholds("read and replay: after the cuts");
+  endtask
+
+  // The baseband side is reset while it sends a write of all eight thresholds, four bb cycles after the
+  // header, and then sends a new packet. The words still in the configuration FIFO are flushed.
+  task automatic dropped_baseband_reset();
+    logic [31:0] words[$];
+    words.push_back({4'd1, 12'd8, 16'h0010});
+    for (int j = 0; j < 8; j++) words.push_back(CUT_VALUE | 32'h100 | 32'(j));
+    send(words[0:4]);
+    #0.2;
+    reset_pulse(2, 10);
+    write_thresholds(0, '{32'h000C_0000, 32'h000C_0001});
+    check_dropped("baseband reset: new packet after a reset in the middle of a write", dropped_count + 1);
+    check_thresholds("baseband reset: after the new packet");
+  endtask
+
+  task automatic dropped_back_to_back();
+    cut_write(4, 1);
+    cut_write(4, 2);
+    cut_write(4, 0);
+    send('{32'hD000_0000});
+    check_dropped("back-to-back: three headers that each cut a write", dropped_count + 3);
+    check_thresholds("back-to-back: after the cuts");
+  endtask
+
+  task automatic test_dropped();
+    start_bench();
+    drops_allowed = 1'b1;
+    foreach (threshold_model[j]) threshold_model[j] = THRESHOLD_DEFAULT;
+    run_live(500);
+    dropped_f1();
+    dropped_f2();
+    dropped_f3();
+    dropped_f4();
+    dropped_f5();
+    dropped_f6();
+    dropped_commands();
+    dropped_baseband_reset();
+    dropped_back_to_back();
+    run_live(500);
+  endtask
+
   // WATCHDOG
   initial begin
     #300000;
@@ -1941,6 +2192,7 @@ module rxfe_tb;
       "workload":    test_workload();
       "scan":        test_scan();
       "threshold":   test_threshold();
+      "dropped":     test_dropped();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 
