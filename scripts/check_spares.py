@@ -8,7 +8,7 @@ import re
 import sys
 
 from check_floorplan import placed_box, read_def, read_sizes
-from check_gating import REGIONS, read_netlist, region_of, trace
+from check_gating import MAX_DEPTH, REGIONS, read_netlist, region_of
 from check_report import report, verdict
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
@@ -23,6 +23,8 @@ CLOCKED = ("flop", "icg")
 CLOCK_PORTS = ("clk_core", "clk_adc", "clk_bb")
 CLOCK_REGIONS = REGIONS + ["free", "clk_adc", "clk_bb"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TREE_CELLS = ("BUF", "HB", "INV", "CKINV")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DLL|DHL|ICG)")
 
 # Limits of the spare plan, in um and percent
 REACH_LIMIT = 20.0
@@ -116,6 +118,64 @@ def read_layout(def_file, netlist, lef_dir):
             raise ValueError(f"no LEF for {master} ({name})")
     return {"layout": layout, "strips": sorted(strips), "sizes": sizes, "pins": pins,
             "inputs": inputs, "ports": read_ports(netlist), "instances": instances, "aliases": aliases}
+
+
+# CLOCK NETWORK
+# A root mux is an AO22 whose A1 input is a functional clock port. B1 takes the scan clock.
+def root_muxes(instances):
+    return {name for master, name, connected in instances
+            if master.startswith("AO22") and connected.get("A1") in CLOCK_PORTS}
+
+
+def clock_load(master, name, pin, muxes):
+    if SEQUENTIAL.match(master):
+        return pin == "CLK"
+    if master.startswith(TREE_CELLS):
+        return pin == "A"
+    if master.startswith("fake"):
+        return pin.lower().endswith("clk")
+    return name in muxes and pin in ("A1", "B1")
+
+
+# Walks from a clock pin up to its port, and gives the port, the clock gates passed and the reason
+# for a stop. Every net on the way must be a clock net: driven by a tree buffer or inverter, a clock
+# gate, a root mux or a clock port, and feeding only clock pins of flops, latches, gates and macros,
+# tree cell inputs and the root muxes' clock inputs. A buffer from the clock that also feeds logic is
+# a data net, however close to the tree it sits. The functional port must be reached through its
+# root mux, or the cell would miss the scan clock.
+def clock_trace(net, drivers, sinks, inputs, aliases, muxes):
+    gates = []
+    for _ in range(MAX_DEPTH):
+        net = aliases.get(net, net)
+        data = [f"{name} {pin}" for master, name, pin in sinks.get(net, [])
+                if not clock_load(master, name, pin, muxes)]
+        if data:
+            return None, gates, f"{net} also feeds {', '.join(data[:2])}"
+        if net in inputs:
+            return None, gates, f"{net} reached without a root mux"
+        if net not in drivers:
+            return None, gates, f"{net} has no driver"
+        master, name, connected = drivers[net]
+        if master.startswith(TREE_CELLS):
+            pin = "A"
+        elif master.startswith("ICG"):
+            pin = "CLK"
+            gates.append(name)
+        elif name in muxes:
+            port = connected["A1"]
+            if port not in inputs:
+                return None, gates, f"{name} A1 on {port}, not a port"
+            data = [f"{other} {other_pin}" for other_master, other, other_pin in sinks.get(port, [])
+                    if not clock_load(other_master, other, other_pin, muxes)]
+            if data:
+                return None, gates, f"{port} also feeds {', '.join(data[:2])}"
+            return port, gates, None
+        else:
+            return None, gates, f"{net} driven by {name} ({master})"
+        if not connected.get(pin):
+            return None, gates, f"{name} {pin} open"
+        net = connected[pin]
+    return None, gates, f"more than {MAX_DEPTH} levels"
 
 
 # STANDARD-CELL AREA
@@ -299,6 +359,7 @@ def main():
     # CONNECTIVITY
     connections = {}
     drivers = {}
+    sinks = {}
     for master, name, connected in instances:
         for pin, net in connected.items():
             if not net:
@@ -306,6 +367,8 @@ def main():
             connections.setdefault(net, []).append((name, pin))
             if pins[master].get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append((master, name, connected))
+            else:
+                sinks.setdefault(net, []).append((master, name, pin))
     joined = set(aliases) | set(aliases.values())
     driven = {net: found_drivers[0] for net, found_drivers in drivers.items()}
     connected_of = {name: connected for _, name, connected in instances}
@@ -362,14 +425,16 @@ def main():
     # CLOCK REGIONS
     regions = {region: 0 for region in CLOCK_REGIONS}
     unclocked = []
+    muxes = root_muxes(instances)
     for name, (cluster, kind, _) in sorted(spares.items()):
         if kind not in CLOCKED:
             continue
         net = connected_of[name].get("CLK")
-        port, gates = trace(net, driven, data["inputs"], aliases) if net else (None, [])
+        port, gates, stop = (clock_trace(net, driven, sinks, data["inputs"], aliases, muxes) if net
+                             else (None, [], "no net"))
         region = region_of(gates)
         if port not in CLOCK_PORTS:
-            unclocked.append(f"{name} on {net or 'no net'}")
+            unclocked.append(f"{name} on {net or 'no net'}, {stop}")
         elif port == "clk_core" and len(gates) > (1 if region else 0):
             unclocked.append(f"{name} behind {', '.join(gates)}")
         elif port != "clk_core" and gates:

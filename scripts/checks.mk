@@ -85,7 +85,8 @@ check-spares: $(CHECK_DIR)/netlist.v
 	$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) --netlist $< --lef-dir $(PLATFORM_DIR)/lef
 
 # The bad cases are written from the layout under check: one without the cluster whose loss leaves the
-# largest hole, and one with a spare's output joined to a functional net.
+# largest hole, one with a spare's output joined to a functional net, and one with a spare flop clocked
+# from a data net that a buffer drives from clk_core.
 SPARES_BAD = $(CHECK_DIR)/spares_bad
 
 check-spares-bad: $(CHECK_DIR)/netlist.v
@@ -96,6 +97,8 @@ check-spares-bad: $(CHECK_DIR)/netlist.v
 	  --netlist $(SPARES_BAD)/hole/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS largest_distance_um)
 	$(call expect_failure,check_spares_output,$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) \
 	  --netlist $(SPARES_BAD)/output/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS spare_outputs_connected)
+	$(call expect_failure,check_spares_clock,$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) \
+	  --netlist $(SPARES_BAD)/clock/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS spare_clock_pins_off_regions)
 
 # UNKNOWNS AFTER RESET
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv

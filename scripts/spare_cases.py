@@ -4,8 +4,8 @@ import os
 import re
 import sys
 
-from check_spares import (cluster_centres, find_spares, holes, macro_boxes, reach, read_layout,
-                          sample_points)
+from check_spares import (clock_load, cluster_centres, find_spares, holes, macro_boxes, reach, read_layout,
+                          root_muxes, sample_points)
 
 
 # A statement of the netlist is kept whole, its closing semicolon included.
@@ -47,6 +47,18 @@ def drop_components(text, names):
                           else match.group(0), line)
         kept.append(line)
     return "".join(kept)
+
+
+def escaped(net):
+    return net if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", net) else f"\\{net} "
+
+
+# The statement with PIN on NET, the pin added if it was left out
+def reconnect(statement, pin, net):
+    connection = re.compile(rf"\.{pin}\s*\(\s*[^)]*\)")
+    if connection.search(statement):
+        return connection.sub(lambda _: f".{pin}({escaped(net)})", statement, count=1)
+    return re.sub(r"\)\s*;$", lambda _: f",\n    .{pin}({escaped(net)}));", statement)
 
 
 def write(path, text):
@@ -111,18 +123,43 @@ def main():
         return 2
     master = next(master for master, name, _ in data["instances"] if name == spare)
     output = next(pin for pin, direction in sorted(pins[master].items()) if direction == "OUTPUT")
-    written = target if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", target) else f"\\{target} "
-    joined = []
-    for part in statements(netlist_text):
-        if instance_name(part) == spare:
-            connection = re.compile(rf"\.{output}\s*\(\s*[^)]*\)")
-            if connection.search(part):
-                part = connection.sub(lambda _: f".{output}({written})", part, count=1)
-            else:
-                part = re.sub(r"\)\s*;$", lambda _: f",\n    .{output}({written}));", part)
-        joined.append(part)
+    joined = [reconnect(part, output, target) if instance_name(part) == spare else part
+              for part in statements(netlist_text)]
     print(f"output case: {spare} {output} joined to {target}")
     write(os.path.join(args.output, "output", "netlist.v"), "".join(joined))
+
+    # SPARE FLOP ON A BUFFERED CLOCK
+    # The first functional buffer whose output feeds only data pins takes clk_core on its input, and a
+    # spare flop moves its clock pin onto that output. The flop is the first that shares its leaf net
+    # with another spare flop, so its region keeps one, and the clock trace alone can see the fault.
+    muxes = root_muxes(data["instances"])
+    sinks = {}
+    for master, name, connected in data["instances"]:
+        for pin, net in connected.items():
+            if net and pins[master].get(pin) != "OUTPUT":
+                sinks.setdefault(net, []).append((master, name, pin))
+    ports = data["ports"] | set(data["aliases"]) | set(data["aliases"].values())
+    buffer = next(((name, connected["Y"]) for master, name, connected in data["instances"]
+                   if master.startswith("BUF") and name not in spares and connected.get("A")
+                   and connected.get("Y") and connected["Y"] not in ports and sinks.get(connected["Y"])
+                   and not any(clock_load(*sink, muxes) for sink in sinks[connected["Y"]])), None)
+    clocks = {name: connected.get("CLK") for _, name, connected in data["instances"]
+              if spares.get(name, (0, ""))[1] == "flop"}
+    flop = next((name for name, (_, kind, _) in sorted(spares.items(), key=lambda item: item[1])
+                 if kind == "flop" and clocks[name] and list(clocks.values()).count(clocks[name]) > 1), None)
+    if buffer is None or flop is None:
+        print("no data buffer or spare flop for the clock case")
+        return 2
+    name, net = buffer
+    moved = []
+    for part in statements(netlist_text):
+        if instance_name(part) == name:
+            part = reconnect(part, "A", "clk_core")
+        elif instance_name(part) == flop:
+            part = reconnect(part, "CLK", net)
+        moved.append(part)
+    print(f"clock case: {name} A on clk_core, {flop} CLK moved to its output {net}")
+    write(os.path.join(args.output, "clock", "netlist.v"), "".join(moved))
     return 0
 
 
