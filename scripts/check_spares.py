@@ -273,6 +273,39 @@ def find_spares(instances):
     return spares, misnamed
 
 
+# PATCH
+# One edit a line, as the metal-only fix stage reads it, with the names as the DEF writes them.
+PATCH_VERBS = {"connect": 3, "release": 3, "move": 3, "disconnect": 2}
+
+
+def read_patch(path):
+    edits = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if PATCH_VERBS.get(words[0]) != len(words) or "/" not in words[1]:
+                raise ValueError(f"{path} line {number}: cannot read '{line.strip()}'")
+            instance, pin = words[1].replace("\\", "").rsplit("/", 1)
+            net = words[2].replace("\\", "") if len(words) == 3 else None
+            edits.append((words[0], instance, pin, net))
+    if not edits:
+        raise ValueError(f"{path} holds no edit")
+    return edits
+
+
+def count_kinds(spares):
+    kinds = {}
+    for cluster, kind, _ in spares.values():
+        kinds[kind] = kinds.get(kind, 0) + 1
+    return kinds
+
+
+def by_kind(kinds):
+    return ", ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kind in kinds) or "none"
+
+
 def expected_master(kind, master):
     family = KINDS[kind]
     if kind == "tie":
@@ -285,9 +318,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--patch", help="patch of a metal-only fix applied to the layout")
     args = parser.parse_args()
     try:
         data = read_layout(args.def_file, args.netlist, args.lef_dir)
+        edits = read_patch(args.patch) if args.patch else []
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
         print(f"MISS cannot read: {error}")
         return 2
@@ -297,18 +332,22 @@ def main():
     print(f"info netlist: {args.netlist}")
 
     # MIX
+    # Spares named in the patch are used. The count, share, reach and regions take the spares left.
     spares, misnamed = find_spares(instances)
+    used = {name: spares[name] for _, name, _, _ in edits if name in spares}
+    left = {name: spare for name, spare in spares.items() if name not in used}
     masters = {name: master for master, name, _ in instances}
     report("spare_names", len(misnamed), not misnamed, ", ".join(misnamed[:3]))
-    report("spares", len(spares), bool(spares))
-    if not spares:
+    if args.patch:
+        print(f"info patch: {args.patch}, {len(edits)} edits")
+        print(f"info spares used: {len(used)}, by kind: {by_kind(count_kinds(used))}")
+    report("spares", len(left), bool(left))
+    if not left:
         return verdict()
-    kinds = {}
-    for cluster, kind, _ in spares.values():
-        kinds[kind] = kinds.get(kind, 0) + 1
+    kinds = count_kinds(left)
     clusters = sorted({cluster for cluster, _, _ in spares.values()})
     print(f"info clusters: {len(clusters)}")
-    print("info spares by kind: " + ", ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kind in kinds))
+    print(f"info spares {'left ' if args.patch else ''}by kind: {by_kind(kinds)}")
     wrong = [f"{name} {masters[name]}" for name, (_, kind, _) in sorted(spares.items())
              if not expected_master(kind, masters[name])]
     report("spare_masters", len(wrong), not wrong, ", ".join(wrong[:3]))
@@ -328,7 +367,7 @@ def main():
             counted += 1
         if name in spares and status != "FIXED":
             loose.append(name)
-    logic = len(spares) - kinds.get("tie", 0)
+    logic = len(left) - kinds.get("tie", 0)
     share = 100.0 * logic / counted if counted else 0.0
     report("spare_logic_share_pct", f"{share:.2f}", share >= SHARE_LIMIT_PCT,
            f"limit {SHARE_LIMIT_PCT:.0f}, {logic} spare logic cells of {counted} placed cells "
@@ -343,7 +382,7 @@ def main():
     report("spares_missing_from_netlist", len(stray), not stray, ", ".join(stray[:3]))
 
     # SPREAD
-    centres = cluster_centres(spares, placed, sizes)
+    centres = cluster_centres(left, placed, sizes)
     points = sample_points(data["strips"], macro_boxes(layout, sizes))
     if not points or not centres:
         report("standard_cell_points", len(points), False, f"{len(centres)} placed clusters")
@@ -376,6 +415,35 @@ def main():
     def outside(net):
         return net in ports or net in joined
 
+    def tie_net(net):
+        return any(spares.get(source, (0, ""))[1] == "tie" for _, source, _ in drivers.get(net, []))
+
+    # A used spare drives the net that the patch connects its output to, and its released inputs have
+    # left the ties. Pins that the patch does not name stay as on a spare left.
+    patched = {(name, pin): net for verb, name, pin, net in edits}
+    if args.patch:
+        missing = []
+        for verb, name, pin, net in edits:
+            if name not in connected_of:
+                missing.append(f"{verb} {name}/{pin}: no such cell")
+            elif (connected_of[name].get(pin) or None) != net:
+                missing.append(f"{verb} {name}/{pin}: on {connected_of[name].get(pin) or 'no net'}")
+        report("patch_edits_not_in_layout", len(missing), not missing, "; ".join(missing[:3]))
+        idle = []
+        tied = []
+        for name, (cluster, kind, _) in sorted(used.items()):
+            master, connected = masters[name], connected_of[name]
+            outputs = [pin for pin, direction in pins[master].items() if direction == "OUTPUT"]
+            driving = [pin for pin in outputs if (name, pin) in patched and connected.get(pin)
+                       and (len(connections.get(connected[pin], [])) > 1 or outside(connected[pin]))]
+            if kind != "tie" and not driving:
+                idle.append(f"{name} {', '.join(outputs)}")
+            tied += [f"{name} {pin} on {connected.get(pin) or 'no net'}" for pin in sorted(connected)
+                     if (name, pin) in patched and pin not in outputs
+                     and (not connected.get(pin) or tie_net(connected[pin]))]
+        report("used_spares_driving_nothing", len(idle), not idle, "; ".join(idle[:3]))
+        report("used_spare_inputs_on_ties", len(tied), not tied, "; ".join(tied[:3]))
+
     busy_outputs = []
     loose_inputs = []
     wrong_inputs = []
@@ -383,6 +451,8 @@ def main():
         master, connected = masters[name], connected_of[name]
         for pin, direction in sorted(pins[master].items()):
             net = connected.get(pin)
+            if (name, pin) in patched:
+                continue
             if direction == "OUTPUT":
                 if kind != "tie" and net and (len(connections.get(net, [])) > 1 or outside(net)):
                     others = [other for other, _ in connections[net] if other != name]
@@ -439,7 +509,7 @@ def main():
             unclocked.append(f"{name} behind {', '.join(gates)}")
         elif port != "clk_core" and gates:
             unclocked.append(f"{name} behind {', '.join(gates)} on {port}")
-        elif kind == "flop":
+        elif kind == "flop" and name in left:
             regions[region or (port if port != "clk_core" else "free")] += 1
     report("spare_clock_pins_off_regions", len(unclocked), not unclocked, "; ".join(unclocked[:3]))
     for region in CLOCK_REGIONS:

@@ -81,24 +81,32 @@ check-layout-bad: | $(CHECK_DIR)
 	  --def $(CASES)/layout_bad/final.def --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef,^MISS)
 
 # SPARE CELLS
+# SPARE_PATCH names the patch of a metal-only fix build, whose spares then count as used. It stays empty
+# for the full flow's layout.
+SPARE_PATCH ?=
+SPARE_OPTIONS = --lef-dir $(PLATFORM_DIR)/lef $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
+
 check-spares: $(CHECK_DIR)/netlist.v
-	$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) --netlist $< --lef-dir $(PLATFORM_DIR)/lef
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) --netlist $< $(SPARE_OPTIONS)
 
 # The bad cases are written from the layout under check: one without the cluster whose loss leaves the
 # largest hole, one with a spare's output joined to a functional net, and one with a spare flop clocked
-# from a data net that a buffer drives from clk_core.
+# from a data net that a buffer drives from clk_core. With a patch, a fourth has a used spare's output
+# open again.
 SPARES_BAD = $(CHECK_DIR)/spares_bad
 
 check-spares-bad: $(CHECK_DIR)/netlist.v
 	@rm -rf $(SPARES_BAD)
-	@$(CHECK_PYTHON) scripts/spare_cases.py --def $(LAYOUT_DEF) --netlist $< --lef-dir $(PLATFORM_DIR)/lef \
+	@$(CHECK_PYTHON) scripts/spare_cases.py --def $(LAYOUT_DEF) --netlist $< $(SPARE_OPTIONS) \
 	  --output $(SPARES_BAD) || { echo "no bad cases written from $(LAYOUT_DEF)"; exit 2; }
 	$(call expect_failure,check_spares_hole,$(CHECK_PYTHON) scripts/check_spares.py --def $(SPARES_BAD)/hole/layout.def \
-	  --netlist $(SPARES_BAD)/hole/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS largest_distance_um)
+	  --netlist $(SPARES_BAD)/hole/netlist.v $(SPARE_OPTIONS),^MISS largest_distance_um)
 	$(call expect_failure,check_spares_output,$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) \
-	  --netlist $(SPARES_BAD)/output/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS spare_outputs_connected)
+	  --netlist $(SPARES_BAD)/output/netlist.v $(SPARE_OPTIONS),^MISS spare_outputs_connected)
 	$(call expect_failure,check_spares_clock,$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) \
-	  --netlist $(SPARES_BAD)/clock/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS spare_clock_pins_off_regions)
+	  --netlist $(SPARES_BAD)/clock/netlist.v $(SPARE_OPTIONS),^MISS spare_clock_pins_off_regions)
+	$(if $(SPARE_PATCH),$(call expect_failure,check_spares_used,$(CHECK_PYTHON) scripts/check_spares.py \
+	  --def $(LAYOUT_DEF) --netlist $(SPARES_BAD)/used/netlist.v $(SPARE_OPTIONS),^MISS used_spares_driving_nothing))
 
 # UNKNOWNS AFTER RESET
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv

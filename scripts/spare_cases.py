@@ -5,7 +5,7 @@ import re
 import sys
 
 from check_spares import (clock_load, cluster_centres, find_spares, holes, macro_boxes, reach, read_layout,
-                          root_muxes, sample_points)
+                          read_patch, root_muxes, sample_points)
 
 
 # A statement of the netlist is kept whole, its closing semicolon included.
@@ -53,12 +53,13 @@ def escaped(net):
     return net if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", net) else f"\\{net} "
 
 
-# The statement with PIN on NET, the pin added if it was left out
+# The statement with PIN on NET, or open for no net, the pin added if it was left out
 def reconnect(statement, pin, net):
+    written = f".{pin}({escaped(net) if net else ''})"
     connection = re.compile(rf"\.{pin}\s*\(\s*[^)]*\)")
     if connection.search(statement):
-        return connection.sub(lambda _: f".{pin}({escaped(net)})", statement, count=1)
-    return re.sub(r"\)\s*;$", lambda _: f",\n    .{pin}({escaped(net)}));", statement)
+        return connection.sub(lambda _: written, statement, count=1)
+    return re.sub(r"\)\s*;$", lambda _: f",\n    {written});", statement)
 
 
 def write(path, text):
@@ -73,9 +74,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--patch", help="patch of a metal-only fix applied to the layout")
     args = parser.parse_args()
     try:
         data = read_layout(args.def_file, args.netlist, args.lef_dir)
+        edits = read_patch(args.patch) if args.patch else []
         with open(args.def_file) as handle:
             layout_text = handle.read()
         with open(args.netlist) as handle:
@@ -83,10 +86,13 @@ def main():
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
         print(f"cannot read: {error}")
         return 2
+    # Only the spares that the patch left unused are removed, moved or joined.
     spares, _ = find_spares(data["instances"])
+    used = {name for _, name, _, _ in edits}
+    left = {name: spare for name, spare in spares.items() if name not in used}
     placed = {name.replace("\\", ""): (master, x, y, orient)
               for name, master, status, x, y, orient in data["layout"]["components"] if master}
-    centres = cluster_centres(spares, placed, data["sizes"])
+    centres = cluster_centres(left, placed, data["sizes"])
     points = sample_points(data["strips"], macro_boxes(data["layout"], data["sizes"]))
     if len(centres) < 2 or not points:
         print(f"no spare clusters to remove: {len(centres)} placed clusters, {len(points)} points")
@@ -96,7 +102,7 @@ def main():
     lost = holes(points, reach(points, centres))
     cluster = max(sorted(lost), key=lambda name: lost[name][0])
     distance, point = lost[cluster]
-    removed = {name for name, (number, _, _) in spares.items() if number == cluster}
+    removed = {name for name, (number, _, _) in left.items() if number == cluster}
     print(f"hole case: cluster {cluster} removed ({len(removed)} cells), "
           f"leaving ({point[0]:.2f}, {point[1]:.2f}) {distance:.2f} um from a cluster")
     write(os.path.join(args.output, "hole", "layout.def"), drop_components(layout_text, removed))
@@ -116,7 +122,7 @@ def main():
                    if name not in spares and re.match(r"(NAND|NOR|AND|OR|INV|AO|OA|XOR|XNOR)", master)
                    for pin, net in sorted(connected.items())
                    if pins[master].get(pin) == "OUTPUT" and loads.get(net)), None)
-    spare = next((name for name, (_, kind, _) in sorted(spares.items(), key=lambda item: item[1])
+    spare = next((name for name, (_, kind, _) in sorted(left.items(), key=lambda item: item[1])
                   if kind not in ("tie", "flop", "icg")), None)
     if target is None or spare is None:
         print("no functional net or spare to join")
@@ -144,8 +150,8 @@ def main():
                    and connected.get("Y") and connected["Y"] not in ports and sinks.get(connected["Y"])
                    and not any(clock_load(*sink, muxes) for sink in sinks[connected["Y"]])), None)
     clocks = {name: connected.get("CLK") for _, name, connected in data["instances"]
-              if spares.get(name, (0, ""))[1] == "flop"}
-    flop = next((name for name, (_, kind, _) in sorted(spares.items(), key=lambda item: item[1])
+              if left.get(name, (0, ""))[1] == "flop"}
+    flop = next((name for name, (_, kind, _) in sorted(left.items(), key=lambda item: item[1])
                  if kind == "flop" and clocks[name] and list(clocks.values()).count(clocks[name]) > 1), None)
     if buffer is None or flop is None:
         print("no data buffer or spare flop for the clock case")
@@ -160,6 +166,19 @@ def main():
         moved.append(part)
     print(f"clock case: {name} A on clk_core, {flop} CLK moved to its output {net}")
     write(os.path.join(args.output, "clock", "netlist.v"), "".join(moved))
+
+    # USED SPARE LEFT OPEN
+    # With a patch, the first output that the patch connects on a spare is opened again.
+    if not edits:
+        return 0
+    opened = next(((name, pin) for verb, name, pin, _ in edits if verb == "connect" and name in spares), None)
+    if opened is None:
+        print("no spare output connected by the patch")
+        return 2
+    cut = [reconnect(part, opened[1], None) if instance_name(part) == opened[0] else part
+           for part in statements(netlist_text)]
+    print(f"used case: {opened[0]} {opened[1]} open")
+    write(os.path.join(args.output, "used", "netlist.v"), "".join(cut))
     return 0
 
 
