@@ -108,6 +108,30 @@ check-spares-bad: $(CHECK_DIR)/netlist.v
 	$(if $(SPARE_PATCH),$(call expect_failure,check_spares_used,$(CHECK_PYTHON) scripts/check_spares.py \
 	  --def $(LAYOUT_DEF) --netlist $(SPARES_BAD)/used/netlist.v $(SPARE_OPTIONS),^MISS used_spares_driving_nothing))
 
+# GDS BY LAYER
+# A patched GDS against the GDS of its base, shape by shape on every layer. Only metal and via layers
+# from M1 up may differ. The targets do not start with check-, because the full flow has no base to
+# compare with.
+GDS_OLD ?= $(BASE_BUILD)/final.gds
+GDS_NEW ?= $(PATCH_BUILD)/final.gds
+GDS_COMPARE = PYTHONDONTWRITEBYTECODE=1 $(KLAYOUT_PYTHON) scripts/compare_gds.py --top $(TOP) \
+  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_BAD = $(CHECK_DIR)/gds_bad/final.gds
+
+.PHONY: compare-gds compare-gds-bad
+
+compare-gds: | $(CHECK_DIR)
+	$(GDS_COMPARE) --old $(GDS_OLD) --new $(GDS_NEW)
+
+# The bad case is GDS_NEW with one LVT cell instance swapped for its SLVT twin, written into the build
+# folder.
+compare-gds-bad: | $(CHECK_DIR)
+	@rm -f $(GDS_BAD)
+	@$(KLAYOUT_PYTHON) scripts/gds_cases.py --gds $(GDS_NEW) --top $(TOP) --output $(GDS_BAD) \
+	  || { echo "no bad case written from $(GDS_NEW)"; exit 2; }
+	$(call expect_failure,compare_gds,$(GDS_COMPARE) --old $(GDS_OLD) --new $(GDS_BAD),^MISS base_layers_changed)
+	@grep '^MISS' $(CHECK_DIR)/compare_gds_bad.log
+
 # UNKNOWNS AFTER RESET
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv
 
