@@ -957,6 +957,13 @@ go to the two regions with most flops around it, and every region of
 cells, about 0.1 mW in the trees and no measurable skew, against a new
 clock wire of unknown length if the flops were left unclocked.
 
+The spare check follows each spare flop's and clock gate's clock pin up to
+its port through clock nets only. A clock net is driven by a tree buffer or
+inverter, a clock gate or a root mux, and feeds nothing but clock pins, tree
+cell inputs and the muxes' clock inputs. The functional port must be reached
+through its root mux, so that a spare also takes ``clk_scan`` in the shift
+mode.
+
 **Scan.** Spare flops are out of the chains, with ``SI``, ``SE`` and ``D``
 tied low. A fix that replaces a chain flop moves its ``SI`` and its ``QN``
 load to the spare, so that the chain keeps its length and order. A spare
@@ -1007,6 +1014,17 @@ checkout rebuilds from the release commit with the flow's pinned thread
 count, and whose DEF is compared with the released one by a stored hash.
 The sign-off configuration of a fix holds a ``[frozen]`` section with that
 base as start and ``base_layers``, ``pins`` and ``outline`` kept.
+
+Two project checks judge a patched layout. The spare check takes the patch
+(``SPARE_PATCH``): the spares it names are used and must be connected as it
+says, with their outputs driving nets and their released inputs off the
+ties, and every other spare must still be unused. Count, share, reach and
+regions are then those of the spares left, since they are what the next fix
+can use. ``make compare-gds`` flattens the base's GDS and the patched one and
+compares them shape by shape on every layer. It fails when a layer below M1
+routing differs. These are the wells, fins, gate, dummy gate and gate cut,
+active, the select, trench and threshold layers, LIG and LISD (the M0 level
+of ASAP7), V0 and the cell boundary. M1 is routing here and may change.
 
 RTL freeze
 ----------

@@ -313,12 +313,139 @@ beside the release run was killed for memory after the frozen check).
 copied into that folder, shifted all 16 chains their length, so the spare
 flop carries the chain where the old flop stood.
 
+Checks of the patched layout
+----------------------------
+
+Run eco-checks-1 ran the spare check and the GDS comparison on the layout of
+eco-trial-2 and on its base, release 1.2 (37d0555), with each check netlist
+written from that layout's ``final.odb``. The spare check's clock trace now
+takes clock nets only, and ``--patch`` (``SPARE_PATCH``) tells it which spares
+the patch used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Patch given
+     - Spares used / left
+     - Logic share
+     - Farthest row point
+     - Result
+   * - base 37d0555
+     - none
+     - 0 / 943
+     - 1.28%
+     - 18.12 um
+     - 0 misses
+   * - eco-trial-2
+     - none
+     - 0 / 943
+     - 1.28%
+     - 18.12 um
+     - 2 misses (4 outputs connected, 9 inputs off their ties)
+   * - eco-trial-2
+     - ``eco_trial.patch``
+     - 4 / 939 (nand2, nor2, xor2, flop)
+     - 1.27%
+     - 18.12 um
+     - 0 misses, 17 edits found
+
+The used flop was one of the free clock's eight, so that region keeps 7.
+``make check-spares-bad`` wrote its cases from each layout, and each case
+failed on its own line below. The case with the used output opened again,
+written only with a patch, also fails ``patch_edits_not_in_layout``::
+
+   MISS largest_distance_um: 39.89  limit 20, at (202.61, 127.44) from cluster 31
+   MISS spare_outputs_connected: 1  spare_0_and2_0 Y on _013199_ (_067918_, _068294_)
+   MISS spare_clock_pins_off_regions: 1  spare_0_flop_0 on net5347, net5347 also feeds u_record.u_history.g_bank[2].u_ram.u_macro ce_in
+   MISS used_spares_driving_nothing: 1  spare_40_xor2_0 Y
+
+The clock case puts the hold buffer ``hold5612`` on ``clk_core`` and moves
+``spare_0_flop_0`` onto its output, a data net. The check of release 1.2
+passed that netlist with 0 misses. On the placed layout of the base the case
+takes the port buffer ``input1`` instead, and fails the same way.
+
+``make compare-gds`` on the base's GDS and eco-trial-2's ran in 207 s on one
+thread with a peak of 828 MB. Every base layer was equal, and eleven metal
+and via layers changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes in base
+     - In eco-trial-2
+     - Removed
+     - Added
+   * - 19/0 M1
+     - 1,493,604
+     - 1,493,602
+     - 31
+     - 29
+   * - 21/0 V1
+     - 2,555,355
+     - 2,555,353
+     - 31
+     - 29
+   * - 20/0 M2
+     - 916,234
+     - 916,245
+     - 164
+     - 176
+   * - 25/0 V2
+     - 320,565
+     - 320,571
+     - 62
+     - 68
+   * - 30/0 M3
+     - 614,428
+     - 614,483
+     - 173
+     - 228
+   * - 35/0 V3
+     - 105,606
+     - 105,636
+     - 33
+     - 63
+   * - 40/0 M4
+     - 197,738
+     - 197,819
+     - 66
+     - 147
+   * - 45/0 V4
+     - 56,157
+     - 56,176
+     - 6
+     - 25
+   * - 50/0 M5
+     - 81,892
+     - 81,937
+     - 22
+     - 67
+   * - 55/0 V5
+     - 13,475
+     - 13,481
+     - 5
+     - 11
+   * - 60/0 M6
+     - 25,469
+     - 25,478
+     - 8
+     - 17
+
+``make compare-gds-bad`` swaps the first LVT logic cell of the patched GDS
+(an ``FAx1`` at 178.740, 64.508 um) for its SLVT twin and must fail. It did,
+in 170 s::
+
+   MISS base_layers_changed: 2  97/0 SLVT drawing shapes -0 +1; 98/0 LVT drawing shapes -1 +0
+
 Not checked
 -----------
 
-* The project checks other than ``check-scan`` did not run on the trials,
-  and the base's ``chains.txt`` still names ``u_cfg_regs.write_address[6]``
-  where the spare flop now stands.
+* The project checks other than ``check-scan`` and ``check-spares`` (run
+  eco-checks-1) did not run on the trials, and the base's ``chains.txt``
+  still names ``u_cfg_regs.write_address[6]`` where the spare flop now
+  stands.
 * DRC ran on the command's sample of 55 windows. Two of them hold parts of
   the patch (107 to 118 by 29 to 41 um, and 116 to 127 by 39 to 50 um), and
   none holds cluster 40. The router's own check of the whole die passed.
@@ -330,3 +457,6 @@ Not checked
   their nets. Neither shows in the slack above.
 * The patch names nets as synthesis named them in the base, so it serves only
   that base.
+* The GDS comparison counts a shape drawn twice on one side once, compares
+  texts by string and place only, and names 31/0 (placement blockages) from
+  a fixed entry, because the technology's map gives that layer no number.

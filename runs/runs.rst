@@ -250,3 +250,14 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - base cells, none moved, 16 nets rerouted
      - ``17_eco_trial.rst``
+   * - eco-checks-1
+     - spare check with the patch and GDS comparison by layer on eco-trial-2
+       and its base; check-spares, check-spares-bad, compare-gds and
+       compare-gds-bad as expected (not released)
+     -
+     -
+     -
+     -
+     -
+     - 4 spares used, 939 left; 11 metal and via layers changed, no base layer
+     - ``17_eco_trial.rst``
