@@ -8,7 +8,7 @@ import re
 import sys
 
 from check_floorplan import placed_box, read_def, read_sizes
-from check_gating import REGIONS, read_netlist, region_of, trace
+from check_gating import MAX_DEPTH, REGIONS, read_netlist, region_of
 from check_report import report, verdict
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
@@ -23,6 +23,8 @@ CLOCKED = ("flop", "icg")
 CLOCK_PORTS = ("clk_core", "clk_adc", "clk_bb")
 CLOCK_REGIONS = REGIONS + ["free", "clk_adc", "clk_bb"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TREE_CELLS = ("BUF", "HB", "INV", "CKINV")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DLL|DHL|ICG)")
 
 # Limits of the spare plan, in um and percent
 REACH_LIMIT = 20.0
@@ -116,6 +118,64 @@ def read_layout(def_file, netlist, lef_dir):
             raise ValueError(f"no LEF for {master} ({name})")
     return {"layout": layout, "strips": sorted(strips), "sizes": sizes, "pins": pins,
             "inputs": inputs, "ports": read_ports(netlist), "instances": instances, "aliases": aliases}
+
+
+# CLOCK NETWORK
+# A root mux is an AO22 whose A1 input is a functional clock port. B1 takes the scan clock.
+def root_muxes(instances):
+    return {name for master, name, connected in instances
+            if master.startswith("AO22") and connected.get("A1") in CLOCK_PORTS}
+
+
+def clock_load(master, name, pin, muxes):
+    if SEQUENTIAL.match(master):
+        return pin == "CLK"
+    if master.startswith(TREE_CELLS):
+        return pin == "A"
+    if master.startswith("fake"):
+        return pin.lower().endswith("clk")
+    return name in muxes and pin in ("A1", "B1")
+
+
+# Walks from a clock pin up to its port, and gives the port, the clock gates passed and the reason
+# for a stop. Every net on the way must be a clock net: driven by a tree buffer or inverter, a clock
+# gate, a root mux or a clock port, and feeding only clock pins of flops, latches, gates and macros,
+# tree cell inputs and the root muxes' clock inputs. A buffer from the clock that also feeds logic is
+# a data net, however close to the tree it sits. The functional port must be reached through its
+# root mux, or the cell would miss the scan clock.
+def clock_trace(net, drivers, sinks, inputs, aliases, muxes):
+    gates = []
+    for _ in range(MAX_DEPTH):
+        net = aliases.get(net, net)
+        data = [f"{name} {pin}" for master, name, pin in sinks.get(net, [])
+                if not clock_load(master, name, pin, muxes)]
+        if data:
+            return None, gates, f"{net} also feeds {', '.join(data[:2])}"
+        if net in inputs:
+            return None, gates, f"{net} reached without a root mux"
+        if net not in drivers:
+            return None, gates, f"{net} has no driver"
+        master, name, connected = drivers[net]
+        if master.startswith(TREE_CELLS):
+            pin = "A"
+        elif master.startswith("ICG"):
+            pin = "CLK"
+            gates.append(name)
+        elif name in muxes:
+            port = connected["A1"]
+            if port not in inputs:
+                return None, gates, f"{name} A1 on {port}, not a port"
+            data = [f"{other} {other_pin}" for other_master, other, other_pin in sinks.get(port, [])
+                    if not clock_load(other_master, other, other_pin, muxes)]
+            if data:
+                return None, gates, f"{port} also feeds {', '.join(data[:2])}"
+            return port, gates, None
+        else:
+            return None, gates, f"{net} driven by {name} ({master})"
+        if not connected.get(pin):
+            return None, gates, f"{name} {pin} open"
+        net = connected[pin]
+    return None, gates, f"more than {MAX_DEPTH} levels"
 
 
 # STANDARD-CELL AREA
@@ -213,6 +273,39 @@ def find_spares(instances):
     return spares, misnamed
 
 
+# PATCH
+# One edit a line, as the metal-only fix stage reads it, with the names as the DEF writes them.
+PATCH_VERBS = {"connect": 3, "release": 3, "move": 3, "disconnect": 2}
+
+
+def read_patch(path):
+    edits = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if PATCH_VERBS.get(words[0]) != len(words) or "/" not in words[1]:
+                raise ValueError(f"{path} line {number}: cannot read '{line.strip()}'")
+            instance, pin = words[1].replace("\\", "").rsplit("/", 1)
+            net = words[2].replace("\\", "") if len(words) == 3 else None
+            edits.append((words[0], instance, pin, net))
+    if not edits:
+        raise ValueError(f"{path} holds no edit")
+    return edits
+
+
+def count_kinds(spares):
+    kinds = {}
+    for cluster, kind, _ in spares.values():
+        kinds[kind] = kinds.get(kind, 0) + 1
+    return kinds
+
+
+def by_kind(kinds):
+    return ", ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kind in kinds) or "none"
+
+
 def expected_master(kind, master):
     family = KINDS[kind]
     if kind == "tie":
@@ -225,9 +318,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--patch", help="patch of a metal-only fix applied to the layout")
     args = parser.parse_args()
     try:
         data = read_layout(args.def_file, args.netlist, args.lef_dir)
+        edits = read_patch(args.patch) if args.patch else []
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
         print(f"MISS cannot read: {error}")
         return 2
@@ -237,18 +332,22 @@ def main():
     print(f"info netlist: {args.netlist}")
 
     # MIX
+    # Spares named in the patch are used. The count, share, reach and regions take the spares left.
     spares, misnamed = find_spares(instances)
+    used = {name: spares[name] for _, name, _, _ in edits if name in spares}
+    left = {name: spare for name, spare in spares.items() if name not in used}
     masters = {name: master for master, name, _ in instances}
     report("spare_names", len(misnamed), not misnamed, ", ".join(misnamed[:3]))
-    report("spares", len(spares), bool(spares))
-    if not spares:
+    if args.patch:
+        print(f"info patch: {args.patch}, {len(edits)} edits")
+        print(f"info spares used: {len(used)}, by kind: {by_kind(count_kinds(used))}")
+    report("spares", len(left), bool(left))
+    if not left:
         return verdict()
-    kinds = {}
-    for cluster, kind, _ in spares.values():
-        kinds[kind] = kinds.get(kind, 0) + 1
+    kinds = count_kinds(left)
     clusters = sorted({cluster for cluster, _, _ in spares.values()})
     print(f"info clusters: {len(clusters)}")
-    print("info spares by kind: " + ", ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kind in kinds))
+    print(f"info spares {'left ' if args.patch else ''}by kind: {by_kind(kinds)}")
     wrong = [f"{name} {masters[name]}" for name, (_, kind, _) in sorted(spares.items())
              if not expected_master(kind, masters[name])]
     report("spare_masters", len(wrong), not wrong, ", ".join(wrong[:3]))
@@ -268,7 +367,7 @@ def main():
             counted += 1
         if name in spares and status != "FIXED":
             loose.append(name)
-    logic = len(spares) - kinds.get("tie", 0)
+    logic = len(left) - kinds.get("tie", 0)
     share = 100.0 * logic / counted if counted else 0.0
     report("spare_logic_share_pct", f"{share:.2f}", share >= SHARE_LIMIT_PCT,
            f"limit {SHARE_LIMIT_PCT:.0f}, {logic} spare logic cells of {counted} placed cells "
@@ -283,7 +382,7 @@ def main():
     report("spares_missing_from_netlist", len(stray), not stray, ", ".join(stray[:3]))
 
     # SPREAD
-    centres = cluster_centres(spares, placed, sizes)
+    centres = cluster_centres(left, placed, sizes)
     points = sample_points(data["strips"], macro_boxes(layout, sizes))
     if not points or not centres:
         report("standard_cell_points", len(points), False, f"{len(centres)} placed clusters")
@@ -299,6 +398,7 @@ def main():
     # CONNECTIVITY
     connections = {}
     drivers = {}
+    sinks = {}
     for master, name, connected in instances:
         for pin, net in connected.items():
             if not net:
@@ -306,12 +406,43 @@ def main():
             connections.setdefault(net, []).append((name, pin))
             if pins[master].get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append((master, name, connected))
+            else:
+                sinks.setdefault(net, []).append((master, name, pin))
     joined = set(aliases) | set(aliases.values())
     driven = {net: found_drivers[0] for net, found_drivers in drivers.items()}
     connected_of = {name: connected for _, name, connected in instances}
 
     def outside(net):
         return net in ports or net in joined
+
+    def tie_net(net):
+        return any(spares.get(source, (0, ""))[1] == "tie" for _, source, _ in drivers.get(net, []))
+
+    # A used spare drives the net that the patch connects its output to, and its released inputs have
+    # left the ties. Pins that the patch does not name stay as on a spare left.
+    patched = {(name, pin): net for verb, name, pin, net in edits}
+    if args.patch:
+        missing = []
+        for verb, name, pin, net in edits:
+            if name not in connected_of:
+                missing.append(f"{verb} {name}/{pin}: no such cell")
+            elif (connected_of[name].get(pin) or None) != net:
+                missing.append(f"{verb} {name}/{pin}: on {connected_of[name].get(pin) or 'no net'}")
+        report("patch_edits_not_in_layout", len(missing), not missing, "; ".join(missing[:3]))
+        idle = []
+        tied = []
+        for name, (cluster, kind, _) in sorted(used.items()):
+            master, connected = masters[name], connected_of[name]
+            outputs = [pin for pin, direction in pins[master].items() if direction == "OUTPUT"]
+            driving = [pin for pin in outputs if (name, pin) in patched and connected.get(pin)
+                       and (len(connections.get(connected[pin], [])) > 1 or outside(connected[pin]))]
+            if kind != "tie" and not driving:
+                idle.append(f"{name} {', '.join(outputs)}")
+            tied += [f"{name} {pin} on {connected.get(pin) or 'no net'}" for pin in sorted(connected)
+                     if (name, pin) in patched and pin not in outputs
+                     and (not connected.get(pin) or tie_net(connected[pin]))]
+        report("used_spares_driving_nothing", len(idle), not idle, "; ".join(idle[:3]))
+        report("used_spare_inputs_on_ties", len(tied), not tied, "; ".join(tied[:3]))
 
     busy_outputs = []
     loose_inputs = []
@@ -320,6 +451,8 @@ def main():
         master, connected = masters[name], connected_of[name]
         for pin, direction in sorted(pins[master].items()):
             net = connected.get(pin)
+            if (name, pin) in patched:
+                continue
             if direction == "OUTPUT":
                 if kind != "tie" and net and (len(connections.get(net, [])) > 1 or outside(net)):
                     others = [other for other, _ in connections[net] if other != name]
@@ -362,19 +495,21 @@ def main():
     # CLOCK REGIONS
     regions = {region: 0 for region in CLOCK_REGIONS}
     unclocked = []
+    muxes = root_muxes(instances)
     for name, (cluster, kind, _) in sorted(spares.items()):
         if kind not in CLOCKED:
             continue
         net = connected_of[name].get("CLK")
-        port, gates = trace(net, driven, data["inputs"], aliases) if net else (None, [])
+        port, gates, stop = (clock_trace(net, driven, sinks, data["inputs"], aliases, muxes) if net
+                             else (None, [], "no net"))
         region = region_of(gates)
         if port not in CLOCK_PORTS:
-            unclocked.append(f"{name} on {net or 'no net'}")
+            unclocked.append(f"{name} on {net or 'no net'}, {stop}")
         elif port == "clk_core" and len(gates) > (1 if region else 0):
             unclocked.append(f"{name} behind {', '.join(gates)}")
         elif port != "clk_core" and gates:
             unclocked.append(f"{name} behind {', '.join(gates)} on {port}")
-        elif kind == "flop":
+        elif kind == "flop" and name in left:
             regions[region or (port if port != "clk_core" else "free")] += 1
     report("spare_clock_pins_off_regions", len(unclocked), not unclocked, "; ".join(unclocked[:3]))
     for region in CLOCK_REGIONS:

@@ -81,21 +81,56 @@ check-layout-bad: | $(CHECK_DIR)
 	  --def $(CASES)/layout_bad/final.def --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef,^MISS)
 
 # SPARE CELLS
+# SPARE_PATCH names the patch of a metal-only fix build, whose spares then count as used. It stays empty
+# for the full flow's layout.
+SPARE_PATCH ?=
+SPARE_OPTIONS = --lef-dir $(PLATFORM_DIR)/lef $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
+
 check-spares: $(CHECK_DIR)/netlist.v
-	$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) --netlist $< --lef-dir $(PLATFORM_DIR)/lef
+	$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) --netlist $< $(SPARE_OPTIONS)
 
 # The bad cases are written from the layout under check: one without the cluster whose loss leaves the
-# largest hole, and one with a spare's output joined to a functional net.
+# largest hole, one with a spare's output joined to a functional net, and one with a spare flop clocked
+# from a data net that a buffer drives from clk_core. With a patch, a fourth has a used spare's output
+# open again.
 SPARES_BAD = $(CHECK_DIR)/spares_bad
 
 check-spares-bad: $(CHECK_DIR)/netlist.v
 	@rm -rf $(SPARES_BAD)
-	@$(CHECK_PYTHON) scripts/spare_cases.py --def $(LAYOUT_DEF) --netlist $< --lef-dir $(PLATFORM_DIR)/lef \
+	@$(CHECK_PYTHON) scripts/spare_cases.py --def $(LAYOUT_DEF) --netlist $< $(SPARE_OPTIONS) \
 	  --output $(SPARES_BAD) || { echo "no bad cases written from $(LAYOUT_DEF)"; exit 2; }
 	$(call expect_failure,check_spares_hole,$(CHECK_PYTHON) scripts/check_spares.py --def $(SPARES_BAD)/hole/layout.def \
-	  --netlist $(SPARES_BAD)/hole/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS largest_distance_um)
+	  --netlist $(SPARES_BAD)/hole/netlist.v $(SPARE_OPTIONS),^MISS largest_distance_um)
 	$(call expect_failure,check_spares_output,$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) \
-	  --netlist $(SPARES_BAD)/output/netlist.v --lef-dir $(PLATFORM_DIR)/lef,^MISS spare_outputs_connected)
+	  --netlist $(SPARES_BAD)/output/netlist.v $(SPARE_OPTIONS),^MISS spare_outputs_connected)
+	$(call expect_failure,check_spares_clock,$(CHECK_PYTHON) scripts/check_spares.py --def $(LAYOUT_DEF) \
+	  --netlist $(SPARES_BAD)/clock/netlist.v $(SPARE_OPTIONS),^MISS spare_clock_pins_off_regions)
+	$(if $(SPARE_PATCH),$(call expect_failure,check_spares_used,$(CHECK_PYTHON) scripts/check_spares.py \
+	  --def $(LAYOUT_DEF) --netlist $(SPARES_BAD)/used/netlist.v $(SPARE_OPTIONS),^MISS used_spares_driving_nothing))
+
+# GDS BY LAYER
+# A patched GDS against the GDS of its base, shape by shape on every layer. Only metal and via layers
+# from M1 up may differ. The targets do not start with check-, because the full flow has no base to
+# compare with.
+GDS_OLD ?= $(BASE_BUILD)/final.gds
+GDS_NEW ?= $(PATCH_BUILD)/final.gds
+GDS_COMPARE = PYTHONDONTWRITEBYTECODE=1 $(KLAYOUT_PYTHON) scripts/compare_gds.py --top $(TOP) \
+  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_BAD = $(CHECK_DIR)/gds_bad/final.gds
+
+.PHONY: compare-gds compare-gds-bad
+
+compare-gds: | $(CHECK_DIR)
+	$(GDS_COMPARE) --old $(GDS_OLD) --new $(GDS_NEW)
+
+# The bad case is GDS_NEW with one LVT cell instance swapped for its SLVT twin, written into the build
+# folder.
+compare-gds-bad: | $(CHECK_DIR)
+	@rm -f $(GDS_BAD)
+	@$(KLAYOUT_PYTHON) scripts/gds_cases.py --gds $(GDS_NEW) --top $(TOP) --output $(GDS_BAD) \
+	  || { echo "no bad case written from $(GDS_NEW)"; exit 2; }
+	$(call expect_failure,compare_gds,$(GDS_COMPARE) --old $(GDS_OLD) --new $(GDS_BAD),^MISS base_layers_changed)
+	@grep '^MISS' $(CHECK_DIR)/compare_gds_bad.log
 
 # UNKNOWNS AFTER RESET
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv
