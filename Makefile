@@ -33,6 +33,16 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
+# RELEASE LAYOUT
+# Release 1.2.1 is release 1.2's layout with a metal-only patch, built in a folder of its own. The
+# full flow's folder holds the netlist synthesized from the current RTL, which is the patch's
+# reference, and the next full spin.
+PATCH ?= flow/patches/dropped_cut.patch
+PATCH_BUILD ?= build/fix
+BASE_REV ?= 37d0555
+BASE_ROOT = build/base/$(BASE_REV)/src
+BASE_BUILD = $(BASE_ROOT)/build/$(TOP)
+
 EQUIV_THREADS ?= 4
 # A passing proof takes under half a minute, but reporting a difference has taken up to 215 s. A job
 # still running after ten minutes has stalled, and ends with no answer, which fails CI's step.

@@ -83,9 +83,12 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	@test -f $@
 
 # CHECKS
-check-floorplan: $(BUILD_DIR)/detail_place.odb $(BUILD_DIR)/reports/shift_check.figures
-	$(FLOW_CHECK) --def $(BUILD_DIR)/detail_place.def --chains $(BUILD_DIR)/chains.txt \
-	  --reports $(BUILD_DIR)/reports --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+# A metal-only fix keeps its base's placement, which is judged in the base's folder.
+FLOORPLAN_DIR ?= $(BUILD_DIR)
+
+check-floorplan: $(FLOORPLAN_DIR)/detail_place.odb $(FLOORPLAN_DIR)/reports/shift_check.figures
+	$(FLOW_CHECK) --def $(FLOORPLAN_DIR)/detail_place.def --chains $(FLOORPLAN_DIR)/chains.txt \
+	  --reports $(FLOORPLAN_DIR)/reports --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
 
 # The check must reject the broken case, or it proves nothing.
 check-floorplan-bad:
@@ -117,7 +120,7 @@ ci-flow: synth
 	$(MAKE) check-floorplan
 
 # ROUTING TO GDS
-.PHONY: global_route detail_route route eco gds views signoff timing-paths
+.PHONY: global_route detail_route route eco gds views views-spin signoff signoff-spin timing-paths
 
 ROUTE_COMMON := $(FLOW_COMMON) flow/route_setup.tcl
 
@@ -126,7 +129,6 @@ detail_route: $(BUILD_DIR)/detail_route.odb
 route: detail_route
 eco: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
-views: $(BUILD_DIR)/views.stamp
 
 $(eval $(call stage_inputs,global_route,$(BUILD_DIR)/cts.odb flow/global_route.tcl $(ROUTE_COMMON)))
 $(eval $(call stage_inputs,detail_route,$(BUILD_DIR)/global_route.odb flow/detail_route.tcl flow/decap.tcl flow/clock_trunk.tcl $(ROUTE_COMMON)))
@@ -144,6 +146,9 @@ endef
 
 ECO_COMMON := flow/eco.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) $(SDC_FILE) $(SDC_SHIFT_FILE)
 
+# A metal-only fix's folder gets its final layout from the patch stage (flow/metal_eco.mk), not from
+# these rules.
+ifneq ($(BUILD_DIR),$(PATCH_BUILD))
 $(eval $(call stage_inputs,eco_func,$(BUILD_DIR)/detail_route.odb $(ECO_COMMON)))
 $(eval $(call stage_inputs,eco_shift,$(BUILD_DIR)/eco_func.odb $(ECO_COMMON)))
 $(eval $(call stage_inputs,final,$(BUILD_DIR)/eco_shift.odb $(ECO_COMMON)))
@@ -156,6 +161,7 @@ $(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/stamps/eco_shift.stamp
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/final.stamp
 	$(call run_eco,func,eco_shift,final)
+endif
 
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF of each mode, one session each, and the hold
@@ -188,9 +194,11 @@ define def_to_gds
 	@tail -1 $(3)
 endef
 
+ifneq ($(BUILD_DIR),$(PATCH_BUILD))
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/def_to_gds.py
 	@echo "stage gds"
 	$(call def_to_gds,$(BUILD_DIR)/final.def,$@,$(BUILD_DIR)/logs/gds.log)
+endif
 
 # HAND-OFF VIEWS
 # One session each: a timing model per corner, the constraints of each mode with the abstract, netlist
@@ -250,20 +258,46 @@ pin-view-check: $(PIN_BASE_DEF)
 	@diff -q $(PIN_VIEW) $(PIN_BASE)/pins.def && echo "$(PIN_VIEW) equals the pin view of $(PIN_RELEASE_NAME)"
 
 # SIGN-OFF
-# Sign-off reads the files that signoff/rxfe.toml names, so it runs on the default build folder only.
-# Every check-* target of the project runs after it, and any failure fails the target. The sign-off
-# run stays on a line of its own without $(MAKE), so that make -n does not start it.
+# Sign-off reads the files that its configuration names, so each target runs on its own folders only.
+# The release is the patched layout of $(PATCH_BUILD), judged by signoff/rxfe.toml against the
+# netlist synthesized from the current RTL. Every check-* target of the project runs on that layout
+# after the sign-off run, the placement checks on the base's, and then the comparison of the GDS with
+# the base's by layer. signoff-spin judges the full flow's layout in $(BUILD_DIR) by
+# signoff/rxfe_spin.toml. A failure anywhere fails the target. Sign-off runs stay on lines of their
+# own without $(MAKE), so that make -n does not start them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SPIN_CONFIG := signoff/$(TOP)_spin.toml
 # For example --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
+SIGNOFF_FAILED = $(PATCH_BUILD)/signoff.failed
+SPIN_FAILED = $(BUILD_DIR)/signoff.failed
 PROJECT_CHECKS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
+FIX_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(PATCH_BUILD) FLOORPLAN_DIR=$(BASE_BUILD) SPARE_PATCH=$(PATCH)
+MASKS_REPORT = $(PATCH_BUILD)/reports/masks.txt
 
-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp $(PIN_BASE_DEF)
-	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff judges build/$(TOP), not $(BUILD_DIR)"; exit 1; }
+views: $(BUILD_DIR)/synth.v $(BASE_BUILD)/final.def.checked
+	@$(FIX_MAKE) metal-eco $(PATCH_BUILD)/views.stamp
+
+views-spin: $(BUILD_DIR)/views.stamp
+
+signoff: $(BUILD_DIR)/synth.v $(BASE_BUILD)/final.def.checked
+	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff takes its reference from build/$(TOP), not $(BUILD_DIR)"; exit 1; }
+	@$(FIX_MAKE) metal-eco $(PATCH_BUILD)/views.stamp
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	@for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
+	  $(FIX_MAKE) $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
+	@$(FIX_MAKE) compare-gds > $(MASKS_REPORT) 2>&1 || { echo "compare-gds failed"; touch $(SIGNOFF_FAILED); }
+	@cat $(MASKS_REPORT)
+	@$(FIX_MAKE) compare-gds-bad || { echo "compare-gds-bad failed"; touch $(SIGNOFF_FAILED); }
 	@test ! -f $(SIGNOFF_FAILED) || { echo "sign-off or a project check failed"; exit 1; }
+
+signoff-spin: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp $(BASE_BUILD)/final.def.checked
+	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff-spin judges build/$(TOP), not $(BUILD_DIR)"; exit 1; }
+	@rm -f $(SPIN_FAILED)
+	signoff run $(SPIN_CONFIG) $(SIGNOFF_FLAGS) || touch $(SPIN_FAILED)
+	@for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SPIN_FAILED); }; \
+	done
+	@test ! -f $(SPIN_FAILED) || { echo "sign-off or a project check failed"; exit 1; }

@@ -3,10 +3,7 @@
 # build/base/<rev>/src, as the pin view's base is, with the thread count that tools/tools.mk pins.
 # Its DEF must hash to the value recorded for the release in BASE_HASHES, or the fix stops before
 # any edit.
-BASE_REV ?= 37d0555
 BASE_HASHES := flow/base_def.sha256
-BASE_ROOT = build/base/$(BASE_REV)/src
-BASE_BUILD = $(BASE_ROOT)/build/$(TOP)
 
 .PHONY: base base-bad base-hash metal-eco patch-wires-bad
 
@@ -65,11 +62,9 @@ base-hash:
 # A patch of netlist edits on spare cells, applied to the base's routed database in a folder of its
 # own. Only the nets whose pins change are routed again. The stage fails when a cell, filler or
 # decap moved, or a net changed its pins outside the patch.
-PATCH ?= flow/patches/eco_trial.patch
-PATCH_BUILD ?= build/eco_trial
 PATCH_INPUTS = $(BASE_BUILD)/final.def.checked $(PATCH) flow/metal_eco.tcl $(ROUTE_COMMON) $(SDC_FILE)
 
-metal-eco: $(PATCH_BUILD)/final.gds $(PATCH_BUILD)/final.v
+metal-eco: $(PATCH_BUILD)/final.gds $(PATCH_BUILD)/final.v $(PATCH_BUILD)/chains.txt
 
 $(PATCH_BUILD)/stamps/patch.stamp: $(PATCH_INPUTS) FORCE
 	@mkdir -p $(@D) $(PATCH_BUILD)/logs $(PATCH_BUILD)/reports
@@ -85,6 +80,11 @@ $(PATCH_BUILD)/final.odb: $(PATCH_BUILD)/stamps/patch.stamp
 	@$(CHECK_PYTHON) scripts/compare_wires.py --base $(BASE_BUILD)/final.def --patched $(PATCH_BUILD)/final.def \
 	  --nets $(PATCH_BUILD)/reports/patch.nets --report $(PATCH_BUILD)/reports/patch.wires \
 	  || { rm -f $@; exit 1; }
+
+# The chains keep the base's lengths. A patch that puts a spare flop in a register's place gives it that
+# register's scan position.
+$(PATCH_BUILD)/chains.txt: $(BASE_BUILD)/final.def.checked
+	cp $(BASE_BUILD)/chains.txt $@
 
 $(PATCH_BUILD)/final.gds: $(PATCH_BUILD)/final.odb scripts/def_to_gds.py
 	@echo "stage patch gds"
@@ -107,3 +107,22 @@ patch-wires-bad:
 	  cat $(PATCH_BUILD)/logs/wires_bad.log; echo "compare_wires failed its bad case without its two misses"; exit 1; \
 	fi
 	@grep '^MISS' $(PATCH_BUILD)/logs/wires_bad.log
+
+# CHANGE BY REGISTER
+# The base's synthesized netlist against the current one: the register inputs whose fan-in function
+# changed, each settled by a proof, and the gates that carry the change. It is the map for a patch.
+CHANGE_REPORT = $(PATCH_BUILD)/reports/change_registers.txt
+
+.PHONY: change-registers
+
+change-registers: $(BUILD_DIR)/synth.v $(BASE_BUILD)/final.def.checked
+	@mkdir -p $(PATCH_BUILD)/reports
+	$(CHECK_PYTHON) scripts/netlist_diff.py --old $(BASE_BUILD)/synth.v --new $(BUILD_DIR)/synth.v \
+	  $(foreach lib,$(SLOW_LIBS) $(SLOW_RVT_LIBS) $(MACRO_LIBS),--liberty $(lib)) --report $(CHANGE_REPORT)
+
+# The release's patch on its rebuilt base, and the spare check of the patched layout
+.PHONY: ci-fix
+
+ci-fix:
+	@$(MAKE) --no-print-directory metal-eco
+	@$(MAKE) --no-print-directory BUILD_DIR=$(PATCH_BUILD) SPARE_PATCH=$(PATCH) check-spares

@@ -18,7 +18,8 @@ set_global_routing_layer_adjustment M5-$signal_layer_max 0.15
 
 # PATCH
 # One edit a line: connect PIN NET (an open pin), release PIN NET (a pin on a tie net), move PIN NET
-# (a pin on any other net), disconnect PIN. PIN is INSTANCE/PIN with the names as the DEF writes them.
+# (a pin on any other net), disconnect PIN, and net NAME (a new signal net between spares). PIN is
+# INSTANCE/PIN with the names as the DEF writes them.
 proc find_iterm {pin} {
   set slash [string last / $pin]
   set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -60,6 +61,15 @@ foreach line $patch {
   # Split by hand, since a list would take the backslashes out of escaped names
   if {![regexp {^(\S+)\s+(\S+)(?:\s+(\S+))?$} $line -> verb pin net_name]} {
     error "cannot read the edit: $line"
+  }
+  if {$verb eq "net"} {
+    if {$net_name ne "" || [$block findNet $pin] ne "NULL"} { error "cannot create the net: $line" }
+    odb::dbNet_create $block $pin
+    [$block findNet $pin] setSigType SIGNAL
+    lappend touched $pin
+    puts "edit: $line"
+    incr edits
+    continue
   }
   set iterm [find_iterm $pin]
   set old [$iterm getNet]

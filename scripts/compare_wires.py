@@ -61,10 +61,13 @@ def main():
     for name in sorted(base_cells.keys() | patched_cells.keys()):
         if base_cells.get(name) != patched_cells.get(name):
             misses.append(f"cell {name}: {base_cells.get(name, 'absent')} -> {patched_cells.get(name, 'absent')}")
+    # A net that the patch created is in its list and in the patched layout alone
+    created = sorted((patched_nets.keys() - base_nets.keys()) & touched)
     for name in sorted(base_nets.keys() ^ patched_nets.keys()):
-        misses.append(f"net {name} only in {'the base' if name in base_nets else 'the patched layout'}")
-    for name in sorted(touched - base_nets.keys()):
-        misses.append(f"touched net {name} is not in the base")
+        if name not in created:
+            misses.append(f"net {name} only in {'the base' if name in base_nets else 'the patched layout'}")
+    for name in sorted(touched - base_nets.keys() - patched_nets.keys()):
+        misses.append(f"touched net {name} is in neither layout")
 
     rerouted = sorted(name for name in touched if name in patched_nets)
     others = sorted(name for name in base_nets.keys() & patched_nets.keys()
@@ -75,9 +78,10 @@ def main():
         misses.append(f"net {name} changed its pins but is not in the patch")
 
     lines = [f"cells_changed {sum(1 for miss in misses if miss.startswith('cell '))}",
+             f"nets_created {len(created)}",
              f"nets_rerouted {len(rerouted)}",
              f"other_nets_changed {len(others)}",
-             f"other_nets_total {len(base_nets.keys() & patched_nets.keys()) - len(rerouted)}"]
+             f"other_nets_total {len((base_nets.keys() & patched_nets.keys()) - touched)}"]
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
         handle.write("\nNets rerouted by the patch\n")

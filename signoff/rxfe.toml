@@ -1,17 +1,20 @@
 include = "signoff/rxfe_common.toml"
 
-# A layout built elsewhere is judged with -D build=FOLDER.
+# Release 1.2.1 is release 1.2's routed layout, rebuilt from its commit, with a metal-only patch on
+# its spare cells. The netlist synthesized from the current RTL is the reference that the patched
+# layout must equal.
 [vars]
-build = "build/rxfe"
+build = "build/fix"
+reference = "build/rxfe"
+base = "build/base/37d0555/src/build/rxfe"
 
 [files]
-synth = "$build/synth.v"
+synth = "$reference/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# The chip floorplan took release 1.1's pins, so they stay. The start is release 1.1's layout, rebuilt
-# from its commit by the flow's pin-view targets.
+# A metal-only fix keeps the base layers, pins and outline of the release it patches.
 [frozen]
-start = "build/base/85e088f/src/build/rxfe/final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the pins and outline of release 1.1 are fixed in the chip floorplan"
+start = "$base/final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "the base masks of release 1.2 are made before the fix, which may change metal and vias only"
