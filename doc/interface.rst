@@ -593,7 +593,11 @@ The counts below hold when the other two clocks run at their nominal rates,
 the other two resets were released at least 1 us before, and the pin was low
 over at least 2 rising edges of ``clk_adc``, 4 of ``clk_bb`` or 32 of
 ``clk_core``. A shorter pulse is still seen whole, but its flush may not have
-finished at the release, which can add a few edges. The counts were measured
+finished at the release, which can add edges. For ``rst_adc_n`` the count is
+then exact as well: a pulse low over one rising edge of ``clk_adc`` keeps the
+word on ``adc_data`` at A7, and a pulse low over none keeps the word at A8,
+because the write side withdraws its flush request only once it has seen the
+core's acknowledge. The counts were measured
 in the RTL simulation run sim-1 (record Gate activity and reset release in
 RTL simulation) and follow from the synchronizers as explained below.
 
