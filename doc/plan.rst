@@ -1015,6 +1015,18 @@ count, and whose DEF is compared with the released one by a stored hash.
 The sign-off configuration of a fix holds a ``[frozen]`` section with that
 base as start and ``base_layers``, ``pins`` and ``outline`` kept.
 
+A fix of function follows the RTL. The new RTL is synthesized as the
+reference netlist of the fix, and ``make change-registers`` compares it with
+the base's synthesized netlist by register name. Synthesis maps the same
+logic differently from run to run, so the comparison is by function: random
+patterns over both netlists' Liberty functions pick the register inputs that
+may differ, and a proof over each one's two fan-in cones settles it. The
+report lists the register inputs whose fan-in function changed and the gates
+of each netlist that carry the change. The patch is written by hand from that
+report onto the spares nearest the changed gates, and may create a net
+between spares (``net NAME``). Sign-off then proves the patched layout equal
+to the reference netlist, and the reference equal to the RTL.
+
 Two project checks judge a patched layout. The spare check takes the patch
 (``SPARE_PATCH``): the spares it names are used and must be connected as it
 says, with their outputs driving nets and their released inputs off the
