@@ -163,6 +163,19 @@ foreach name $touched {
 set paths_report [file join $report_dir patch.paths.rpt]
 report_checks -corner slow -path_delay max -through $signal_nets -group_path_count 3 -digits 1 > $paths_report
 report_checks -corner fast -path_delay min -through $signal_nets -group_path_count 3 -digits 1 >> $paths_report
+
+# Worst setup (SS) and hold (FF) slack through each changed net
+set channel [open [file join $report_dir patch.net_slack] w]
+puts $channel "net setup_ss_ps hold_ff_ps"
+foreach net $signal_nets {
+  set slacks {}
+  foreach {delay corner} {max slow min fast} {
+    set path [lindex [find_timing_paths -through $net -path_delay $delay -corner $corner] 0]
+    lappend slacks [expr {$path eq "" ? "unconstrained" : [format %.1f [get_property $path slack]]}]
+  }
+  puts $channel "[get_full_name $net] [join $slacks { }]"
+}
+close $channel
 lappend figures "patch_edits $edits"
 lappend figures "patch_nets [llength $touched]"
 lappend figures "router_violations $router_violations"
