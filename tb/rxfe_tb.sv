@@ -25,6 +25,8 @@ module rxfe_tb;
   localparam int SCAN_FULL_BEATS = 20;      // beats from the input FIFO's backlog in scan mode
   localparam int SCAN_PRIMARY_BEATS = 2;
   localparam int ADC_RELEASE_EDGES = 6;     // first word kept is the one on the bus at A6
+  localparam int ADC_RELEASE_EDGES_ONE = 7; // after a pulse low over one clk_adc edge
+  localparam int ADC_RELEASE_EDGES_NONE = 8; // after a pulse low over no clk_adc edge
   localparam real STREAM_SETTLE_NS = 4000.0;  // restart to the first streaming window
   localparam real STREAM_WINDOW_NS = 1000.0;  // open for 1,000 clk_core edges and a margin
   localparam real IDLE_DRAIN_NS = 2000.0;     // converter reset to the first gate event
@@ -1323,19 +1325,69 @@ module rxfe_tb;
     end
   endtask
 
+  // Rising edges of each clock, for the release counts.
+  real last_edge_ns [3] = '{0.0, 0.0, 0.0};  // clk_adc, clk_core, clk_bb
+  always @(posedge clk_adc) last_edge_ns[0] = $realtime;
+  always @(posedge clk_core) last_edge_ns[1] = $realtime;
+  always @(posedge clk_bb) last_edge_ns[2] = $realtime;
+
   // RELEASE LATENCY
-  // The reset is released 0.3 of a period after a converter edge, so edge k after the release captures
-  // word bus_word + k - 1. The restart candidate that the first beats match names the first word kept.
-  task automatic converter_release(input real width_ns);
+  // The pulse falls fall_phase of a period after a converter edge and rises rise_phase of a period after the
+  // last edge it covers, so it is low over exactly the given count of edges, which a counter confirms. Edge k
+  // after the release captures word bus_word + k - 1. The restart candidate that the first beats match names
+  // the first word kept.
+  int adc_edges_low = 0;
+
+  always @(posedge clk_adc) if (!rst_adc_n) adc_edges_low++;
+
+  task automatic converter_release(input int covered, input real fall_phase, input real rise_phase,
+                                   input real core_lag = -1.0);
     longint released_word;
     int edges = 0;
-    align_to(0, 0.3);
+    int expected = (covered >= 2) ? ADC_RELEASE_EDGES : (covered == 1) ? ADC_RELEASE_EDGES_ONE
+                                                                        : ADC_RELEASE_EDGES_NONE;
+    real fall_ns;
+    real width_ns;
+    real core_lag_ns;
+
+    // Start from the clk_adc edge that puts the first clk_core edge after A1 in the eighth of a core period
+    // centred on core_lag periods. A1 comes covered + 2 edges after it, as the pulse falls after the next.
+    if (core_lag >= 0.0) begin
+      bit placed = 1'b0;
+      for (int tries = 0; tries < 64 && !placed; tries++) begin
+        real ahead;
+        real lag;
+        @(posedge clk_adc);
+        ahead = $realtime + (covered + 2) * ADC_PERIOD - last_edge_ns[1];
+        lag = 1.0 - (ahead / core_period - $floor(ahead / core_period));
+        placed = lag >= core_lag - 0.0625 && lag < core_lag + 0.0625;
+      end
+      if (!placed) fail($sformatf("converter release: no clk_adc edge gives clk_core lag %0.3f", core_lag));
+    end
+
+    align_to(0, fall_phase);
     expect_restart(1'b1, 1'b1);
+    adc_edges_low = 0;
+    fall_ns = $realtime;
     rst_adc_n = 1'b0;
-    #(width_ns);
-    align_to(0, 0.3);
+    if (covered == 0) begin
+      #((rise_phase - fall_phase) * ADC_PERIOD);
+    end else begin
+      repeat (covered) @(posedge clk_adc);
+      #(rise_phase * ADC_PERIOD);
+    end
     released_word = bus_word;
+    width_ns = $realtime - fall_ns;
     rst_adc_n = 1'b1;
+    if (adc_edges_low != covered)
+      fail($sformatf("converter release: pulse low over %0d clk_adc edges, built for %0d", adc_edges_low, covered));
+
+    // clk_core phase at A1, for the log
+    @(posedge clk_adc);
+    core_lag_ns = $realtime;
+    @(posedge clk_core);
+    core_lag_ns = $realtime - core_lag_ns;
+
     wait_restart(2500);
     run_live(300);
     foreach (positions_full[k]) begin
@@ -1345,23 +1397,30 @@ module rxfe_tb;
       else if (edges != 0 && found != edges) fail("converter release: first word kept is ambiguous");
       edges = found;
     end
-    $display("[%0t] converter reset of %0.0f ns: first word kept at clk_adc edge %0d after the release", $time,
-             width_ns, edges);
+    $display("[%0t] converter reset over %0d edges, %0.3f ns, phases %0.2f %0.2f, clk_core %0.3f ns after A1: first word at A%0d",
+             $time, covered, width_ns, fall_phase, rise_phase, core_lag_ns, edges);
     if (edges == 0) fail("converter release: first word kept is not identified");
-    else if (edges != ADC_RELEASE_EDGES)
-      fail($sformatf("converter release: first word kept at clk_adc edge %0d, expected %0d", edges,
-                     ADC_RELEASE_EDGES));
+    else if (edges != expected)
+      fail($sformatf("converter release over %0d edges: first word kept at clk_adc edge %0d, expected %0d", covered,
+                     edges, expected));
   endtask
 
-  // Rising edges of each clock, for the release counts.
-  real last_edge_ns [3] = '{0.0, 0.0, 0.0};  // clk_adc, clk_core, clk_bb
+  // Pulses at the shortest width that keeps A6, over one edge and over none. Each case runs at four
+  // phases against clk_adc and at eight of clk_core against A1. The phases stay 0.1 of a period clear of
+  // the clk_adc edges, so the edges covered do not depend on the order of events at an edge, and the word
+  // on the bus has changed by the release.
+  task automatic short_converter_releases();
+    real over_edge [4][2] = '{'{0.3, 0.3}, '{0.9, 0.1}, '{0.1, 0.9}, '{0.6, 0.4}};  // {fall, rise}
+    real between_edges [4][2] = '{'{0.1, 0.2}, '{0.3, 0.9}, '{0.5, 0.6}, '{0.8, 0.9}};
+    for (int covered = 2; covered >= 0; covered--)
+      for (int k = 0; k < 8; k++)
+        if (covered > 0) converter_release(covered, over_edge[k % 4][0], over_edge[k % 4][1], (k + 0.5) / 8.0);
+        else converter_release(0, between_edges[k % 4][0], between_edges[k % 4][1], (k + 0.5) / 8.0);
+  endtask
+
   real release_c1_ns = 0.0;
   real release_c3_ns = 0.0;
   real release_d_ns = 0.0;
-
-  always @(posedge clk_adc) last_edge_ns[0] = $realtime;
-  always @(posedge clk_core) last_edge_ns[1] = $realtime;
-  always @(posedge clk_bb) last_edge_ns[2] = $realtime;
 
   // The first access of a release test, a write of THRESHOLD[7] that waits at the port from the release on
   // and is read back afterwards.
@@ -1520,7 +1579,8 @@ module rxfe_tb;
   task automatic test_reset_adc();
     start_bench();
     run_live(1500);
-    converter_release(200);
+    converter_release(33, 0.3, 0.3);
+    short_converter_releases();
     reset_sweep(0, 1);
     break_replay_sweep();
     input_backlog();
