@@ -1911,15 +1911,33 @@ module rxfe_tb;
 
   int dropped_count = 0;                  // DROPPED as the rule gives it
 
-  // Later checks count on from the value read, so that a miss is reported once.
-  task automatic check_dropped(input string label, input int expected);
-    request_t r = read_request(16'h0002, 32'(expected));
-    real answered = read_beat_ns;
+  function automatic request_t labelled_read(input string label, input int address, input logic [31:0] value);
+    request_t r = read_request(address, value);
     r.label = {"dropped ", label};
-    staged.push_back(r);
-    send('{{4'd3, 12'd1, 16'h0002}});
+    return r;
+  endfunction
+
+  // Later checks count on from the value read, so that a miss is reported once. The words in front go
+  // with the read header in one burst, with cfg_valid held.
+  task automatic check_dropped_after(input string label, input int expected, input logic [31:0] words[$],
+                                     input int releases[$]);
+    real answered = read_beat_ns;
+    staged.push_back(labelled_read(label, 16'h0002, 32'(expected)));
+    words.push_back({4'd3, 12'd1, 16'h0002});
+    releases.push_back(1);
+    send_spaced(words, releases, 0);
     wait_requests(2000);
     dropped_count = (read_beat_ns != answered) ? int'(last_read_value[15:0]) : expected;
+  endtask
+
+  task automatic check_dropped(input string label, input int expected);
+    check_dropped_after(label, expected, '{}, '{});
+  endtask
+
+  task automatic check_register(input string label, input int address, input logic [31:0] value);
+    staged.push_back(labelled_read(label, address, value));
+    send('{{4'd3, 12'd1, 16'(address)}});
+    wait_requests(2000);
   endtask
 
   task automatic check_thresholds(input string label);
@@ -2136,6 +2154,104 @@ module rxfe_tb;
     check_thresholds("back-to-back: after the cuts");
   endtask
 
+  // Reads of count 2 hold the header behind them while out_ready is low: the first beat waits in the packer
+  // and the second in cfg_regs. The output FIFO is let fill first.
+  task automatic hold_output();
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b0;
+    #1000;
+  endtask
+
+  task automatic release_output(input real delay_ns);
+    #(delay_ns);
+    @(posedge clk_bb);
+    #0.3;
+    out_ready = 1'b1;
+  endtask
+
+  // Words sent at the port rate reach the core three cycles apart, past the cycle held for the commit. Behind
+  // a read of four registers they queue and then reach the core one a cycle, so the read header behind the
+  // payload word meets that cycle.
+  task automatic dropped_f7();
+    staged.push_back(labelled_read("F7: BANDWIDTH in front of the write", 16'h0000, 32'd3));
+    staged.push_back(labelled_read("F7: PRIMARY_FREQ in front of the write", 16'h0001, 32'd0));
+    staged.push_back(labelled_read("F7: DROPPED in front of the write", 16'h0002, 32'(dropped_count)));
+    staged.push_back(labelled_read("F7: address 0x0003 in front of the write", 16'h0003, 32'd0));
+    config_code = 1;
+    expect_restart(1'b1, 1'b1);
+    check_dropped_after("F7: read held for the commit of the write in front", dropped_count,
+                        '{32'h3004_0000, 32'h1001_0000, 32'h0000_0001}, '{4, 0, 0});
+    wait_restart(3000);
+    check_register("F7: BANDWIDTH after the queued write", 16'h0000, 32'd1);
+
+    config_code = 3;
+    expect_restart(1'b1, 1'b1);
+    check_dropped_after("F7: read sent right behind a write of BANDWIDTH", dropped_count,
+                        '{32'h1001_0000, 32'h0000_0003}, '{0, 0});
+    wait_restart(3000);
+    check_register("F7: BANDWIDTH after the write", 16'h0000, 32'd3);
+  endtask
+
+  task automatic dropped_f8();
+    cut_write(4, 1);
+    check_dropped("F8: read of DROPPED that cuts a write", dropped_count + 1);
+    check_dropped("F8: second read", dropped_count);
+  endtask
+
+  task automatic dropped_f9();
+    cut_write(4, 1);
+    replay(replay_request(config_code, 1'b0, 1, 256, 0, 0, 3600));
+    wait_requests(5000);
+    check_dropped("F9: replay that cuts a write", dropped_count + 1);
+    cut_write(4, 1);
+    send('{32'h3000_0000});
+    check_dropped("F9: read of count 0 that cuts a write", dropped_count + 1);
+    check_thresholds("F9: after the cuts");
+  endtask
+
+  task automatic dropped_f10();
+    cut_write(4, 1);
+    hold_output();
+    staged.push_back(labelled_read("F10: held read of DROPPED that cuts a write", 16'h0002,
+                                   32'(dropped_count + 1)));
+    staged.push_back(labelled_read("F10: held read of address 0x0003", 16'h0003, 32'd0));
+    fork
+      send_spaced('{32'h3002_0002, 32'h1000_0000}, '{2, 0}, 0);
+      release_output(200);
+    join
+    wait_requests(2000);
+    check_dropped("F10: header held behind the read", dropped_count + 1);
+  endtask
+
+  task automatic dropped_f11();
+    cut_write(4, 1);
+    send('{32'h1004_0001});
+    #(CFG_LAND_NS);
+    reset_pulse(2, 10);
+    check_dropped("F11: a cutting header that opens a write cut in turn", dropped_count + 2);
+    check_thresholds("F11: after the cuts");
+  endtask
+
+  // The baseband reset comes while the write waits in the configuration FIFO, and flushes it whole. The
+  // held reads in front may be dropped by the flush of the output FIFO.
+  task automatic dropped_f12();
+    request_t held[2] = '{labelled_read("F12: held read of BANDWIDTH", 16'h0000, 32'd3),
+                          labelled_read("F12: held read of PRIMARY_FREQ", 16'h0001, 32'd0)};
+    hold_output();
+    foreach (held[k]) begin
+      held[k].optional = 1'b1;
+      staged.push_back(held[k]);
+    end
+    send_spaced('{32'h3002_0000, 32'h1001_0000, 32'h0000_0001}, '{2, 0, 0}, 0);
+    #(CFG_LAND_NS);
+    reset_pulse(2, 10);
+    release_output(200);
+    wait_requests(2000);
+    check_register("F12: BANDWIDTH after the flushed write", 16'h0000, 32'd3);
+    check_dropped("F12: write flushed from the configuration FIFO", dropped_count);
+  endtask
+
   task automatic test_dropped();
     start_bench();
     drops_allowed = 1'b1;
@@ -2147,6 +2263,15 @@ module rxfe_tb;
     dropped_f4();
     dropped_f5();
     dropped_f6();
+    // After the output stalls of F10 and F12 the live index at the port can no longer place a long record, so
+    // they come first. The restarts of F7 then start the record that the replays of F9 and of the cases below
+    // place.
+    dropped_f10();
+    dropped_f11();
+    dropped_f12();
+    dropped_f7();
+    dropped_f8();
+    dropped_f9();
     dropped_commands();
     dropped_baseband_reset();
     dropped_back_to_back();
