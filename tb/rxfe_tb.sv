@@ -2236,13 +2236,13 @@ module rxfe_tb;
   // The baseband reset comes while the write waits in the configuration FIFO, and flushes it whole. The
   // held reads in front may be dropped by the flush of the output FIFO.
   task automatic dropped_f12();
-    request_t held[2] = '{labelled_read("F12: held read of BANDWIDTH", 16'h0000, 32'd3),
-                          labelled_read("F12: held read of PRIMARY_FREQ", 16'h0001, 32'd0)};
+    request_t bandwidth = labelled_read("F12: held read of BANDWIDTH", 16'h0000, 32'd3);
+    request_t frequency = labelled_read("F12: held read of PRIMARY_FREQ", 16'h0001, 32'd0);
+    bandwidth.optional = 1'b1;
+    frequency.optional = 1'b1;
     hold_output();
-    foreach (held[k]) begin
-      held[k].optional = 1'b1;
-      staged.push_back(held[k]);
-    end
+    staged.push_back(bandwidth);
+    staged.push_back(frequency);
     send_spaced('{32'h3002_0000, 32'h1001_0000, 32'h0000_0001}, '{2, 0, 0}, 0);
     #(CFG_LAND_NS);
     reset_pulse(2, 10);
