@@ -531,6 +531,80 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
      - ``dropped F1`` to ``dropped F12`` compared with the model.
      - open
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+With the release 1.2.1 RTL the sign-off command's mutant draw changed: old
+survivor 30 is gone and 13 is new. Run reset_adc now pins the first word kept
+after a converter reset of one clk_adc edge (A7) and of none (A8), as the
+RXFE interface, section Reset release, gives it, and that catches control
+mutant 108. Each survivor left was checked on a copy of the RTL with that one
+fault, run through all the testbench runs with every output printed at each
+``clk_bb`` edge (each ``clk_scan`` edge in scan mode). The printouts of 4, 13,
+17 and 96 equal those of the real RTL in every run. The reasons below say
+why. They rest on that comparison and on the reasoning, not on a formal
+proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 52 10
+
+   * - Mutant
+     - Fault
+     - Why it cannot be seen at the ports, or the test that catches it
+     - Status
+   * - 4 (all)
+     - ``u_input_fifo.u_ram_low.read_pending`` stuck at 1, so the register
+       file's read data is reloaded at every edge
+     - The macro's output changes only at an edge where the read enable is
+       high, and the wrapper loads it at the next edge. From reset on, the
+       wrapper's read data after edge e equals the macro output before edge
+       e, which is what the mutant loads at every edge. Before the first
+       read the two differ, and ``sample_unpack`` uses the data only after
+       that read.
+     - survives, no effect
+   * - 13 (all)
+     - ``~write`` stuck at 1 in the read-pending term of history bank 2, so
+       the bank also reloads after a write
+     - The extra load comes at the edge after a write and takes the old
+       contents of the written address. Recording is frozen from the start
+       of a replay to its last beat, so no write meets a replay fetch, and a
+       beat leaves only after the next true load.
+     - survives, no effect
+   * - 15 (all)
+     - ``u_record.activity`` held open
+     - Power only. The gate-count bench catches it.
+     - caught by the gate-count bench
+   * - 17 (all)
+     - ``stage2 | scan_mode`` stuck at 1 in ``sample_unpack``, so
+       ``read_spacing`` is cleared only by the reset term
+     - While ``rst_core`` is high the FIFO read is 0 and ``read_spacing``
+       (at most 3) counts down alone to 0 by C3, and no word is available
+       before C3, so both versions leave reset in the same state. It shows
+       only as X in a four-state run.
+     - survives, no effect
+   * - 96 (control)
+     - The peer's flush request seen as low in ``running_next`` of the
+       configuration FIFO's read side
+     - The read side's running flag differs only in the cycle after the
+       request is first seen. In that cycle the request is still seen, so
+       the clear term forces the read load to 0 and clears the valid in both
+       versions, and from the next cycle the acknowledge is up in both. The
+       order is causal, so it holds at any clock ratio.
+     - survives, no effect
+   * - 102 (control)
+     - ``u_chsel.gate_enable`` held open
+     - Power only. The gate-count bench catches it.
+     - caught by the gate-count bench
+   * - 108 (control)
+     - The input FIFO write side's pointers taken as zero at once, so its
+       flush request falls one ``clk_adc`` edge early
+     - Visible after a converter reset over one edge or none. reset_adc
+       checks A7 and A8 for such pulses at four phases against ``clk_adc``
+       and eight of ``clk_core``. With the fault every one-edge pulse keeps
+       A6 and every no-edge pulse A7, 16 misses.
+     - caught (reset_adc)
+
 Status
 ------
 

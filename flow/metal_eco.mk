@@ -9,14 +9,15 @@ BASE_HASHES := flow/base_def.sha256
 
 base: $(BASE_BUILD)/final.def.checked
 
-# The base's own flow runs from a plain export of the commit, with none of this make's settings.
+# The base's own flow runs from a plain export of the commit, with none of this make's settings. The
+# shift check's figures come with it, for the floorplan check of a fix on this base.
 $(BASE_BUILD)/final.def:
 	@echo "base $(BASE_REV): export and build"
 	@rm -rf $(BASE_ROOT)
 	@mkdir -p $(BASE_ROOT)
 	@git archive --format=tar $(BASE_REV) | tar -x -C $(BASE_ROOT)
 	@cd $(BASE_ROOT) && env -u MAKEFLAGS -u MAKEOVERRIDES -u BUILD_DIR -u NETLIST -u SDC_FILE -u SDC_SHIFT_FILE \
-	  $(MAKE) --no-print-directory gds > build.log 2>&1 || { tail -30 build.log; exit 1; }
+	  $(MAKE) --no-print-directory gds shift_check > build.log 2>&1 || { tail -30 build.log; exit 1; }
 	@test -f $@ || { echo "the base build wrote no $@"; exit 1; }
 
 # The DEF $(1) against the hash recorded for BASE_REV in $(2)

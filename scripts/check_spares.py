@@ -285,6 +285,9 @@ def read_patch(path):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
+            # A net that the patch creates carries no pin of its own
+            if words[0] == "net" and len(words) == 2:
+                continue
             if PATCH_VERBS.get(words[0]) != len(words) or "/" not in words[1]:
                 raise ValueError(f"{path} line {number}: cannot read '{line.strip()}'")
             instance, pin = words[1].replace("\\", "").rsplit("/", 1)
