@@ -224,7 +224,8 @@ $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_
 	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
 	cp $(BUILD_DIR)/reports/trunk.rst $(VIEW_DIR)/trunk.rst
 	cp $(BUILD_DIR)/chains.txt $(VIEW_DIR)/$(TOP)_chains.txt
-	@$(CHECK_PYTHON) scripts/spare_view.py --def $(BUILD_DIR)/final.def --output $(VIEW_DIR)/$(TOP)_spares.txt
+	@$(CHECK_PYTHON) scripts/spare_view.py --def $(BUILD_DIR)/final.def --output $(VIEW_DIR)/$(TOP)_spares.txt \
+	  $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
 	@$(CHECK_PYTHON) scripts/check_abstract.py --lef $(VIEW_DIR)/$(TOP).lef > $(BUILD_DIR)/logs/views_abstract.log 2>&1 \
 	  || { cat $(BUILD_DIR)/logs/views_abstract.log; exit 1; }
 	@tail -1 $(BUILD_DIR)/logs/views_abstract.log
