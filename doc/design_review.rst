@@ -380,8 +380,13 @@ header (plan, section Change record). We worked the cases below through
 ``cfg_regs``, the receiver and the configuration FIFO cycle by cycle. Each
 test runs in the testbench run ``dropped`` as the check named in its row.
 Every part of a test starts with a read of ``DROPPED``, and D is that value.
-In the stimulus the words sent before a baseband reset are given 100 ns to
-reach the core, and ``rst_bb_n`` is then low for 10 ns.
+In the stimulus the words sent before a baseband reset are given time to
+reach the core (20 ns in the tests) before ``rst_bb_n`` falls. The run order
+differs from the table's (F10, F11, F12 and F7 before F8 and F9), because a
+replay after an output stall needs a restart in between. In F7 the
+back-to-back read meets the held cycle only behind a read of four registers,
+and F10 and F12 hold the core with reads of two registers, because the
+output packer buffers one read beat.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +411,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
        baseband reset, read of ``DROPPED``, for k = 0 to 4. It reads D + 1
        and ``BANDWIDTH`` stays 3 for k below 4. For k = 4 it reads D and
        ``BANDWIDTH`` reads 1.
-     - open
+     - passes: dropped F1
    * - F2
      - medium
      - A header with an unknown opcode that cuts a write packet meets both
@@ -415,7 +420,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
      - ``dropped F2``: ``0x1004_0000`` and one word, baseband reset,
        ``0x7000_0000``, read. Again with ``0x7002_0000`` and its two words as
        the cutting header. Each part reads D + 1.
-     - open
+     - passes: dropped F2
    * - F3
      - medium
      - A skip packet (unknown opcode, count 3) cut by a header is a dropped
@@ -425,7 +430,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
      - ``dropped F3``: ``0x7003_0000`` and one word, baseband reset,
        ``0x1000_0000``, read: D + 1. Again with ``0x8001_0000`` as the
        cutting header: D + 2.
-     - open
+     - passes: dropped F3
    * - F4
      - low
      - A cut at saturation could wrap the counter, or a header that both
@@ -434,7 +439,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
      - ``dropped F4``: unknown headers up to 0xFFFE, a cut write by
        ``0x7000_0000``, read: 0xFFFF. A further cut write by ``0x1000_0000``,
        read: 0xFFFF.
-     - open
+     - passes: dropped F4
    * - F5
      - medium
      - A core reset around the header that cuts a write packet. The header
@@ -447,7 +452,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
      - ``dropped F5``: ``0x1004_0000`` and two words, baseband reset, then
        ``0x7000_0000`` with a core reset of 3 ns swept over 16 offsets
        around it, ``0x1001_0000`` and 2, read: 0, and ``BANDWIDTH`` reads 2.
-     - open
+     - passes: dropped F5
    * - F6
      - low
      - A write with count 0 has no payload, so it must never count as cut,
@@ -456,7 +461,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
        header.
      - ``dropped F6``: ``0x1000_0000``, read: D. Then ``0x1004_0000`` and
        one word, baseband reset, ``0x1000_0000``, read: D + 1.
-     - open
+     - passes: dropped F6
    * - F7
      - medium
      - A header right behind the last payload word waits one cycle for the
@@ -466,7 +471,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
        header cuts nothing.
      - ``dropped F7``: ``0x1001_0000``, 1 and a read of ``DROPPED`` sent
        back to back with ``cfg_valid`` held: D, and ``BANDWIDTH`` reads 1.
-     - open
+     - passes: dropped F7
    * - F8
      - medium
      - The first text left open whether a read that cuts a write packet
@@ -476,7 +481,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
        least two cycles later. The interface says so.
      - ``dropped F8``: ``0x1004_0000`` and one word, baseband reset, read:
        D + 1 from that read, and D + 1 from a second read.
-     - open
+     - passes: dropped F8
    * - F9
      - low
      - A replay, or a read with count 0, has no payload and gives no read
@@ -485,7 +490,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
      - ``dropped F9``: ``0x1004_0000`` and one word, baseband reset,
        ``0x2000_0000``, its end beat, read: D + 1. Again with
        ``0x3000_0000`` as the cutting header: D + 1.
-     - open
+     - passes: dropped F9
    * - F10
      - low
      - A header held back by a pending read or replay could be taken as a
@@ -496,7 +501,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
        ``out_ready`` low, read of ``DROPPED`` held by the output FIFO,
        ``0x1000_0000`` behind it, ``out_ready`` high, read. Both reads
        return D + 1.
-     - open
+     - passes: dropped F10
    * - F11
      - low
      - Back-to-back cuts, where the header that cuts one write packet starts
@@ -504,7 +509,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
      - Each cutting header adds one.
      - ``dropped F11``: ``0x1004_0000`` and one word, baseband reset,
        ``0x1004_0001``, baseband reset, read: D + 2.
-     - open
+     - passes: dropped F11
    * - F12
      - high
      - A baseband reset while the write header is still in the
@@ -520,7 +525,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
      - ``dropped F12``: ``out_ready`` low, read of ``BANDWIDTH`` held by the
        output FIFO, ``0x1001_0000`` and 1 queued behind it, baseband reset,
        ``out_ready`` high, read of ``BANDWIDTH`` and ``DROPPED``: 3 and D.
-     - open
+     - stated in the interface; passes: dropped F12
    * - F13
      - medium
      - The reference model counts only unknown opcodes and applies whole
@@ -529,7 +534,7 @@ reach the core, and ``rst_bb_n`` is then low for 10 ns.
      - The model's register class must count a cut write packet at the next
        header, one count per header, saturating.
      - ``dropped F1`` to ``dropped F12`` compared with the model.
-     - open
+     - passes: ``model/check_dropped.py``, 42 values
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -608,6 +613,6 @@ proof.
 Status
 ------
 
-The testbench statuses are from its eleven runs on the RTL (all pass) and on
-the synthesized netlist, from the gate-count bench on the RTL, and from the
+The testbench statuses are from its twelve runs on the RTL (all pass) and on
+the synthesized and final netlists, from the gate-count bench on the RTL, and from the
 project's own checks. Layout figures are in ``runs/``.

@@ -7,16 +7,18 @@ the baseband on the east edge and gets its core clock, resets and scan ports on
 the south edge. These notes give what the chip level needs to place, power,
 route, clock and time the block.
 
-Every measured figure in these notes comes from the closing run, closing-3,
-of the release commit that the README names. It built the block from the
-RTL with ``make signoff``, ended SIGNOFF PASS with every project check
-passing, and wrote the view set that the release hands over.
+Every measured figure in these notes comes from the closing run, closing-4,
+of the release commit that the README names. It rebuilt release 1.2's layout
+from its commit, applied the fix of release 1.2.1 in metal and vias with
+``make signoff``, ended SIGNOFF PASS with every project check passing, and
+wrote the view set that the release hands over.
 
 Release
 -------
 
-These notes describe release 1.2 of RXFE, which is the commit named in the
-README. Release 1.2 has the function, ports, outline and pins of release 1.1,
+These notes describe release 1.2.1 of RXFE, which is the commit named in the
+README. It is release 1.2 with one change of function made in metal and vias
+alone (section Release 1.2.1). Release 1.2 has the function, ports, outline and pins of release 1.1,
 and its LEF pins equal those of 1.1, so a chip floorplan made with the views
 of release 1.1 stands. It is the base for late fixes in metal alone: 41
 clusters of spare cells sit in the base layers, the empty rows hold decap,
@@ -24,6 +26,53 @@ and a scripted stage maps a fix onto the spares (section Spare cells and
 fixes). Release 1.1 gated every macro clock at the macro, which took the
 power at the workload from 51.8 mW to 39.5 mW. Pins moved between releases
 1.0 and 1.1, and are fixed from 1.1 on.
+
+Release 1.2.1
+-------------
+
+``DROPPED`` also counts a write packet that is cut short by a header, one
+count per header (RXFE interface, sections Configuration packets and
+Registers). Software can read it after a reset of the baseband side to learn
+whether the write packet in flight was dropped. A packet whose header was
+still in the configuration FIFO at that reset is flushed whole without a
+count, so software must still read back the registers of a packet that it
+sent just before the reset.
+
+The fix keeps release 1.2's base layers, and only metal and vias changed.
+The chip's base masks of release 1.2 therefore stand. Two spare cells of
+cluster 12 (a ``NOR2x1`` and an ``OR2x2``) give the counter's increment its
+second term, and seven nets were routed again, two of them new. Closing-4
+compared the GDS of release 1.2.1 with that of release 1.2 shape by shape on
+every layer.
+
+.. list-table:: Layers whose shapes changed
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - Shapes removed
+     - Shapes added
+   * - M1 (19/0), V1 (21/0)
+     - 16, 16
+     - 18, 18
+   * - M2 (20/0), V2 (25/0)
+     - 84, 30
+     - 93, 37
+   * - M3 (30/0), V3 (35/0)
+     - 65, 7
+     - 90, 15
+   * - M4 (40/0), V4 (45/0)
+     - 12, 0
+     - 27, 2
+   * - M5 (50/0)
+     - 0
+     - 3
+
+No other layer changed, among them every layer below M1 routing, M6 to M9,
+the pin and text layers and the cell boundary. For the chip, the GDS, the
+netlist, the parasitics and the timing models are new. The LEF, the pins and
+outline, the supply grid, the clock trunk and every other register and port
+are as in release 1.2. The timing, power and drop figures of these notes
+equal those of release 1.2 within the rounding of their tables.
 
 Instance
 --------
@@ -61,7 +110,7 @@ Pins
 
 Every signal pin is a shape 0.084 um deep and 0.024 um wide that touches the
 die edge, on M4 at the side edges and on M5 at the south edge. The positions
-are the pin centres in the DEF of closing-3. They are those of release 1.1,
+are the pin centres in the DEF of closing-4. They are those of release 1.1,
 which the floorplan reads from a view of 1.1's layout, and the sign-off
 command's frozen check found pins, pin order and outline unchanged against
 that layout.
@@ -121,7 +170,7 @@ alternate between the nets. The supply pins are the M9 straps.
    * - Power at the workload, TT
      - 39.5 mW (estimate)
 
-The pins and the mesh were read from the DEF and LEF of closing-3, and the
+The pins and the mesh were read from the DEF and LEF of closing-4, and the
 drop and the power from its sign-off report. The largest drop on VDD is at
 the input FIFO's high SRAM and on VSS at its low SRAM, both on the west edge.
 The workload streams the converter at 640 Msps at bandwidth code 3 (RXFE
@@ -152,9 +201,9 @@ Clocks
 The four clocks enter as in the table. The functional clocks are asynchronous
 to one another, and every crossing between them is inside the block. The
 insertion delay is the latest clock arrival at a flip-flop, with the 5% late
-derate, as ``make check-clocks`` measured it on closing-3. The model latency
+derate, as ``make check-clocks`` measured it on closing-4. The model latency
 is the range of the clock tree paths of a rising edge in the Liberty models
-of closing-3 at zero input slew, which includes the SRAMs' clock pins.
+of closing-4 at zero input slew, which includes the SRAMs' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +246,7 @@ only through the chip's own scan wiring.
 
 ``clk_core`` drives a placed trunk that ends at six regional clock gates. The
 trunk report (``trunk.rst`` in the view set) gives each gate's instance,
-position and clock-pin latency at SS and FF. In closing-3 the gates lie
+position and clock-pin latency at SS and FF. In closing-4 the gates lie
 within 5.5 ps of one another at SS and 5.7 ps at FF. The converter tree has
 one level more than in release 1.1, because a spare flop joined it, and its
 insertion rose from 103.2 to 141.8 ps at SS. Each SRAM clock on
@@ -274,12 +323,12 @@ clock propagated to each block's ``clk_bb`` pin and the chip's 5% derates on
 the model instances as on any cell. The models' delay arcs carry no derate of
 their own. Where the baseband is still a budget, its reference moves from the
 block's mean register arrival to the block's ``clk_bb`` pin by 133 ps at SS
-and 76 ps at FF in closing-3 (the mean of the early and late arrival at the
+and 76 ps at FF in closing-4 (the mean of the early and late arrival at the
 reference register).
 
 ``make check-model`` times each port group with the hand-off SDC, once flat on
 the routed layout and once through the models. The table gives the block's
-slack against these budgets in closing-3 and the difference between the two.
+slack against these budgets in closing-4 and the difference between the two.
 The largest difference is 0.40 ps, against a tolerance of 5 ps.
 
 .. list-table::
@@ -339,7 +388,7 @@ stage. Within each clock domain the flops of a chain are ordered by leaf net
 of the clock tree, so the order differs from release 1.1 while the lengths
 do not. ``rxfe_chains.txt`` in the view set lists every chain in order. The
 lengths and polarities below come from a shift simulation of every chain on
-the netlist of closing-3. Spare flops are in no chain.
+the netlist of closing-4. Spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +467,12 @@ scan chain.
    * - ``clk_adc``, ``clk_bb``
      - 1, 4
 
+Release 1.2.1 uses ``spare_12_nor2_0`` and ``spare_12_or2_0``, which
+``rxfe_spares.txt`` marks as used. The other 859 logic spares and every tie
+are free, and every point of the rows is still within 18.1 um of a cluster.
+
 A fix is a patch of netlist edits on the spares (connect, release a tie,
-move a load, disconnect an old output). ``make metal-eco`` rebuilds the
+move a load, disconnect an old output, and new nets between spares). ``make metal-eco`` rebuilds the
 released layout from its commit, stops unless its DEF equals the released
 one by a stored hash, applies the patch and routes again only the nets whose
 pins changed. Cells, fill, decap and pins stay where they are, so the chip
@@ -436,8 +489,9 @@ decap is in neither the netlist nor the power and drop figures.
 Views
 -----
 
-``make views`` writes the view set into ``build/rxfe/views``, and the release
-hands over the set written by closing-3. Timing views are at SS (0.63 V,
+``make views`` writes the view set of the patched layout into
+``build/fix/views``, and the release hands over the set written by
+closing-4. Its LEF pins equal those of release 1.2. Timing views are at SS (0.63 V,
 100 C) and FF (0.77 V, 0 C), each written in a session of its own from
 constraints without a driving cell.
 
@@ -475,13 +529,13 @@ constraints without a driving cell.
      - none
    * - ``rxfe_spares.txt``
      - spare clusters with their centres, and every spare cell with its
-       cell, kind, place and orientation
+       cell, kind, place, orientation and whether a fix uses it
      - none
 
 The SDC files were read again on the routed layout in a session of their own
 and gave the same slack at both corners, at every port and over every
 endpoint, with the same unconstrained endpoints, as the project's
-constraints. In closing-3 that comparison covered 268 figures in mode func
+constraints. In closing-4 that comparison covered 268 figures in mode func
 and 252 in mode shift, with no difference. Their baseband delays refer to a
 register inside the block (``-reference_pin``), so they serve only the
 block's own netlist.
