@@ -263,7 +263,7 @@ pin-view-check: $(PIN_BASE_DEF)
 # The release is the patched layout of $(PATCH_BUILD), judged by signoff/rxfe.toml against the
 # netlist synthesized from the current RTL. Every check-* target of the project runs on that layout
 # after the sign-off run, the placement checks on the base's, and then the comparison of the GDS with
-# the base's by layer. signoff-spin judges the full flow's layout in $(BUILD_DIR) by
+# the base's by layer and of the LEF pins with the base's abstract. signoff-spin judges the full flow's layout in $(BUILD_DIR) by
 # signoff/rxfe_spin.toml. A failure anywhere fails the target. Sign-off runs stay on lines of their
 # own without $(MAKE), so that make -n does not start them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -292,6 +292,7 @@ signoff: $(BUILD_DIR)/synth.v $(BASE_BUILD)/final.def.checked
 	@$(FIX_MAKE) compare-gds > $(MASKS_REPORT) 2>&1 || { echo "compare-gds failed"; touch $(SIGNOFF_FAILED); }
 	@cat $(MASKS_REPORT)
 	@$(FIX_MAKE) compare-gds-bad || { echo "compare-gds-bad failed"; touch $(SIGNOFF_FAILED); }
+	@$(FIX_MAKE) lef-pins lef-pins-bad || { echo "lef-pins failed"; touch $(SIGNOFF_FAILED); }
 	@test ! -f $(SIGNOFF_FAILED) || { echo "sign-off or a project check failed"; exit 1; }
 
 signoff-spin: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp $(BASE_BUILD)/final.def.checked

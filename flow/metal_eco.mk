@@ -127,3 +127,32 @@ change-registers: $(BUILD_DIR)/synth.v $(BASE_BUILD)/final.def.checked
 ci-fix:
 	@$(MAKE) --no-print-directory metal-eco
 	@$(MAKE) --no-print-directory BUILD_DIR=$(PATCH_BUILD) SPARE_PATCH=$(PATCH) check-spares
+
+# LEF PINS
+# The abstract of a fix must keep every pin of its base release. The base's views come from the base's
+# own flow, in its folder.
+BASE_LEF = $(BASE_BUILD)/views/$(TOP).lef
+LEF_PINS_BAD = $(PATCH_BUILD)/checks/lef_pins_bad.lef
+
+.PHONY: lef-pins lef-pins-bad
+
+$(BASE_LEF): $(BASE_BUILD)/final.def.checked
+	@cd $(BASE_ROOT) && env -u MAKEFLAGS -u MAKEOVERRIDES -u BUILD_DIR -u NETLIST -u SDC_FILE -u SDC_SHIFT_FILE \
+	  $(MAKE) --no-print-directory views > views.log 2>&1 || { tail -30 views.log; exit 1; }
+	@test -f $@ || { echo "the base's views wrote no $@"; exit 1; }
+
+lef-pins: $(BASE_LEF)
+	@test -f $(PATCH_BUILD)/views/$(TOP).lef || { echo "MISS cannot read: no views in $(PATCH_BUILD)"; exit 2; }
+	$(CHECK_PYTHON) scripts/lef_pins.py --old $(BASE_LEF) --new $(PATCH_BUILD)/views/$(TOP).lef
+
+# The bad abstract is the fix's with the first pin rectangle moved by one 48 nm track.
+lef-pins-bad: $(BASE_LEF)
+	@mkdir -p $(dir $(LEF_PINS_BAD))
+	@awk '!done && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); done = 1 } { print }' \
+	  $(PATCH_BUILD)/views/$(TOP).lef > $(LEF_PINS_BAD)
+	@if $(CHECK_PYTHON) scripts/lef_pins.py --old $(BASE_LEF) --new $(LEF_PINS_BAD) > $(LEF_PINS_BAD).log 2>&1; then \
+	  cat $(LEF_PINS_BAD).log; echo "lef_pins passed its bad case"; exit 1; \
+	elif ! grep -q '^MISS pin .* changed' $(LEF_PINS_BAD).log; then \
+	  cat $(LEF_PINS_BAD).log; echo "lef_pins failed its bad case without a moved pin"; exit 1; \
+	fi
+	@grep '^MISS' $(LEF_PINS_BAD).log
