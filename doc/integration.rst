@@ -7,7 +7,7 @@ the baseband on the east edge and gets its core clock, resets and scan ports on
 the south edge. These notes give what the chip level needs to place, power,
 route, clock and time the block.
 
-Every measured figure in these notes comes from the closing run, closing-4,
+Every measured figure in these notes comes from the closing run, closing-5,
 of the release commit that the README names. It rebuilt release 1.2's layout
 from its commit, applied the fix of release 1.2.1 in metal and vias with
 ``make signoff``, ended SIGNOFF PASS with every project check passing, and
@@ -110,7 +110,7 @@ Pins
 
 Every signal pin is a shape 0.084 um deep and 0.024 um wide that touches the
 die edge, on M4 at the side edges and on M5 at the south edge. The positions
-are the pin centres in the DEF of closing-4. They are those of release 1.1,
+are the pin centres in the DEF of closing-5. They are those of release 1.1,
 which the floorplan reads from a view of 1.1's layout, and the sign-off
 command's frozen check found pins, pin order and outline unchanged against
 that layout.
@@ -170,7 +170,7 @@ alternate between the nets. The supply pins are the M9 straps.
    * - Power at the workload, TT
      - 39.5 mW (estimate)
 
-The pins and the mesh were read from the DEF and LEF of closing-4, and the
+The pins and the mesh were read from the DEF and LEF of closing-5, and the
 drop and the power from its sign-off report. The largest drop on VDD is at
 the input FIFO's high SRAM and on VSS at its low SRAM, both on the west edge.
 The workload streams the converter at 640 Msps at bandwidth code 3 (RXFE
@@ -201,9 +201,9 @@ Clocks
 The four clocks enter as in the table. The functional clocks are asynchronous
 to one another, and every crossing between them is inside the block. The
 insertion delay is the latest clock arrival at a flip-flop, with the 5% late
-derate, as ``make check-clocks`` measured it on closing-4. The model latency
+derate, as ``make check-clocks`` measured it on closing-5. The model latency
 is the range of the clock tree paths of a rising edge in the Liberty models
-of closing-4 at zero input slew, which includes the SRAMs' clock pins.
+of closing-5 at zero input slew, which includes the SRAMs' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ only through the chip's own scan wiring.
 
 ``clk_core`` drives a placed trunk that ends at six regional clock gates. The
 trunk report (``trunk.rst`` in the view set) gives each gate's instance,
-position and clock-pin latency at SS and FF. In closing-4 the gates lie
+position and clock-pin latency at SS and FF. In closing-5 the gates lie
 within 5.5 ps of one another at SS and 5.7 ps at FF. The converter tree has
 one level more than in release 1.1, because a spare flop joined it, and its
 insertion rose from 103.2 to 141.8 ps at SS. Each SRAM clock on
@@ -323,12 +323,12 @@ clock propagated to each block's ``clk_bb`` pin and the chip's 5% derates on
 the model instances as on any cell. The models' delay arcs carry no derate of
 their own. Where the baseband is still a budget, its reference moves from the
 block's mean register arrival to the block's ``clk_bb`` pin by 133 ps at SS
-and 76 ps at FF in closing-4 (the mean of the early and late arrival at the
+and 76 ps at FF in closing-5 (the mean of the early and late arrival at the
 reference register).
 
 ``make check-model`` times each port group with the hand-off SDC, once flat on
 the routed layout and once through the models. The table gives the block's
-slack against these budgets in closing-4 and the difference between the two.
+slack against these budgets in closing-5 and the difference between the two.
 The largest difference is 0.40 ps, against a tolerance of 5 ps.
 
 .. list-table::
@@ -388,7 +388,7 @@ stage. Within each clock domain the flops of a chain are ordered by leaf net
 of the clock tree, so the order differs from release 1.1 while the lengths
 do not. ``rxfe_chains.txt`` in the view set lists every chain in order. The
 lengths and polarities below come from a shift simulation of every chain on
-the netlist of closing-4. Spare flops are in no chain.
+the netlist of closing-5. Spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +491,7 @@ Views
 
 ``make views`` writes the view set of the patched layout into
 ``build/fix/views``, and the release hands over the set written by
-closing-4. Its LEF pins equal those of release 1.2. Timing views are at SS (0.63 V,
+closing-5. Its LEF pins equal those of release 1.2. Timing views are at SS (0.63 V,
 100 C) and FF (0.77 V, 0 C), each written in a session of its own from
 constraints without a driving cell.
 
@@ -535,7 +535,7 @@ constraints without a driving cell.
 The SDC files were read again on the routed layout in a session of their own
 and gave the same slack at both corners, at every port and over every
 endpoint, with the same unconstrained endpoints, as the project's
-constraints. In closing-4 that comparison covered 268 figures in mode func
+constraints. In closing-5 that comparison covered 268 figures in mode func
 and 252 in mode shift, with no difference. Their baseband delays refer to a
 register inside the block (``-reference_pin``), so they serve only the
 block's own netlist.

@@ -261,3 +261,43 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      -
      - 4 spares used, 939 left; 11 metal and via layers changed, no base layer
      - ``17_eco_trial.rst``
+   * - tests-1
+     - testbench run dropped on release 1.2's ``cfg_regs`` (37d0555), before
+       the change; BENCH FAIL, 12 checks, as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``19_dropped_fix.rst``
+   * - tests-2
+     - sign-off bench, coverage and mutants on the changed RTL with the
+       dropped run and the short converter resets; all PASS
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs, 99.8% / 99.8%, mutants 27 (26) of 30, 19 (18) of 20
+     - ``19_dropped_fix.rst``
+   * - diff-1
+     - release 1.2's synthesized netlist against the new one, by register
+       (``make change-registers``)
+     -
+     -
+     -
+     -
+     -
+     - 59,926 and 59,930 cells; 16 register inputs changed, 0 undecided
+     - ``19_dropped_fix.rst``
+   * - fix-1
+     - DROPPED patch on release 1.2 rebuilt to its hash (``make metal-eco``),
+       two spares of cluster 12; sign-off of the working copy PASS (30)
+     - +35.5
+     - 0
+     - +6.5
+     - not counted (incremental route)
+     - 0 (router), DRC pass
+     - base cells, none moved, 7 nets routed (2 new), 31.4 um of wire added
+     - ``19_dropped_fix.rst``
