@@ -360,9 +360,12 @@ brought up.
      - The spare check traces a spare clock pin up through any buffer,
        inverter or root mux to a clock port, so a spare on a data net
        buffered from a clock port would pass as ungated.
-     - None.
-     - ``make check-spares``.
-     - open
+     - The trace follows clock nets alone: each net on the way is driven by
+       a tree buffer or inverter, a clock gate through its clock pin, a root
+       mux or a clock port, and feeds only clock pins and tree cells.
+     - ``make check-spares-bad``: a spare flop clocked from a buffer that
+       takes ``clk_core`` as data must fail.
+     - passes (closing-5), fails as it must on the bad case
    * - E5
      - low
      - A replaced flop stays in place with its inputs, as a copy of the

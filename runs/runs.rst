@@ -301,3 +301,36 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - base cells, none moved, 7 nets routed (2 new), 31.4 um of wire added
      - ``19_dropped_fix.rst``
+   * - closing-5
+     - clean checkout of ed5c807: release 1.2 rebuilt to its hash, the
+       DROPPED patch, views, whole sign-off with ``--record`` and every
+       project check, GDS and LEF comparisons with release 1.2, SIGNOFF PASS;
+       release run (release-5) PASS
+     - +35.5
+     - 0
+     - +6.5
+     - not counted (incremental route)
+     - 0 (router), DRC pass
+     - 10,510 um2, 56.2%, 39.5 mW; M1 to M5 and V1 to V4 changed
+     - ``20_release_1_2_1.rst``
+   * - spin-1
+     - clean checkout of ed5c807, full flow of the new RTL to GDS and views,
+       ``make signoff-spin``; every check but record PASS (no row for the
+       spin in ``runs/signoff.csv``)
+     - +39.8
+     - 0
+     - +9.3
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,502 um2, 56.2%, 39.8 mW
+     - ``20_release_1_2_1.rst``
+   * - spin-2
+     - the same build, ``make signoff-spin SIGNOFF_FLAGS=--record``, SIGNOFF
+       PASS with every project check (not released)
+     - +39.8
+     - 0
+     - +9.3
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,502 um2, 56.2%, 39.8 mW
+     - ``20_release_1_2_1.rst``
