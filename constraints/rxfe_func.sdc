@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk_core -period 941 [get_ports clk_core]
+# The 1.2 GHz speed grade: clk_core at 833 ps. The crossing and reset bounds below are one core period.
+set core_period 833
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_adc -period 6250 [get_ports clk_adc]
 create_clock -name clk_bb -period 2500 [get_ports clk_bb]
 
@@ -53,7 +55,7 @@ set_output_delay {*}$bb_arrival -max 1100 $bb_outputs
 # RESETS
 # Resets are asynchronous and reach only the clear pins of the synchronizers, which time the release.
 # One core period keeps each reset net short, and hold has no meaning for them.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_bb_n}] 941
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_bb_n}] $core_period
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_bb_n}]
 
 # SCAN PORTS
@@ -69,10 +71,10 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # configuration FIFO words and the busy flags cross through synchronizers or wait for a synchronized
 # qualifier. Each crossing is bounded by one core period without clock latency, so that the bits of a
 # pointer land within one capture edge of one another, and hold is not checked across the boundary.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core] 941
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc] 941
-set_max_delay -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_core] 941
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_bb] 941
+set_max_delay -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_core] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_bb] $core_period
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_bb] -to [get_clocks clk_core]

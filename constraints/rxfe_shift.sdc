@@ -46,5 +46,5 @@ set_output_delay {*}$scan_arrival -max 3000 $test_outputs
 # RESETS
 # Resets are asynchronous and reach only the clear pins of the synchronizers, which time the release.
 # One core period keeps each reset net short, and hold has no meaning for them.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_bb_n}] 941
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_bb_n}] 833
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_bb_n}]

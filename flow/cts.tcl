@@ -369,9 +369,69 @@ proc write_reports {stage} {
   }
 }
 
+# ENDPOINTS
+# Every setup endpoint that misses at the slow corner, with its startpoint, and the slack of the paths
+# into each regional gate's enable pin and into the enable register that drives it. A trial of a new
+# period sorts these by unit and by class.
+# A register's region is the first regional gate or root mux found walking back from its clock pin,
+# through buffers and the macros' own gates.
+proc clock_region_of {pin_name} {
+  set parts [split $pin_name /]
+  if {[llength $parts] < 2} { return port }
+  set inst [$::block findInst [join [lrange $parts 0 end-1] /]]
+  if {$inst eq "NULL"} { return port }
+  set clock_pin ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK clk wclk rclk}} { set clock_pin [$mterm getName] }
+  }
+  if {$clock_pin eq "" || [$inst findITerm $clock_pin] eq "NULL"} { return none }
+  set net [[$inst findITerm $clock_pin] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return port }
+    set name [$driver getName]
+    if {[regexp {(g_[a-z0-9]+)\.} $name -> gate]} { return $gate }
+    if {[regexp {^u_(core|adc|bb)_mux\.} $name -> root]} { return "${root}_free" }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} { return unknown }
+    set net [$input getNet]
+  }
+  return unknown
+}
+
+proc write_endpoints {stage} {
+  set file [open [file join $::report_dir $stage.endpoints.tsv] w]
+  puts $file "slack_ps\tgroup\tcells\tstart_region\tend_region\tstartpoint\tendpoint"
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max 0 -sort_by_slack -scenes slow] {
+    set start [get_full_name [$path startpoint]]
+    set end [get_full_name [$path endpoint]]
+    set cells [expr {[llength [[$path path] pins]] / 2}]
+    puts $file [format "%.1f\t%s\t%d\t%s\t%s\t%s\t%s" [expr {1e12 * [$path slack]}] [$path path_group_name] $cells \
+      [clock_region_of $start] [clock_region_of $end] $start $end]
+  }
+  close $file
+  set file [open [file join $::report_dir $stage.enables.tsv] w]
+  puts $file "region\tpin\tsetup_slack_ps"
+  dict for {region gate} $::gates {
+    set register [enable_register $gate]
+    foreach pin [list "[$gate getName]/ENA" "[$register getName]/D"] {
+      set paths [find_timing_paths -path_delay max -to [get_pins $pin] -scenes slow]
+      set slack [expr {[llength $paths] ? [format %.1f [expr {1e12 * [[lindex $paths 0] slack]}]] : "untimed"}]
+      puts $file "$region\t$pin\t$slack"
+    }
+  }
+  close $file
+}
+
 set before_repair [timing_lines tree]
 puts [join $before_repair \n]
 write_reports cts_tree
+write_endpoints cts_tree
 
 # REPAIR
 set cells_before_repair [llength [$block getInsts]]
@@ -409,6 +469,7 @@ lappend figures "unconnected_supply_pins [count_open_supply_pins]"
 lappend figures "constraints_matching_nothing $unmatched"
 write_figures cts $figures
 write_reports cts
+write_endpoints cts
 
 set misses [budget_misses $figures $clock_limits]
 foreach miss $misses {
