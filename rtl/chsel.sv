@@ -182,6 +182,53 @@ module chsel
     end
   end
 
+  // ANGLE PICKS OF STAGE B
+  // Angle a of filter f is (2f + 1 - S) * n mod 16 in sixteenths of a turn. COS[16a] is picked from
+  // the four constants with a sign, and SIN[16a] is COS[16(a - 4)]. The picks are registered with the
+  // pair and count they belong to, from the values those take at the same edge, so that the bandwidth
+  // and the angle product stay off the paths into the rotation sums. They use the bandwidth of the
+  // cycle before that edge: where it changes at that edge, bw_change restarts the unit in the next
+  // cycle and stage B holds no valid sum.
+  function automatic logic [3:0] pick(input logic [3:0] angle);  // {zero, negative, index}
+    logic [2:0] low;
+    low = angle[2:0];
+    if (low == 3'd4) begin
+      return 4'b1000;
+    end
+    return {1'b0, angle >= 4'd5 && angle <= 4'd11, low <= 3'd4 ? low[1:0] : 2'(3'd0 - low)};
+  endfunction
+
+  logic [1:0] a_pair_next;
+  logic [3:0] a_count_next;
+  logic [3:0] a_cos_pick [2];
+  logic [3:0] a_sin_pick [2];
+
+  always_comb begin
+    a_pair_next  = a_pair;
+    a_count_next = a_count;
+    if (!restart) begin
+      if (a_load) begin
+        a_pair_next  = 2'd0;
+        a_count_next = in_count;
+      end else if (a_valid && !a_last) begin
+        a_pair_next = a_pair + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0] filter;
+      logic [3:0] offset;
+      logic [3:0] angle;
+      filter  = {1'b0, a_pair_next, 1'(lane)};
+      offset  = 4'((filter << 1) + 4'd1 - (4'd1 << bw));
+      angle   = 4'(offset * a_count_next);
+      a_cos_pick[lane] <= pick(angle);
+      a_sin_pick[lane] <= pick(angle - 4'd4);
+    end
+  end
+
 `ifndef SYNTHESIS
   no_lost_input: assert property (@(posedge clk_free) disable iff (rst_core)
     !(h2_valid && in_valid && !a_load && !bw_change))
@@ -206,17 +253,6 @@ module chsel
   end
 
   // STAGE B: ROTATION SUMS
-  // Angle a of filter f is (2f + 1 - S) * n mod 16 in sixteenths of a turn. COS[16a] is
-  // picked from the four constants with a sign, and SIN[16a] is COS[16(a - 4)].
-  function automatic logic [3:0] pick(input logic [3:0] angle);  // {zero, negative, index}
-    logic [2:0] low;
-    low = angle[2:0];
-    if (low == 3'd4) begin
-      return 4'b1000;
-    end
-    return {1'b0, angle >= 4'd5 && angle <= 4'd11, low <= 3'd4 ? low[1:0] : 2'(3'd0 - low)};
-  endfunction
-
   function automatic logic signed [24:0] term(input logic signed [22:0] prod [4], input logic [3:0] choice, input logic flip);
     logic signed [24:0] value;
     value = choice[3] ? 25'sd0 : 25'(prod[choice[1:0]]);
@@ -232,18 +268,8 @@ module chsel
 
   always_ff @(posedge clk_chsel) begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [3:0] filter;
-      logic [3:0] offset;
-      logic [3:0] angle;
-      logic [3:0] cos_pick;
-      logic [3:0] sin_pick;
-      filter   = {1'b0, a_pair, 1'(lane)};
-      offset   = 4'((filter << 1) + 4'd1 - (4'd1 << bw));
-      angle    = 4'(offset * a_count);
-      cos_pick = pick(angle);
-      sin_pick = pick(angle - 4'd4);
-      b_sum_i[lane] <= term(a_prod_i, cos_pick, 1'b0) + term(a_prod_q, sin_pick, 1'b0) + 25'sd1024;
-      b_sum_q[lane] <= term(a_prod_q, cos_pick, 1'b0) + term(a_prod_i, sin_pick, 1'b1) + 25'sd1024;
+      b_sum_i[lane] <= term(a_prod_i, a_cos_pick[lane], 1'b0) + term(a_prod_q, a_sin_pick[lane], 1'b0) + 25'sd1024;
+      b_sum_q[lane] <= term(a_prod_q, a_cos_pick[lane], 1'b0) + term(a_prod_i, a_sin_pick[lane], 1'b1) + 25'sd1024;
     end
   end
 
@@ -295,8 +321,6 @@ module chsel
   logic             d_valid;
   logic [1:0]       d_pair;
   logic             d_last_phase;
-  logic             d_first;
-  logic [SLOTS-1:0] d_zero;
   logic [SLOTS-1:0] fresh;                            // slots holding no partial sum yet
   logic             e_valid;
   logic [1:0]       e_pair;
@@ -307,27 +331,42 @@ module chsel
     d_valid      <= c_valid & ~restart;
     d_pair       <= c_pair;
     d_last_phase <= c_last_phase;
-    d_first      <= c_first;
     e_valid      <= d_valid & d_last_phase & ~restart;
     e_pair       <= d_pair;
     f_valid      <= e_valid & ~restart;
     f_pair       <= e_pair;
   end
 
-  // A slot starts from zero after a restart and when it is opened for a new output.
-  assign d_zero = d_first ? '1 : fresh;
+  // A slot starts from zero after a restart and when it is opened for a new output: the stage D
+  // copies below take all ones for a first sample, else the slots still fresh.
+  logic [SLOTS-1:0] fresh_next;
 
-  always_ff @(posedge clk_free) begin
+  always_comb begin
+    fresh_next = fresh;
     if (restart) begin
-      fresh <= '1;
+      fresh_next = '1;
     end else if (d_valid && d_pair == last_pair) begin
-      fresh <= d_last_phase ? SLOTS'(1) << (SLOTS - 1) : '0;
+      fresh_next = d_last_phase ? SLOTS'(1) << (SLOTS - 1) : '0;
     end
   end
 
+  always_ff @(posedge clk_free) begin
+    fresh <= fresh_next;
+  end
+
+  // Each lane has its own copy of the stage D pair, one-hot, and of the slots that start from zero,
+  // registered at the edge that loads d_pair. These selects reach
+  // every partial-sum register of the lane, and one copy each keeps their fanout to one lane.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [11:0] y_i;
     logic [11:0] y_q;
+    logic [3:0]       d_select;
+    logic [SLOTS-1:0] d_zero_lane;
+
+    always_ff @(posedge clk_free) begin
+      d_select    <= 4'd1 << c_pair;
+      d_zero_lane <= c_first ? '1 : fresh_next;
+    end
 
     chsel_filter #(
       .SLOTS    (SLOTS),
@@ -338,9 +377,9 @@ module chsel
       .rot_q          (c_rot_q[lane]),
       .taps           (c_tap),
       .acc_write      (d_valid),
-      .acc_filter     (d_pair),
+      .acc_select     (d_select),
       .acc_last_phase (d_last_phase),
-      .acc_zero       (d_zero),
+      .acc_zero       (d_zero_lane),
       .y_i            (y_i),
       .y_q            (y_q)
     );

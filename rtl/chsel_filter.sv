@@ -8,7 +8,7 @@ module chsel_filter #(
   input  logic signed [11:0]        rot_q,
   input  logic signed [15:0]        taps [SLOTS],
   input  logic                      acc_write,     // stage D
-  input  logic [1:0]                acc_filter,
+  input  logic [3:0]                acc_select,    // filter of the pair, one-hot
   input  logic                      acc_last_phase,
   input  logic [SLOTS-1:0]          acc_zero,
   output logic signed [11:0]        y_i,           // stage F
@@ -44,12 +44,21 @@ module chsel_filter #(
   logic signed [ACC_BITS-1:0] f_sum_i;
   logic signed [ACC_BITS-1:0] f_sum_q;
 
+  logic signed [ACC_BITS-1:0] held_i [SLOTS];
+  logic signed [ACC_BITS-1:0] held_q [SLOTS];
+
   always_comb begin
     for (int d = 0; d < SLOTS; d++) begin
-      sum_i[d] = (acc_zero[d] ? HALF : acc_i[acc_filter][d])
+      held_i[d] = '0;
+      held_q[d] = '0;
+      for (int f = 0; f < 4; f++) begin
+        held_i[d] = held_i[d] | (acc_i[f][d] & {ACC_BITS{acc_select[f]}});
+        held_q[d] = held_q[d] | (acc_q[f][d] & {ACC_BITS{acc_select[f]}});
+      end
+      sum_i[d] = (acc_zero[d] ? HALF : held_i[d])
                + (ACC_BITS'(d_high_i[d]) <<< 6)
                + ACC_BITS'(d_low_i[d]);
-      sum_q[d] = (acc_zero[d] ? HALF : acc_q[acc_filter][d])
+      sum_q[d] = (acc_zero[d] ? HALF : held_q[d])
                + (ACC_BITS'(d_high_q[d]) <<< 6)
                + ACC_BITS'(d_low_q[d]);
     end
@@ -57,13 +66,15 @@ module chsel_filter #(
 
   // On the last phase slot 0 is complete and every slot moves down by one output.
   always_ff @(posedge clk) begin
-    if (acc_write) begin
-      for (int d = 0; d < SLOTS - 1; d++) begin
-        acc_i[acc_filter][d] <= acc_last_phase ? sum_i[d + 1] : sum_i[d];
-        acc_q[acc_filter][d] <= acc_last_phase ? sum_q[d + 1] : sum_q[d];
+    for (int f = 0; f < 4; f++) begin
+      if (acc_write && acc_select[f]) begin
+        for (int d = 0; d < SLOTS - 1; d++) begin
+          acc_i[f][d] <= acc_last_phase ? sum_i[d + 1] : sum_i[d];
+          acc_q[f][d] <= acc_last_phase ? sum_q[d + 1] : sum_q[d];
+        end
+        acc_i[f][SLOTS-1] <= sum_i[SLOTS-1];
+        acc_q[f][SLOTS-1] <= sum_q[SLOTS-1];
       end
-      acc_i[acc_filter][SLOTS-1] <= sum_i[SLOTS-1];
-      acc_q[acc_filter][SLOTS-1] <= sum_q[SLOTS-1];
     end
     f_sum_i <= sum_i[0];
     f_sum_q <= sum_q[0];

@@ -45,7 +45,10 @@ module mixer (
   endfunction
 
   localparam int LEVELS = level_total();
-  localparam int SPLIT = LEVELS - 2;                  // carry-save levels before the tree register
+  // The tree register sits three levels before the end, where six rows remain, so that the partial
+  // products and their first four levels fit the 833 ps grade; the last three levels, the final
+  // addition and the saturation follow it.
+  localparam int SPLIT = LEVELS - 3;                  // carry-save levels before the tree register
   localparam int SPLIT_ROWS = level_rows(SPLIT);
 
   // CONTROL
