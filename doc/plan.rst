@@ -8,8 +8,10 @@ channel bandwidth, moves the primary 20 MHz channel to DC, measures the
 energy of every 20 MHz subchannel for clear-channel assessment, keeps the
 last 2,048 full-band samples for preamble replay, and streams the results to
 the baseband. It is one flat block, ``rxfe``, in ASAP7, with the datapath on
-``clk_core`` at 1.0625 GHz (0.941 ns). The ports, packets, registers and
-reset behaviour are defined in the RXFE interface note.
+``clk_core`` at 1.2 GHz (0.833 ns) from release 1.3, and at 1.0625 GHz
+(0.941 ns) before it. The block still runs at the slower grade. The ports,
+packets, registers and reset behaviour are defined in the RXFE interface
+note.
 
 Clocks and modes
 ----------------
@@ -22,7 +24,7 @@ Clocks and modes
      - Source
      - Used for
    * - ``clk_core``
-     - 0.941 ns
+     - 0.833 ns (0.941 ns up to release 1.2.1)
      - chip PLL, south edge
      - datapath, clock trunk, six regional gates
    * - ``clk_adc``
@@ -106,6 +108,11 @@ up to eight samples on eight consecutive cycles. HB2 then sees at most one
 input every other cycle, and the channel filters at most one input every
 fourth cycle for a short burst, against one every 6.64 cycles on average.
 Every unit after HB1 is built for its worst-case burst rate.
+
+The cycle counts above are those of the 941 ps grade. At 833 ps every count
+grows by 941/833, so the core takes a converter word every 7 or 8 cycles (7.5
+on average), the valid bit is set in 8 of every 15 cycles, and the bursts
+stay as they are.
 
 The input FIFO has 64 words. Writes are at 160 MHz and reads keep up every
 6.64 core cycles, so the FIFO holds a few words in normal operation and the
@@ -401,9 +408,12 @@ late derate, split as 45 ps of scan mux, 100 ps of trunk, 35 ps of gate and
 not, because data crosses between regions every cycle. The six gate clock
 pins are within 20 ps of one another.
 
-The enable path has a budget of about 941 - 150 - 28 - 40 = 720 ps (leaf
-latency of the launching register, setup uncertainty, skew allowance), less
-the gate's setup and OCV. The enable register is placed beside its gate.
+The enable path has a budget of about 833 - 150 - 28 - 40 = 615 ps at the
+1.2 GHz grade (leaf latency of the launching register, setup uncertainty,
+skew allowance), less the gate's setup and OCV, against 720 ps at 941 ps.
+The enable register is placed beside its gate, so the path from it to the
+gate is short, and the logic that computes the enable ends at the register
+on the ungated clock with a whole period.
 
 Each macro clock on ``clk_core`` or ``clk_bb`` has a gate of its own that
 opens only at the macro's accesses (interface, section Memory clocks). The
@@ -613,9 +623,10 @@ streaming row below 1,000. An enable held off breaks every row with pulses.
 Timing plan
 -----------
 
-The core period of 941 ps, less 28 ps of setup uncertainty, up to 80 ps of
-skew and about 60 ps of clock and data OCV, leaves about 775 ps. Less about
-100 ps of scan flop overhead, a stage has about 670 ps of logic at SS in LVT.
+The core period of 833 ps, less 28 ps of setup uncertainty, up to 80 ps of
+skew and about 55 ps of clock and data OCV, leaves about 670 ps. Less about
+100 ps of scan flop overhead, a stage has about 570 ps of logic at SS in LVT,
+against 670 ps at the 941 ps grade.
 A stage holds at most two carry-propagate additions, or one carry-save tree
 and one carry-propagate addition, and every multiplier is split over two
 stages or more. Cells are LVT by default and SLVT where a path needs it, at
@@ -636,7 +647,8 @@ Power
 The block's power is the sign-off command's power check at the testbench's
 workload run (``test=workload``: the converter streaming at 640 Msps at
 bandwidth code 3), in mode ``func`` at the TT corner with
-``clk_core`` at 0.941 ns. The chip carries four instances of the block, so
+``clk_core`` at 0.833 ns (0.941 ns up to release 1.2.1). The chip carries
+four instances of the block, so
 release 1.1 holds it to 44.0 mW, 15% below release 1.0, as a goal of the
 sign-off configuration. The SRAMs' share rests on their abstract views, which
 give a clock energy in Liberty and a fixed allowance of 8.9 mW for the eight
@@ -1081,3 +1093,102 @@ Release 1.2.1 keeps release 1.2's base layers and is a metal-only fix on its
 spare cells (section Spare cells and ECOs). The new RTL is synthesized as the
 reference netlist of the fix, and sign-off proves the patched layout equal to
 it. The next full spin builds the new RTL from the start.
+
+**Release 1.3: the 1.2 GHz speed grade.** The chip's faster grade runs
+``clk_core`` at 833 ps. Every other clock, port budget, pin, the outline and
+every target of release 1.2.1 are held. The converter still delivers 640
+Msps, so the core takes a sample in 8 of every 15 cycles.
+
+The reason for each RTL change after the freeze is the trial of the new
+period on release 1.2.1's RTL, run trial-1 (record Release 1.3): the period
+alone changed, laid out to the clock trees and global route. Before the
+flow's repair, at the clock trees, 138 setup endpoints failed at SS, with a
+worst slack of -59.2 ps and a total of -1,941.7 ps
+(``scripts/trial_endpoints.py`` on the tree stage's endpoint report):
+
+.. list-table:: Failing endpoints of trial-1 by class, before repair
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+     - Total (ps)
+     - Between regions
+   * - configuration fanout (``bw`` into the chsel rotation sums)
+     - 33
+     - -53.6
+     - -743.1
+     - 33
+   * - channel-filter products and adder trees
+     - 61
+     - -40.4
+     - -578.4
+     - 47
+   * - halfband adder trees (HB1 input, HB2 to HB5)
+     - 29
+     - -59.0
+     - -456.4
+     - 4
+   * - mixer multipliers
+     - 3
+     - -59.2
+     - -84.2
+     - 0
+   * - energy detection
+     - 12
+     - -15.7
+     - -79.6
+     - 5
+   * - SRAM read and write paths
+     - 0
+     -
+     -
+     -
+   * - regional gate enables
+     - 0
+     -
+     -
+     -
+
+The enable paths had slack to spare: +43.4 ps at worst into an enable
+register (``g_chsel``) and +247.9 ps at worst from a register to its gate's
+enable pin (``g_record``). After repair the trial met 833 ps with +22.3 ps at
+the trees and +19.1 ps at global route, with sizing and 6.1% SLVT cells.
+
+We changed the RTL where a change costs few registers and no cycle:
+
+* ``chsel`` registers its stage B angle picks with the pair and count they
+  belong to, from the values those take at the same edge. The bandwidth, the
+  4-bit angle product and the pick decode leave the paths into the rotation
+  sums, which were the largest total of the trial. The picks use the
+  bandwidth of the cycle before the edge. Where it changes at that edge,
+  ``bw_change`` restarts the unit in the next cycle and stage B holds no
+  valid sum, so the outputs are those of release 1.2.1. This adds 16
+  registers on the ungated clock.
+* Each ``chsel`` lane has its own one-hot copy of the stage D pair select and
+  of the slots that start from zero, registered at the edge that loads
+  ``d_pair``. Before, one 2-bit select drove the read and write muxes of all
+  64 partial sums of both lanes. This adds 16 registers on the ungated clock.
+* The mixer's tree register moves one carry-save level earlier, where six
+  rows remain in place of four. The partial products and four levels come
+  before it, and three levels, the final addition and the saturation after
+  it. The trial's paths after that register had slack. This adds 96
+  registers behind ``g_primary``.
+
+No change adds a cycle, so the latency of the output stream, of
+``cca_busy`` and of a replay stays the same in core cycles and shortens by
+833/941 in time. No regional enable moves against its data. The model is
+unchanged.
+
+We left three classes to sizing. A register inside a carry-save tree holds
+every row at that level. A middle register in the trees of HB2 to HB5 was
+tried: synthesis gave 15,557 registers and 13,396.8 um2, and the floorplan
+stopped at an expected utilization of 61.2%, outside the fixed outline's
+56% +/- 2 points. The constant products of ``chsel`` stage A would need 184
+registers on the ungated clock, and energy detection misses by 16 ps at
+worst. Synthesis of the new RTL gives 12,795 registers (127 more) and
+12,470.0 um2 (98.2 um2 more).
+
+At 833 ps the insertion budget of 350 ps per domain and the trunk stay as
+they are, and the enable budget is 615 ps. The reset release counts on the
+baseband side follow the periods (RXFE interface, section Reset release).
