@@ -120,6 +120,17 @@ include flow/flow.mk
 include flow/metal_eco.mk
 -include scripts/checks.mk
 
+# SLOWER GRADE
+# The testbench at the 1.0625 GHz grade: design.json with clk_core at 941 ps, for signoff/rxfe_941.toml.
+.PHONY: design-941
+
+design-941: build/design_941.json
+
+build/design_941.json: design.json | build
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  c = [c for c in d["clocks"] if c["port"] == "clk_core"]; assert len(c) == 1, "no clk_core in design.json"; \
+	  c[0]["period_ns"] = c[0]["target_ns"] = 0.941; json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

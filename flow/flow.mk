@@ -120,7 +120,7 @@ ci-flow: synth
 	$(MAKE) check-floorplan
 
 # ROUTING TO GDS
-.PHONY: global_route detail_route route eco gds views views-spin signoff signoff-spin timing-paths
+.PHONY: global_route detail_route route eco gds timing-paths
 
 ROUTE_COMMON := $(FLOW_COMMON) flow/route_setup.tcl
 
@@ -259,47 +259,50 @@ pin-view-check: $(PIN_BASE_DEF)
 	@diff -q $(PIN_VIEW) $(PIN_BASE)/pins.def && echo "$(PIN_VIEW) equals the pin view of $(PIN_RELEASE_NAME)"
 
 # SIGN-OFF
-# Sign-off reads the files that its configuration names, so each target runs on its own folders only.
-# The release is the patched layout of $(PATCH_BUILD), judged by signoff/rxfe.toml against the
-# netlist synthesized from the current RTL. Every check-* target of the project runs on that layout
-# after the sign-off run, the placement checks on the base's, and then the comparison of the GDS with
-# the base's by layer and of the LEF pins with the base's abstract. signoff-spin judges the full flow's layout in $(BUILD_DIR) by
-# signoff/rxfe_spin.toml. A failure anywhere fails the target. Sign-off runs stay on lines of their
-# own without $(MAKE), so that make -n does not start them.
+# Sign-off reads the files that its configuration names. The release is the full flow's layout in
+# $(BUILD_DIR), judged by signoff/rxfe.toml, with the pins and outline of release 1.2 kept. Every
+# check-* target of the project runs on it after the sign-off run, and then the comparison of its LEF
+# pins with release 1.2's abstract. A failure anywhere fails the target. signoff-fix judges a
+# metal-only patch in $(PATCH_BUILD) by SIGNOFF_FIX_CONFIG in the same way, with the placement checks
+# on its base. Sign-off runs stay on lines of their own without $(MAKE), so that make -n does not
+# start them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SPIN_CONFIG := signoff/$(TOP)_spin.toml
+SIGNOFF_FIX_CONFIG ?= signoff/$(TOP)_eco.toml
 # For example --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_FAILED = $(PATCH_BUILD)/signoff.failed
-SPIN_FAILED = $(BUILD_DIR)/signoff.failed
+SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
+FIX_FAILED = $(PATCH_BUILD)/signoff.failed
 PROJECT_CHECKS = $(sort $(shell sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 FIX_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(PATCH_BUILD) FLOORPLAN_DIR=$(BASE_BUILD) SPARE_PATCH=$(PATCH)
 MASKS_REPORT = $(PATCH_BUILD)/reports/masks.txt
 
-views: $(BUILD_DIR)/synth.v $(BASE_BUILD)/final.def.checked
+.PHONY: views views-fix signoff signoff-fix
+
+views: $(BUILD_DIR)/views.stamp
+
+views-fix: $(BASE_BUILD)/final.def.checked
 	@$(FIX_MAKE) metal-eco $(PATCH_BUILD)/views.stamp
 
-views-spin: $(BUILD_DIR)/views.stamp
-
-signoff: $(BUILD_DIR)/synth.v $(BASE_BUILD)/final.def.checked
-	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff takes its reference from build/$(TOP), not $(BUILD_DIR)"; exit 1; }
-	@$(FIX_MAKE) metal-eco $(PATCH_BUILD)/views.stamp
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp $(BASE_BUILD)/final.def.checked
+	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff judges build/$(TOP), not $(BUILD_DIR)"; exit 1; }
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	@for check in $(PROJECT_CHECKS); do \
-	  $(FIX_MAKE) $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
-	@$(FIX_MAKE) compare-gds > $(MASKS_REPORT) 2>&1 || { echo "compare-gds failed"; touch $(SIGNOFF_FAILED); }
-	@cat $(MASKS_REPORT)
-	@$(FIX_MAKE) compare-gds-bad || { echo "compare-gds-bad failed"; touch $(SIGNOFF_FAILED); }
-	@$(FIX_MAKE) lef-pins lef-pins-bad || { echo "lef-pins failed"; touch $(SIGNOFF_FAILED); }
+	@$(MAKE) --no-print-directory lef-pins lef-pins-bad LEF_NEW=$(BUILD_DIR)/views/$(TOP).lef \
+	  || { echo "lef-pins failed"; touch $(SIGNOFF_FAILED); }
 	@test ! -f $(SIGNOFF_FAILED) || { echo "sign-off or a project check failed"; exit 1; }
 
-signoff-spin: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp $(BASE_BUILD)/final.def.checked
-	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff-spin judges build/$(TOP), not $(BUILD_DIR)"; exit 1; }
-	@rm -f $(SPIN_FAILED)
-	signoff run $(SPIN_CONFIG) $(SIGNOFF_FLAGS) || touch $(SPIN_FAILED)
+signoff-fix: $(BASE_BUILD)/final.def.checked
+	@$(FIX_MAKE) metal-eco $(PATCH_BUILD)/views.stamp
+	@rm -f $(FIX_FAILED)
+	signoff run $(SIGNOFF_FIX_CONFIG) $(SIGNOFF_FLAGS) || touch $(FIX_FAILED)
 	@for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SPIN_FAILED); }; \
+	  $(FIX_MAKE) $$check || { echo "$$check failed"; touch $(FIX_FAILED); }; \
 	done
-	@test ! -f $(SPIN_FAILED) || { echo "sign-off or a project check failed"; exit 1; }
+	@$(FIX_MAKE) compare-gds > $(MASKS_REPORT) 2>&1 || { echo "compare-gds failed"; touch $(FIX_FAILED); }
+	@cat $(MASKS_REPORT)
+	@$(FIX_MAKE) compare-gds-bad || { echo "compare-gds-bad failed"; touch $(FIX_FAILED); }
+	@$(FIX_MAKE) lef-pins lef-pins-bad || { echo "lef-pins failed"; touch $(FIX_FAILED); }
+	@test ! -f $(FIX_FAILED) || { echo "sign-off or a project check failed"; exit 1; }

@@ -129,10 +129,10 @@ ci-fix:
 	@$(MAKE) --no-print-directory BUILD_DIR=$(PATCH_BUILD) SPARE_PATCH=$(PATCH) check-spares
 
 # LEF PINS
-# The abstract of a fix must keep every pin of its base release. The base's views come from the base's
+# An abstract must keep every pin of the base release. The base's views come from the base's
 # own flow, in its folder.
 BASE_LEF = $(BASE_BUILD)/views/$(TOP).lef
-LEF_PINS_BAD = $(PATCH_BUILD)/checks/lef_pins_bad.lef
+LEF_PINS_BAD = $(dir $(LEF_NEW))lef_pins_bad.lef
 
 .PHONY: lef-pins lef-pins-bad
 
@@ -141,15 +141,18 @@ $(BASE_LEF): $(BASE_BUILD)/final.def.checked
 	  $(MAKE) --no-print-directory views > views.log 2>&1 || { tail -30 views.log; exit 1; }
 	@test -f $@ || { echo "the base's views wrote no $@"; exit 1; }
 
-lef-pins: $(BASE_LEF)
-	@test -f $(PATCH_BUILD)/views/$(TOP).lef || { echo "MISS cannot read: no views in $(PATCH_BUILD)"; exit 2; }
-	$(CHECK_PYTHON) scripts/lef_pins.py --old $(BASE_LEF) --new $(PATCH_BUILD)/views/$(TOP).lef
+# The abstract compared: a fix's by default, the full flow's at a release
+LEF_NEW ?= $(PATCH_BUILD)/views/$(TOP).lef
 
-# The bad abstract is the fix's with the first pin rectangle moved by one 48 nm track.
+lef-pins: $(BASE_LEF)
+	@test -f $(LEF_NEW) || { echo "MISS cannot read: no $(LEF_NEW)"; exit 2; }
+	$(CHECK_PYTHON) scripts/lef_pins.py --old $(BASE_LEF) --new $(LEF_NEW)
+
+# The bad abstract is the compared one with its first pin rectangle moved by one 48 nm track.
 lef-pins-bad: $(BASE_LEF)
 	@mkdir -p $(dir $(LEF_PINS_BAD))
 	@awk '!done && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); done = 1 } { print }' \
-	  $(PATCH_BUILD)/views/$(TOP).lef > $(LEF_PINS_BAD)
+	  $(LEF_NEW) > $(LEF_PINS_BAD)
 	@if $(CHECK_PYTHON) scripts/lef_pins.py --old $(BASE_LEF) --new $(LEF_PINS_BAD) > $(LEF_PINS_BAD).log 2>&1; then \
 	  cat $(LEF_PINS_BAD).log; echo "lef_pins passed its bad case"; exit 1; \
 	elif ! grep -q '^MISS pin .* changed' $(LEF_PINS_BAD).log; then \

@@ -23,7 +23,9 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step function-941 make --no-print-directory design-941
+step function-941-signoff signoff run signoff/rxfe_941.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step bench-833 signoff run signoff/rxfe.toml --only lock,design,bench --out build/signoff/ci_bench_833
 
 # FLOW TO PLACEMENT
 step flow make --no-print-directory ci-flow
@@ -31,7 +33,7 @@ step equivalence make --no-print-directory equiv
 step placed-equivalence make --no-print-directory equiv-placed
 step metal-fix make --no-print-directory ci-fix
 step own-checks make --no-print-directory checks-bad patch-wires-bad check-xprop check-scan check-gating check-layout check-spares
-step early signoff run signoff/rxfe_spin.toml --early build/rxfe/detail_place.def --out build/signoff/ci_early
+step early signoff run signoff/rxfe.toml --early build/rxfe/detail_place.def --out build/signoff/ci_early
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -12,14 +12,13 @@ import csv
 import re
 import sys
 
-# Classes in the order in which an endpoint is given one. The first five follow the start or end
-# point's kind, the rest the unit of the endpoint.
+# Classes in the order in which an endpoint is given one. The first four follow the start or end
+# point's kind, the rest the unit of the endpoint. Paths between regions are counted within each class.
 CLASSES = [
     ("regional gate enables", "the enable register of a regional gate or the gate's enable pin"),
     ("SRAM read paths", "starts at a macro's output"),
     ("SRAM write paths", "ends at a macro's input"),
     ("configuration fanout", "starts at a register of cfg_regs (bandwidth, mode, frequency)"),
-    ("between regions", "start and end clocked from different regional gates or roots"),
     ("mixer multipliers", "ends in the mixer or the NCO"),
     ("halfband adder trees", "ends in HB1 to HB5"),
     ("channel-filter products and adder trees", "ends in chsel"),
@@ -57,9 +56,6 @@ def classify(row):
         return "SRAM write paths"
     if unit(start) == "cfg_regs":
         return "configuration fanout"
-    regions = {row["start_region"], row["end_region"]}
-    if len(regions) > 1 and "port" not in regions:
-        return "between regions"
     if end_unit in ("hb_cascade.u_mixer", "hb_cascade.u_nco"):
         return "mixer multipliers"
     if end_unit in ("hb_cascade.u_hb1", "hb_cascade.u_hb2", "hb_cascade.primary_stage"):
@@ -99,14 +95,23 @@ def table(title, header, rows):
     return "\n".join(lines) + "\n"
 
 
+def crosses(row):
+    regions = {row["start_region"], row["end_region"]}
+    return len(regions) > 1 and "port" not in regions
+
+
 def summary(groups, order):
     rows = []
     for name in order:
-        values = groups.get(name, [])
+        members = groups.get(name, [])
+        values = [value for value, _ in members]
+        between = [value for value, row in members if crosses(row)]
         if values:
-            rows.append([name, str(len(values)), f"{min(values):.1f}", f"{sum(values):.1f}"])
+            worst_between = f"{min(between):.1f}" if between else ""
+            rows.append([name, str(len(values)), f"{min(values):.1f}", f"{sum(values):.1f}",
+                         str(len(between)), worst_between])
         else:
-            rows.append([name, "0", "", ""])
+            rows.append([name, "0", "", "", "0", ""])
     return rows
 
 
@@ -126,17 +131,17 @@ def main():
     by_class, by_unit = {}, {}
     for row in rows:
         value = slack(row["slack_ps"], args.endpoints)
-        if value >= 0:
+        if value > 0:
             sys.exit(f"{args.endpoints}: endpoint {row['endpoint']} has slack {value}, not a miss")
-        by_class.setdefault(classify(row), []).append(value)
-        by_unit.setdefault(unit(row["endpoint"]), []).append(value)
+        by_class.setdefault(classify(row), []).append((value, row))
+        by_unit.setdefault(unit(row["endpoint"]), []).append((value, row))
 
     total = sum(slack(row["slack_ps"], args.endpoints) for row in rows)
     worst = min((slack(row["slack_ps"], args.endpoints) for row in rows), default=0.0)
     print(f"{len(rows)} failing setup endpoints at SS in {args.run}, worst {worst:.1f} ps, total {total:.1f} ps\n")
-    header = ["Class", "Endpoints", "Worst (ps)", "Total (ps)"]
+    header = ["Class", "Endpoints", "Worst (ps)", "Total (ps)", "Between regions", "Worst between (ps)"]
     print(table(f"By class ({args.run})", header, summary(by_class, [name for name, _ in CLASSES])))
-    units = sorted(by_unit, key=lambda name: min(by_unit[name]))
+    units = sorted(by_unit, key=lambda name: min(value for value, _ in by_unit[name]))
     print(table(f"By unit ({args.run})", ["Unit"] + header[1:], summary(by_unit, units)))
 
     gate_rows = {}

@@ -1,20 +1,24 @@
 include = "signoff/rxfe_common.toml"
+design = "design.json"
 
-# Release 1.2.1 is release 1.2's routed layout, rebuilt from its commit, with a metal-only patch on
-# its spare cells. The netlist synthesized from the current RTL is the reference that the patched
-# layout must equal.
+# Release 1.3 is a full spin of the RTL at the 1.2 GHz grade, judged with the pins, pin order and
+# outline of release 1.2 kept. A layout built elsewhere is judged with -D build=FOLDER.
 [vars]
-build = "build/fix"
-reference = "build/rxfe"
-base = "build/base/37d0555/src/build/rxfe"
+build = "build/rxfe"
 
 [files]
-synth = "$reference/synth.v"
+synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# A metal-only fix keeps the base layers, pins and outline of the release it patches.
+# The chip floorplan took release 1.1's pins, which release 1.2 kept, so they stay. The start is
+# release 1.2's layout, rebuilt from its commit by the base target of the metal-only fix.
 [frozen]
-start = "$base/final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "the base masks of release 1.2 are made before the fix, which may change metal and vias only"
+start = "build/base/37d0555/src/build/rxfe/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the pins and outline of releases 1.1 and 1.2 are fixed in the chip floorplan"
+
+# The 1.2 GHz grade
+[[goal]]
+figure = "period_clk_core_ns"
+max = 0.833

@@ -1,5 +1,4 @@
 include = "signoff/rxfe.limits.toml"
-design = "design.json"
 
 # MODES
 [[mode]]
