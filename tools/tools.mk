@@ -9,6 +9,8 @@ SIM_RUN := $(SIM_TOOL) sim --top
 SIM_GATE_OPTIONS := -nospecify
 # Threads of the run and of its build
 SIM_THREAD_OPTIONS := --threads 4 --build-threads 4
+# Short runs start faster on one thread
+SIM_SINGLE_OPTIONS := --threads 1 --build-threads 1
 
 SYNTH_VERSION := gatesyn 0.19.0
 PNR_VERSION := 0.25.0 laypnr
