@@ -11,12 +11,13 @@ CLOCK_DB ?= $(BUILD_DIR)/$(CLOCK_STAGE).odb
 KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: checks checks-bad check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract \
-  check-model check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad check-scan-bad \
-  check-abstract-bad check-model-bad model-bad-case
+  check-model check-release121 check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad \
+  check-scan-bad check-abstract-bad check-model-bad check-release121-bad model-bad-case
 
-checks: check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract check-model
+checks: check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract check-model \
+  check-release121
 checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad check-scan-bad \
-  check-abstract-bad check-model-bad
+  check-abstract-bad check-model-bad check-release121-bad
 
 $(CHECK_DIR):
 	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
@@ -179,6 +180,72 @@ check-scan: $(CHECK_DIR)/netlist.v $(CHECK_DIR)/kit_models.v $(CHECK_DIR)/chain_
 # The bad netlist has a chain one stage short.
 check-scan-bad: $(CHECK_DIR)/kit_models.v
 	$(call expect_failure,check_scan,$(call run_scan,$(CASES)/scan_bad/rxfe.v,$(CASES)/scan_bad/lengths.txt,_bad_run),MISS)
+
+# RELEASE 1.2.1 BESIDE THE CURRENT RTL
+# Release 1.2.1's RTL is taken from git with every module renamed release121_NAME and simulated beside
+# the current RTL: chsel alone under a sweep of bandwidth changes and core resets, and the whole block
+# under every run of the main testbench, with the ports compared at every clk_bb edge and the changed
+# units in every core cycle. The main testbench's own verdict is printed but not judged, because two of
+# its runs fail at 833 ps on constants of the 941 ps grade.
+RELEASE121_REV := d083e42
+RELEASE121_DIR = $(CHECK_DIR)/release121
+RELEASE121_PERIODS ?= 0.833
+RELEASE121_RUNS = $(patsubst +test=%,%,$(shell cat tb/runs.txt))
+BLOCK_COMPARE_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv tb/rxfe_tb.sv
+CHSEL_COMPARE_SOURCES = $(RTL_PACKAGES) rtl/chsel.sv rtl/chsel_filter.sv rtl/clock_gate.sv tb/kit_cells.sv
+
+$(RELEASE121_DIR)/rtl.sv: FORCE | $(CHECK_DIR)
+	@mkdir -p $(dir $@)
+	@git diff --quiet $(RELEASE121_REV) -- $(RTL_PACKAGES) \
+	  || { echo "MISS cannot read: the packages differ from $(RELEASE121_REV)"; exit 2; }
+	@files=$$(git ls-tree --name-only $(RELEASE121_REV) rtl/ | grep '\.sv$$' | grep -v '_pkg\.sv$$'); \
+	  test -n "$$files" || { echo "MISS cannot read: no RTL at $(RELEASE121_REV)"; exit 2; }; \
+	  modules=$$(for file in $$files; do git show $(RELEASE121_REV):$$file; done | sed -n 's/^module \([a-z0-9_]*\).*/\1/p'); \
+	  rules=$$(for name in $$modules; do \
+	    printf 's/^module %s\\b/module release121_%s/;s/^( *)%s( +[#a-z_])/\\1release121_%s\\2/;' $$name $$name $$name $$name; \
+	  done); \
+	  for file in $$files; do git show $(RELEASE121_REV):$$file || exit 2; done | sed -E "$$rules" > $@
+
+# A run passes only with exit 0 and its own pass line, so a failed assertion in either RTL fails it.
+define run_release121
+	$(SIM_RUN) $(1) $(SIM_SINGLE_OPTIONS) $(2) > $(3) 2>&1; status=$$?; \
+	  grep -E '^(COMPARE|DIFF|FIGURE|BENCH)|MISS|rror' $(3) | grep -v 'error_limit'; \
+	  [ $$status -eq 0 ] && grep -q '^COMPARE PASS' $(3)
+endef
+
+define release121_block_runs
+	failed=0; \
+	for period in $(RELEASE121_PERIODS); do \
+	  for run in $(RELEASE121_RUNS); do \
+	    echo "block run $$run at $$period ns"; \
+	    { $(call run_release121,release_compare_tb,$(1) tests/release_compare_tb.sv +test=$$run \
+	      +period_ns=$$period +error_limit=100000,$(RELEASE121_DIR)/$${run}$(2)_$${period}.log); } || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "MISS $$failed block runs differ from release 1.2.1"; exit 1; }
+endef
+
+check-release121: $(RELEASE121_DIR)/rtl.sv
+	@echo "chsel sweep"
+	@$(call run_release121,chsel_compare_tb,$(CHSEL_COMPARE_SOURCES) $< tests/chsel_compare_tb.sv,$(RELEASE121_DIR)/chsel.log) \
+	  || { echo "MISS chsel differs from release 1.2.1"; exit 1; }
+	@$(call release121_block_runs,$(BLOCK_COMPARE_SOURCES) $<,)
+
+# The bad case is the current chsel with the sign bit of its registered sine picks inverted, run through
+# the sweep and the bandwidth run of the block.
+RELEASE121_BAD = $(RELEASE121_DIR)/bad/chsel.sv
+
+$(RELEASE121_BAD): rtl/chsel.sv | $(CHECK_DIR)
+	@mkdir -p $(dir $@)
+	@sed "s/a_sin_pick\[lane\] <= pick(angle - 4'd4);/a_sin_pick[lane] <= pick(angle - 4'd4) ^ 4'b0100;/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq 1 || { echo "no pick changed in $<"; exit 2; }
+
+check-release121-bad: $(RELEASE121_DIR)/rtl.sv $(RELEASE121_BAD)
+	$(call expect_failure,check_release121_chsel,$(call run_release121,chsel_compare_tb,$(filter-out rtl/chsel.sv,\
+	  $(CHSEL_COMPARE_SOURCES)) $(RELEASE121_BAD) $< tests/chsel_compare_tb.sv,$(RELEASE121_DIR)/chsel_bad.log),^MISS)
+	$(call expect_failure,check_release121_block,$(call run_release121,release_compare_tb,$(filter-out rtl/chsel.sv,\
+	  $(BLOCK_COMPARE_SOURCES)) $(RELEASE121_BAD) $< tests/release_compare_tb.sv +test=bandwidth +period_ns=0.833 \
+	  +error_limit=100000,$(RELEASE121_DIR)/block_bad.log),MISS)
 
 # HAND-OFF VIEWS
 # The views are read and never made here, like the layout.
