@@ -613,9 +613,163 @@ proof.
        A6 and every no-edge pulse A7, 16 misses.
      - caught (reset_adc)
 
+Release 1.3 change round
+------------------------
+
+Release 1.3 runs ``clk_core`` at 833 ps and changes the RTL in three places
+(plan, section Change record): registered stage B angle picks in ``chsel``,
+a one-hot pair select and fresh-slot copy for each ``chsel`` lane, and the
+mixer's tree register one carry-save level earlier. The claim is that every
+output of release 1.2.1 is kept cycle for cycle, that no port gains latency
+and that no regional enable moves against its data.
+
+We tested the claim by simulating release 1.2.1's RTL (commit d083e42, every
+module renamed) beside the current RTL in one run, with the same inputs:
+
+* ``make check-release121`` runs ``chsel`` alone under a sweep of bandwidth
+  changes and core resets (``tests/chsel_compare_tb.sv``), and the whole
+  block under each of the twelve runs of the main testbench
+  (``tests/release_compare_tb.sv``). The block's ports are compared at every
+  ``clk_bb`` edge. The outputs of ``chsel`` and the mixer, the rotation sums,
+  the lane selects, all 64 partial sums and the rows of the old tree
+  register are compared in every core cycle. Data that has a valid flag is
+  judged only while it is valid, and a difference outside it is listed as
+  DIFF.
+* In the block runs a gate-cover check fails any core edge at which a
+  register of the mixer (input, wait, tree or result) or of ``chsel``
+  stages A to E is due to load while its gate passes no edge.
+* Its bad case, ``make check-release121-bad``, inverts the sign bit of the
+  registered sine picks. The sweep then differs in all 2,532 valid outputs,
+  and the bandwidth run in 74 compared signals.
+
+The figures below are from ``make check-release121
+RELEASE121_PERIODS="0.833 0.941"`` on this branch. At 833 ps the sweep and
+all twelve block runs pass, with 886,664 core cycles and 89.0 million values
+compared in the block runs, and no miss at a port or a gate. At 941 ps the
+twelve runs pass as well (851,116 core cycles). The main testbench's own
+verdict fails reset_adc and reset_bb at 833 ps (3 errors each), from its
+constants of the 941 ps grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 30 20 9
+
+   * - ID
+     - Severity
+     - Case
+     - Finding
+     - Test or run
+     - Status
+   * - S1
+     - low
+     - A bandwidth change right after the last sample of a packet, through
+       the changed ``chsel`` stages. The picks are registered from the
+       bandwidth of the cycle before, so they rely on ``bw_change`` being
+       high in the first cycle that shows the new ``bw``. The configuration
+       registers load both at the same edge from the commit.
+     - Every valid output equals release 1.2.1's. Where a sample is in
+       stage A at the change, stage B loads a sum from the old bandwidth's
+       picks in the next cycle, with ``b_valid`` low. That stale sum then
+       runs through the stage C register, the half products and the lane
+       outputs while ``sub_valid`` is low, so ``sub_i0`` to ``sub_q1``
+       differ from release 1.2.1 in cycles without ``sub_valid``. In the
+       bandwidth run ``bw`` moves to 2 in core cycle 7226, ``b_sum``
+       differs from cycle 7227 and ``sub_i0`` in 3 cycles from 7242. No port
+       shows it, because energy detection takes the lane outputs only with
+       ``sub_valid``. The plan's sentence that the outputs are those of
+       release 1.2.1 holds for valid outputs and the block's ports. A proof
+       that matches registers against release 1.2.1 cannot pair these
+       registers.
+     - ``check-release121``: the sweep changes between every two codes at
+       0 to 23 cycles after the last sample, at the tightest legal sample
+       spacing (144,882 cycles, 2,532 valid outputs). Block runs bandwidth,
+       config, dropped and cca.
+     - passes; DIFF listed in the block runs without ``sub_valid``
+   * - S2
+     - medium
+     - The first sample after a core reset through the new registers, and a
+       configuration access in the first cycle after the reset. The new
+       registers have no reset, and the configuration registers return
+       ``bw`` to 3 at the reset's first edge without ``bw_change``.
+     - No fault. The picks take the pair and count that stage A holds, which
+       a restart freezes, and ``rst_core`` in the cycle before clears
+       ``a_valid``, so a pick with the old code never meets a valid sum. The
+       first sample after the reset has ``in_first`` set, so both lane
+       copies open every slot. No control output is unknown after reset.
+     - ``check-release121``: resets of 1 to 3 cycles at 0 to 19 cycles after
+       a sample, each followed by a commit in the first, second or third
+       cycle after it (180 cases). Block runs reset_core and dropped (F5
+       moves a core reset over 16 offsets around a header).
+       ``check-xprop``.
+     - passes
+   * - S3
+     - medium
+     - A regional enable one cycle away from its data. The mixer's new tree
+       register loads behind ``g_primary``, and the ``chsel`` lane copies are
+       on the ungated clock while the partial sums they select are gated.
+     - No fault. The tree register still loads at the edge after
+       ``input_valid``, as release 1.2.1's did, so ``mixer_active`` covers it
+       unchanged, and ``primary_enable`` equals release 1.2.1's in every
+       cycle. The lane copies equal the one-hot of the old ``d_pair`` and the
+       old ``d_zero`` in every cycle, and the level after the new tree
+       register gives the old register's four rows in every cycle.
+     - ``check-release121``, gate-cover check in all twelve block runs at
+       833 and 941 ps
+     - passes, no gate miss
+   * - S4
+     - low
+     - A replay of the last 2,048 samples right after a bandwidth change.
+     - No fault. The history records the full-band stream ahead of ``chsel``
+       and the mixer, and no changed register reaches it. A change breaks the
+       full-band stream, so a replay right after it returns the empty record
+       or the words recorded since, and a full record of 256 words needs
+       12.8 us of recording after the change.
+     - Block run replay (eight replays, among them an empty record right
+       after a change to 20 MHz and a record after an 80 to 160 MHz change),
+       ``out_data`` equal to release 1.2.1's at every ``clk_bb`` edge. None of
+       its full replays comes right after a change.
+     - passes
+   * - S5
+     - low
+     - Clear-channel latency at the worst bandwidth, 4 us in the interface.
+     - The latency is set by the energy windows, which count samples, and by
+       the ``clk_bb`` synchronizer, not by core cycles. The plan's change
+       record says that the ``cca_busy`` latency shortens by 833/941 in time,
+       and it does not: the worst case is 3,316 ns at code 2 at 833 ps
+       against 3,309 ns at code 3 at 941 ps, within 4 us at both.
+     - Block run cca, ``FIGURE cca_latency_ns`` and the latency of each code
+     - passes; plan sentence wrong
+   * - S6
+     - medium
+     - The input cadence of 8 samples in 15 cycles at 833 ps against the
+       input FIFO's fill and the gate enables of each cycle.
+     - No fault. The workload run sustains 640 Msps. While its write side
+       runs, the input FIFO holds at most 2 words of 64 in every run but
+       reset_adc, which fills it to 64 with 51 ``clk_adc`` edges meeting a
+       full FIFO at both periods, from its own held core. No HB2 sample is
+       lost (the ``chsel`` assertion stays silent), and no gate misses a
+       load (S3).
+     - Block runs workload, backpressure and bandwidth at 833 and 941 ps,
+       ``FIGURE input_fifo_peak_words`` and ``input_fifo_full_edges``
+     - passes
+   * - S7
+     - medium
+     - Scan shift through the new flops, and the chains still balanced. The
+       chains are stitched in layout.
+     - No fault at detail placement. Synthesis gives 12,795 registers. The
+       16 picks and the 16 lane copies are scan flops in chains 11, 12, 14
+       and 15, and the 288 flops of the mixer's tree register are in the
+       chains as well. The 16 chains hold 800 flops (chains 0 to 4) and 799
+       (5 to 15), and every chain shifts its length. The chain order after
+       the clock trees was not built in this round.
+     - ``check-scan`` on the new RTL's layout at detail placement
+     - passes at detail placement; routed layout open
+
 Status
 ------
 
 The testbench statuses are from its twelve runs on the RTL (all pass) and on
 the synthesized and final netlists, from the gate-count bench on the RTL, and from the
-project's own checks. Layout figures are in ``runs/``.
+project's own checks. Layout figures are in ``runs/``. At 833 ps ten of the
+twelve runs pass on the RTL, and reset_adc and reset_bb fail on the
+testbench's constants of the 941 ps grade.
