@@ -764,6 +764,18 @@ constants of the 941 ps grade.
        the clock trees was not built in this round.
      - ``check-scan`` on the new RTL's layout at detail placement
      - passes at detail placement; routed layout open
+   * - S8
+     - medium
+     - A formal proof that the new RTL keeps release 1.2.1's behaviour at the
+       ports, in place of simulation.
+     - No answer. The equivalence checker, run on the netlist synthesized
+       from the new RTL against a reference of release 1.2.1's RTL, ended
+       after the 600 s budget without a verdict (exit 2): 4,368 registers
+       found no partner, and its runs made paired registers differ with no
+       port showing it, as S1 expects of the rotation sums and the lane
+       registers after a bandwidth change. The claim rests on S1 to S3.
+     - ``make equiv-frozen FROZEN_REV=d083e42 FROZEN_NAMES=``
+     - open, no proof
 
 Status
 ------
