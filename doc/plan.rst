@@ -1163,8 +1163,12 @@ We changed the RTL where a change costs few registers and no cycle:
   sums, which were the largest total of the trial. The picks use the
   bandwidth of the cycle before the edge. Where it changes at that edge,
   ``bw_change`` restarts the unit in the next cycle and stage B holds no
-  valid sum, so the outputs are those of release 1.2.1. This adds 16
-  registers on the ungated clock.
+  valid sum. The lane outputs can then differ from release 1.2.1's for a few
+  cycles while ``sub_valid`` is low, which no unit reads, and every valid
+  output and every port are those of release 1.2.1 (design review, round
+  Release 1.3 change, S1). The picks rely on ``bw_change`` in the first
+  cycle that shows a new ``bw`` (section Units and internal interfaces).
+  This adds 16 registers on the ungated clock.
 * Each ``chsel`` lane has its own one-hot copy of the stage D pair select and
   of the slots that start from zero, registered at the edge that loads
   ``d_pair``. Before, one 2-bit select drove the read and write muxes of all
@@ -1175,10 +1179,12 @@ We changed the RTL where a change costs few registers and no cycle:
   it. The trial's paths after that register had slack. This adds 96
   registers behind ``g_primary``.
 
-No change adds a cycle, so the latency of the output stream, of
-``cca_busy`` and of a replay stays the same in core cycles and shortens by
-833/941 in time. No regional enable moves against its data. The model is
-unchanged.
+No change adds a cycle, so the latency of the output stream and of a
+replay stays the same in core cycles and shortens by 833/941 in time. The
+clear-channel latency is set by the energy windows, which count samples, so
+it stays about the same in time (3,316 ns at 833 ps against 3,309 ns at 941
+ps at the worst bandwidth). No regional enable moves against its data. The
+model is unchanged.
 
 We left three classes to sizing. A register inside a carry-save tree holds
 every row at that level. A middle register in the trees of HB2 to HB5 was
