@@ -8,21 +8,56 @@ module rxfe_gate_tb;
   localparam int RECORD = 5;
   localparam string GATE_NAMES [GATES] = '{"g_hb1", "g_hb2", "g_primary", "g_chsel", "g_energy", "g_record"};
 
+  // SPEED GRADES
+  // The ranges depend on the core period, which the testbench takes from +period_ns (0.941 by default).
+  // Only the periods the ranges were measured at are accepted, within 1%, which also takes
+  // 1/1.0625 GHz and 1/1.2 GHz. Any other period fails the run.
+  localparam int GRADES = 2;
+  localparam real GRADE_PERIODS [GRADES] = '{0.941, 0.833};
+
+  real core_period;
+  int  grade = -1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.941;
+    foreach (GRADE_PERIODS[k])
+      if (core_period >= 0.99 * GRADE_PERIODS[k] && core_period <= 1.01 * GRADE_PERIODS[k]) grade = k;
+    if (grade < 0) begin
+      bench.fail($sformatf("gate-count bench: no ranges for a clk_core period of %0.4f ns, only for 0.941 and 0.833 ns",
+                           core_period));
+      bench.finish_bench();
+    end
+  end
+
   // STREAMING RANGES
-  // Pulses per 1,000 clk_core edges by bandwidth code. g_hb1 and g_hb2 have lower ranges after a bandwidth
-  // change that met a converter word after its first sample.
-  localparam int STREAM_LOW [4][GATES] = '{
-    '{903, 601, 575, 912, 72, 90},
-    '{903, 601, 659, 912, 72, 137},
-    '{903, 601, 811, 1000, 90, 226},
-    '{903, 601, 961, 1000, 126, 384}};
-  localparam int STREAM_HIGH [4][GATES] = '{
-    '{904, 603, 590, 919, 76, 96},
-    '{904, 603, 673, 919, 76, 143},
-    '{904, 603, 821, 1000, 95, 234},
-    '{904, 603, 967, 1000, 133, 388}};
-  localparam int SHIFTED_LOW [2] = '{752, 450};
-  localparam int SHIFTED_HIGH [2] = '{754, 453};
+  // Pulses per 1,000 clk_core edges by speed grade and bandwidth code. g_hb1 and g_hb2 have lower ranges after
+  // a bandwidth change that met a converter word after its first sample.
+  localparam int STREAM_LOW [GRADES][4][GATES] = '{
+    '{'{903, 601, 575, 912, 72, 90},        // 941 ps
+      '{903, 601, 659, 912, 72, 137},
+      '{903, 601, 811, 1000, 90, 226},
+      '{903, 601, 961, 1000, 126, 384}},
+    '{'{798, 532, 542, 814, 64, 80},        // 833 ps
+      '{798, 532, 610, 814, 64, 122},
+      '{798, 532, 744, 932, 80, 205},
+      '{798, 532, 898, 1000, 112, 348}}};
+  localparam int STREAM_HIGH [GRADES][4][GATES] = '{
+    '{'{904, 603, 590, 919, 76, 96},
+      '{904, 603, 673, 919, 76, 143},
+      '{904, 603, 821, 1000, 95, 234},
+      '{904, 603, 967, 1000, 133, 388}},
+    '{'{801, 535, 556, 818, 68, 86},
+      '{801, 535, 622, 818, 68, 128},
+      '{801, 535, 754, 951, 85, 211},
+      '{801, 535, 951, 1000, 119, 353}}};
+  localparam int SHIFTED_LOW [GRADES][2] = '{'{752, 450}, '{665, 399}};
+  localparam int SHIFTED_HIGH [GRADES][2] = '{'{754, 453}, '{668, 402}};
+
+  // The first flush pulse after a core reset is the fifth clk_core edge after the third clk_bb edge after C3,
+  // which is C13 to C15 at 941 ps and C14 to C17 at 833 ps (C17 only when that clk_bb edge falls less than
+  // 6 ps after C12).
+  localparam int FLUSH_FIRST [GRADES] = '{13, 14};
+  localparam int FLUSH_LAST [GRADES] = '{15, 17};
 
   // PULSES
   int pulses [GATES] = '{default: 0};
@@ -139,14 +174,17 @@ module rxfe_gate_tb;
   localparam int BANDWIDTH_EVENTS = 11;
 
   final begin
-    if (windows_checked == 0 && events_checked == 0) $error("gate-count bench: no window was checked");
+    if (grade < 0) $error($sformatf("gate-count bench: nothing checked at a clk_core period of %0.4f ns", core_period));
+    else if (windows_checked == 0 && events_checked == 0) $error("gate-count bench: no window was checked");
     else if (bench.test_name == "bandwidth" && (windows_checked != BANDWIDTH_WINDOWS ||
                                                 events_checked != BANDWIDTH_EVENTS))
-      $error($sformatf("gate-count bench: %0d streaming windows and %0d events checked, expected %0d and %0d",
-                       windows_checked, events_checked, BANDWIDTH_WINDOWS, BANDWIDTH_EVENTS));
+      $error($sformatf("gate-count bench: %0d streaming windows and %0d events checked, expected %0d and %0d%s",
+                       windows_checked, events_checked, BANDWIDTH_WINDOWS, BANDWIDTH_EVENTS,
+                       bench.error_count >= bench.error_limit ?
+                         $sformatf(", because the run stopped at its limit of %0d errors", bench.error_limit) : ""));
     // The last edge of each clock is still waiting for its pulses when the run ends.
     foreach (macro_edges[c])
-      if (macro_edges[c] == 0 || macro_edges[c] + 2 < parent_edges[MACRO_PARENTS[c]])
+      if (grade >= 0 && (macro_edges[c] == 0 || macro_edges[c] + 2 < parent_edges[MACRO_PARENTS[c]]))
         $error($sformatf("gate-count bench: %0d of %0d %s edges checked on %s.u_macro %s", macro_edges[c],
                          parent_edges[MACRO_PARENTS[c]], PARENT_NAMES[MACRO_PARENTS[c]], MACRO_PATHS[c],
                          MACRO_PINS[c]));
@@ -176,10 +214,12 @@ module rxfe_gate_tb;
     foreach (count[g]) begin
       bit in_range;
       count[g] = pulses[g] - start_count[g];
-      in_range = count[g] >= STREAM_LOW[code][g] && count[g] <= STREAM_HIGH[code][g];
-      if (g < 2 && !on_word) in_range |= count[g] >= SHIFTED_LOW[g] && count[g] <= SHIFTED_HIGH[g];
-      if (!in_range) bench.fail($sformatf("streaming at code %0d: %s gave %0d pulses in 1000 edges, expected %0d to %0d",
-                                        code, GATE_NAMES[g], count[g], STREAM_LOW[code][g], STREAM_HIGH[code][g]));
+      in_range = count[g] >= STREAM_LOW[grade][code][g] && count[g] <= STREAM_HIGH[grade][code][g];
+      if (g < 2 && !on_word) in_range |= count[g] >= SHIFTED_LOW[grade][g] && count[g] <= SHIFTED_HIGH[grade][g];
+      if (!in_range) bench.fail($sformatf("streaming at code %0d: %s gave %0d pulses in 1000 edges, expected %0d to %0d%s",
+                                        code, GATE_NAMES[g], count[g], STREAM_LOW[grade][code][g],
+                                        STREAM_HIGH[grade][code][g], (g < 2 && !on_word) ?
+                                        $sformatf(" or %0d to %0d", SHIFTED_LOW[grade][g], SHIFTED_HIGH[grade][g]) : ""));
     end
     $display("[%0t] streaming at code %0d, pulses in 1000 edges:%s", $time, code, counts_text(count));
     $display("[%0t] streaming at code %0d, macro pulses/accesses in 1000 edges:%s", $time, code, macro_text);
@@ -398,8 +438,9 @@ module rxfe_gate_tb;
       return;
     end
     flush = core_edge_after(bb_edges[bb_edge_after(core_edges[c1 + 2].at, 3)].at, 5);
-    if (flush < c1 + 12 || flush > c1 + 14)
-      bench.fail($sformatf("%s: flush pulses from C%0d, expected C13 to C15", name, flush - c1 + 1));
+    if (flush < c1 + FLUSH_FIRST[grade] - 1 || flush > c1 + FLUSH_LAST[grade] - 1)
+      bench.fail($sformatf("%s: flush pulses from C%0d, expected C%0d to C%0d", name, flush - c1 + 1,
+                           FLUSH_FIRST[grade], FLUSH_LAST[grade]));
     foreach (core_edges[k]) begin
       bit [GATES-1:0] gates_open = (k > first && k <= c1 + 2) ? '1 : '0;
       if (k == flush || k == flush + 1) gates_open[RECORD] = 1'b1;
