@@ -224,7 +224,7 @@ module enable_duty_tb;
     enable_duty_bank #("chsel_filter", $sformatf("accumulator row %0d", pair), "g_chsel",
                        $sformatf("u_chsel.g_lane[*].u_filter.acc_i[%0d], u_chsel.g_lane[*].u_filter.acc_q[%0d]",
                                  pair, pair))
-      row (.clk (`FILTER.clk), .enable (`FILTER.acc_write && `FILTER.acc_filter == 2'(pair)),
+      row (.clk (`FILTER.clk), .enable (`FILTER.acc_write && `FILTER.acc_select[pair]),
            .bits (($bits(`FILTER.acc_i[0]) + $bits(`FILTER.acc_q[0])) * 2));
   end
 
