@@ -458,10 +458,13 @@ with every clock at its nominal rate. Edges are named as in the interface,
 section Reset release. C1 is the first edge at which ``rst_core_n`` is seen
 high, B1 the first ``clk_bb`` edge at which ``rst_bb_n`` is seen high, and
 the count goes on from there, so B3 comes two ``clk_bb`` edges after B1. The
-figures come from the RTL simulation run sim-1 (record Gate activity and reset
-release in RTL simulation).
+figures of the 941 ps grade come from the RTL simulation run sim-1 (record Gate
+activity and reset release in RTL simulation) and still hold for that slower
+grade. Those of the 833 ps grade come from the RTL simulation run sim-3 (record
+Release 1.3) on the release 1.3 RTL. Of the table, only the streaming rows
+change.
 
-.. list-table::
+.. list-table:: Gate activity at 941 ps
    :header-rows: 1
 
    * - Situation
@@ -557,13 +560,55 @@ release in RTL simulation).
      - 0
      - every edge
 
+.. list-table:: Streaming at 833 ps, the other rows as at 941 ps
+   :header-rows: 1
+
+   * - Situation
+     - ``g_hb1``
+     - ``g_hb2``
+     - ``g_primary``
+     - ``g_chsel``
+     - ``g_energy``
+     - ``g_record``
+   * - streaming at code 3, per 1,000 edges
+     - 798 to 801 (665 to 668)
+     - 532 to 535 (399 to 402)
+     - 898 to 951
+     - 1,000
+     - 112 to 119
+     - 348 to 353
+   * - streaming at code 2, per 1,000 edges
+     - 798 to 801 (665 to 668)
+     - 532 to 535 (399 to 402)
+     - 744 to 754
+     - 932 to 951
+     - 80 to 85
+     - 205 to 211
+   * - streaming at code 1, per 1,000 edges
+     - 798 to 801 (665 to 668)
+     - 532 to 535 (399 to 402)
+     - 610 to 622
+     - 814 to 818
+     - 64 to 68
+     - 122 to 128
+   * - streaming at code 0, per 1,000 edges
+     - 798 to 801 (665 to 668)
+     - 532 to 535 (399 to 402)
+     - 542 to 556
+     - 814 to 818
+     - 64 to 68
+     - 80 to 86
+
 Streaming means the converter at 640 Msps and ``out_ready`` high, with no
 configuration word, and a window is any 1,000 consecutive edges from 4 us
 after the last restart. The core takes a converter word every 6 or 7 cycles,
 6.64 on average, and the ranges come from where those gaps fall against the
 window's ends and the stages' bursts. They hold for a core period of 0.941 ns
 and of exactly 1/1.0625 GHz, over 408 runs of clock phases and bandwidth
-change timings.
+change timings. After a change of ``PRIMARY_FREQ`` alone, which sim-1 did not
+run, sim-3 counted up to 403 ``g_record`` pulses at code 3 and as few as 225
+at code 2 at 941 ps, because the primary samples then fall elsewhere against
+the full-band samples.
 
 * ``g_hb1`` passes exactly six pulses for each converter word and ``g_hb2``
   four, when the cascade last restarted on the first sample of a word, as it
@@ -587,6 +632,39 @@ change timings.
 * No gate stays shut at any code. Every code runs HB1, HB2 and the channel
   filters, and HB3 to HB5 carry the full band, the primary channel or both.
 
+At 833 ps the core takes a converter word every 7 or 8 cycles, 7.50 on
+average, so the valid bit is set in 8 of every 15 cycles and a window holds
+133 or 134 words. The pulses for each word and each output are those of
+941 ps, but fewer of them fall together. The ranges hold for a core period of
+0.833 ns and of exactly 1/1.2 GHz, over 52 cases at each: eight timings of the
+bandwidth change at every code, a change of ``PRIMARY_FREQ`` alone after four
+of them, and a converter reset at every code, each with every window in 12 us
+of steady traffic counted. The eleven events of the gate-count bench, run 24
+times at each period, gave the counts of the other rows.
+
+* ``g_hb1`` and ``g_hb2`` pass six and four pulses a word, or five and three
+  after a bandwidth change that met the word after its first sample, as at
+  941 ps.
+* ``g_energy`` passes P + 3 pulses for each channel filter output, and a
+  window holds 16 or 17 outputs.
+* At code 3 the primary bursts of eight words last 6, 9, 6, 12, 6, 9, 6 and
+  15 edges, as HB3 to HB5 take one word in two, four and eight. A word pair
+  takes 15 cycles, so the 6-edge bursts all fall before 7-cycle gaps or all
+  before 8-cycle gaps, for about 330 words at a time at 0.833 ns and for good
+  at 1/1.2 GHz, and ``g_primary`` passes about 950 or about 900 pulses a
+  window accordingly.
+* ``g_chsel`` is open at every edge at code 3 only, where the pair sequence of
+  one HB2 sample spans 9 edges. At code 2 it spans 7 edges, or 8 for the
+  sample that completes an output, so the gate shuts for one edge after most
+  8-cycle gaps. At codes 0 and 1 the work spans 6 or 7 edges and the gate
+  shuts for one or two edges after most samples. An enable held on is
+  therefore seen at codes 0 to 2 or when idle.
+* ``g_record`` passes 10, 15 and 42 pulses for every 16 converter words at
+  codes 0, 1 and 3, and 24 to 26 at code 2. At code 3 the full band gives 40
+  of them at both grades. Each of the two primary samples adds one more at
+  833 ps. At 941 ps more of their pulses fall together with the full band's,
+  and the two add one between them.
+
 The other rows hold with the converter held in reset (``rst_adc_n`` low) and
 one event at a time, counted from the event until the gates are quiet again.
 
@@ -597,7 +675,9 @@ one event at a time, counted from the event until the gates are quiet again.
   output FIFO's flush ends. The first is the fifth ``clk_core`` edge after the
   third ``clk_bb`` edge after C3, which is C13, C14 or C15 when
   ``rst_core_n`` was low over at least 32 edges. From C17 on no gate passes a
-  pulse until the next event.
+  pulse until the next event. At 833 ps the first is C14, C15 or C16, or C17
+  when that ``clk_bb`` edge falls less than 6 ps after C12, and the gates are
+  quiet from C19 on.
 * A baseband reset, with ``rst_bb_n`` low over at least 4 ``clk_bb`` edges,
   gives ``g_record`` its two flush pulses on the sixth and seventh
   ``clk_core`` edges after B3.
