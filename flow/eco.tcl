@@ -146,6 +146,7 @@ proc decap_places {} {
   return $places
 }
 set decap_before [decap_places]
+set decap_released {}
 
 if {$edited} {
   # SNAPSHOT
@@ -161,6 +162,39 @@ if {$edited} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} { continue }
     set old_nets([$net getId]) [net_signature $net]
+  }
+
+  # DECAP FOR HOLD BUFFERS
+  # Decap goes in before routing and takes the gaps beside the registers, so hold buffers added here
+  # landed far from their endpoints. A round that repairs hold first frees the decap within a few
+  # microns of each failing endpoint, and fill takes whatever the buffers leave.
+  if {$hold_short} {
+    set dbu [$block getDbUnitsPerMicron]
+    set radius [expr {$decap_release_radius * $dbu}]
+    set points {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_full_name [$path endpoint]]
+      set parts [split $pin /]
+      set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+      if {$inst eq "NULL"} { continue }
+      set box [$inst getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $decap_cells} { continue }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach {px py} $points {
+        if {abs($x - $px) <= $radius && abs($y - $py) <= $radius} {
+          lappend decap_released [$inst getName]
+          odb::dbInst_destroy $inst
+          break
+        }
+      }
+    }
+    puts "decap freed for hold buffers: [llength $decap_released] cells around [expr {[llength $points] / 2}] endpoints"
   }
 
   # REPAIR
@@ -243,10 +277,11 @@ if {$edited} {
   global_connect
 }
 
-# Decap is fixed, so the round may neither move nor drop it.
+# Decap is fixed, so the round may neither move nor drop it, but for what it freed for hold buffers.
 set decap_after [decap_places]
 set decap_changed 0
 dict for {name place} $decap_before {
+  if {$name in $decap_released} { continue }
   if {![dict exists $decap_after $name] || [dict get $decap_after $name] ne $place} { incr decap_changed }
 }
 
@@ -284,6 +319,7 @@ lappend figures "constraints_matching_nothing $unmatched"
 lappend figures "scan_branch_cells $scan_cells"
 lappend figures "decap_cells [dict size $decap_after]"
 lappend figures "decap_cells_moved_or_lost $decap_changed"
+lappend figures "decap_cells_freed [llength $decap_released]"
 set misses {}
 if {$mode eq "shift"} {
   set figures [concat $figures [scan_spread_lines $scan_before shift_routed_before] [scan_spread_lines [scan_windows] shift]]

@@ -110,3 +110,5 @@ set decap_clock_radius 10.0
 set decap_bin_size 10.0
 set decap_density_min 0.68
 set decap_elsewhere_gap 3.24
+# A routed round that repairs hold frees the decap this far from each failing endpoint, in x and y.
+set decap_release_radius 4.0

@@ -171,6 +171,11 @@ foreach region [dict keys $region_nets] {
 # so that the tree builder balances them with the functional registers. They are fixed after
 # legalization; dont_touch is set on the others now and on the clocked ones once the trees are built.
 set tie_master [$db findMaster $spare_tie_cell]
+# The converter's registers sit in a narrow column at the west edge. A spare flop on clk_adc is
+# placed beside the register of that domain nearest to its cluster, so that the tree reaches it from
+# the column's own leaves.
+set beside_regions {adc}
+set beside_flops {}
 set created [dict create]
 set clocked_pins {CLK}
 foreach site $sites regions $cluster_regions cluster [lsearch -all $sites *] {
@@ -197,6 +202,7 @@ foreach site $sites regions $cluster_regions cluster [lsearch -all $sites *] {
         if {[$mterm getName] in $clocked_pins} {
           set region [lindex $regions [expr {$kind eq "flop" ? $index % 2 : 0}]]
           $iterm connect [dict get $region_nets $region]
+          if {$region in $beside_regions} { lappend beside_flops $inst $region $x $y }
         } else {
           $iterm connect [lindex $ties [expr {2 * ($tie_index % $spare_ties) + 1}]]
           incr tie_index
@@ -225,6 +231,20 @@ foreach site $sites regions $cluster_regions cluster [lsearch -all $sites *] {
       incr left [$master getWidth]
     }
   }
+}
+
+foreach {inst region sx sy} $beside_flops {
+  set best {}
+  foreach flop $region_flops {
+    lassign $flop flop_region fx fy
+    if {$flop_region ne $region} { continue }
+    set distance [expr {hypot($fx - $sx, $fy - $sy)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $fx $fy] }
+  }
+  lassign $best distance fx fy
+  $inst setLocation [expr {round($fx)}] [expr {round($fy) - [[$inst getMaster] getHeight] / 2}]
+  puts [format "%s on %s placed beside its nearest register at %.1f %.1f, %.1f um from its cluster" \
+    [$inst getName] $region [microns $fx] [microns $fy] [microns $distance]]
 }
 
 set logic 0
