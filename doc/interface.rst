@@ -98,7 +98,7 @@ sampled on the rising edge of its clock.
      - in
      - 1
      -
-     - core clock, 1.0625 GHz
+     - core clock, 1.2 GHz (1.0625 GHz grade also supported)
    * - south
      - ``rst_core_n``
      - in
@@ -612,26 +612,31 @@ RTL simulation) and follow from the synchronizers as explained below.
      - the word on ``adc_data`` at A6, exactly
    * - ``rst_bb_n``
      - ``cfg_ready`` first high
-     - B8 if d is below 0.618 ns, otherwise B9
+     - B8 if d is below one ``clk_bb`` period less two ``clk_core``
+       periods, otherwise B9
    * - ``rst_bb_n``
      - first transfer on ``out_valid``
-     - B10 if d is below 0.294 ns, otherwise B11
+     - B10 if d is below two ``clk_bb`` periods less five ``clk_core``
+       periods, otherwise B11
    * - ``rst_core_n``
      - ``cfg_ready`` first high
      - 7th ``clk_bb`` edge after C1 if a ``clk_bb`` edge falls after C1 and
        no later than C3, otherwise the 6th
    * - ``rst_core_n``
      - first transfer on ``out_valid``
-     - 26th to 29th ``clk_bb`` edge after C1
+     - 26th to 29th ``clk_bb`` edge after C1 (at 941 ps)
 
 Here d is the time from B3 to the next rising edge of ``clk_core``. Where d
 equals a threshold, or a ``clk_bb`` edge coincides with C3, the two edges
-meet and either count can occur.
+meet and either count can occur. With ``clk_core`` at 941 ps the two
+thresholds are 0.618 ns and 0.294 ns. At 833 ps they are 0.834 ns and 0.835
+ns, above every d, so ``cfg_ready`` rises at B8 and the first transfer is at
+B10 whatever the phase.
 
 * ``rst_adc_n``. The synchronizer lets the capture register and the input
   FIFO's write side out at A3, and the write side withdraws its flush request.
   The core drops its acknowledge three ``clk_core`` cycles later, at most
-  2.82 ns. That round trip fits in one ``clk_adc`` period, so the write side
+  2.82 ns at 941 ps and 2.50 ns at 833 ps. That round trip fits in one ``clk_adc`` period, so the write side
   sees the acknowledge gone at A5 whatever the phase, and the first word it
   writes is the one captured at A6. Every later word follows without a gap.
 * Telling that word from the output. The testbench numbers the words it drives
@@ -642,7 +647,8 @@ meet and either count can occur.
   gives other samples.
 * ``rst_bb_n``. The baseband sides of the configuration FIFO and the output
   FIFO withdraw their flush requests at B3. The core answers on its third
-  ``clk_core`` edge after B3, 1.88 to 2.82 ns later. That round trip does not
+  ``clk_core`` edge after B3, two to three core periods later (1.88 to 2.82
+  ns at 941 ps, 1.67 to 2.50 ns at 833 ps). That round trip does not
   fit in one ``clk_bb`` period, so the answer is seen at B4 or B5, and
   ``cfg_ready`` rises at B8 only when the third core edge comes before B4
   (d below one ``clk_bb`` period less two ``clk_core`` periods). The output
@@ -653,15 +659,16 @@ meet and either count can occur.
   ``out_ready`` high. That first beat is a full-band beat with ``disc`` set.
 * ``rst_core_n``. The core side of the configuration FIFO withdraws its flush
   request at C3, and ``cfg_ready`` is first high at the sixth ``clk_bb`` edge
-  after C3. C3 is two ``clk_core`` periods (1.882 ns) after C1, so one
+  after C3. C3 is two ``clk_core`` periods (1.882 ns at 941 ps, 1.666 ns at 833 ps)
+  after C1, so one
   ``clk_bb`` edge at most lies between them. The first beat needs the whole
   datapath to restart behind the input FIFO's flush with the converter side,
   whose phase moves the first word by up to one ``clk_adc`` period (2.5
   ``clk_bb`` periods). With the baseband phase on top, the first beat is seen
-  at the 26th to 29th ``clk_bb`` edge after C1, measured over 375 phases of
-  the three clocks with the converter streaming and ``out_ready`` high. The
+  at the 26th to 29th ``clk_bb`` edge after C1, measured at 941 ps over 375
+  phases of the three clocks with the converter streaming and ``out_ready`` high. The
   bandwidth code is 3 after the reset, and the first beat is a full-band beat
-  with ``disc`` set.
+  with ``disc`` set. At 833 ps the core's share of that time is shorter.
 
 Latency and throughput
 ----------------------
