@@ -11,13 +11,14 @@ CLOCK_DB ?= $(BUILD_DIR)/$(CLOCK_STAGE).odb
 KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: checks checks-bad check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract \
-  check-model check-release121 check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad \
-  check-scan-bad check-abstract-bad check-model-bad check-release121-bad model-bad-case
+  check-model check-release121 check-reset-release check-clocks-bad check-gating-bad check-layout-bad \
+  check-spares-bad check-xprop-bad check-scan-bad check-abstract-bad check-model-bad check-release121-bad \
+  check-reset-release-bad model-bad-case
 
 checks: check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract check-model \
-  check-release121
+  check-release121 check-reset-release
 checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad check-scan-bad \
-  check-abstract-bad check-model-bad check-release121-bad
+  check-abstract-bad check-model-bad check-release121-bad check-reset-release-bad
 
 $(CHECK_DIR):
 	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
@@ -246,6 +247,42 @@ check-release121-bad: $(RELEASE121_DIR)/rtl.sv $(RELEASE121_BAD)
 	$(call expect_failure,check_release121_block,$(call run_release121,release_compare_tb,$(filter-out rtl/chsel.sv,\
 	  $(BLOCK_COMPARE_SOURCES)) $(RELEASE121_BAD) $< tests/release_compare_tb.sv +test=bandwidth +period_ns=0.833 \
 	  +error_limit=100000,$(RELEASE121_DIR)/block_bad.log),MISS)
+
+# RESET RELEASE
+# The counts of the interface's reset release table, at the ports of the RTL, at both speed grades. A run
+# passes only with exit 0 and its own pass line.
+RESET_RELEASE_DIR = $(CHECK_DIR)/reset_release
+RESET_RELEASE_PERIODS := 0.833 0.941
+RESET_RELEASE_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv tests/reset_release_tb.sv
+
+define run_reset_release
+	$(SIM_RUN) reset_release_tb $(SIM_SINGLE_OPTIONS) $(1) +period_ns=$(2) > $(3) 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|RELEASE)|MISS' $(3); \
+	  [ $$status -eq 0 ] && grep -q '^RELEASE PASS' $(3)
+endef
+
+check-reset-release: | $(CHECK_DIR)
+	@mkdir -p $(RESET_RELEASE_DIR)
+	@failed=0; \
+	for period in $(RESET_RELEASE_PERIODS); do \
+	  echo "reset release at $$period ns"; \
+	  { $(call run_reset_release,$(RESET_RELEASE_SOURCES),$$period,$(RESET_RELEASE_DIR)/$$period.log); } \
+	    || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "MISS reset release counts differ at $$failed periods"; exit 1; }
+
+# The bad case is the top with one more synchronizer stage behind the baseband reset, patched into a copy,
+# which moves every baseband count one clk_bb edge later.
+RESET_RELEASE_BAD = $(RESET_RELEASE_DIR)/bad/rxfe.sv
+
+$(RESET_RELEASE_BAD): rtl/rxfe.sv $(CASES)/reset_release_bad/rxfe.patch | $(CHECK_DIR)
+	@mkdir -p $(dir $@)
+	@cp rtl/rxfe.sv $@
+	@patch --quiet $@ $(CASES)/reset_release_bad/rxfe.patch
+
+check-reset-release-bad: $(RESET_RELEASE_BAD)
+	$(call expect_failure,check_reset_release,$(call run_reset_release,$(filter-out rtl/rxfe.sv,\
+	  $(RESET_RELEASE_SOURCES)) $(RESET_RELEASE_BAD),0.833,$(RESET_RELEASE_DIR)/bad_run.log),^MISS baseband release)
 
 # HAND-OFF VIEWS
 # The views are read and never made here, like the layout.
