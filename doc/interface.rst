@@ -624,7 +624,8 @@ RTL simulation) and follow from the synchronizers as explained below.
        no later than C3, otherwise the 6th
    * - ``rst_core_n``
      - first transfer on ``out_valid``
-     - 26th to 29th ``clk_bb`` edge after C1 (at 941 ps)
+     - 26th to 29th ``clk_bb`` edge after C1 at 941 ps, 25th to 28th at
+       833 ps
 
 Here d is the time from B3 to the next rising edge of ``clk_core``. Where d
 equals a threshold, or a ``clk_bb`` edge coincides with C3, the two edges
@@ -668,7 +669,9 @@ B10 whatever the phase.
   at the 26th to 29th ``clk_bb`` edge after C1, measured at 941 ps over 375
   phases of the three clocks with the converter streaming and ``out_ready`` high. The
   bandwidth code is 3 after the reset, and the first beat is a full-band beat
-  with ``disc`` set. At 833 ps the core's share of that time is shorter.
+  with ``disc`` set. At 833 ps the core's share of that time is shorter, and
+  run reset-1 (record Release 1.3) saw the first beat at the 25th to 28th
+  edge over 383 phases.
 
 Latency and throughput
 ----------------------
