@@ -32,7 +32,7 @@ detection, from ``s1_value`` to ``s2_high``:
    u_energy_detect.s2_high[0][16]/D        data arrival 898.8   required 888.7
                                            slack (VIOLATED)  -10.1
 
-The placed WNS is inside the 5% (47 ps) that the first milestone asked for, so
+The placed WNS is inside 5% of the period (47 ps), the project's own target for a trial netlist, so
 no RTL change was made for it. Synthesis builds the final addition of that
 stage as a ripple chain because its estimate met the clock, and repair after
 the clock tree can resize it. The floorplan check passes with no misses, and
