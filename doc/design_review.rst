@@ -542,6 +542,12 @@ output packer buffers one read beat.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
+With the release 1.3 RTL the draw changed again (run mut-13, the sign-off
+command's mutant check at 941 ps, because two runs of the locked testbench
+fail at 833 ps). Mutant 13 was proved to change no output and was replaced,
+and 31 is new. The survivors are 4, 17 and 31 over all modules and 96 in
+control logic: 27 of 30 caught (26 by the main testbench) and 19 of 20 (18).
+
 With the release 1.2.1 RTL the sign-off command's mutant draw changed: old
 survivor 30 is gone and 13 is new. Run reset_adc now pins the first word kept
 after a converter reset of one clk_adc edge (A7) and of none (A8), as the
@@ -590,6 +596,16 @@ proof.
        (at most 3) counts down alone to 0 by C3, and no word is available
        before C3, so both versions leave reset in the same state. It shows
        only as X in a four-state run.
+     - survives, no effect
+   * - 31 (all)
+     - ``stage2 | scan_mode`` stuck at 0 as the reset condition of
+       ``u_cfg_regs.replay_settle``, so a core reset leaves the counter as it
+       was
+     - The counter holds at most 3 and counts down by one each cycle once no
+       replay holds it, so it is 0 by C4. The first command after a core reset
+       comes through the configuration FIFO, whose ``cfg_ready`` is low until
+       the 6th ``clk_bb`` edge after C1, long after. New in the draw of release
+       1.3 (run mut-13). Reasoning and the mutant run, no output comparison.
      - survives, no effect
    * - 96 (control)
      - The peer's flush request seen as low in ``running_next`` of the
