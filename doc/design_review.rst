@@ -601,11 +601,14 @@ proof.
      - ``stage2 | scan_mode`` stuck at 0 as the reset condition of
        ``u_cfg_regs.replay_settle``, so a core reset leaves the counter as it
        was
-     - The counter holds at most 3 and counts down by one each cycle once no
-       replay holds it, so it is 0 by C4. The first command after a core reset
-       comes through the configuration FIFO, whose ``cfg_ready`` is low until
-       the 6th ``clk_bb`` edge after C1, long after. New in the draw of release
-       1.3 (run mut-13). Reasoning and the mutant run, no output comparison.
+     - The same condition resets ``replay_req``. While the reset is held,
+       ``replay_wait`` is cleared, so ``replay_req`` falls after one cycle and
+       the counter (at most 3) counts down to 0 within three, well inside the
+       32 core edges of a full reset. A shorter pulse still ends long before
+       the first command, which comes through the configuration FIFO after
+       ``cfg_ready`` rises at the 6th ``clk_bb`` edge after C1. New in the
+       draw of release 1.3 (run mut-13). Reasoning and the mutant run, no
+       output comparison.
      - survives, no effect
    * - 96 (control)
      - The peer's flush request seen as low in ``running_next`` of the
