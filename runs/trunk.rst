@@ -16,40 +16,40 @@ microns.
      - FF (ps)
    * - ``g_hb1``
      - ``u_hb_cascade.g_hb1.u_cell``
-     - 22.22
-     - 25.52
-     - 117.2
-     - 76.1
+     - 16.01
+     - 31.18
+     - 118.0
+     - 77.2
    * - ``g_hb2``
      - ``u_hb_cascade.g_hb2.u_cell``
-     - 53.05
-     - 17.14
-     - 116.2
-     - 75.1
+     - 26.81
+     - 47.38
+     - 116.9
+     - 76.1
    * - ``g_primary``
      - ``u_hb_cascade.g_primary.u_cell``
-     - 71.69
-     - 71.42
-     - 111.7
-     - 70.4
+     - 73.20
+     - 50.09
+     - 112.0
+     - 70.7
    * - ``g_chsel``
      - ``u_chsel.g_chsel.u_cell``
-     - 154.90
-     - 70.06
-     - 114.8
-     - 73.6
+     - 157.06
+     - 74.39
+     - 117.0
+     - 76.0
    * - ``g_energy``
      - ``u_energy_detect.g_energy.u_cell``
-     - 117.80
-     - 24.98
-     - 112.4
-     - 71.1
+     - 125.58
+     - 32.53
+     - 115.0
+     - 73.9
    * - ``g_record``
      - ``u_record.g_record.u_cell``
-     - 79.03
+     - 78.22
      - 84.11
-     - 112.4
-     - 71.2
+     - 110.1
+     - 68.9
 
-The gates lie within 5.5 ps at SS and 5.7 ps at FF of one another, against the specification's limit
+The gates lie within 7.9 ps at SS and 8.3 ps at FF of one another, against the specification's limit
 of 20 ps.
