@@ -1276,5 +1276,12 @@ worst. Synthesis of the new RTL gives 12,795 registers (127 more) and
 12,470.0 um2 (98.2 um2 more).
 
 At 833 ps the insertion budget of 350 ps per domain and the trunk stay as
-they are, and the enable budget is 615 ps. The reset release counts on the
-baseband side follow the periods (RXFE interface, section Reset release).
+they are, and the enable budget is 615 ps. In the closing run of release
+1.3, closing-6, the six gates' clock pins lie at 110.1 to 118.0 ps at SS
+behind the trunk, ``clk_core`` reaches its flops within 304.5 ps, and the
+worst enable path has 129.5 ps to spare into its register and 392.5 ps from
+the register to its gate. Utilization in the fixed outline is 56.9%, and the
+power at the workload 42.4 mW against 44.0 mW (an estimate on the abstract
+SRAM models), so no further gating was needed. The reset release counts on
+the baseband side follow the periods (RXFE interface, section Reset
+release).

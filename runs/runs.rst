@@ -334,3 +334,114 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,502 um2, 56.2%, 39.8 mW
      - ``20_release_1_2_1.rst``
+   * - trial-1
+     - release 1.2.1's RTL with ``clk_core`` at 833 ps (c546a76), to global
+       route; failing endpoints before repair sorted by class
+     - +19.1 (before repair at the trees -59.2)
+     - 0 (before repair -1,941.7, 138 endpoints)
+     - +5.5
+     - 0 (global route)
+     -
+     - 56.4%, 6.1% SLVT
+     - ``21_release_1_3.rst``
+   * - mid-1
+     - synthesis of a middle register in the trees of HB2 to HB5; the
+       floorplan stopped at 61.2% expected utilization
+     -
+     -
+     -
+     -
+     -
+     - 13,396.8 um2 synthesized, 15,557 registers
+     - ``21_release_1_3.rst``
+   * - tests-3
+     - the locked testbench on the new RTL at 833 and 941 ps: 10 of 12 runs
+       pass at 833 ps (reset_adc, reset_bb fail on its 941 ps constants),
+       12 of 12 at 941 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_release_1_3.rst``
+   * - cmp-1
+     - ``make check-release121``: release 1.2.1's RTL beside the new one, no
+       port differs at 833 or 941 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_release_1_3.rst``
+   * - sim-3
+     - gate activity at 833 ps and at 1/1.2 GHz, 52 steady cases each, for
+       the gate-count testbench's ranges
+     -
+     -
+     -
+     -
+     -
+     -
+     - plan, Gate activity
+   * - reset-1
+     - ``make check-reset-release``: the Reset release table at 833 and 941 ps
+       over phase sweeps, every count holds; core window 25 to 28 at 833 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_release_1_3.rst``
+   * - spin-3
+     - the new RTL with release 1.2.1's flow, ``make signoff``: timing, power
+       and every project check pass; bench items and record fail
+     - +21.1
+     - 0
+     - +10.0
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,690 um2, 56.9%, 42.4 mW, 6.3% SLVT
+     - ``21_release_1_3.rst``
+   * - mut-13
+     - the function checks at 941 ps (``signoff/rxfe_941.toml``) on spin-3's
+       RTL and netlists: all pass, 27 of 30 and 19 of 20 mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_release_1_3.rst``
+   * - spin-4
+     - spin-3 with the ``clk_adc`` spare flop beside the converter register;
+       a run with no such flop kept the three-level tree
+     - +19.3 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0 (global route)
+     - 0 (router)
+     - ``clk_adc`` 125.0 ps at SS
+     - ``21_release_1_3.rst``
+   * - spin-5
+     - spin-4 with decap freed for hold buffers in the routed rounds
+     - +19.3 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0 (global route)
+     - 0 (router)
+     - 439 decap freed, 41 shift hold buffers in place of 273
+     - ``21_release_1_3.rst``
+   * - closing-6
+     - clean checkout of fa67908: full flow, views, release 1.2 rebuilt for
+       pins, whole sign-off with ``--record``, every project check and the LEF
+       comparison pass; SIGNOFF OPEN on the pending testbench items
+     - +31.3
+     - 0
+     - +9.9
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,688 um2, 56.9%, 42.4 mW, 6.0% SLVT
+     - ``21_release_1_3.rst``
