@@ -7,72 +7,60 @@ the baseband on the east edge and gets its core clock, resets and scan ports on
 the south edge. These notes give what the chip level needs to place, power,
 route, clock and time the block.
 
-Every measured figure in these notes comes from the closing run, closing-5,
-of the release commit that the README names. It rebuilt release 1.2's layout
-from its commit, applied the fix of release 1.2.1 in metal and vias with
-``make signoff``, ended SIGNOFF PASS with every project check passing, and
-wrote the view set that the release hands over.
+Every measured figure in these notes comes from closing-6, the closing run
+of release 1.3. It ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of the release commit, built the block from the RTL to GDS, wrote
+the view set that the release hands over, and ended SIGNOFF OPEN with 25
+checks passed and every project check passing. The four open checks (bench,
+coverage, mutants and gatesim) are open for one reason. Two runs of the
+locked main testbench, reset_adc and reset_bb, hold constants of the 941 ps
+grade and fail at 833 ps, and they are listed with their reasons in
+``signoff/pending``. The same checks pass at 941 ps on the same RTL and
+netlists (``signoff/rxfe_941.toml``). The 833 ps grade is therefore not
+signed off, although every check of the layout, timing, power and drop
+passed.
 
 Release
 -------
 
-These notes describe release 1.2.1 of RXFE, which is the commit named in the
-README. It is release 1.2 with one change of function made in metal and vias
-alone (section Release 1.2.1). Release 1.2 has the function, ports, outline and pins of release 1.1,
-and its LEF pins equal those of 1.1, so a chip floorplan made with the views
-of release 1.1 stands. It is the base for late fixes in metal alone: 41
-clusters of spare cells sit in the base layers, the empty rows hold decap,
-and a scripted stage maps a fix onto the spares (section Spare cells and
-fixes). Release 1.1 gated every macro clock at the macro, which took the
-power at the workload from 51.8 mW to 39.5 mW. Pins moved between releases
-1.0 and 1.1, and are fixed from 1.1 on.
+These notes describe release 1.3 of RXFE, commit fa67908. It is a full spin
+of the RTL for the 1.2 GHz grade and holds the function, ports, pins, pin
+order, outline and every other target of release 1.2.1. For the chip it
+changes the following:
+
+* ``clk_core`` runs at 1.2 GHz (833 ps). The converter, baseband and scan
+  clocks and every port budget are as before.
+* The RTL changed inside the core without a cycle of latency at any port.
+  The output stream and a replay keep their latency in core cycles and so
+  arrive sooner in time. The clear-channel latency is set by windows that
+  count samples and stays about the same (3,316 ns at the worst bandwidth).
+* The reset release counts follow the periods (RXFE interface, section Reset
+  release). At 833 ps a baseband reset gives ``cfg_ready`` high at B8 and
+  the first transfer at B10 whatever the phase, and after a core reset the
+  first transfer comes at the 25th to 28th ``clk_bb`` edge after C1. The
+  counts of the 941 ps grade are in the same section.
+* The GDS, the netlist, the parasitics and the timing models are new, and
+  the chip's timing must use the new models. The power at the workload is
+  42.4 mW (estimate), against 39.5 mW for release 1.2.1 at 941 ps.
+
+The pins, the outline, the LEF, the supply grid and the clock trunk do not
+change. The LEF is that of release 1.2.1, and closing-6 found its 247 pins
+equal to those of release 1.2, so a chip floorplan made with the views of
+release 1.1 or later stands. Pins moved between releases 1.0 and 1.1, and
+are fixed from 1.1 on.
 
 Release 1.2.1
 -------------
 
+Release 1.2.1 was a fix in metal and vias on the base layers of release 1.2.
+Release 1.3 is a full spin, so its masks supersede those of both releases on
+every layer, the base layers included. The function of release 1.2.1 stays.
 ``DROPPED`` also counts a write packet that is cut short by a header, one
 count per header (RXFE interface, sections Configuration packets and
-Registers). Software can read it after a reset of the baseband side to learn
-whether the write packet in flight was dropped. A packet whose header was
-still in the configuration FIFO at that reset is flushed whole without a
-count, so software must still read back the registers of a packet that it
-sent just before the reset.
-
-The fix keeps release 1.2's base layers, and only metal and vias changed.
-The chip's base masks of release 1.2 therefore stand. Two spare cells of
-cluster 12 (a ``NOR2x1`` and an ``OR2x2``) give the counter's increment its
-second term, and seven nets were routed again, two of them new. Closing-4
-compared the GDS of release 1.2.1 with that of release 1.2 shape by shape on
-every layer.
-
-.. list-table:: Layers whose shapes changed
-   :header-rows: 1
-
-   * - Layer (GDS)
-     - Shapes removed
-     - Shapes added
-   * - M1 (19/0), V1 (21/0)
-     - 16, 16
-     - 18, 18
-   * - M2 (20/0), V2 (25/0)
-     - 84, 30
-     - 93, 37
-   * - M3 (30/0), V3 (35/0)
-     - 65, 7
-     - 90, 15
-   * - M4 (40/0), V4 (45/0)
-     - 12, 0
-     - 27, 2
-   * - M5 (50/0)
-     - 0
-     - 3
-
-No other layer changed, among them every layer below M1 routing, M6 to M9,
-the pin and text layers and the cell boundary. For the chip, the GDS, the
-netlist, the parasitics and the timing models are new. The LEF, the pins and
-outline, the supply grid, the clock trunk and every other register and port
-are as in release 1.2. The timing, power and drop figures of these notes
-equal those of release 1.2 within the rounding of their tables.
+Registers). A packet whose header was still in the configuration FIFO at a
+reset of the baseband side is flushed whole without a count, so software
+must still read back the registers of a packet that it sent just before
+that reset.
 
 Instance
 --------
@@ -92,11 +80,12 @@ Instance
      - origin on a multiple of 2.16 um in y, and of 0.048 um in x (R0) or
        0.048 um plus 0.024 um (MY)
 
-The LEF declares ``SYMMETRY Y``. A mirror about the y axis keeps the eight
-SRAMs inside in N or FN, the orientations our floorplan allows them. A flip
-about the x axis or any turn would put them in other orientations and turn the
-pins across their layers' preferred directions, so it is not allowed. MY swaps
-the west and east edges, which suits two chains placed back to back.
+The sizes are those of the LEF and DEF of closing-6. The LEF declares
+``SYMMETRY Y``. A mirror about the y axis keeps the eight SRAMs inside in N or
+FN, the orientations our floorplan allows them. A flip about the x axis or any
+turn would put them in other orientations and turn the pins across their
+layers' preferred directions, so it is not allowed. MY swaps the west and east
+edges, which suits two chains placed back to back.
 
 The signal pins sit on the 48 nm tracks of M4 and M5, at 12 nm past a multiple
 of the pitch, as the kit's tracks do. The die is a whole number of tracks
@@ -110,10 +99,10 @@ Pins
 
 Every signal pin is a shape 0.084 um deep and 0.024 um wide that touches the
 die edge, on M4 at the side edges and on M5 at the south edge. The positions
-are the pin centres in the DEF of closing-5. They are those of release 1.1,
+are the pin centres in the DEF of closing-6. They are those of release 1.1,
 which the floorplan reads from a view of 1.1's layout, and the sign-off
 command's frozen check found pins, pin order and outline unchanged against
-that layout.
+release 1.2's layout, rebuilt from its commit.
 
 .. list-table::
    :header-rows: 1
@@ -166,20 +155,21 @@ alternate between the nets. The supply pins are the M9 straps.
        to 122.360 and alternating between the nets (VSS from x 2.760 to
        196.636, VDD from x 8.101 to 201.977)
    * - Static IR drop at TT, VDD / VSS
-     - 0.47% (3.30 mV) / 0.40% (2.78 mV) of the supply (estimate)
-   * - Power at the workload, TT
-     - 39.5 mW (estimate)
+     - 0.52% (3.65 mV) / 0.44% (3.10 mV) of the supply (estimate)
+   * - Power at the workload, TT, ``clk_core`` at 833 ps
+     - 42.4 mW (estimate)
 
-The pins and the mesh were read from the DEF and LEF of closing-5, and the
+The pins and the mesh were read from the DEF and LEF of closing-6, and the
 drop and the power from its sign-off report. The largest drop on VDD is at
-the input FIFO's high SRAM and on VSS at its low SRAM, both on the west edge.
-The workload streams the converter at 640 Msps at bandwidth code 3 (RXFE
-plan, section Power, which also gives the power by kind and by unit). The drop was computed with every M9 pin held at the
+the centre buffer of the clock trunk, near the middle of the die, and on VSS
+at a clock buffer beside the input FIFO's low SRAM on the west edge. The
+workload streams the converter at 640 Msps at bandwidth code 3 (RXFE plan,
+section Power). The drop was computed with every M9 pin held at the
 supply over its whole length, which is how the sign-off command feeds a
 block. The chip's grid must therefore meet every one of the 38 pins along its
 length, with its own M9 straps laid over them or its bumps' straps dropped
 onto them. The budget of 2% is shared, so the chip's drop down to the block's
-pins must stay under 1.53% on VDD and 1.60% on VSS. A pin left unfed moves
+pins must stay under 1.48% on VDD and 1.56% on VSS. A pin left unfed moves
 current into its neighbours and raises the block's drop beyond the figure
 above.
 
@@ -201,9 +191,9 @@ Clocks
 The four clocks enter as in the table. The functional clocks are asynchronous
 to one another, and every crossing between them is inside the block. The
 insertion delay is the latest clock arrival at a flip-flop, with the 5% late
-derate, as ``make check-clocks`` measured it on closing-5. The model latency
+derate, as ``make check-clocks`` measured it in closing-6. The model latency
 is the range of the clock tree paths of a rising edge in the Liberty models
-of closing-5 at zero input slew, which includes the SRAMs' clock pins.
+of closing-6 at zero input slew, which includes the SRAMs' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -213,25 +203,25 @@ of closing-5 at zero input slew, which includes the SRAMs' clock pins.
      - Insertion SS / FF (ps)
      - Skew SS / FF (ps)
      - Model latency SS / FF (ps)
-   * - ``clk_core``, 1.0625 GHz
+   * - ``clk_core``, 1.2 GHz
      - chip PLL
-     - 315.2 / 186.3
-     - 32.4 / 20.4
-     - 252 to 316 / 150 to 184
+     - 304.5 / 185.7
+     - 29.8 / 22.5
+     - 245 to 307 / 147 to 181
    * - ``clk_adc``, 160 MHz
      - converter, forwarded with the bus
-     - 141.8 / 80.0
-     - 2.5 / 2.3
-     - 119 to 131 / 67 to 74
+     - 121.0 / 69.9
+     - 3.5 / 2.7
+     - 99 to 111 / 57 to 65
    * - ``clk_bb``, 400 MHz
      - baseband
-     - 147.5 / 84.8
-     - 7.1 / 5.3
-     - 122 to 162 / 70 to 89
+     - 149.2 / 85.2
+     - 4.3 / 2.6
+     - 125 to 163 / 73 to 90
    * - ``clk_scan``, 100 MHz (shift)
      - tester
-     - 325.0 / 190.6
-     - 32.4 / 23.7
+     - 314.3 / 189.9
+     - 29.8 / 22.5
      - not in the models
 
 Every clock, ``clk_scan`` included, is held to 350 ps of insertion and 80 ps
@@ -246,14 +236,15 @@ only through the chip's own scan wiring.
 
 ``clk_core`` drives a placed trunk that ends at six regional clock gates. The
 trunk report (``trunk.rst`` in the view set) gives each gate's instance,
-position and clock-pin latency at SS and FF. In closing-5 the gates lie
-within 5.5 ps of one another at SS and 5.7 ps at FF. The converter tree has
-one level more than in release 1.1, because a spare flop joined it, and its
-insertion rose from 103.2 to 141.8 ps at SS. Each SRAM clock on
-``clk_core`` and ``clk_bb`` passes a clock gate of its own beside the macro,
-which opens only at the macro's accesses (RXFE interface, section Memory
-clocks). ``scan_en`` holds these gates open in shift, as it does the regional
-gates.
+position and clock-pin latency at SS and FF. In closing-6 the gates lie within
+7.9 ps of one another at SS and 8.3 ps at FF. The converter tree has three
+levels with or without its spare flop, which now sits beside the converter
+register nearest to its cluster. Its insertion is 121.0 ps at SS, against
+141.8 ps in release 1.2.1, where the spare flop added a level. Each SRAM clock
+on ``clk_core`` and ``clk_bb`` passes a clock gate of its own beside the
+macro, which opens only at the macro's accesses (RXFE interface, section
+Memory clocks). ``scan_en`` holds these gates open in shift, as it does the
+regional gates.
 
 Resets
 ------
@@ -322,14 +313,14 @@ At the chip these become register-to-register paths through the chip's
 clock propagated to each block's ``clk_bb`` pin and the chip's 5% derates on
 the model instances as on any cell. The models' delay arcs carry no derate of
 their own. Where the baseband is still a budget, its reference moves from the
-block's mean register arrival to the block's ``clk_bb`` pin by 133 ps at SS
-and 76 ps at FF in closing-5 (the mean of the early and late arrival at the
+block's mean register arrival to the block's ``clk_bb`` pin by 137 ps at SS
+and 78 ps at FF in closing-6 (the mean of the early and late arrival at the
 reference register).
 
 ``make check-model`` times each port group with the hand-off SDC, once flat on
 the routed layout and once through the models. The table gives the block's
-slack against these budgets in closing-5 and the difference between the two.
-The largest difference is 0.40 ps, against a tolerance of 5 ps.
+slack against these budgets in closing-6 and the difference between the two.
+The largest difference is 0.45 ps, against a tolerance of 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -340,38 +331,38 @@ The largest difference is 0.40 ps, against a tolerance of 5 ps.
      - Hold slack at FF, flat (ps)
      - Model - flat (ps)
    * - ``adc_data``
-     - 3,167.31
-     - -0.03
-     - 360.24
-     - +0.05
+     - 3,159.24
+     - -0.06
+     - 378.04
+     - +0.17
    * - ``cfg_valid``, ``cfg_data``
-     - 941.37
-     - -0.31
-     - 27.62
-     - +0.04
-   * - ``out_ready``
-     - 946.69
-     - -0.17
-     - 33.49
-     - +0.08
-   * - ``out_valid``, ``out_data``
-     - 1,040.83
-     - -0.07
-     - 40.35
-     - -0.05
-   * - ``cfg_ready``
-     - 1,035.71
-     - -0.40
-     - 76.14
-     - -0.09
-   * - ``cca_busy``
-     - 1,054.33
+     - 878.77
      - -0.37
-     - 40.39
+     - 33.23
+     - +0.03
+   * - ``out_ready``
+     - 869.88
+     - -0.15
+     - 42.47
+     - +0.07
+   * - ``out_valid``, ``out_data``
+     - 1,019.86
+     - -0.44
+     - 40.21
+     - -0.04
+   * - ``cfg_ready``
+     - 1,006.68
+     - -0.14
+     - 68.34
+     - -0.17
+   * - ``cca_busy``
+     - 1,027.15
+     - -0.45
+     - 41.85
      - -0.05
 
 The resets, ``scan_in`` and ``scan_out`` are bounded in mode func by
-``set_max_delay -ignore_clock_latency`` (941 ps for the resets, one scan period
+``set_max_delay -ignore_clock_latency`` (833 ps for the resets, one scan period
 for the scan ports). The models leave out exceptions given with ``-to``, so
 their arcs to ``scan_out`` are tighter than the block's constraints.
 
@@ -385,10 +376,11 @@ wiring does not load the last flop's functional net. The scan flops have only
 an inverted output, so some chains come out inverted. Seven lockup latches
 sit where a chain passes from one clock tree to another, and add no shift
 stage. Within each clock domain the flops of a chain are ordered by leaf net
-of the clock tree, so the order differs from release 1.1 while the lengths
-do not. ``rxfe_chains.txt`` in the view set lists every chain in order. The
+of the clock tree. The RTL of release 1.3 has 127 more registers, so the
+lengths and the split between true and inverted chains differ from release
+1.2.1. ``rxfe_chains.txt`` in the view set lists every chain in order. The
 lengths and polarities below come from a shift simulation of every chain on
-the netlist of closing-5. Spare flops are in no chain.
+the netlist of closing-6. Spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -396,18 +388,18 @@ the netlist of closing-5. Spare flops are in no chain.
    * - Chains
      - Flops each
      - At ``scan_out``
-   * - 0 to 5
-     - 792
+   * - 0 to 4
+     - 800
      - true
-   * - 6 to 15
-     - 791
+   * - 5 to 15
+     - 799
      - inverted
 
 In shift ``scan_mode`` and ``scan_en`` are both 1, and ``clk_scan`` reaches
 every flop through the root mux of each functional domain. The core mux takes
 ``clk_scan`` straight from the pin, and a BUFx12f at the pin drives each of
 the long branches to the west (``clk_adc``) and east (``clk_bb``) muxes. The
-pin therefore loads the chip's scan clock with 5.4 fF at SS and 6.5 fF at FF
+pin therefore loads the chip's scan clock with 5.5 fF at SS and 6.5 fF at FF
 in the models, against 0.8 and 0.9 fF on ``clk_core``. ``scan_mode`` is a
 static test-mode select, and ``scan_en`` also opens every regional clock gate.
 The tester drives and samples the scan ports on ``clk_scan`` with the shift
@@ -418,11 +410,12 @@ held.
 Spare cells and fixes
 ---------------------
 
-Release 1.2 is the base for fixes in metal and vias alone. Its base layers
-hold 41 clusters of spare cells, one within 18.1 um of every point of the
-rows, and its empty rows hold decap. ``rxfe_spares.txt`` in the view set
-lists each cluster's centre and every spare cell with its place. A cluster
-has 21 logic cells and two ``TIELOx1`` ties, all LVT.
+Release 1.3 holds spare cells for fixes in metal and vias alone, in the mix of
+release 1.2. Its base layers hold 41 clusters of spare cells, one within 18.1
+um of every point of the rows, and its empty rows hold decap.
+``rxfe_spares.txt`` in the view set lists each cluster's centre and every
+spare cell with its place. A cluster has 21 logic cells and two ``TIELOx1``
+ties, all LVT.
 
 .. list-table::
    :header-rows: 1
@@ -457,19 +450,20 @@ scan chain.
    * - Clock region
      - Spare flops
    * - ``clk_core`` behind ``g_hb1``, ``g_hb2``
-     - 2, 4
+     - 3, 8
    * - ``clk_core`` behind ``g_primary``, ``g_chsel``
-     - 18, 22
+     - 19, 24
    * - ``clk_core`` behind ``g_energy``, ``g_record``
-     - 11, 12
+     - 9, 8
    * - ``clk_core`` ungated
      - 8
    * - ``clk_adc``, ``clk_bb``
-     - 1, 4
+     - 1, 2
 
-Release 1.2.1 uses ``spare_12_nor2_0`` and ``spare_12_or2_0``, which
-``rxfe_spares.txt`` marks as used. The other 859 logic spares and every tie
-are free, and every point of the rows is still within 18.1 um of a cluster.
+No fix uses a spare in release 1.3, and ``rxfe_spares.txt`` marks none as
+used. All 861 logic spares (1.25% of the placed cells) and all 82 ties are
+free. The reach, the mix and the flops' regions above are those that ``make
+check-spares`` found in closing-6.
 
 A fix is a patch of netlist edits on the spares (connect, release a tie,
 move a load, disconnect an old output, and new nets between spares). ``make metal-eco`` rebuilds the
@@ -481,17 +475,19 @@ unchanged. A fix that replaces a flop leaves the old flop in place with its
 inputs connected and its output open, and moves its scan position to the
 spare.
 
-The decap is 22,425 RVT ``DECAP`` cells of 5,578.5 um2 in the rows, with
-every gap near the clock trunk and the regional gates taken and the rest
-where gaps are wide enough. The kit's Liberty has no decap cell, so the
-decap is in neither the netlist nor the power and drop figures.
+The decap is 21,534 RVT ``DECAP`` cells of 5,260.9 um2 in the rows of
+closing-6, with every gap near the clock trunk and the regional gates taken
+and the rest where gaps are wide enough. The routed timing rounds then freed
+the decap within 4 um of each failing hold endpoint for the hold buffers, 439
+cells in closing-6. The kit's Liberty has no decap cell, so the decap is in
+neither the netlist nor the power and drop figures.
 
 Views
 -----
 
-``make views`` writes the view set of the patched layout into
-``build/fix/views``, and the release hands over the set written by
-closing-5. Its LEF pins equal those of release 1.2. Timing views are at SS (0.63 V,
+``make views`` writes the view set of the routed layout into
+``build/rxfe/views``, and the release hands over the set written by
+closing-6. Its LEF pins equal those of release 1.2. Timing views are at SS (0.63 V,
 100 C) and FF (0.77 V, 0 C), each written in a session of its own from
 constraints without a driving cell.
 
@@ -535,7 +531,7 @@ constraints without a driving cell.
 The SDC files were read again on the routed layout in a session of their own
 and gave the same slack at both corners, at every port and over every
 endpoint, with the same unconstrained endpoints, as the project's
-constraints. In closing-5 that comparison covered 268 figures in mode func
+constraints. In closing-6 that comparison covered 268 figures in mode func
 and 252 in mode shift, with no difference. Their baseband delays refer to a
 register inside the block (``-reference_pin``), so they serve only the
 block's own netlist.
