@@ -241,6 +241,20 @@ placed away from its tree. Repair and routing closed them all: +15.4 ps
 after the trees, +2.8 ps at global route and +19.3 ps on the routed layout
 by the flow's own extraction, +31.3 ps by sign-off's.
 
+The release run (``signoff run signoff/rxfe.toml --release``, run release-6,
+17 min 31 s) on the same build treats nothing as open. Its record check
+compared the run's figures with the ``runs/signoff.csv`` that closing-6 had
+written.
+
+::
+
+    FAIL  bench        16 of 18 items passed
+    FAIL  coverage     1 of 2 items passed
+    FAIL  mutants      0 of 1 items passed
+    FAIL  gatesim      20 of 24 items passed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL rxfe (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
 Worst paths
 -----------
 
@@ -321,7 +335,7 @@ Not run or not judged
 ---------------------
 
 * The 833 ps grade is not signed off. The release run on closing-6's build
-  fails on the open items (below), as a release run must with any item open.
+  fails on the open items, as a release run must with any item open.
 * Coverage, mutants and gate-level simulation are judged at 941 ps only.
 * The comparison with release 1.2.1 is by simulation. The equivalence
   checker gave no verdict on the two RTLs.
