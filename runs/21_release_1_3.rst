@@ -248,10 +248,11 @@ written.
 
 ::
 
-    FAIL  bench        16 of 18 items passed
-    FAIL  coverage     1 of 2 items passed
-    FAIL  mutants      0 of 1 items passed
-    FAIL  gatesim      20 of 24 items passed
+    ERROR coverage     1 of 2 items passed, 120 s
+    FAIL  bench        16 of 18 items passed, 126 s
+    ERROR mutants      0 of 1 items passed, 176 s
+    PASS  slack        42 of 42 items passed, 226 s
+    FAIL  gatesim      20 of 24 items passed, 749 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL rxfe (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
 
