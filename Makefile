@@ -34,14 +34,18 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 # RELEASE LAYOUT
-# Release 1.2.1 is release 1.2's layout with a metal-only patch, built in a folder of its own. The
-# full flow's folder holds the netlist synthesized from the current RTL, which is the patch's
+# A metal-only patch goes onto the layout of release 1.3, rebuilt from its commit in a folder of its
+# own. The full flow's folder holds the netlist synthesized from the current RTL, which is the patch's
 # reference, and the next full spin.
-PATCH ?= flow/patches/dropped_cut.patch
-PATCH_BUILD ?= build/fix
-BASE_REV ?= 37d0555
+PATCH ?= flow/patches/eco_trial_13.patch
+PATCH_BUILD ?= build/eco_trial
+BASE_REV ?= fa67908
 BASE_ROOT = build/base/$(BASE_REV)/src
 BASE_BUILD = $(BASE_ROOT)/build/$(TOP)
+
+# The chip floorplan holds the pins of release 1.2, so the full flow's sign-off compares its pins,
+# outline and abstract with that release's layout, whatever the base of a patch.
+PINS_REV := 37d0555
 
 EQUIV_THREADS ?= 4
 # A passing proof takes under half a minute, but reporting a difference has taken up to 215 s. A job

@@ -260,9 +260,9 @@ pin-view-check: $(PIN_BASE_DEF)
 
 # SIGN-OFF
 # Sign-off reads the files that its configuration names. The release is the full flow's layout in
-# $(BUILD_DIR), judged by signoff/rxfe.toml, with the pins and outline of release 1.2 kept. Every
-# check-* target of the project runs on it after the sign-off run, and then the comparison of its LEF
-# pins with release 1.2's abstract. A failure anywhere fails the target. signoff-fix judges a
+# $(BUILD_DIR), judged by signoff/rxfe.toml, with the pins and outline of release 1.2 (PINS_REV) kept.
+# Every check-* target of the project runs on it after the sign-off run, and then the comparison of its
+# LEF pins with release 1.2's abstract. A failure anywhere fails the target. signoff-fix judges a
 # metal-only patch in $(PATCH_BUILD) by SIGNOFF_FIX_CONFIG in the same way, with the placement checks
 # on its base. Sign-off runs stay on lines of their own without $(MAKE), so that make -n does not
 # start them.
@@ -283,14 +283,15 @@ views: $(BUILD_DIR)/views.stamp
 views-fix: $(BASE_BUILD)/final.def.checked
 	@$(FIX_MAKE) metal-eco $(PATCH_BUILD)/views.stamp
 
-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp $(BASE_BUILD)/final.def.checked
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views.stamp
 	@test "$(BUILD_DIR)" = "build/$(TOP)" || { echo "signoff judges build/$(TOP), not $(BUILD_DIR)"; exit 1; }
+	@$(MAKE) --no-print-directory base BASE_REV=$(PINS_REV)
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	@for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
-	@$(MAKE) --no-print-directory lef-pins lef-pins-bad LEF_NEW=$(BUILD_DIR)/views/$(TOP).lef \
+	@$(MAKE) --no-print-directory lef-pins lef-pins-bad LEF_NEW=$(BUILD_DIR)/views/$(TOP).lef BASE_REV=$(PINS_REV) \
 	  || { echo "lef-pins failed"; touch $(SIGNOFF_FAILED); }
 	@test ! -f $(SIGNOFF_FAILED) || { echo "sign-off or a project check failed"; exit 1; }
 

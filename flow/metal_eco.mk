@@ -121,7 +121,7 @@ change-registers: $(BUILD_DIR)/synth.v $(BASE_BUILD)/final.def.checked
 	$(CHECK_PYTHON) scripts/netlist_diff.py --old $(BASE_BUILD)/synth.v --new $(BUILD_DIR)/synth.v \
 	  $(foreach lib,$(SLOW_LIBS) $(SLOW_RVT_LIBS) $(MACRO_LIBS),--liberty $(lib)) --report $(CHANGE_REPORT)
 
-# The release's patch on its rebuilt base, and the spare check of the patched layout
+# The default patch on its rebuilt base, and the spare check of the patched layout
 .PHONY: ci-fix
 
 ci-fix:
