@@ -1,10 +1,11 @@
 include = "signoff/rxfe_common.toml"
+design = "design.json"
 
 # A metal-only fix is judged in its own build folder against the base release it was patched from,
-# whose synthesized netlist still holds the function.
+# whose synthesized netlist still holds the function. The base is release 1.3.
 [vars]
 build = "build/eco_trial"
-base = "build/base/37d0555/src/build/rxfe"
+base = "build/base/fa67908/src/build/rxfe"
 
 [files]
 synth = "$base/synth.v"
