@@ -14,6 +14,21 @@ rxfe,setup_slack_ns,0.03131
 rxfe,synth_cells,60906
 rxfe,timed_endpoints,51957
 rxfe,wire_length_um,326950
+rxfe_eco,bench_cca_latency_ns,3316
+rxfe_eco,bench_sustained_msps,640
+rxfe_eco,cell_area_um2,10688
+rxfe_eco,core_area_um2,25112.1
+rxfe_eco,die_area_um2,26537.9
+rxfe_eco,excepted_endpoints,276
+rxfe_eco,exceptions,20
+rxfe_eco,hold_slack_ns,0.009929
+rxfe_eco,max_delays_ns,10.833
+rxfe_eco,period_ns,0.833
+rxfe_eco,power_mw,42.3999
+rxfe_eco,setup_slack_ns,0.03131
+rxfe_eco,synth_cells,60906
+rxfe_eco,timed_endpoints,51961
+rxfe_eco,wire_length_um,327193
 rxfe_spin,bench_cca_latency_ns,3309
 rxfe_spin,bench_sustained_msps,640
 rxfe_spin,cell_area_um2,10502.5
