@@ -445,3 +445,49 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,688 um2, 56.9%, 42.4 mW, 6.0% SLVT
      - ``21_release_1_3.rst``
+   * - eco-3
+     - release 1.3 (fa67908) rebuilt to the hash of its closing run's DEF,
+       trial patch ``eco_trial_13.patch`` on five spares of cluster 13
+       (``make metal-eco``; not released)
+     - +19.3 (flow)
+     - 0
+     - +10.0 (flow)
+     - not counted (incremental route)
+     - 0 (router)
+     - base cells, none moved, 16 nets routed (1 new), 243 um of wire added
+     - ``22_eco_base_1_3.rst``
+   * - eco-4
+     - ``make ci-fix`` on a fresh clone: base rebuilt to its hash, the trial
+       patch and the spare check with it, 0 misses in 3 min 46 s
+     -
+     -
+     -
+     -
+     -
+     - 5 spares used, 938 left
+     - ``22_eco_base_1_3.rst``
+   * - eco-5
+     - ``make signoff-fix`` on eco-3: whole sign-off SIGNOFF FAIL on record
+       alone (no row for ``rxfe_eco``), bench, coverage, mutants and gatesim
+       open as pending; every project check, compare-gds and lef-pins with
+       their bad cases PASS
+     - +31.3
+     - 0
+     - +9.9
+     - not counted (incremental route)
+     - 0 (router), DRC pass
+     - 10,688 um2, 42.4 mW; M1 to M7 and V1 to V6 changed
+     - ``22_eco_base_1_3.rst``
+   * - eco-6
+     - ``make signoff-fix SIGNOFF_FLAGS=--record`` on eco-3: whole sign-off
+       SIGNOFF OPEN (25 passed; bench, coverage, mutants and gatesim open as
+       pending), ``rxfe_eco`` rows in ``runs/signoff.csv``; every project
+       check, compare-gds and lef-pins with their bad cases PASS (not
+       released)
+     - +31.3
+     - 0
+     - +9.9
+     - not counted (incremental route)
+     - 0 (router), DRC pass
+     - 10,688 um2, 42.4 mW; M1 to M7 and V1 to V6 changed
+     - ``22_eco_base_1_3.rst``
