@@ -132,7 +132,7 @@ ci-fix:
 # An abstract must keep every pin of the base release. The base's views come from the base's
 # own flow, in its folder.
 BASE_LEF = $(BASE_BUILD)/views/$(TOP).lef
-LEF_PINS_BAD = $(dir $(LEF_NEW))lef_pins_bad.lef
+LEF_PINS_BAD = $(BUILD_DIR)/checks/lef_pins_bad.lef
 
 .PHONY: lef-pins lef-pins-bad
 

@@ -29,18 +29,3 @@ rxfe_eco,setup_slack_ns,0.03131
 rxfe_eco,synth_cells,60906
 rxfe_eco,timed_endpoints,51961
 rxfe_eco,wire_length_um,327193
-rxfe_spin,bench_cca_latency_ns,3309
-rxfe_spin,bench_sustained_msps,640
-rxfe_spin,cell_area_um2,10502.5
-rxfe_spin,core_area_um2,25112.1
-rxfe_spin,die_area_um2,26537.9
-rxfe_spin,excepted_endpoints,280
-rxfe_spin,exceptions,20
-rxfe_spin,hold_slack_ns,0.009255
-rxfe_spin,max_delays_ns,10.941
-rxfe_spin,period_ns,0.941
-rxfe_spin,power_mw,39.8458
-rxfe_spin,setup_slack_ns,0.03979
-rxfe_spin,synth_cells,59922
-rxfe_spin,timed_endpoints,51517
-rxfe_spin,wire_length_um,319475
