@@ -473,7 +473,10 @@ pins changed. Cells, fill, decap and pins stay where they are, so the chip
 takes a new GDS, netlist, parasitics and timing models with the LEF
 unchanged. A fix that replaces a flop leaves the old flop in place with its
 inputs connected and its output open, and moves its scan position to the
-spare.
+spare. The stage's base is release 1.3, whose DEF hash is stored. A trial
+patch that keeps the function, on five spares of cluster 13, routed 16 nets
+again on that base and changed only M1 to M7 and V1 to V6 (run record
+Metal-only fix on release 1.3).
 
 The decap is 21,534 RVT ``DECAP`` cells of 5,260.9 um2 in the rows of
 closing-6, with every gap near the clock trunk and the regional gates taken
