@@ -366,3 +366,36 @@ enable-duty-bad: | $(CHECK_DIR)
 	@head -n -4 $(DUTY_LOG) > $(DUTY_DIR)/workload_cut.log
 	$(call expect_failure,enable_duty,$(CHECK_PYTHON) scripts/enable_duty.py --log $(DUTY_DIR)/workload_cut.log \
 	  --power $(DUTY_POWER) --run $(DUTY_RUN),^MISS)
+
+# GATE ACTIVITY
+# The pulses of the regional gates while streaming and around single events, at the 1.2 GHz grade, at
+# exactly 1/1.2 GHz and at the 1.0625 GHz grade, and the table of their ranges. The counts are measured and
+# not judged, but a run that stops or a log that is incomplete fails the target. The targets do not start
+# with check-, because sign-off runs every such target and this one judges no design figure.
+GATE_ACTIVITY_DIR = $(BUILD_DIR)/gate_activity
+GATE_ACTIVITY_PERIODS := 0.833 0.8333333333 0.941
+GATE_ACTIVITY_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv tests/gate_activity_tb.sv
+GATE_ACTIVITY_LOGS = $(foreach period,$(GATE_ACTIVITY_PERIODS),$(GATE_ACTIVITY_DIR)/$(period).log)
+
+.PHONY: gate-activity gate-activity-bad
+
+gate-activity:
+	@mkdir -p $(GATE_ACTIVITY_DIR)
+	@rm -f $(GATE_ACTIVITY_LOGS) $(GATE_ACTIVITY_DIR)/ranges.txt
+	@for period in $(GATE_ACTIVITY_PERIODS); do \
+	  echo "gate activity at $$period ns"; \
+	  $(SIM_RUN) gate_activity_tb $(SIM_THREAD_OPTIONS) $(GATE_ACTIVITY_SOURCES) +period_ns=$$period \
+	    +log=$(GATE_ACTIVITY_DIR)/$$period.log > $(GATE_ACTIVITY_DIR)/$$period.run 2>&1 \
+	    || { tail -5 $(GATE_ACTIVITY_DIR)/$$period.run; echo "the run at $$period ns stopped"; exit 1; }; \
+	done
+	$(CHECK_PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_LOGS) --output $(GATE_ACTIVITY_DIR)/ranges.txt
+
+# The bad case is the log at 0.833 ns cut in half, which ends inside a line and has lost its later events and
+# its end line.
+GATE_ACTIVITY_CUT = $(GATE_ACTIVITY_DIR)/0.833_cut.log
+
+gate-activity-bad: | $(CHECK_DIR)
+	@test -f $(GATE_ACTIVITY_DIR)/0.833.log || { echo "run make gate-activity first"; exit 2; }
+	@head -c $$(( $$(wc -c < $(GATE_ACTIVITY_DIR)/0.833.log) / 2 )) $(GATE_ACTIVITY_DIR)/0.833.log > $(GATE_ACTIVITY_CUT)
+	$(call expect_failure,gate_activity,$(CHECK_PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_CUT),^MISS)
+	@grep '^MISS' $(CHECK_DIR)/gate_activity_bad.log
