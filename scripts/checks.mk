@@ -373,7 +373,7 @@ enable-duty-bad: | $(CHECK_DIR)
 # not judged, but a run that stops or a log that is incomplete fails the target. The targets do not start
 # with check-, because sign-off runs every such target and this one judges no design figure.
 GATE_ACTIVITY_DIR = $(BUILD_DIR)/gate_activity
-GATE_ACTIVITY_PERIODS := 0.833 0.8333333333 0.941
+GATE_ACTIVITY_PERIODS := 0.833 0.8333333333 0.941 0.9411764706
 GATE_ACTIVITY_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv tests/gate_activity_tb.sv
 GATE_ACTIVITY_LOGS = $(foreach period,$(GATE_ACTIVITY_PERIODS),$(GATE_ACTIVITY_DIR)/$(period).log)
 
