@@ -461,7 +461,11 @@ the count goes on from there, so B3 comes two ``clk_bb`` edges after B1. The
 figures of the 941 ps grade come from the RTL simulation run sim-1 (record Gate
 activity and reset release in RTL simulation) and still hold for that slower
 grade. Those of the 833 ps grade come from the RTL simulation run sim-3 (record
-Release 1.3) on the release 1.3 RTL. Of the table, only the streaming rows
+Release 1.3) on the release 1.3 RTL. ``make gate-activity`` measures both
+grades again from the repository, with a testbench of its own, at 0.833 ns,
+exactly 1/1.2 GHz, 0.941 ns and exactly 1/1.0625 GHz, and writes the table of
+ranges into the build folder. Its run sim-4 gave every figure of sim-3 at 833
+ps again, and at 941 ps it widened one range by a pulse (below). Of the table, only the streaming rows
 change.
 
 .. list-table:: Gate activity at 941 ps
@@ -477,7 +481,7 @@ change.
    * - streaming at code 3, per 1,000 edges
      - 903 to 904 (752 to 754)
      - 601 to 603 (450 to 453)
-     - 961 to 967
+     - 960 to 967
      - 1,000
      - 126 to 133
      - 384 to 388
@@ -605,10 +609,12 @@ after the last restart. The core takes a converter word every 6 or 7 cycles,
 6.64 on average, and the ranges come from where those gaps fall against the
 window's ends and the stages' bursts. They hold for a core period of 0.941 ns
 and of exactly 1/1.0625 GHz, over 408 runs of clock phases and bandwidth
-change timings. After a change of ``PRIMARY_FREQ`` alone, which sim-1 did not
-run, sim-3 counted up to 403 ``g_record`` pulses at code 3 and as few as 225
-at code 2 at 941 ps, because the primary samples then fall elsewhere against
-the full-band samples.
+change timings in sim-1 and 52 cases at each period in sim-4. sim-1 saw no
+fewer than 961 ``g_primary`` pulses at code 3, and sim-4 saw 960 at exactly
+1/1.0625 GHz. After a change of ``PRIMARY_FREQ`` alone, which sim-1 did not
+run, sim-3 and sim-4 counted up to 403 ``g_record`` pulses at code 3 and as
+few as 225 at code 2 at 941 ps, because the primary samples then fall
+elsewhere against the full-band samples.
 
 * ``g_hb1`` passes exactly six pulses for each converter word and ``g_hb2``
   four, when the cascade last restarted on the first sample of a word, as it
