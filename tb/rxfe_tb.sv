@@ -1350,19 +1350,16 @@ module rxfe_tb;
     real width_ns;
     real core_lag_ns;
 
-    // Start from the clk_adc edge that puts the first clk_core edge after A1 in the eighth of a core period
-    // centred on core_lag periods. A1 comes covered + 2 edges after it, as the pulse falls after the next.
+    // Hold clk_core low once so that its first edge after A1 lags A1 by core_lag of a core period. A search
+    // over clk_adc edges does not serve at 833 ps, where two converter periods are 15.006 core periods and the
+    // lag hardly moves. A1 comes covered + 2 edges after the edge below, as the pulse falls after the next.
     if (core_lag >= 0.0) begin
-      bit placed = 1'b0;
-      for (int tries = 0; tries < 64 && !placed; tries++) begin
-        real ahead;
-        real lag;
-        @(posedge clk_adc);
-        ahead = $realtime + (covered + 2) * ADC_PERIOD - last_edge_ns[1];
-        lag = 1.0 - (ahead / core_period - $floor(ahead / core_period));
-        placed = lag >= core_lag - 0.0625 && lag < core_lag + 0.0625;
-      end
-      if (!placed) fail($sformatf("converter release: no clk_adc edge gives clk_core lag %0.3f", core_lag));
+      real ahead;
+      real lag;
+      @(posedge clk_adc);
+      ahead = $realtime + (covered + 2) * ADC_PERIOD - last_edge_ns[1];
+      lag = 1.0 - (ahead / core_period - $floor(ahead / core_period));
+      hold_core(core_period * (core_lag - lag - $floor(core_lag - lag)));
     end
 
     align_to(0, fall_phase);
@@ -1387,6 +1384,10 @@ module rxfe_tb;
     core_lag_ns = $realtime;
     @(posedge clk_core);
     core_lag_ns = $realtime - core_lag_ns;
+    if (core_lag >= 0.0 && (core_lag_ns < (core_lag - 0.0625) * core_period ||
+                            core_lag_ns >= (core_lag + 0.0625) * core_period))
+      fail($sformatf("converter release: clk_core %0.3f ns after A1, placed for %0.3f of a period", core_lag_ns,
+                     core_lag));
 
     wait_restart(2500);
     run_live(300);
@@ -1418,6 +1419,12 @@ module rxfe_tb;
         else converter_release(0, between_edges[k % 4][0], between_edges[k % 4][1], (k + 0.5) / 8.0);
   endtask
 
+  // SPEED GRADES
+  // +period_ns must lie within 1% of a grade's clk_core period, which also takes 1/1.0625 GHz and 1/1.2 GHz.
+  localparam real GRADE_PERIODS [2] = '{0.941, 0.833};
+  localparam int CORE_FIRST_BEAT [2] = '{26, 25};  // first beat after a core reset, earliest clk_bb edge after C1
+  int grade = -1;
+
   real release_c1_ns = 0.0;
   real release_c3_ns = 0.0;
   real release_d_ns = 0.0;
@@ -1441,6 +1448,8 @@ module rxfe_tb;
     int  beat_edge = 0;
     int  ready_expected [2];
     int  beat_expected [2];
+    real ready_threshold = BB_PERIOD - 2.0 * core_period;
+    real beat_threshold = 2.0 * BB_PERIOD - 5.0 * core_period;
 
     align_to(2, 0.3);
     rst_bb_n = 1'b0;
@@ -1486,10 +1495,10 @@ module rxfe_tb;
     end
 
     // Where d lies within a picosecond of a threshold, either count is allowed.
-    ready_expected[0] = (release_d_ns < 0.618 + 0.001) ? 8 : 9;
-    ready_expected[1] = (release_d_ns < 0.618 - 0.001) ? 8 : 9;
-    beat_expected[0] = (release_d_ns < 0.294 + 0.001) ? 10 : 11;
-    beat_expected[1] = (release_d_ns < 0.294 - 0.001) ? 10 : 11;
+    ready_expected[0] = (release_d_ns < ready_threshold + 0.001) ? 8 : 9;
+    ready_expected[1] = (release_d_ns < ready_threshold - 0.001) ? 8 : 9;
+    beat_expected[0] = (release_d_ns < beat_threshold + 0.001) ? 10 : 11;
+    beat_expected[1] = (release_d_ns < beat_threshold - 0.001) ? 10 : 11;
     $display("[%0t] baseband release, d %0.3f ns: cfg_ready high at B%0d, first beat at B%0d", $time, release_d_ns,
              ready_edge, beat_edge);
     if (release_d_ns < 0.0) fail("baseband release: no clk_core edge after B3");
@@ -1569,8 +1578,9 @@ module rxfe_tb;
                      (next_bb <= release_c3_ns) ? 7 : 6));
     if (tie && ready_edge != 6 && ready_edge != 7)
       fail($sformatf("core release: cfg_ready high at clk_bb edge %0d after C1, expected 6 or 7", ready_edge));
-    if (beat_edge < 26 || beat_edge > 29)
-      fail($sformatf("core release: first beat at clk_bb edge %0d after C1, expected 26 to 29", beat_edge));
+    if (beat_edge < CORE_FIRST_BEAT[grade] || beat_edge > CORE_FIRST_BEAT[grade] + 3)
+      fail($sformatf("core release: first beat at clk_bb edge %0d after C1, expected %0d to %0d", beat_edge,
+                     CORE_FIRST_BEAT[grade], CORE_FIRST_BEAT[grade] + 3));
     wait_restart(2500);
     check_release_write();
     run_live(500);
@@ -2364,6 +2374,12 @@ module rxfe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     void'($value$plusargs("error_limit=%d", error_limit));
     $display("test %s, clk_core period %0.3f ns", test_name, core_period);
+    foreach (GRADE_PERIODS[k])
+      if (core_period >= 0.99 * GRADE_PERIODS[k] && core_period <= 1.01 * GRADE_PERIODS[k]) grade = k;
+    if (grade < 0) begin
+      fail($sformatf("no speed grade has a clk_core period of %0.4f ns, only 0.941 and 0.833 ns", core_period));
+      finish_bench();
+    end
 
     case (test_name)
       "bandwidth":   test_bandwidth();
