@@ -13,12 +13,12 @@ KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 .PHONY: checks checks-bad check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract \
   check-model check-release121 check-reset-release check-clocks-bad check-gating-bad check-layout-bad \
   check-spares-bad check-xprop-bad check-scan-bad check-abstract-bad check-model-bad check-release121-bad \
-  check-reset-release-bad model-bad-case
+  check-reset-release-bad check-bench-reset-bad model-bad-case
 
 checks: check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract check-model \
   check-release121 check-reset-release
 checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad check-scan-bad \
-  check-abstract-bad check-model-bad check-release121-bad check-reset-release-bad
+  check-abstract-bad check-model-bad check-release121-bad check-reset-release-bad check-bench-reset-bad
 
 $(CHECK_DIR):
 	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
@@ -283,6 +283,34 @@ $(RESET_RELEASE_BAD): rtl/rxfe.sv $(CASES)/reset_release_bad/rxfe.patch | $(CHEC
 check-reset-release-bad: $(RESET_RELEASE_BAD)
 	$(call expect_failure,check_reset_release,$(call run_reset_release,$(filter-out rtl/rxfe.sv,\
 	  $(RESET_RELEASE_SOURCES)) $(RESET_RELEASE_BAD),0.833,$(RESET_RELEASE_DIR)/bad_run.log),^MISS baseband release)
+
+# RESET RUNS OF THE MAIN TESTBENCH
+# The reset runs of the main testbench at 833 ps, each on the top with one more synchronizer stage behind its own
+# reset, patched into a copy. The baseband case is the one of the reset release check. A run passes only with
+# exit 0 and its pass line, so each bad case must end with the run's own miss of that release.
+BENCH_RESET_DIR = $(CHECK_DIR)/bench_reset
+BENCH_RESET_SOURCES = $(filter-out rtl/rxfe.sv,$(RTL_FILES)) $(MACRO_MODELS) tb/kit_cells.sv tb/rxfe_tb.sv
+BENCH_RESET_PATCH_adc := $(CASES)/bench_reset_adc_bad/rxfe.patch
+BENCH_RESET_PATCH_core := $(CASES)/bench_reset_core_bad/rxfe.patch
+BENCH_RESET_PATCH_bb := $(CASES)/reset_release_bad/rxfe.patch
+
+$(BENCH_RESET_DIR)/%/rxfe.sv: rtl/rxfe.sv $(BENCH_RESET_PATCH_adc) $(BENCH_RESET_PATCH_core) $(BENCH_RESET_PATCH_bb) \
+  | $(CHECK_DIR)
+	@mkdir -p $(dir $@)
+	@cp rtl/rxfe.sv $@
+	@patch --quiet $@ $(BENCH_RESET_PATCH_$*)
+
+define run_bench_reset
+	$(SIM_RUN) rxfe_tb $(SIM_SINGLE_OPTIONS) $(BENCH_RESET_SOURCES) $(BENCH_RESET_DIR)/$(1)/rxfe.sv +test=reset_$(1) \
+	  +period_ns=0.833 > $(BENCH_RESET_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^BENCH|ERROR' $(BENCH_RESET_DIR)/$(1).log; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_RESET_DIR)/$(1).log
+endef
+
+check-bench-reset-bad: $(BENCH_RESET_DIR)/adc/rxfe.sv $(BENCH_RESET_DIR)/core/rxfe.sv $(BENCH_RESET_DIR)/bb/rxfe.sv
+	$(call expect_failure,check_bench_reset_adc,$(call run_bench_reset,adc),ERROR converter release)
+	$(call expect_failure,check_bench_reset_core,$(call run_bench_reset,core),ERROR core release)
+	$(call expect_failure,check_bench_reset_bb,$(call run_bench_reset,bb),ERROR baseband release)
 
 # HAND-OFF VIEWS
 # The views are read and never made here, like the layout.
