@@ -186,8 +186,8 @@ check-scan-bad: $(CHECK_DIR)/kit_models.v
 # Release 1.2.1's RTL is taken from git with every module renamed release121_NAME and simulated beside
 # the current RTL: chsel alone under a sweep of bandwidth changes and core resets, and the whole block
 # under every run of the main testbench, with the ports compared at every clk_bb edge and the changed
-# units in every core cycle. The main testbench's own verdict is printed but not judged, because two of
-# its runs fail at 833 ps on constants of the 941 ps grade.
+# units in every core cycle. The main testbench's own verdict is printed but not judged here, since
+# sign-off's bench check judges it.
 RELEASE121_REV := d083e42
 RELEASE121_DIR = $(CHECK_DIR)/release121
 RELEASE121_PERIODS ?= 0.833
@@ -287,29 +287,45 @@ check-reset-release-bad: $(RESET_RELEASE_BAD)
 # RESET RUNS OF THE MAIN TESTBENCH
 # The reset runs of the main testbench at 833 ps, each on the top with one more synchronizer stage behind its own
 # reset, patched into a copy. The baseband case is the one of the reset release check. A run passes only with
-# exit 0 and its pass line, so each bad case must end with the run's own miss of that release.
+# exit 0 and its pass line, so each bad case must end with the run's own miss of that release. The core reset's
+# second case writes the input FIFO's first word after a flush one clk_adc edge late, which only the first beat's
+# window of reset_core can see.
 BENCH_RESET_DIR = $(CHECK_DIR)/bench_reset
-BENCH_RESET_SOURCES = $(filter-out rtl/rxfe.sv,$(RTL_FILES)) $(MACRO_MODELS) tb/kit_cells.sv tb/rxfe_tb.sv
+BENCH_RESET_CASES := adc core core_window bb
+BENCH_RESET_TEST_adc := reset_adc
+BENCH_RESET_TEST_core := reset_core
+BENCH_RESET_TEST_core_window := reset_core
+BENCH_RESET_TEST_bb := reset_bb
+BENCH_RESET_FILE_adc := rxfe.sv
+BENCH_RESET_FILE_core := rxfe.sv
+BENCH_RESET_FILE_core_window := input_fifo.sv
+BENCH_RESET_FILE_bb := rxfe.sv
 BENCH_RESET_PATCH_adc := $(CASES)/bench_reset_adc_bad/rxfe.patch
 BENCH_RESET_PATCH_core := $(CASES)/bench_reset_core_bad/rxfe.patch
+BENCH_RESET_PATCH_core_window := $(CASES)/bench_reset_core_window_bad/input_fifo.patch
 BENCH_RESET_PATCH_bb := $(CASES)/reset_release_bad/rxfe.patch
+BENCH_RESET_COPIES := $(foreach case,$(BENCH_RESET_CASES),$(BENCH_RESET_DIR)/$(case)/$(BENCH_RESET_FILE_$(case)))
 
-$(BENCH_RESET_DIR)/%/rxfe.sv: rtl/rxfe.sv $(BENCH_RESET_PATCH_adc) $(BENCH_RESET_PATCH_core) $(BENCH_RESET_PATCH_bb) \
-  | $(CHECK_DIR)
-	@mkdir -p $(dir $@)
-	@cp rtl/rxfe.sv $@
-	@patch --quiet $@ $(BENCH_RESET_PATCH_$*)
+define bench_reset_copy
+$(BENCH_RESET_DIR)/$(1)/$(BENCH_RESET_FILE_$(1)): rtl/$(BENCH_RESET_FILE_$(1)) $(BENCH_RESET_PATCH_$(1)) | $(CHECK_DIR)
+	@mkdir -p $$(dir $$@)
+	@cp $$< $$@
+	@patch --quiet $$@ $(BENCH_RESET_PATCH_$(1))
+endef
+$(foreach case,$(BENCH_RESET_CASES),$(eval $(call bench_reset_copy,$(case))))
 
 define run_bench_reset
-	$(SIM_RUN) rxfe_tb $(SIM_SINGLE_OPTIONS) $(BENCH_RESET_SOURCES) $(BENCH_RESET_DIR)/$(1)/rxfe.sv +test=reset_$(1) \
-	  +period_ns=0.833 > $(BENCH_RESET_DIR)/$(1).log 2>&1; status=$$?; \
+	$(SIM_RUN) rxfe_tb $(SIM_SINGLE_OPTIONS) $(filter-out rtl/$(BENCH_RESET_FILE_$(1)),$(RTL_FILES)) \
+	  $(BENCH_RESET_DIR)/$(1)/$(BENCH_RESET_FILE_$(1)) $(MACRO_MODELS) tb/kit_cells.sv tb/rxfe_tb.sv \
+	  +test=$(BENCH_RESET_TEST_$(1)) +period_ns=0.833 > $(BENCH_RESET_DIR)/$(1).log 2>&1; status=$$?; \
 	  grep -E '^BENCH|ERROR' $(BENCH_RESET_DIR)/$(1).log; \
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_RESET_DIR)/$(1).log
 endef
 
-check-bench-reset-bad: $(BENCH_RESET_DIR)/adc/rxfe.sv $(BENCH_RESET_DIR)/core/rxfe.sv $(BENCH_RESET_DIR)/bb/rxfe.sv
+check-bench-reset-bad: $(BENCH_RESET_COPIES)
 	$(call expect_failure,check_bench_reset_adc,$(call run_bench_reset,adc),ERROR converter release)
 	$(call expect_failure,check_bench_reset_core,$(call run_bench_reset,core),ERROR core release)
+	$(call expect_failure,check_bench_reset_core_window,$(call run_bench_reset,core_window),ERROR core release: first beat)
 	$(call expect_failure,check_bench_reset_bb,$(call run_bench_reset,bb),ERROR baseband release)
 
 # HAND-OFF VIEWS
