@@ -23,16 +23,16 @@ step() {
 }
 
 # FUNCTION
-step function-941 make --no-print-directory design-941
-step function-941-signoff signoff run signoff/rxfe_941.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-step bench-833 signoff run signoff/rxfe.toml --only lock,design,bench --out build/signoff/ci_bench_833
+step function-833 signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step design-941 make --no-print-directory design-941
+step bench-941 signoff run signoff/rxfe_941.toml --only lock,design,bench --out build/signoff/ci_bench_941
 
 # FLOW TO PLACEMENT
 step flow make --no-print-directory ci-flow
 step equivalence make --no-print-directory equiv
 step placed-equivalence make --no-print-directory equiv-placed
 step metal-fix make --no-print-directory ci-fix
-step own-checks make --no-print-directory checks-bad patch-wires-bad check-xprop check-release121 check-reset-release check-scan check-gating check-layout \
+step own-checks make --no-print-directory checks-bad patch-wires-bad check-xprop check-release121 check-reset-release gate-activity gate-activity-bad check-scan check-gating check-layout \
   check-spares
 step early signoff run signoff/rxfe.toml --early build/rxfe/detail_place.def --out build/signoff/ci_early
 
