@@ -543,10 +543,13 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 With the release 1.3 RTL the draw changed again (run mut-13, the sign-off
-command's mutant check at 941 ps, because two runs of the locked testbench
-fail at 833 ps). Mutant 13 was proved to change no output and was replaced,
-and 31 is new. The survivors are 4, 17 and 31 over all modules and 96 in
-control logic: 27 of 30 caught (26 by the main testbench) and 19 of 20 (18).
+command's mutant check at 941 ps, because two runs of the testbench then
+failed at 833 ps). Mutant 13 was proved to change no output and was
+replaced, and 31 is new. The survivors are 4, 17 and 31 over all modules and
+96 in control logic: 27 of 30 caught (26 by the main testbench) and 19 of 20
+(18). Once the testbench's reset runs took their expectations from the
+period, the check ran at 833 ps as well (runs func-833 and closing-7), with
+the same draw, the same counts and the same survivors.
 
 With the release 1.2.1 RTL the sign-off command's mutant draw changed: old
 survivor 30 is gone and 13 is new. Run reset_adc now pins the first word kept

@@ -7,23 +7,20 @@ the baseband on the east edge and gets its core clock, resets and scan ports on
 the south edge. These notes give what the chip level needs to place, power,
 route, clock and time the block.
 
-Every measured figure in these notes comes from closing-6, the closing run
-of release 1.3. It ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of the release commit, built the block from the RTL to GDS, wrote
-the view set that the release hands over, and ended SIGNOFF OPEN with 25
-checks passed and every project check passing. The four open checks (bench,
-coverage, mutants and gatesim) are open for one reason. Two runs of the
-locked main testbench, reset_adc and reset_bb, hold constants of the 941 ps
-grade and fail at 833 ps, and they are listed with their reasons in
-``signoff/pending``. The same checks pass at 941 ps on the same RTL and
-netlists (``signoff/rxfe_941.toml``). The 833 ps grade is therefore not
-signed off, although every check of the layout, timing, power and drop
-passed.
+Every measured figure in these notes comes from closing-6, the first closing
+run of release 1.3, and holds for closing-7, the run that signed it off.
+Closing-7 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+the release commit, built the block from the RTL to GDS with the same
+``final.def`` as closing-6 (equal hash), wrote the view set that the release
+hands over, and ended SIGNOFF PASS with every project check passing. The
+release run of the sign-off command on the same build (release-7) ended
+SIGNOFF PASS too.
 
 Release
 -------
 
-These notes describe release 1.3 of RXFE, commit fa67908. It is a full spin
+These notes describe release 1.3 of RXFE, commit a401d81, whose layout is
+that of commit fa67908, where closing-6 ran. It is a full spin
 of the RTL for the 1.2 GHz grade and holds the function, ports, pins, pin
 order, outline and every other target of release 1.2.1. For the chip it
 changes the following:

@@ -338,12 +338,254 @@ accesses. The worst static drop is 0.52% (3.65 mV). Both rest on the
 abstract SRAM models and are estimates. The gated share of ``clk_core``
 flops is 92.8%, so no more gating was needed.
 
+Testbench at 833 ps
+-------------------
+
+The main testbench's three reset runs held constants of the 941 ps grade, so
+at 833 ps reset_adc stopped before its first reset and reset_bb expected the
+wrong counts (section Tests at both grades). They now take their
+expectations from the period. Only these lines of ``tb/rxfe_tb.sv`` differ
+from release 1.2.1's file, and ``tb/vectors`` is unchanged:
+
+* reset_bb computes its two d thresholds by the interface's formulas from
+  the bench's own ``clk_bb`` period (2.50075 ns, 300 ppm off 2.5 ns) and the
+  core period, with the 1 ps band kept. They are 0.6188 and 0.2965 ns at 941
+  ps, where the constants 0.618 and 0.294 ns stood, and 0.8348 and 0.8365 ns
+  at 833 ps. The three cases at 941 ps (d of 0.080, 0.386 and 0.861 ns)
+  expect B8 and B10, B8 and B11, and B9 and B11, as before.
+* reset_adc no longer searches the ``clk_adc`` edges for a core phase. It
+  holds ``clk_core`` low once, for less than a core period, so that the
+  first core edge after A1 falls in the middle of the wanted eighth of a
+  period, and fails when the measured lag misses that eighth. No search can
+  serve at exactly 1/1.2 GHz, where two converter periods are 15 core
+  periods and the lag never moves. All 24 cases run at the same eight lags
+  and four phases. The run simulates 51 us at 833 ps and 52 us at 941 ps.
+* reset_core expects the first beat at the 25th to 28th ``clk_bb`` edge
+  after C1 at 833 ps and at the 26th to 29th at 941 ps.
+* A period outside 1% of 0.833 or 0.941 ns fails the run at its start::
+
+      [0.0 ns] ERROR no speed grade has a clk_core period of 0.9000 ns, only 0.941 and 0.833 ns
+
+The whole change against release 1.2.1 (``git diff d083e42 -- tb/rxfe_tb.sv``):
+
+.. code-block:: diff
+
+    diff --git a/tb/rxfe_tb.sv b/tb/rxfe_tb.sv
+    index ed9593b..b92b33b 100644
+    --- a/tb/rxfe_tb.sv
+    +++ b/tb/rxfe_tb.sv
+    @@ -1350,19 +1350,16 @@ module rxfe_tb;
+         real width_ns;
+         real core_lag_ns;
+     
+    -    // Start from the clk_adc edge that puts the first clk_core edge after A1 in the eighth of a core period
+    -    // centred on core_lag periods. A1 comes covered + 2 edges after it, as the pulse falls after the next.
+    +    // Hold clk_core low once so that its first edge after A1 lags A1 by core_lag of a core period. A search
+    +    // over clk_adc edges does not serve at 833 ps, where two converter periods are 15.006 core periods and the
+    +    // lag hardly moves. A1 comes covered + 2 edges after the edge below, as the pulse falls after the next.
+         if (core_lag >= 0.0) begin
+    -      bit placed = 1'b0;
+    -      for (int tries = 0; tries < 64 && !placed; tries++) begin
+    -        real ahead;
+    -        real lag;
+    -        @(posedge clk_adc);
+    -        ahead = $realtime + (covered + 2) * ADC_PERIOD - last_edge_ns[1];
+    -        lag = 1.0 - (ahead / core_period - $floor(ahead / core_period));
+    -        placed = lag >= core_lag - 0.0625 && lag < core_lag + 0.0625;
+    -      end
+    -      if (!placed) fail($sformatf("converter release: no clk_adc edge gives clk_core lag %0.3f", core_lag));
+    +      real ahead;
+    +      real lag;
+    +      @(posedge clk_adc);
+    +      ahead = $realtime + (covered + 2) * ADC_PERIOD - last_edge_ns[1];
+    +      lag = 1.0 - (ahead / core_period - $floor(ahead / core_period));
+    +      hold_core(core_period * (core_lag - lag - $floor(core_lag - lag)));
+         end
+     
+         align_to(0, fall_phase);
+    @@ -1387,6 +1384,10 @@ module rxfe_tb;
+         core_lag_ns = $realtime;
+         @(posedge clk_core);
+         core_lag_ns = $realtime - core_lag_ns;
+    +    if (core_lag >= 0.0 && (core_lag_ns < (core_lag - 0.0625) * core_period ||
+    +                            core_lag_ns >= (core_lag + 0.0625) * core_period))
+    +      fail($sformatf("converter release: clk_core %0.3f ns after A1, placed for %0.3f of a period", core_lag_ns,
+    +                     core_lag));
+     
+         wait_restart(2500);
+         run_live(300);
+    @@ -1418,6 +1419,12 @@ module rxfe_tb;
+             else converter_release(0, between_edges[k % 4][0], between_edges[k % 4][1], (k + 0.5) / 8.0);
+       endtask
+     
+    +  // SPEED GRADES
+    +  // +period_ns must lie within 1% of a grade's clk_core period, which also takes 1/1.0625 GHz and 1/1.2 GHz.
+    +  localparam real GRADE_PERIODS [2] = '{0.941, 0.833};
+    +  localparam int CORE_FIRST_BEAT [2] = '{26, 25};  // first beat after a core reset, earliest clk_bb edge after C1
+    +  int grade = -1;
+    +
+       real release_c1_ns = 0.0;
+       real release_c3_ns = 0.0;
+       real release_d_ns = 0.0;
+    @@ -1441,6 +1448,8 @@ module rxfe_tb;
+         int  beat_edge = 0;
+         int  ready_expected [2];
+         int  beat_expected [2];
+    +    real ready_threshold = BB_PERIOD - 2.0 * core_period;
+    +    real beat_threshold = 2.0 * BB_PERIOD - 5.0 * core_period;
+     
+         align_to(2, 0.3);
+         rst_bb_n = 1'b0;
+    @@ -1486,10 +1495,10 @@ module rxfe_tb;
+         end
+     
+         // Where d lies within a picosecond of a threshold, either count is allowed.
+    -    ready_expected[0] = (release_d_ns < 0.618 + 0.001) ? 8 : 9;
+    -    ready_expected[1] = (release_d_ns < 0.618 - 0.001) ? 8 : 9;
+    -    beat_expected[0] = (release_d_ns < 0.294 + 0.001) ? 10 : 11;
+    -    beat_expected[1] = (release_d_ns < 0.294 - 0.001) ? 10 : 11;
+    +    ready_expected[0] = (release_d_ns < ready_threshold + 0.001) ? 8 : 9;
+    +    ready_expected[1] = (release_d_ns < ready_threshold - 0.001) ? 8 : 9;
+    +    beat_expected[0] = (release_d_ns < beat_threshold + 0.001) ? 10 : 11;
+    +    beat_expected[1] = (release_d_ns < beat_threshold - 0.001) ? 10 : 11;
+         $display("[%0t] baseband release, d %0.3f ns: cfg_ready high at B%0d, first beat at B%0d", $time, release_d_ns,
+                  ready_edge, beat_edge);
+         if (release_d_ns < 0.0) fail("baseband release: no clk_core edge after B3");
+    @@ -1569,8 +1578,9 @@ module rxfe_tb;
+                          (next_bb <= release_c3_ns) ? 7 : 6));
+         if (tie && ready_edge != 6 && ready_edge != 7)
+           fail($sformatf("core release: cfg_ready high at clk_bb edge %0d after C1, expected 6 or 7", ready_edge));
+    -    if (beat_edge < 26 || beat_edge > 29)
+    -      fail($sformatf("core release: first beat at clk_bb edge %0d after C1, expected 26 to 29", beat_edge));
+    +    if (beat_edge < CORE_FIRST_BEAT[grade] || beat_edge > CORE_FIRST_BEAT[grade] + 3)
+    +      fail($sformatf("core release: first beat at clk_bb edge %0d after C1, expected %0d to %0d", beat_edge,
+    +                     CORE_FIRST_BEAT[grade], CORE_FIRST_BEAT[grade] + 3));
+         wait_restart(2500);
+         check_release_write();
+         run_live(500);
+    @@ -2364,6 +2374,12 @@ module rxfe_tb;
+         if (!$value$plusargs("test=%s", test_name)) test_name = "";
+         void'($value$plusargs("error_limit=%d", error_limit));
+         $display("test %s, clk_core period %0.3f ns", test_name, core_period);
+    +    foreach (GRADE_PERIODS[k])
+    +      if (core_period >= 0.99 * GRADE_PERIODS[k] && core_period <= 1.01 * GRADE_PERIODS[k]) grade = k;
+    +    if (grade < 0) begin
+    +      fail($sformatf("no speed grade has a clk_core period of %0.4f ns, only 0.941 and 0.833 ns", core_period));
+    +      finish_bench();
+    +    end
+     
+         case (test_name)
+           "bandwidth":   test_bandwidth();
+
+``make check-bench-reset-bad`` (run bad-1, 2 s) runs each reset run at 833
+ps on a copy of the RTL with one fault, and passes only when the run fails
+on that release. Three copies have one more synchronizer stage behind the
+converter, core or baseband reset. The core reset's copy fails on
+``cfg_ready`` alone, because its first beats stay inside the window, so a
+fourth copy writes the input FIFO's first word after a flush two
+``clk_adc`` edges late, which only the first beat's window sees. It is part
+of ``checks-bad`` and of CI::
+
+    [2906.0 ns] ERROR converter release over 2 edges: first word kept at clk_adc edge 7, expected 6
+    [3519.0 ns] ERROR core release: cfg_ready high at clk_bb edge 7 after C1, expected 6
+    [2769.0 ns] ERROR core release: first beat at clk_bb edge 31 after C1, expected 25 to 28
+    [1754.0 ns] ERROR baseband release, d 0.076 ns: cfg_ready high at B9, expected B8
+    [1754.0 ns] ERROR baseband release, d 0.076 ns: first beat at B11, expected B10
+
+Run func-833 judged the function checks at 833 ps on the new testbench
+(``signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants``)
+and run func-941 the same at 941 ps. Both pass every run. Coverage is 99.8%
+of lines (982 of 984) and of branches (440 of 441) at both grades, and the
+mutant draw and its survivors are those of 941 ps: 27 of 30 caught (26 by
+the main testbench) and 19 of 20 (18), with 4, 17, 31 and 96 surviving for
+the reasons in the design review (Surviving mutants).
+
+Gate activity
+-------------
+
+The figures of the 833 ps grade in the plan came from run sim-3, whose
+harness stayed out of the repository. ``make gate-activity`` now measures
+them with a testbench of its own (``tests/gate_activity_tb.sv``), which
+drives the ports through 52 steady streaming cases and 24 rounds of the
+gate-count testbench's 11 events at 0.833 ns, exactly 1/1.2 GHz, 0.941 ns
+and exactly 1/1.0625 GHz, and writes the table of ranges. It takes 15 s.
+``make gate-activity-bad`` gives it a log cut in half and passes only when
+the script rejects it (22 misses).
+
+Run sim-4 gave every 833 ps figure of the plan again. At exactly 1/1.2 GHz
+some ranges are a pulse narrower. At 0.941 ns every range lies inside the
+941 ps table, and at exactly 1/1.0625 GHz it reaches the table's outer
+values, with one exception. ``g_primary`` passes 960 pulses in some windows
+at code 3, one below the 961 of sim-1, so the plan now reads 960 to 967::
+
+    clk_core 0.9411764706 ns: 52 steady cases, every window of 1,000 edges in 12,000 ns counted from 4,000 ns after the last restart
+    code 3     13  152763  903 to 904 (752 to 754)  601 to 603 (450 to 453)  960 to 967  1,000  126 to 133  384 to 403
+
+The gate-count testbench's 941 ps range still starts at 961, and it accepts
+that period by its 1% rule. The sign-off runs it at 0.941 ns, where sim-4
+saw no fewer than 961.
+
+Sign-off at 833 ps
+------------------
+
+Run closing-7 cloned commit a401d81 into a fresh folder next to the lock and
+ran ``make signoff SIGNOFF_FLAGS=--record`` (24 min 29 s). Between fa67908
+and a401d81 only the testbench, the project's checks, CI and the documents
+changed, so the flow rebuilt the layout of closing-6: the ``final.def``
+hashes are equal (2ff0ad36...), every figure of the layout, timing, power
+and drop is closing-6's, and the record left ``runs/signoff.csv`` unchanged.
+Sign-off ended SIGNOFF PASS with 29 checks passed, and every project check
+and the LEF pin comparison with release 1.2 (247 pins equal) passed, each
+with its bad case.
+
+::
+
+    PASS  bench        18 of 18 items passed, 212 s
+    PASS  slack        42 of 42 items passed, 224 s
+    PASS  coverage     12 of 12 items passed, 226 s
+    PASS  frozen       3 of 3 items passed, 232 s
+    PASS  gatesim      24 of 24 items passed, 759 s
+    PASS  mutants      2 of 2 items passed, 867 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS rxfe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+At 833 ps coverage is 99.8% of lines and branches, and the mutant check
+reads 90% over all modules (27 of 30, 86.7% by the main testbench alone,
+against the bar of 85%) and 95% in control logic (19 of 20, 90.0% by the
+main testbench, against 70%). The gate-level runs on the synthesized and
+final netlists pass all 24 items.
+
+The release run (``signoff run signoff/rxfe.toml --release``, run
+release-7, 18 min 19 s) on the same build treats nothing as open and
+compared the run's figures with ``runs/signoff.csv``. It ended SIGNOFF PASS
+with 30 checks passed::
+
+    PASS  bench        18 of 18 items passed, 135 s
+    PASS  coverage     12 of 12 items passed, 244 s
+    PASS  slack        42 of 42 items passed, 244 s
+    PASS  gatesim      24 of 24 items passed, 834 s
+    PASS  mutants      2 of 2 items passed, 894 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxfe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+
 Not run or not judged
 ---------------------
 
-* The 833 ps grade is not signed off. The release run on closing-6's build
-  fails on the open items, as a release run must with any item open.
-* Coverage, mutants and gate-level simulation are judged at 941 ps only.
+* At commit fa67908 the 833 ps grade was not signed off. The release run on
+  closing-6's build failed on the open testbench items, as a release run
+  must with any item open. Closing-7 and release-7 sign it off at a401d81.
+* The main testbench's reset_adc now stretches one low phase of
+  ``clk_core`` before each case to set the core's lag behind A1. The lags
+  are therefore set, not met by the clocks' own drift, and sit in the middle
+  of their eighths.
+* The gate-count testbench keeps 961 as the lowest ``g_primary`` count at
+  code 3 for the 941 ps grade, which its 1% rule applies to 1/1.0625 GHz as
+  well, where sim-4 saw 960. Sign-off runs it at 0.941 ns only.
+* The gate activity testbench reads six internal gated nets and the cascade's
+  restart, and drives hashed converter words, not the main testbench's.
+  The counts came out the same for every case, which is observed, not
+  proved, to hold for any data.
 * The comparison with release 1.2.1 is by simulation. The equivalence
   checker gave no verdict on the two RTLs.
 * The reset release window of the core at 833 ps was measured by the

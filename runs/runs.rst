@@ -491,3 +491,67 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,688 um2, 42.4 mW; M1 to M7 and V1 to V6 changed
      - ``22_eco_base_1_3.rst``
+   * - tests-4
+     - the main testbench with its reset runs taken from the period, at 833
+       and 941 ps: 12 of 12 runs pass at each
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_release_1_3.rst``
+   * - bad-1
+     - ``make check-bench-reset-bad``: reset_adc, reset_core (twice) and
+       reset_bb at 833 ps, each fails on its copy of the RTL with a later
+       release
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_release_1_3.rst``
+   * - func-833
+     - function checks at 833 ps (``signoff/rxfe.toml``) and at 941 ps
+       (func-941, ``signoff/rxfe_941.toml``): every run passes, coverage
+       99.8% / 99.8%, 27 of 30 and 19 of 20 mutants at both
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_release_1_3.rst``
+   * - sim-4
+     - ``make gate-activity`` at 0.833 ns, 1/1.2 GHz, 0.941 ns and
+       1/1.0625 GHz: sim-3's 833 ps figures again, ``g_primary`` 960 at
+       code 3 at 1/1.0625 GHz
+     -
+     -
+     -
+     -
+     -
+     -
+     - plan, Gate activity
+   * - closing-7
+     - clean checkout of a401d81: full flow (``final.def`` equal to
+       closing-6's), views, whole sign-off with ``--record``: SIGNOFF PASS,
+       29 passed; every project check and the LEF comparison pass
+     - +31.3
+     - 0
+     - +9.9
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,688 um2, 56.9%, 42.4 mW, 6.0% SLVT
+     - ``21_release_1_3.rst``
+   * - release-7
+     - ``signoff run signoff/rxfe.toml --release`` on closing-7's build:
+       SIGNOFF PASS, 30 passed, record included
+     - +31.3
+     - 0
+     - +9.9
+     -
+     - DRC pass
+     - 42.4 mW
+     - ``21_release_1_3.rst``
