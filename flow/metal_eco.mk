@@ -10,13 +10,18 @@ BASE_HASHES := flow/base_def.sha256
 base: $(BASE_BUILD)/final.def.checked
 
 # The base's own flow runs from a plain export of the commit, with none of this make's settings. The
-# shift check's figures come with it, for the floorplan check of a fix on this base.
+# shift check's figures come with it, for the floorplan check of a fix on this base. Variables given on
+# make's command line reach a sub-make through the environment as well, so the fix stage's own (a spare
+# patch, folders) are taken out there too: the base must not read a patch that is not in its commit.
+BASE_ENV_UNSET := MAKEFLAGS MAKEOVERRIDES BUILD_DIR NETLIST SDC_FILE SDC_SHIFT_FILE SPARE_PATCH FLOORPLAN_DIR \
+  PATCH PATCH_BUILD BASE_REV LEF_NEW
+
 $(BASE_BUILD)/final.def:
 	@echo "base $(BASE_REV): export and build"
 	@rm -rf $(BASE_ROOT)
 	@mkdir -p $(BASE_ROOT)
 	@git archive --format=tar $(BASE_REV) | tar -x -C $(BASE_ROOT)
-	@cd $(BASE_ROOT) && env -u MAKEFLAGS -u MAKEOVERRIDES -u BUILD_DIR -u NETLIST -u SDC_FILE -u SDC_SHIFT_FILE \
+	@cd $(BASE_ROOT) && env $(foreach name,$(BASE_ENV_UNSET),-u $(name)) \
 	  $(MAKE) --no-print-directory gds shift_check > build.log 2>&1 || { tail -30 build.log; exit 1; }
 	@test -f $@ || { echo "the base build wrote no $@"; exit 1; }
 
@@ -137,7 +142,7 @@ LEF_PINS_BAD = $(BUILD_DIR)/checks/lef_pins_bad.lef
 .PHONY: lef-pins lef-pins-bad
 
 $(BASE_LEF): $(BASE_BUILD)/final.def.checked
-	@cd $(BASE_ROOT) && env -u MAKEFLAGS -u MAKEOVERRIDES -u BUILD_DIR -u NETLIST -u SDC_FILE -u SDC_SHIFT_FILE \
+	@cd $(BASE_ROOT) && env $(foreach name,$(BASE_ENV_UNSET),-u $(name)) \
 	  $(MAKE) --no-print-directory views > views.log 2>&1 || { tail -30 views.log; exit 1; }
 	@test -f $@ || { echo "the base's views wrote no $@"; exit 1; }
 
