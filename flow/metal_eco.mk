@@ -136,25 +136,27 @@ ci-fix:
 # LEF PINS
 # An abstract must keep every pin of the base release. The base's views come from the base's
 # own flow, in its folder.
+# The base's views count as made only with their stamp, which a failed views run leaves out.
 BASE_LEF = $(BASE_BUILD)/views/$(TOP).lef
+BASE_VIEWS = $(BASE_BUILD)/views.stamp
 LEF_PINS_BAD = $(BUILD_DIR)/checks/lef_pins_bad.lef
 
 .PHONY: lef-pins lef-pins-bad
 
-$(BASE_LEF): $(BASE_BUILD)/final.def.checked
+$(BASE_VIEWS): $(BASE_BUILD)/final.def.checked
 	@cd $(BASE_ROOT) && env $(foreach name,$(BASE_ENV_UNSET),-u $(name)) \
 	  $(MAKE) --no-print-directory views > views.log 2>&1 || { tail -30 views.log; exit 1; }
-	@test -f $@ || { echo "the base's views wrote no $@"; exit 1; }
+	@test -f $@ && test -f $(BASE_LEF) || { echo "the base's views wrote no $@ or $(BASE_LEF)"; exit 1; }
 
 # The abstract compared: a fix's by default, the full flow's at a release
 LEF_NEW ?= $(PATCH_BUILD)/views/$(TOP).lef
 
-lef-pins: $(BASE_LEF)
+lef-pins: $(BASE_VIEWS)
 	@test -f $(LEF_NEW) || { echo "MISS cannot read: no $(LEF_NEW)"; exit 2; }
 	$(CHECK_PYTHON) scripts/lef_pins.py --old $(BASE_LEF) --new $(LEF_NEW)
 
 # The bad abstract is the compared one with its first pin rectangle moved by one 48 nm track.
-lef-pins-bad: $(BASE_LEF)
+lef-pins-bad: $(BASE_VIEWS)
 	@mkdir -p $(dir $(LEF_PINS_BAD))
 	@awk '!done && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); done = 1 } { print }' \
 	  $(LEF_NEW) > $(LEF_PINS_BAD)
