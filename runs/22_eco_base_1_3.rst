@@ -295,13 +295,39 @@ to its hash, applied the patch and ran the spare check with it in 3 min
 46 s, with 0 misses. Its patched DEF has the same hash as the working copy's
 (``aef01e90...``).
 
+Sign-off at 833 ps
+------------------
+
+Once the testbench's reset runs took their expectations from the period, run
+eco-7 ran ``make signoff-fix`` in the clean clone of a401d81 that closing-7
+had used (30 min 32 s). It rebuilt the base from fa67908 to the released
+hash, applied the trial patch (16 nets routed, none of the other 75,815
+changed, the patched DEF again ``aef01e90...``), and the sign-off of the
+patched layout by ``signoff/rxfe_eco.toml`` ended SIGNOFF PASS with its
+record compared against eco-6's rows::
+
+    PASS  gatesim      24 of 24 items passed, 794 s
+    PASS  mutants      2 of 2 items passed, 877 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxfe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every project check passed with its bad case, and ``compare-gds`` found only
+M1 to M7 and V1 to V6 changed. The target still failed, at its last step:
+the base's views, which the LEF pin comparison reads, stopped on a missing
+``flow/patches/eco_trial_13.patch``. The fix stage's command-line variables
+reached the base's own make through the environment, and the base's commit
+holds no such patch. eco-6 had not met this, because the base's views were
+already in its working copy. Commits 6e78fba and aba18de clear those
+variables for the base's build and views, and count the base's views as
+made only with their stamp. Run eco-8 then made the base's views in the
+same clone (31 s) and ran the LEF pin comparison: 247 pins equal, and the
+bad case rejected.
+
 Not checked
 -----------
 
-* Bench, coverage, mutants and gatesim stay open on the locked testbench's
-  reset_adc and reset_bb runs at 833 ps. The fix configuration has no
-  941 ps counterpart, so those runs were not judged on the patched layout at
-  941 ps.
+* The fix configuration has no 941 ps counterpart, so the gate-level runs
+  were not judged on the patched layout at 941 ps.
 * DRC ran on the command's sample of 55 of 273 windows. The router's own
   check of the whole die found no marker.
 * The spare XOR2x1 and NOR2x1 stand where an AO221x1 was, and the old cells'

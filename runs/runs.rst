@@ -555,3 +555,26 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - DRC pass
      - 42.4 mW
      - ``21_release_1_3.rst``
+   * - eco-7
+     - ``make signoff-fix`` on a clean clone of a401d81: base rebuilt to its
+       hash, trial patch, whole sign-off of ``rxfe_eco`` SIGNOFF PASS (30
+       passed, record compared), every project check and compare-gds pass;
+       the LEF pin comparison stopped on the base's views (a spare patch
+       leaked into the base's make)
+     - +31.3
+     - 0
+     - +9.9
+     - not counted (incremental route)
+     - 0 (router), DRC pass
+     - 10,688 um2, 42.4 mW; M1 to M7 and V1 to V6 changed
+     - ``22_eco_base_1_3.rst``
+   * - eco-8
+     - eco-7's clone with the base's make mended: the base's views and the
+       LEF pin comparison with its bad case, 247 pins equal
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``22_eco_base_1_3.rst``
