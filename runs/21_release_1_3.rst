@@ -568,6 +568,12 @@ with 30 checks passed::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rxfe: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Continuous integration passed on a clean clone of 17ab36c with an empty home
+folder in 15 min 42 s: the function checks at 833 ps with coverage and
+mutants (328 s), the testbench at 941 ps (70 s), the flow to placement, both
+equivalence proofs, the trial patch on the rebuilt release 1.3 (188 s), the
+project's own checks with the testbench's reset bad cases and the gate
+activity measurement (87 s), and the early constraint checks (184 s).
 
 Not run or not judged
 ---------------------

@@ -578,3 +578,14 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      -
      -
      - ``22_eco_base_1_3.rst``
+   * - ci-833
+     - CI on a clean clone of 17ab36c with an empty home folder: 9 steps
+       pass, function checks at 833 ps and testbench at 941 ps among them,
+       15 min 42 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_release_1_3.rst``
