@@ -568,6 +568,13 @@ with 30 checks passed::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rxfe: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+After the fix stage's make was mended (run record Metal-only fix on release
+1.3), run closing-8 ran ``make signoff`` without ``--record`` on a clean
+clone of 17ab36c (29 min). It rebuilt the same ``final.def`` (2ff0ad36...)
+and ended SIGNOFF PASS with 30 checks passed, the record compared, and
+every project check and the LEF pin comparison passed with their bad cases.
+Nothing that the release ships differs between a401d81 and 17ab36c.
+
 Continuous integration passed on a clean clone of 17ab36c with an empty home
 folder in 15 min 42 s: the function checks at 833 ps with coverage and
 mutants (328 s), the testbench at 941 ps (70 s), the flow to placement, both

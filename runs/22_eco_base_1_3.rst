@@ -321,7 +321,11 @@ already in its working copy. Commits 6e78fba and aba18de clear those
 variables for the base's build and views, and count the base's views as
 made only with their stamp. Run eco-8 then made the base's views in the
 same clone (31 s) and ran the LEF pin comparison: 247 pins equal, and the
-bad case rejected.
+bad case rejected. Run eco-9 ran the whole ``make signoff-fix`` on a clean
+clone of 17ab36c (35 min, after closing-8 in the same clone): the base to
+its hash, the same patched DEF, rxfe_eco SIGNOFF PASS with 30 checks passed
+and the record compared, and every project check, ``compare-gds`` and the
+LEF pin comparison passing with their bad cases. The target exited 0.
 
 Not checked
 -----------

@@ -589,3 +589,26 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      -
      -
      - ``21_release_1_3.rst``
+   * - closing-8
+     - clean checkout of 17ab36c (the fix stage's make mended): full flow
+       (same ``final.def``), ``make signoff`` with the record compared:
+       SIGNOFF PASS, 30 passed; every project check and the LEF comparison
+       pass
+     - +31.3
+     - 0
+     - +9.9
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,688 um2, 56.9%, 42.4 mW, 6.0% SLVT
+     - ``21_release_1_3.rst``
+   * - eco-9
+     - ``make signoff-fix`` in closing-8's clone: rxfe_eco SIGNOFF PASS (30
+       passed, record compared), every project check, compare-gds and the
+       LEF pin comparison pass; the target exits 0
+     - +31.3
+     - 0
+     - +9.9
+     - not counted (incremental route)
+     - 0 (router), DRC pass
+     - 10,688 um2, 42.4 mW; M1 to M7 and V1 to V6 changed
+     - ``22_eco_base_1_3.rst``
