@@ -1136,6 +1136,214 @@ routing differs. These are the wells, fins, gate, dummy gate and gate cut,
 active, the select, trench and threshold layers, LIG and LISD (the M0 level
 of ASAP7), V0 and the cell boundary. M1 is routing here and may change.
 
+Derivative in the tall outline
+------------------------------
+
+Release 1.4 adds ``rxfe_tall``, release 1.3's netlist laid out for a chip
+whose four receive chains stand side by side in one row. The converters lie
+below the row, and the baseband, the clock spine and test access above it.
+Each instance abuts its neighbours on its west and east edges, so those
+edges carry no signal pin, and data flows from south to north. The RTL, the
+constraints, the clocks and every target are those of release 1.3, which
+stays buildable and unchanged beside the derivative.
+
+One flow builds both outlines. The outline, pin plan, macro plan, trunk
+entry, grid offsets and spare grid are settings of the configuration
+(``FLOW_OUTLINE``, with ``flow/outline_wide.tcl`` for ``rxfe`` and
+``flow/outline_tall.tcl`` for ``rxfe_tall``), and the stage scripts find
+cells, macros and ports by query.
+
+**Outline.** Release 1.3's core is turned on its side and its height trimmed
+to the grid. Both core edges and margins step by 2.16 um, a whole number of
+rows (0.27 um) and of the macros' pin grid (48 nm), and the width is a whole
+number of 54 nm sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - ``rxfe``
+     - ``rxfe_tall``
+   * - Core
+     - 200.448 x 125.280 um, 25,112.1 um2
+     - 126.360 x 198.720 um, 25,110.3 um2 (2,340 sites, 736 rows)
+   * - Die
+     - 204.768 x 129.600 um, 26,537.9 um2
+     - 130.680 x 203.040 um, 26,533.3 um2
+   * - Margin
+     - 2.16 um
+     - 2.16 um
+
+The core is 0.007% smaller than release 1.3's. The content of the outline
+derivation (8,864 um2 of cells grown by 19%, plus 3,531 um2 of macros) gives
+56.1% on it, and release 1.3's final 56.9% scales to 56.9%, inside the band
+of 54% to 58%. The die stays under the 26,538 um2 goal by 4.6 um2.
+
+**Macros.** The macros keep N and FN only, since their pins lie on the left
+edge on M4, and each pin side faces the logic it serves. Positions are from
+the core's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - x, y (um)
+     - Pins face
+   * - ``u_input_fifo.u_ram_low`` (64x64)
+     - south edge, west of the converter pins
+     - 42.768, 0 (FN)
+     - east
+   * - ``u_input_fifo.u_ram_high`` (64x64)
+     - south edge, east of the converter pins
+     - 75.222, 0 (N)
+     - west
+   * - history banks 0, 1, 2 (256x64)
+     - west edge, stacked from the north edge down
+     - 0, 156.72 / 114.72 / 72.72 (FN)
+     - east
+   * - energy lines 0, 1 (128x64)
+     - east edge, stacked
+     - 109.64, 108.0 / 129.6 (N)
+     - west
+   * - ``u_output_fifo.u_ram`` (64x64)
+     - east edge at the north corner
+     - 118.0, 170.688 (N)
+     - west
+
+The input FIFO's register files face each other across a 24.1 um gap that
+opens to the north. The converter pins enter the gap from the south, and the
+capture registers, the FIFO's write side and ``sample_unpack`` sit in it and
+just north of it. The output FIFO stands 0.032 um below the north edge,
+because its 28 um height is no whole number of the 48 nm pin grid, and is
+flush with the east edge instead.
+
+**Regions**, south to north:
+
+* 0 to 28 um: input FIFO, capture registers and the FIFO's read side between
+  the register files, with the first HB1 rows on either side.
+* 28 to 72 um: HB1 and HB2 over the whole width, the densest logic.
+* 72 to 105 um: the primary region (NCO, mixer, HB3 to HB5), between the
+  history column and the east edge.
+* 90 to 140 um: the channel filters, with energy detection from 105 um on
+  against its macros on the east edge.
+* 140 to 199 um: the record unit and history control along the history
+  column, the output packer and output FIFO control at the north-east, and
+  the configuration receiver, ``cfg_regs`` and the flag synchronizers below
+  the baseband pins.
+
+**Channels.** No two pin sides face each other closer than 24 um, so the
+tall outline needs no soft blockage. Between the history column
+(x 0 to 16.72 um) and the energy column (x 109.64 um on) the logic has 92.9
+um of width. The output FIFO's pins face 101 um of open rows, and the energy
+macros' pins 92.9 um.
+
+**Pins.** Signal pins lie on the south and north edges on M5, at 96 nm (every
+second M5 track), each pin 24 nm wide and 84 nm deep from the die edge. The
+west and east edges carry only the supply mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order from west to east
+     - Span
+   * - South
+     - ``adc_data[0:47]``, ``clk_adc``, ``adc_data[48:95]``, ``rst_adc_n``
+     - 98 pins, 9.41 um centred on the die (x 60.6 to 70.0 um)
+   * - North, centre
+     - ``scan_in[0:15]``, ``scan_mode``, ``clk_scan``, ``clk_core``,
+       ``scan_en``, ``rst_core_n``, ``scan_out[0:15]``
+     - 37 pins, 3.55 um, ``clk_core`` at the die's centre line
+   * - North, east
+     - ``cca_busy[0:7]``, ``cfg_valid``, ``cfg_ready``, ``cfg_data[0:31]``,
+       ``clk_bb``, ``rst_bb_n``, ``out_valid``, ``out_ready``,
+       ``out_data[0:63]``
+     - 110 pins, 10.56 um centred at x 105.3 um
+
+That is 0.75 pins per micron of the south edge and 1.12 of the north edge,
+against 2,722 M5 tracks on each, and a pin every 96 nm in a group, as on
+release 1.3's west and east edges. The pins come from the pin plan at the
+floorplan, not from the pin placer, so their order is fixed by the plan.
+
+**Trunk.** ``clk_core`` enters at the north edge's centre. Its scan mux
+stands at the pin, and the root buffer 1 um south of it drives one
+double-width wire on M6 and M7 south to the centre buffer at the middle of
+the six regional gates' bounding box. The gates stand at the flop centroids
+of their regions, about y 35 um (HB1) to 175 um (record), so the centre lies
+near y 105 um and the trunk wire is about 95 um long, against 55 um in
+release 1.3. Each branch from the centre buffer to a gate is at most about
+85 um, against 97 um to ``g_hb1`` in release 1.3. The wire adds about
+560 ohm and 19 fF (M6 at half the platform's 11.9 ohm/um for double width,
+0.2 fF/um), that is about 8 ps of Elmore delay against 3.5 ps for the 55 um
+trunk. Release 1.3 measured 304.5 ps of ``clk_core`` insertion at SS
+(closing-7), so the derivative should give about 310 to 315 ps against the
+350 ps limit. The gate spread depends on the branch lengths, which run from
+a few microns to 85 um along the long axis. Release 1.3 measured 7.9 ps at
+SS with branches spread over the short axis. If the spread exceeds 15 ps at
+the tree stage, the centre buffer moves towards the farther gates, and then
+a second centre buffer takes the southern gates.
+
+``clk_adc`` and its root mux stand at the south edge with the capture
+registers, and ``clk_bb`` and its mux at the north-east. In mode ``shift``
+``clk_scan`` enters beside ``clk_core``. Its branch to the converter mux
+becomes a wire of about 195 um from the north edge to the south, against
+about 90 um to the west mux in release 1.3. That branch is delayed to the
+core tree's arrival in any case, so the longer wire takes the place of
+delay cells and does not set the scan insertion.
+
+**Port budgets.** The converter bus keeps its source-synchronous budget
+against ``clk_adc`` at the pin. From the south pins to the capture registers
+in the gap is under 10 um, and to the register files' write pins under
+25 um, as on release 1.3's west edge. The output FIFO's read pins lie on its
+west side at x 118 um, 2 to 30 um below the north edge, and the ``out_*``
+pins 8 to 19 um west of it, so the longest wire from the FIFO to an output
+register and on to its pin is about 50 um, against about 30 um in release
+1.3. The outputs are registered on ``clk_bb`` with 1.4 ns of the 2.5 ns
+period left after the 1.1 ns output budget, so the extra 20 um (under 10 ps)
+does not bind.
+
+**Power grid.** The mesh keeps release 1.3's layers, pitch and widths: M1
+and M2 rails, M5 and M6 straps at 5.4 um, M7 via straps under the M9 straps,
+and M8 and M9 straps of 1.6 um at a pitch of 10.8 um per net, the two nets
+alternating every 5.4 um. In release 1.3 the upright straps were spread to
+fill the core width. In the derivative every offset is measured from the
+die's south-west corner, so that abutting instances agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Centres from the die corner
+   * - M8
+     - horizontal, crosses the abutted edges
+     - y = 3.56 + 10.8k um and 8.96 + 10.8k um
+   * - M9 (and M7 via straps)
+     - vertical
+     - x = 3.50 + 10.8k um and 8.90 + 10.8k um, 24 straps, the last at
+       127.70 um
+
+The M8 straps of neighbouring instances therefore meet at the same heights.
+The M9 straps of one instance repeat in the next 130.68 um further on, so
+the gap across an abutted edge is 6.48 um instead of 5.4 um. Each side edge
+has a strap of each net within 7 um, over the history and energy columns.
+M9 carries the block's supply pins, 12 straps per net.
+
+**Spares and hold buffers.** The spare grid turns with the outline, 5
+columns by 8 rows at 25.3 x 24.8 um, so that a row point is at most 17.7 um
+from a grid point before macros move clusters aside. Release 1.3 had 41
+clusters and 18.1 um (closing-7). The taller outline changes no path count,
+so hold buffers should stay near release 1.3's, except on the scan branch to
+the converter mux (delay in wire instead of cells) and on chain hops, which
+the chain order keeps within leaf nets.
+
+**Checks.** The floorplan check holds the derivative to this section: its
+die and core, every macro on its edge in N or FN, no signal pin on the west
+or east edge, the pin groups on their edges with ``clk_core`` within 2 um of
+the centre line, the chains, and the layers. Its bad case moves one pin to
+the west edge.
+
 RTL freeze
 ----------
 
