@@ -120,6 +120,21 @@ proc enable_register {gate} {
   error "no register found behind the enable of [$gate getName]"
 }
 
+# The die edge that a port lies on, and the sign of a step in y that leads from it into the core
+proc port_edge {port} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set box [[$block findBTerm $port] getBBox]
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  return east
+}
+
+proc inward_sign {port} {
+  return [expr {[port_edge $port] eq "north" ? -1 : 1}]
+}
+
 # PLACEMENT HELPERS
 proc place_centred {inst x y} {
   set master [$inst getMaster]

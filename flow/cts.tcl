@@ -84,16 +84,16 @@ proc place_at_port {mux port} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 500), [$core yMax] - 500)}]
   place_centred $mux $x $y
   set select [find_inst "[string range [$mux getName] 0 end-7].u_select_inv" INV*]
-  place_centred $select $x [expr {$y + 540}]
+  place_centred $select $x [expr {$y + [inward_sign $port] * 540}]
   return [list $x $y]
 }
-lassign [place_at_port $core_mux clk_core] mux_x mux_y
+lassign [place_at_port $core_mux $trunk_entry] mux_x mux_y
 place_at_port [find_inst u_adc_mux.u_cell AO22*] clk_adc
 place_at_port [find_inst u_bb_mux.u_cell AO22*] clk_bb
 
 # TRUNK
-# The root buffer stands beside the mux and drives one wire north to the centre buffer, which fans out to
-# the six gates and to the tap buffer of the ungated flops.
+# The root buffer stands beside the mux and drives one wire into the core to the centre buffer, which
+# fans out to the six gates and to the tap buffer of the ungated flops.
 set gate_xs {}
 set gate_ys {}
 dict for {region gate} $gates {
@@ -104,7 +104,10 @@ dict for {region gate} $gates {
 set centre_x [expr {([tcl::mathfunc::min {*}$gate_xs] + [tcl::mathfunc::max {*}$gate_xs]) / 2}]
 set centre_y [expr {([tcl::mathfunc::min {*}$gate_ys] + [tcl::mathfunc::max {*}$gate_ys]) / 2}]
 
-set trunk_root [new_inst $trunk_buffer clk_trunk_root [expr {$mux_x + 1500}] [expr {$mux_y + 1000}]]
+lassign $trunk_root_step root_along root_inward
+set root_x [expr {$mux_x + round($root_along * $dbu)}]
+set root_y [expr {$mux_y + [inward_sign $trunk_entry] * round($root_inward * $dbu)}]
+set trunk_root [new_inst $trunk_buffer clk_trunk_root $root_x $root_y]
 set trunk_centre [new_inst $trunk_buffer clk_trunk_centre $centre_x $centre_y]
 set root_net [new_net clk_trunk_root_net]
 set branch_net [new_net clk_trunk_net]
@@ -137,7 +140,7 @@ set trunk_tap [new_inst $tap_buffer clk_free_tap $tap_x $tap_y]
 [$trunk_tap findITerm Y] connect $tap_net
 global_connect
 puts [format "trunk: root %.1f %.1f, centre %.1f %.1f, ungated tap %.1f %.1f over %d flops" \
-  [microns [expr {$mux_x + 1500}]] [microns [expr {$mux_y + 1000}]] [microns $centre_x] [microns $centre_y] \
+  [microns $root_x] [microns $root_y] [microns $centre_x] [microns $centre_y] \
   [microns $tap_x] [microns $tap_y] [llength $free_flops]]
 
 # SRAMs on the gated and the converter and baseband clocks come off too.

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # SCAN CLOCK BRANCHES
 # clk_scan reaches every flop through one of the three root muxes. Each domain whose flops see the scan
 # clock early is delayed on its scan branch, ahead of its mux, until its midpoint meets the latest one.
-# That is usually the clk_core tree, but the long wire to the east mux can make clk_bb the latest.
+# That is usually the clk_core tree, but a long wire to another mux can make its domain the latest.
 set muxes [scan_muxes]
 set domain_flops [scan_domain_flops $muxes]
 
@@ -32,11 +32,11 @@ proc domain_midpoints {corner sample} {
 }
 
 # The core mux stands beside the clk_scan pin and takes it directly, as it takes clk_core. A strong buffer
-# at the pin drives each of the long wires to the west and east muxes, so that they neither load nor
-# slow the core branch, whose tree sets the scan clock's insertion delay.
+# at the pin drives each of the long wires to the other two muxes, so that they neither load nor slow
+# the core branch, whose tree sets the scan clock's insertion delay.
 set port_box [[$block findBTerm clk_scan] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {[$port_box yMax] + 1000}]
+set port_y [expr {[inward_sign clk_scan] > 0 ? [$port_box yMax] + 1000 : [$port_box yMin] - 1000}]
 keep_scan_branch [dict get $muxes clk_core]
 foreach domain {clk_adc clk_bb} {
   insert_scan_cell [dict get $muxes $domain] $scan_branch_buffer clk_scan_branch_$domain \
@@ -55,7 +55,8 @@ for {set round 0} {$round < 24} {incr round} {
     set mux [dict get $muxes $domain]
     set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
     lassign [inst_centre $mux] x y
-    insert_scan_cell $mux $cell clk_scan_delay_$domain [list [microns $x] [microns [expr {$y + 1080}]]]
+    set step [expr {[inward_sign [dict get {clk_core clk_core clk_adc clk_adc clk_bb clk_bb} $domain]] * 1080}]
+    insert_scan_cell $mux $cell clk_scan_delay_$domain [list [microns $x] [microns [expr {$y + $step}]]]
     incr scan_cells
     incr added
   }

@@ -81,54 +81,17 @@ proc find_macros {master pattern count} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-set input_fifo [find_macros fakeregfile_64x64 *u_input_fifo* 2]
-set output_fifo [find_macros fakeregfile_64x64 *output_fifo* 1]
-set history [find_macros fakeram_256x64 *history* 3]
-set energy [find_macros fakeram7_128x64 *energy* 2]
-
 # Pins sit on the left edge of every macro: R0 (N) faces them west and MY (FN) east.
-set placements {}
-proc macro_size {inst} {
-  set master [$inst getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
-}
-lassign [macro_size [lindex $input_fifo 0]] fifo_width fifo_height
-lassign [macro_size [lindex $history 0]] history_width history_height
-lassign [macro_size [lindex $energy 0]] energy_width energy_height
-
-proc snap {value step} {
-  return [expr {ceil($value / $step - 1e-6) * $step}]
-}
-
-proc snap_down {value step} {
-  return [expr {floor($value / $step + 1e-6) * $step}]
-}
-
-# Input FIFO: west edge, above and below the converter pin band, pins east
-set middle [snap [expr {$core_height / 2}] $row_height]
-lappend placements [lindex $input_fifo 0] 0 [snap [expr {$middle + $pin_band / 2}] $pin_grid] MY
-lappend placements [lindex $input_fifo 1] 0 [snap_down [expr {$middle - $pin_band / 2 - $fifo_height}] $pin_grid] MY
-
-# History: north edge from the west channel towards the centre, pins east
-set x [snap [expr {$fifo_width + $channel_width}] $site_width]
-foreach inst $history {
-  lappend placements $inst $x [expr {$core_height - $history_height}] MY
-  set x [snap [expr {$x + $history_width + $channel_width}] $site_width]
-}
-
-# Energy: south edge east of centre, back to back, pins west and east
-set x [snap [expr {$core_width / 2 + $energy_offset}] $site_width]
-lappend placements [lindex $energy 0] $x 0 R0
-lappend placements [lindex $energy 1] [expr {$x + $energy_width}] 0 MY
-
-# Output FIFO: east edge at mid height, pins west
-lappend placements [lindex $output_fifo 0] [expr {$core_width - $fifo_width}] [snap [expr {$middle - $fifo_height / 2}] $pin_grid] R0
-
-foreach {inst x y orient} $placements {
+set planned {}
+foreach {pattern master index x y orient} $macro_plan {
+  set inst [lindex [find_macros $master $pattern [llength [lsearch -all -exact $macro_plan $pattern]]] $index]
   place_macro -macro_name [$inst getName] -orientation $orient -exact \
     -location [list [expr {$core_margin + $x}] [expr {$core_margin + $y}]]
   $inst setPlacementStatus FIRM
+  lappend planned $inst
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && $inst ni $planned} { error "macro [$inst getName] is not in the macro plan" }
 }
 
 # CHANNELS
@@ -178,21 +141,62 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # PINS
-# The pins are fixed from release 1.1 on: every signal pin takes its shape from the committed pin view
-# instead of the pin placer, and the supply pins come from the grid stage as before.
-set view [open $pin_view]
-set pin_text [read $view]
-close $view
+# A configuration either keeps the committed pin view (release 1.1's shapes) or places its pins from
+# its pin plan. Supply pins come from the grid stage.
+set tech [[ord::get_db] getTech]
 set placed_pins 0
-foreach {entry name layer x0 y0 x1 y1 status x y} [regexp -all -inline -- \
-    {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $pin_text] {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} { error "pin view names $name, which the netlist does not have" }
-  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+proc add_pin {name layer x0 y0 x1 y1} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "pin $name is not a port of the netlist" }
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $tech_layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
   $bpin setPlacementStatus PLACED
-  incr placed_pins
+}
+
+if {[info exists pin_view]} {
+  set view [open $pin_view]
+  set pin_text [read $view]
+  close $view
+  foreach {entry name layer x0 y0 x1 y1 status x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $pin_text] {
+    add_pin $name [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    incr placed_pins
+  }
+} else {
+  # Each group runs along its edge at the pin pitch, placed so that its anchor pin lies on the track
+  # nearest the planned position. A pin is 24 nm wide and reaches 84 nm in from the die edge.
+  set die [$block getDieArea]
+  set pitch [expr {round($pin_pitch * $dbu)}]
+  foreach {edge layer_name anchor position names} $pin_plan {
+    set layer [$tech findLayer $layer_name]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+    set pins {}
+    foreach name $names {
+      if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
+        for {set bit $first} {$bit <= $last} {incr bit} { lappend pins "$bus\[$bit\]" }
+      } else {
+        lappend pins $name
+      }
+    }
+    set anchor_index [lsearch -exact $pins $anchor]
+    if {$anchor_index < 0} { error "pin plan group of $anchor does not hold it" }
+    set target [expr {round($position * $dbu)}]
+    set anchor_x [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $target) < abs($anchor_x - $target)} { set anchor_x $track }
+    }
+    foreach name $pins index [lsearch -all $pins *] {
+      set x [expr {$anchor_x + ($index - $anchor_index) * $pitch}]
+      if {$edge eq "south"} {
+        add_pin $name $layer [expr {$x - 12}] [$die yMin] [expr {$x + 12}] [expr {[$die yMin] + 84}]
+      } elseif {$edge eq "north"} {
+        add_pin $name $layer [expr {$x - 12}] [expr {[$die yMax] - 84}] [expr {$x + 12}] [$die yMax]
+      } else {
+        error "pin plan edge $edge is not south or north"
+      }
+      incr placed_pins
+    }
+  }
 }
 set signal_ports 0
 foreach bterm [$block getBTerms] {
@@ -203,9 +207,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$placed_pins != $signal_ports} {
-  error "pin view placed $placed_pins pins for $signal_ports signal ports"
+  error "placed $placed_pins pins for $signal_ports signal ports"
 }
-puts "pins from the view: $placed_pins"
+puts "pins placed: $placed_pins"
 
 # CHECKS
 set misses 0

@@ -6,9 +6,11 @@ NETLIST ?= $(BUILD_DIR)/synth.v
 SDC_FILE ?= constraints/rxfe_func.sdc
 SDC_SHIFT_FILE ?= constraints/rxfe_shift.sdc
 PICTURE_VIEWER ?= openroad
-export BUILD_DIR PLATFORM_DIR NETLIST SDC_FILE SDC_SHIFT_FILE
+# The outline of the configuration: wide for rxfe, tall for the derivative rxfe_tall
+FLOW_OUTLINE ?= wide
+export BUILD_DIR PLATFORM_DIR NETLIST SDC_FILE SDC_SHIFT_FILE FLOW_OUTLINE
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/outline_$(FLOW_OUTLINE).tcl
 FLOW_CHECK := PYTHONDONTWRITEBYTECODE=1 python3 scripts/check_floorplan.py
 
 .PHONY: floorplan scan_swap pdn global_place spares scan_stitch shift_check detail_place place cts picture check-floorplan check-floorplan-bad ci-flow
@@ -90,15 +92,33 @@ check-floorplan: $(FLOORPLAN_DIR)/detail_place.odb $(FLOORPLAN_DIR)/reports/shif
 	$(FLOW_CHECK) --def $(FLOORPLAN_DIR)/detail_place.def --chains $(FLOORPLAN_DIR)/chains.txt \
 	  --reports $(FLOORPLAN_DIR)/reports --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
 
-# The check must reject the broken case, or it proves nothing.
-check-floorplan-bad:
-	@mkdir -p $(BUILD_DIR)/logs
-	@if $(FLOW_CHECK) --def tests/cases/floorplan_bad/placed.def --chains tests/cases/floorplan_bad/chains.txt \
+# The check must reject the broken cases, or it proves nothing. The committed case was drawn in the wide
+# outline and is judged by its settings. The second is the configuration's own placed layout with one
+# baseband pin moved to the middle of the west edge, which only a pin check can see.
+MOVED_PIN := cfg_valid
+MOVED_PIN_DEF = $(FLOORPLAN_DIR)/checks/floorplan_moved_pin.def
+
+check-floorplan-bad: $(FLOORPLAN_DIR)/detail_place.odb $(FLOORPLAN_DIR)/reports/shift_check.figures
+	@mkdir -p $(BUILD_DIR)/logs $(FLOORPLAN_DIR)/checks
+	@if FLOW_OUTLINE=wide $(FLOW_CHECK) --def tests/cases/floorplan_bad/placed.def --chains tests/cases/floorplan_bad/chains.txt \
 	    --reports tests/cases/floorplan_bad/reports --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
 	    > $(BUILD_DIR)/logs/check_floorplan_bad.log 2>&1; then \
 	  cat $(BUILD_DIR)/logs/check_floorplan_bad.log; echo "check_floorplan passed a broken floorplan"; exit 1; \
 	else \
 	  grep -c '^MISS' $(BUILD_DIR)/logs/check_floorplan_bad.log | sed 's/^/broken floorplan rejected, misses: /'; \
+	fi
+	@half=$$(awk '/^DIEAREA/ { print int($$8 / 2); exit }' $(FLOORPLAN_DIR)/detail_place.def); \
+	  sed '/^ *- $(MOVED_PIN) + NET/,/;/s/PLACED ( -*[0-9]* -*[0-9]* )/PLACED ( 42 '"$$half"' )/' \
+	  $(FLOORPLAN_DIR)/detail_place.def > $(MOVED_PIN_DEF)
+	@test "$$(diff $(FLOORPLAN_DIR)/detail_place.def $(MOVED_PIN_DEF) | grep -c '^>')" -eq 1 \
+	  || { echo "pin $(MOVED_PIN) was not moved in $(MOVED_PIN_DEF)"; exit 1; }
+	@if $(FLOW_CHECK) --def $(MOVED_PIN_DEF) --chains $(FLOORPLAN_DIR)/chains.txt --reports $(FLOORPLAN_DIR)/reports \
+	    --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef > $(BUILD_DIR)/logs/check_floorplan_moved.log 2>&1; then \
+	  cat $(BUILD_DIR)/logs/check_floorplan_moved.log; echo "check_floorplan passed a pin on the west edge"; exit 1; \
+	elif grep -q '^MISS pins_' $(BUILD_DIR)/logs/check_floorplan_moved.log; then \
+	  grep '^MISS' $(BUILD_DIR)/logs/check_floorplan_moved.log | sed 's/^/moved pin rejected: /'; \
+	else \
+	  tail -5 $(BUILD_DIR)/logs/check_floorplan_moved.log; echo "check_floorplan failed the moved pin without a pin miss"; exit 1; \
 	fi
 
 # PLACED NETLIST
@@ -307,3 +327,30 @@ signoff-fix: $(BASE_BUILD)/final.def.checked
 	@$(FIX_MAKE) compare-gds-bad || { echo "compare-gds-bad failed"; touch $(FIX_FAILED); }
 	@$(FIX_MAKE) lef-pins lef-pins-bad || { echo "lef-pins failed"; touch $(FIX_FAILED); }
 	@test ! -f $(FIX_FAILED) || { echo "sign-off or a project check failed"; exit 1; }
+
+# DERIVATIVE
+# rxfe_tall is the same netlist and constraints in the tall outline, built in a folder of its own and
+# judged by signoff/rxfe_tall.toml. Every project check then runs on its layout.
+TALL_BUILD := build/$(TOP)_tall
+TALL_MAKE = $(MAKE) --no-print-directory FLOW_OUTLINE=tall BUILD_DIR=$(TALL_BUILD)
+TALL_FAILED = $(TALL_BUILD)/signoff.failed
+
+.PHONY: place-tall flow-tall views-tall signoff-tall
+
+place-tall:
+	@$(TALL_MAKE) place
+
+flow-tall:
+	@$(TALL_MAKE) gds
+
+views-tall:
+	@$(TALL_MAKE) views
+
+signoff-tall:
+	@$(TALL_MAKE) gds views
+	@rm -f $(TALL_FAILED)
+	signoff run signoff/$(TOP)_tall.toml $(SIGNOFF_FLAGS) || touch $(TALL_FAILED)
+	@for check in $(PROJECT_CHECKS); do \
+	  $(TALL_MAKE) $$check || { echo "$$check failed"; touch $(TALL_FAILED); }; \
+	done
+	@test ! -f $(TALL_FAILED) || { echo "sign-off or a project check failed"; exit 1; }

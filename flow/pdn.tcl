@@ -16,20 +16,31 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The upright straps are spread over the core width, at no more than the mesh pitch, with an even count
-# of them. Each side edge then gets a strap of each net within 7 um, over the register files placed
-# there, whatever the outline.
+# In the wide outline the upright straps are spread over the core width, at no more than the mesh pitch,
+# with an even count of them. Each side edge then gets a strap of each net within 7 um, over the
+# register files placed there. The tall outline keeps the mesh pitch and measures its offsets from the
+# die's corner, so that the straps of abutting instances line up.
 set dbu [$block getDbUnitsPerMicron]
-set strap_span [expr {[[$block getCoreArea] dx] - 2 * round($mesh_offset * $dbu)}]
-set strap_gaps [expr {int(ceil($strap_span / ($mesh_pitch * $dbu / 2)))}]
-if {$strap_gaps % 2 == 0} { incr strap_gaps }
-set strap_pitch [expr {2 * ($strap_span / $strap_gaps) / double($dbu)}]
-puts "upright mesh straps: [expr {$strap_gaps + 1}] at a pitch of $strap_pitch um"
+if {$mesh_origin eq "die"} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set strap_pitch $mesh_pitch
+  set upright_offset [expr {$mesh_offset_x - double([$core xMin] - [$die xMin]) / $dbu}]
+  set level_offset [expr {$mesh_offset_y - double([$core yMin] - [$die yMin]) / $dbu}]
+} else {
+  set strap_span [expr {[[$block getCoreArea] dx] - 2 * round($mesh_offset * $dbu)}]
+  set strap_gaps [expr {int(ceil($strap_span / ($mesh_pitch * $dbu / 2)))}]
+  if {$strap_gaps % 2 == 0} { incr strap_gaps }
+  set strap_pitch [expr {2 * ($strap_span / $strap_gaps) / double($dbu)}]
+  set upright_offset $mesh_offset
+  set level_offset $mesh_offset
+}
+puts "upright mesh straps at a pitch of $strap_pitch um from $upright_offset um, level straps from $level_offset um"
 
 # M7 carries only the via stacks from M6 up to the mesh, under the M9 straps, to leave its tracks to signals.
-add_pdn_stripe -grid core -layer M7 -width $via_strap_width -pitch $strap_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $strap_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M7 -width $via_strap_width -pitch $strap_pitch -offset $upright_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $level_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $strap_pitch -offset $upright_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,8 +1,6 @@
 # OUTLINE
 # Fixed at RTL freeze. The floorplan stops when the netlist's expected utilization leaves the target
 # by more than the tolerance, which is the final layout's window.
-set core_width 200.448
-set core_height 125.280
 set target_utilization 0.56
 set utilization_tolerance 0.02
 # Growth of the cell area from synthesis to the routed layout: scan, taps, trees, hold and repair
@@ -15,8 +13,6 @@ set site_name asap7sc7p5t
 # MACROS AND CHANNELS
 set channel_width 12.0
 set mouth_depth 6.0
-set pin_band 24.0
-set energy_offset 12.0
 set macro_halo 1.0
 
 # ROWS AND TAPS
@@ -25,8 +21,7 @@ set tap_distance 25
 set row_min_width 14.0
 
 # PINS AND LAYERS
-set pin_view [file join [file dirname [info script]] pins.def]
-set south_pin_span 30.0
+set pin_pitch 0.096
 set signal_layer_min M2
 set signal_layer_max M7
 set supply_pin_layer M9
@@ -35,9 +30,6 @@ set supply_pin_layer M9
 set place_density 0.66
 
 # SPARE CELLS
-# A 25 um grid of clusters leaves no point of the rows more than 18 um from one; 20 um is the limit.
-set spare_columns 8
-set spare_rows 5
 set spare_fill_reach 18.0
 set spare_region_sample 40
 set spare_tie_cell TIELOx1_ASAP7_75t_L
@@ -61,10 +53,8 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx4_ASAP7_75t_L
 
 # POWER GRID
-# The mesh straps alternate between the nets at half the pitch. The offset is from the core edge to
-# the first strap's centre.
+# The mesh straps alternate between the nets at half the pitch.
 set mesh_pitch 10.8
-set mesh_offset 1.4
 set mesh_width 1.6
 set via_strap_width 0.544
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -112,3 +102,8 @@ set decap_density_min 0.68
 set decap_elsewhere_gap 3.24
 # A routed round that repairs hold frees the decap this far from each failing endpoint, in x and y.
 set decap_release_radius 4.0
+
+# CONFIGURATION
+# Outline, macro plan, pins, trunk entry, grid offsets and spare grid of the configuration being built
+set outline_name [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "wide"}]
+source [file join [file dirname [info script]] outline_$outline_name.tcl]

@@ -74,24 +74,37 @@ proc read_constraints {sdc} {
 
 # PLACEMENT FIGURES
 proc report_utilization {} {
+  global utilization_halves
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-  set west 0.0
-  set east 0.0
+  # Halves along the long axis: west and east, or south and north
+  set upright [expr {$utilization_halves eq "y"}]
+  set names [expr {$upright ? {south north} : {west east}}]
+  set low_edge [expr {$upright ? [$core yMin] : [$core xMin]}]
+  set middle [expr {$upright ? ([$core yMin] + [$core yMax]) / 2 : ([$core xMin] + [$core xMax]) / 2}]
+  set low 0.0
+  set high 0.0
   foreach inst [$block getInsts] {
     if {![$inst isPlaced]} { continue }
     set box [$inst getBBox]
-    set height [expr {double([$box yMax] - [$box yMin])}]
-    set west [expr {$west + $height * max(0, min([$box xMax], $middle) - [$box xMin])}]
-    set east [expr {$east + $height * max(0, [$box xMax] - max([$box xMin], $middle))}]
+    if {$upright} {
+      set across [expr {double([$box xMax] - [$box xMin])}]
+      set start [$box yMin]
+      set end [$box yMax]
+    } else {
+      set across [expr {double([$box yMax] - [$box yMin])}]
+      set start [$box xMin]
+      set end [$box xMax]
+    }
+    set low [expr {$low + $across * max(0, min($end, $middle) - $start)}]
+    set high [expr {$high + $across * max(0, $end - max($start, $middle))}]
   }
-  set half [expr {double($middle - [$core xMin]) * ([$core yMax] - [$core yMin])}]
+  set half [expr {double($middle - $low_edge) * ($upright ? [$core dx] : [$core dy])}]
   set lines {}
-  lappend lines [format "utilization_pct %.1f" [expr {100 * ($west + $east) / (2 * $half)}]]
-  lappend lines [format "utilization_west_pct %.1f" [expr {100 * $west / $half}]]
-  lappend lines [format "utilization_east_pct %.1f" [expr {100 * $east / $half}]]
+  lappend lines [format "utilization_pct %.1f" [expr {100 * ($low + $high) / (2 * $half)}]]
+  lappend lines [format "utilization_[lindex $names 0]_pct %.1f" [expr {100 * $low / $half}]]
+  lappend lines [format "utilization_[lindex $names 1]_pct %.1f" [expr {100 * $high / $half}]]
   return $lines
 }
 

@@ -6,9 +6,9 @@ import sys
 
 import numpy as np
 
+from check_floorplan import pin_sides, read_settings, sizes_of
 from check_report import report, verdict
 
-DIE_SIZE = (204.768, 129.600)
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MESH_LAYER = "M8"
 SUPPLY_LAYER = "M9"
@@ -16,14 +16,23 @@ SUPPLY_LAYER = "M9"
 PIN_CLEARANCE = 0.1
 EDGE_TOLERANCE = 0.001
 
-# Edge and pin count of each port as floorplanned
-PIN_SIDES = [
-    ("west", [("adc_data[*]", 96), ("clk_adc", 1), ("rst_adc_n", 1)]),
-    ("east", [("out_valid", 1), ("out_data[*]", 64), ("out_ready", 1), ("cfg_valid", 1), ("cfg_data[*]", 32),
-              ("cfg_ready", 1), ("cca_busy[*]", 8), ("clk_bb", 1), ("rst_bb_n", 1)]),
-    ("south", [("clk_core", 1), ("rst_core_n", 1), ("clk_scan", 1), ("scan_mode", 1), ("scan_en", 1),
-               ("scan_in[*]", 16), ("scan_out[*]", 16)]),
-]
+# Pin count of each port of the design; the edges come from the configuration's outline settings.
+PORT_COUNTS = {"adc_data[*]": 96, "clk_adc": 1, "rst_adc_n": 1, "out_valid": 1, "out_data[*]": 64, "out_ready": 1,
+               "cfg_valid": 1, "cfg_data[*]": 32, "cfg_ready": 1, "cca_busy[*]": 8, "clk_bb": 1, "rst_bb_n": 1,
+               "clk_core": 1, "rst_core_n": 1, "clk_scan": 1, "scan_mode": 1, "scan_en": 1, "scan_in[*]": 16,
+               "scan_out[*]": 16}
+
+
+def planned_sides(settings):
+    """Edge and pin count of each port as floorplanned"""
+    sides = []
+    for side, patterns in pin_sides(settings):
+        groups = []
+        for port, count in PORT_COUNTS.items():
+            if any(fnmatch.fnmatchcase(port.replace("[*]", "[0]"), pattern) for pattern in patterns):
+                groups.append((port, count))
+        sides.append((side, groups))
+    return sides
 
 
 def read_lef(path):
@@ -98,12 +107,13 @@ def uncovered(die, rects, allowed):
     return float(area[~covered].sum())
 
 
-def check(abstract):
+def check(abstract, settings):
+    die_size = sizes_of(settings, "die_size")
     width, height = abstract["size"]
     die = (0.0, 0.0, width, height)
     report("size_um", f"{width:.3f} x {height:.3f}",
-           abs(width - DIE_SIZE[0]) < EDGE_TOLERANCE and abs(height - DIE_SIZE[1]) < EDGE_TOLERANCE,
-           f"floorplan {DIE_SIZE[0]:.3f} x {DIE_SIZE[1]:.3f}")
+           abs(width - die_size[0]) < EDGE_TOLERANCE and abs(height - die_size[1]) < EDGE_TOLERANCE,
+           f"floorplan {die_size[0]:.3f} x {die_size[1]:.3f}")
     # Only a mirror about the y axis keeps the SRAMs inside in N or FN.
     report("symmetry", " ".join(abstract["symmetry"]) or "none", abstract["symmetry"] == ["Y"])
 
@@ -111,7 +121,7 @@ def check(abstract):
     pins = abstract["pins"]
     signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     placed = set()
-    for side, groups in PIN_SIDES:
+    for side, groups in planned_sides(settings):
         for pattern, count in groups:
             names = [name for name in signals if fnmatch.fnmatchcase(name, pattern.replace("[*]", "[[]*[]]"))]
             wrong = []
@@ -173,10 +183,11 @@ def edge_of(rect, die):
 def main():
     parser = argparse.ArgumentParser(description="Check the abstract LEF against the floorplan's pins and layers.")
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
     args = parser.parse_args()
     try:
-        check(read_lef(args.lef))
-    except (OSError, ValueError, IndexError) as error:
+        check(read_lef(args.lef), read_settings(args.settings))
+    except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"MISS cannot read: {error}")
         return 2
     return verdict()

@@ -13,35 +13,108 @@ from check_report import report, verdict
 UTILIZATION_WINDOW = (52.0, 57.0)
 # Each half within 10 points of the target, about the spread that the macro rows leave the placer.
 HALF_WINDOW = (46.0, 66.0)
-# Outline frozen at RTL freeze, in um
-DIE_SIZE = (204.768, 129.600)
-CORE_SIZE = (200.448, 125.280)
 MIN_CHANNEL = 10.0
 EDGE_TOLERANCE = 0.01
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+EDGES = ("west", "east", "south", "north")
 
-PIN_SIDES = [
-    ("west", ["adc_data*", "clk_adc", "rst_adc_n"]),
-    ("east", ["out_*", "cfg_*", "cca_busy*", "clk_bb", "rst_bb_n"]),
-    ("south", ["clk_core", "rst_core_n", "clk_scan", "scan_mode", "scan_en", "scan_in*", "scan_out*"]),
-]
-MACRO_SIDES = [
-    ("fakeregfile_64x64", "*u_input_fifo*", "west"),
-    ("fakeregfile_64x64", "*output_fifo*", "east"),
-    ("fakeram_256x64", "*history*", "north"),
-    ("fakeram7_128x64", "*energy*", "south"),
-]
+
+def tcl_list(text):
+    """Words of a Tcl list, with braced words kept whole and their outer braces removed."""
+    words = []
+    depth = 0
+    word = None
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            else:
+                word = ""
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth < 0:
+                raise ValueError(f"unbalanced braces in {text!r}")
+            if depth:
+                word += char
+            else:
+                words.append(word)
+                word = None
+        elif char.isspace() and not depth:
+            if word is not None:
+                words.append(word)
+            word = None
+        else:
+            word = (word or "") + char
+    if depth:
+        raise ValueError(f"unbalanced braces in {text!r}")
+    if word is not None:
+        words.append(word)
+    return words
+
+
+def read_tcl_settings(path, settings):
+    with open(path) as handle:
+        lines = handle.readlines()
+    index = 0
+    while index < len(lines):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", lines[index])
+        index += 1
+        if not match:
+            continue
+        value = match.group(2)
+        while value.count("{") > value.count("}") and index < len(lines):
+            value += "\n" + lines[index].rstrip("\n")
+            index += 1
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1]
+        settings[match.group(1)] = value.strip()
+    return settings
 
 
 def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                value = match.group(2).strip("{}")
-                settings[match.group(1)] = value
+    """The flow's settings and those of the configuration's outline (FLOW_OUTLINE, wide by default)."""
+    settings = read_tcl_settings(path, {})
+    outline = os.environ.get("FLOW_OUTLINE") or "wide"
+    read_tcl_settings(os.path.join(os.path.dirname(path), f"outline_{outline}.tcl"), settings)
+    settings["outline_name"] = outline
     return settings
+
+
+def sizes_of(settings, name):
+    values = [float(word) for word in tcl_list(settings[name])]
+    if len(values) != 2:
+        raise ValueError(f"{name} is not a width and a height")
+    return tuple(values)
+
+
+def pin_sides(settings):
+    words = tcl_list(settings["pin_sides"])
+    if len(words) % 2 or any(edge not in EDGES for edge in words[::2]):
+        raise ValueError("pin_sides is not a list of edges and patterns")
+    return [(edge, tcl_list(patterns)) for edge, patterns in zip(words[::2], words[1::2])]
+
+
+def macro_sides(settings):
+    words = tcl_list(settings["macro_sides"])
+    if len(words) % 3 or any(edge not in EDGES for edge in words[2::3]):
+        raise ValueError("macro_sides is not a list of masters, patterns and edges")
+    return [tuple(words[index:index + 3]) for index in range(0, len(words), 3)]
+
+
+def half_names(settings):
+    return ("south", "north") if settings["utilization_halves"] == "y" else ("west", "east")
+
+
+def halves(box, core, upright):
+    """Area of a box on either side of the core's middle, across the long axis."""
+    if upright:
+        middle = (core[1] + core[3]) / 2
+        across, start, end = box[2] - box[0], box[1], box[3]
+    else:
+        middle = (core[0] + core[2]) / 2
+        across, start, end = box[3] - box[1], box[0], box[2]
+    return across * max(0.0, min(end, middle) - start), across * max(0.0, end - max(start, middle))
 
 
 def read_sizes(lef_dir):
@@ -114,17 +187,18 @@ def check_layout(layout, sizes, settings):
     die = layout["die"]
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    middle = (core[0] + core[2]) / 2
     half_area = core_area / 2
     die_size = (die[2] - die[0], die[3] - die[1])
     core_size = (core[2] - core[0], core[3] - core[1])
+    fixed_die, fixed_core = sizes_of(settings, "die_size"), sizes_of(settings, "core_size")
     report("die_um", f"{die_size[0]:.3f} x {die_size[1]:.3f}",
-           all(abs(a - b) <= EDGE_TOLERANCE for a, b in zip(die_size, DIE_SIZE)), f"fixed {DIE_SIZE}")
+           all(abs(a - b) <= EDGE_TOLERANCE for a, b in zip(die_size, fixed_die)), f"fixed {fixed_die}")
     report("core_um", f"{core_size[0]:.3f} x {core_size[1]:.3f}",
-           all(abs(a - b) <= EDGE_TOLERANCE for a, b in zip(core_size, CORE_SIZE)), f"fixed {CORE_SIZE}")
+           all(abs(a - b) <= EDGE_TOLERANCE for a, b in zip(core_size, fixed_core)), f"fixed {fixed_core}")
 
     # UTILIZATION
-    total = west = east = 0.0
+    upright = settings["utilization_halves"] == "y"
+    low = high = 0.0
     macros = []
     unplaced = 0
     for name, master, status, x, y, orient in layout["components"]:
@@ -134,24 +208,24 @@ def check_layout(layout, sizes, settings):
         if master not in sizes:
             raise ValueError(f"no LEF size for {master}")
         box = placed_box(x, y, orient, sizes[master])
-        height = box[3] - box[1]
-        west += height * max(0.0, min(box[2], middle) - box[0])
-        east += height * max(0.0, box[2] - max(box[0], middle))
+        below, above = halves(box, core, upright)
+        low += below
+        high += above
         if master.startswith("fake"):
             macros.append((name.replace("\\", ""), master, orient, box))
-    total = west + east
+    total = low + high
     report("unplaced_instances", unplaced, unplaced == 0)
     utilization = 100 * total / core_area
     report("utilization_pct", f"{utilization:.1f}",
            UTILIZATION_WINDOW[0] <= utilization <= UTILIZATION_WINDOW[1], f"window {UTILIZATION_WINDOW}")
-    for label, area in (("west", west), ("east", east)):
+    for label, area in zip(half_names(settings), (low, high)):
         value = 100 * area / half_area
         report(f"utilization_{label}_pct", f"{value:.1f}", HALF_WINDOW[0] <= value <= HALF_WINDOW[1],
                f"window {HALF_WINDOW}")
 
     # MACROS
     report("macros", len(macros), len(macros) == 8)
-    for master, pattern, side in MACRO_SIDES:
+    for master, pattern, side in macro_sides(settings):
         for name, macro_master, orient, box in macros:
             if macro_master != master or not fnmatch.fnmatch(name, pattern):
                 continue
@@ -164,6 +238,7 @@ def check_layout(layout, sizes, settings):
                    inside and flush <= EDGE_TOLERANCE)
 
     # CHANNELS
+    # A pin side that faces another macro closer than two channel widths needs a soft blockage.
     channels = 0
     for name, master, orient, box in macros:
         pins_east = orient == "FN"
@@ -184,28 +259,40 @@ def check_layout(layout, sizes, settings):
                     report(f"channel_blockage {name}", "soft" if covered else "none", covered)
         report(f"pin_channel_um {name}", f"{room:.2f}", room >= MIN_CHANNEL)
     soft = sum(1 for is_soft, _ in layout["blockages"] if is_soft)
-    report("soft_blockages", soft, soft >= channels and soft > 0, f"{channels} channels")
+    report("soft_blockages", soft, soft >= channels, f"{channels} channels")
 
     # PINS
-    for side, patterns in PIN_SIDES:
-        wrong = []
+    # Every signal pin on its planned edge, an edge planned empty holds none, and the centre pins lie
+    # within their span of the edge's middle.
+    signal_pins = [pin for pin in layout["pins"] if pin["use"] not in ("POWER", "GROUND")]
+    centre_patterns = tcl_list(settings["centre_pins"])
+    centre_span = float(settings["centre_pin_span"])
+    for side, patterns in pin_sides(settings):
+        misplaced = []
+        intruders = []
         count = 0
-        for pin in layout["pins"]:
-            if pin["use"] in ("POWER", "GROUND") or not any(fnmatch.fnmatch(pin["name"], p) for p in patterns):
-                continue
-            count += 1
+        for pin in signal_pins:
+            planned = any(fnmatch.fnmatch(pin["name"], p) for p in patterns)
+            count += planned
             if pin["at"] is None:
-                wrong.append(pin["name"])
+                if planned:
+                    misplaced.append(pin["name"])
                 continue
             x, y = pin["at"]
             found = "west" if abs(x - die[0]) < 1 else "east" if abs(x - die[2]) < 1 else \
                 "south" if abs(y - die[1]) < 1 else "north" if abs(y - die[3]) < 1 else "inside"
-            if found != side:
-                wrong.append(pin["name"])
-            elif side == "south" and abs(x - (die[0] + die[2]) / 2) > float(settings["south_pin_span"]) / 2 + 1:
-                wrong.append(pin["name"])
-        report(f"pins_{side}", f"{count - len(wrong)} of {count}", count > 0 and not wrong,
-               ", ".join(wrong[:4]))
+            if not planned:
+                if found == side:
+                    intruders.append(pin["name"])
+            elif found != side:
+                misplaced.append(pin["name"])
+            elif any(fnmatch.fnmatch(pin["name"], p) for p in centre_patterns):
+                along = x - (die[0] + die[2]) / 2 if side in ("south", "north") else y - (die[1] + die[3]) / 2
+                if abs(along) > centre_span / 2 + 1:
+                    misplaced.append(pin["name"])
+        text = f"{count - len(misplaced)} of {count} planned pins, {len(intruders)} others"
+        report(f"pins_{side}", text, not misplaced and not intruders and (count > 0 or not patterns),
+               ", ".join((misplaced + intruders)[:4]))
 
     # LAYERS
     low, high = settings["signal_layer_min"], settings["signal_layer_max"]

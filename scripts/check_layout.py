@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from check_floorplan import placed_box, read_def, read_settings, read_sizes
+from check_floorplan import half_names, halves, placed_box, read_def, read_settings, read_sizes
 
 from check_report import report, verdict
 
@@ -12,8 +12,9 @@ from check_report import report, verdict
 # needs, and above, the growth has overrun its allowance and takes routing room.
 UTILIZATION_TARGET = 56.0
 UTILIZATION_WINDOW = (54.0, 58.0)
-# Each half may stray 8 points from the target. Beyond that the west half, which holds HB1 and HB2, keeps
-# too few free rows for its clock subtrees and repair buffers, or logic has been pushed out of its region.
+# Each half along the long axis may stray 8 points from the target. Beyond that the half that holds HB1
+# and HB2 keeps too few free rows for its clock subtrees and repair buffers, or logic has been pushed out
+# of its region.
 HALF_WINDOW = (48.0, 64.0)
 SLVT_SHARE_LIMIT_PCT = 35.0
 # Physical cells fill the rows after placement and count neither as content nor as logic.
@@ -35,20 +36,21 @@ def main():
             raise ValueError(f"no LEF in {args.lef_dir}")
         layout = read_def(args.def_file)
         margin = float(settings["core_margin"])
+        upright = settings["utilization_halves"] == "y"
+        labels = half_names(settings)
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"MISS cannot read: {error}")
         return 2
 
     die = layout["die"]
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-    middle = (core[0] + core[2]) / 2
-    half_area = (middle - core[0]) * (core[3] - core[1])
+    half_area = (core[2] - core[0]) * (core[3] - core[1]) / 2
     if half_area <= 0:
         print(f"MISS cannot read: core {core} is empty")
         return 2
 
     # UTILIZATION
-    west = east = 0.0
+    low = high = 0.0
     flavours = {}
     flavour_area = {}
     unplaced = []
@@ -63,9 +65,9 @@ def main():
         if FILLING.match(master):
             continue
         box = placed_box(x, y, orient, sizes[master])
-        height = box[3] - box[1]
-        west += height * max(0.0, min(box[2], middle) - box[0])
-        east += height * max(0.0, box[2] - max(box[0], middle))
+        below, above = halves(box, core, upright)
+        low += below
+        high += above
         if PHYSICAL.match(master) or master.startswith("fake"):
             continue
         match = FLAVOUR.search(master)
@@ -76,10 +78,10 @@ def main():
     print(f"info layout: {args.def_file}, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
     report("unplaced_instances", len(unplaced), not unplaced, ", ".join(unplaced[:3]))
     report("masters_without_lef", len(set(unknown)), not unknown, ", ".join(sorted(set(unknown))[:3]))
-    utilization = 100 * (west + east) / (2 * half_area)
+    utilization = 100 * (low + high) / (2 * half_area)
     report("utilization_pct", f"{utilization:.1f}", UTILIZATION_WINDOW[0] <= utilization <= UTILIZATION_WINDOW[1],
            f"target {UTILIZATION_TARGET:.0f}, window {UTILIZATION_WINDOW[0]:.0f} to {UTILIZATION_WINDOW[1]:.0f}")
-    for label, area in (("west", west), ("east", east)):
+    for label, area in zip(labels, (low, high)):
         value = 100 * area / half_area
         report(f"utilization_{label}_pct", f"{value:.1f}", HALF_WINDOW[0] <= value <= HALF_WINDOW[1],
                f"window {HALF_WINDOW[0]:.0f} to {HALF_WINDOW[1]:.0f}")

@@ -77,9 +77,10 @@ LAYOUT_DEF = $(BUILD_DIR)/$(LAYOUT_STAGE).def
 check-layout: | $(CHECK_DIR)
 	$(CHECK_PYTHON) scripts/check_layout.py --def $(LAYOUT_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
 
-# The bad layout packs its west half with SLVT cells and leaves the east half nearly empty.
+# The bad layout packs its west half with SLVT cells and leaves the east half nearly empty. It was drawn in
+# the wide outline and is judged by its settings.
 check-layout-bad: | $(CHECK_DIR)
-	$(call expect_failure,check_layout,$(CHECK_PYTHON) scripts/check_layout.py \
+	$(call expect_failure,check_layout,FLOW_OUTLINE=wide $(CHECK_PYTHON) scripts/check_layout.py \
 	  --def $(CASES)/layout_bad/final.def --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef,^MISS)
 
 # SPARE CELLS
@@ -337,9 +338,10 @@ check-abstract: | $(CHECK_DIR)
 	$(CHECK_PYTHON) scripts/check_abstract.py --lef $(BUILD_DIR)/views/$(TOP).lef
 
 # The bad abstract is the one the router wrote before its obstructions were replaced: every layer is
-# closed over the pins, M8 and M9 included.
+# closed over the pins, M8 and M9 included. It is a view of the wide outline.
 check-abstract-bad: | $(CHECK_DIR)
-	$(call expect_failure,check_abstract,$(CHECK_PYTHON) scripts/check_abstract.py --lef $(CASES)/abstract_bad/rxfe.lef,^MISS)
+	$(call expect_failure,check_abstract,FLOW_OUTLINE=wide $(CHECK_PYTHON) scripts/check_abstract.py \
+	  --lef $(CASES)/abstract_bad/rxfe.lef,^MISS)
 
 # Each corner is timed flat first, because the model's session takes the latency at the reference
 # pins from it.
