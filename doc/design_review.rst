@@ -799,6 +799,164 @@ constants of the 941 ps grade.
      - ``make equiv-frozen FROZEN_REV=d083e42 FROZEN_NAMES=``
      - open, no proof
 
+Derivative in the tall outline round
+------------------------------------
+
+The plan's section Derivative in the tall outline was reviewed before the
+first layout of ``rxfe_tall``, against the specification and the RXFE
+interface note only, for faults between the outline, the regions, the
+trunk, the pins, the grid and the spares. The review worked every figure of
+the section through again. Nothing had been laid out, so its region areas
+are estimates that share the synthesized cell area out by the architecture
+note's cell budget. The fixes went into the section and the flow settings
+before the first layout. The status column gives the layout runs that
+cover each row (run record Derivative in the tall outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 30 20 9
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - high
+     - The region bands were not sized from area. The primary path, the
+       channel filters and energy detection (about 6,670 um2 of cells) were
+       planned between 72 and 140 um, about 6,920 um2 of rows or 96%
+       density, while the northern band was at 21%. The gate positions and
+       the trunk centre rested on a placement that cannot occur.
+     - The bands are restated from cell area at the block's density:
+       capture, HB1 and HB2 up to about 42 um, the primary path to about
+       79 um, the channel filters and energy detection to about 168 um,
+       record, output and configuration above. No fence is set, so the
+       placer spreads the regions, and the trunk centre follows the gates
+       that the tree stage places at their flop centroids.
+     - Cell density of each band and the flop centroid of each region after
+       global placement; gate positions and branch lengths in the trunk
+       report.
+     - open
+   * - T2
+     - medium
+     - History banks 1 and 2 stand south of the record band with their pin
+       sides facing the primary path and the channel filters. About 280
+       record nets cross other regions, and the ``g_record`` subtree must
+       reach from y 73 um to the output packer in the north-east.
+     - The history column stays. Release 1.3's record region spanned the
+       three banks along its north edge and the output FIFO on its east
+       edge, about 170 um, so the tall column asks no more of the subtree.
+       The bank registers follow the macros' pins in placement, in a strip
+       along the column.
+     - ``clk_core`` insertion and skew at the tree stage and in the clock
+       check at SS and FF; sign-off setup on the bank read paths.
+     - open
+   * - T3
+     - medium
+     - A centre buffer moved towards one far gate lengthens the branch to
+       the other, and a second centre buffer in series adds one buffer delay
+       to some gates only, which wire can match at SS but not at FF. The
+       fallback of the section could not hold the 20 ps gate spread at both
+       corners.
+     - The fallback is two centre buffers in parallel, driven from one trunk
+       node, each with its own group of gates, so that every gate sees the
+       same number of buffers. It is used only if the gate spread exceeds
+       15 ps at the tree stage.
+     - Gate clock-pin arrivals at SS and FF in the trunk report and the
+       clock check, within 20 ps, with the buffer count on every gate's
+       path.
+     - open
+   * - T4
+     - medium
+     - A core 126.36 um wide is no whole number of 2.16 um steps, and a die
+       130.68 um wide is 2,722.5 M5 pitches, so every second abutted
+       instance would have its south and north pins half a track off its
+       neighbours' M5 grid, and the M9 straps would not alternate across the
+       abutted edge.
+     - Core 125.280 x 198.720 um and die 129.600 x 203.040 um
+       (26,314.0 um2). The die width is 15 times 8.64 um, a whole number of
+       sites and of every vertical layer's track pitch, so rows and tracks
+       run on across abutted edges. The core is 0.86% smaller than release
+       1.3's, and expected utilization rises to about 57.3%. The input
+       FIFO's register files move to x 36.234 and 80.676 um, the energy
+       column to 108.56 um and the output FIFO to 116.92 um.
+     - The floorplan check holds die and core to the settings and every M5
+       pin to the 48 nm grid from the die corner (``pins_off_M5_grid``).
+       Utilization in the layout check, against 54% to 58%.
+     - open
+   * - T5
+     - medium
+     - Each net has 12 M9 straps instead of 19, each 203 um long instead of
+       130 um, and the section gave no drop estimate. The history column
+       (4.5 mW by the specification's estimate) lies under four straps.
+     - The straps keep release 1.3's pitch, so the mesh density per unit
+       area is unchanged, and sign-off feeds the grid over all its top
+       straps, as it does for release 1.3. The limit is the specification's
+       2% per rail for the block.
+     - Sign-off ``ir`` on ``rxfe_tall``, worst rail against 2%.
+     - open
+   * - T6
+     - medium
+     - The specification's floorplan, the 1.6:1 outline at RTL freeze and
+       the interface note's Edge column describe ``rxfe``. Held to them,
+       ``rxfe_tall`` would fail the floorplan check.
+     - Each configuration has its own outline settings, which the floorplan,
+       layout and abstract checks read. The interface note's Edge column
+       belongs to ``rxfe``, and the note gives the derivative's edges beside
+       it. The locked sign-off limits are the same for both.
+     - The floorplan check on both outlines, each against its own settings;
+       its bad cases are the committed broken floorplan and, on each
+       outline's own layout, one baseband pin moved to the west edge.
+     - open
+   * - T7
+     - medium
+     - The 24.1 x 28 um gap between the input FIFO's register files takes
+       about 288 macro pins, the 98 converter nets and about 495 um2 of
+       cells, 73% of the gap, with no halo or blockage.
+     - The first fix, a partial blockage holding the gap to 50%, pushed the
+       capture registers and their hold buffers round the register files,
+       and global routing overflowed on 6 gcell edges beside them, where
+       the macros leave only M6 for wires across. The gap is widened to
+       36.1 um instead, with no blockage, so that the same cells take about
+       55% of its rows.
+     - Global route overflow (none), router DRC after detailed routing, and
+       sign-off ``drc`` windows over the gap.
+     - open
+   * - T8
+     - low
+     - The M5 straps (two nets, 0.12 um wide, every 5.4 um) cross the pin
+       groups' tracks, so a pin on a strap's track cannot continue on M5
+       into the core.
+     - The pin plan skips every slot within a strap pair and 36 nm either
+       side. ``clk_adc``, ``clk_core`` and ``clk_bb`` take the nearest free
+       slot to their planned place.
+     - The floorplan check finds no planned pin on a strap track
+       (``pins_on_M5_straps``). Router DRC at the pins.
+     - open
+   * - T9
+     - low
+     - Seven of the 40 spare grid points fall on macros, and moving them
+       aside could leave a row point beside the energy column 20.3 to
+       22.6 um from a cluster.
+     - The spare stage already moves a grid point off a macro and its halo
+       to the nearest row point, then adds a cluster wherever a row point
+       is still more than 18 um from one.
+     - ``check-spares``: every row point within 20 um of a cluster.
+     - open
+   * - T10
+     - low
+     - Figures of the section were wrong: the margin under the die goal, the
+       distance of the straps from the side edges, release 1.3's scan branch
+       to the converter mux (about 165 um, not 90) and the direction of its
+       longest trunk branch.
+     - Corrected in the section, with release 1.3's gate positions taken
+       from its trunk report.
+     - Reading of the section against release 1.3's trunk report.
+     - fixed
+
+
 Status
 ------
 

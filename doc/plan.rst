@@ -1151,12 +1151,15 @@ One flow builds both outlines. The outline, pin plan, macro plan, trunk
 entry, grid offsets and spare grid are settings of the configuration
 (``FLOW_OUTLINE``, with ``flow/outline_wide.tcl`` for ``rxfe`` and
 ``flow/outline_tall.tcl`` for ``rxfe_tall``), and the stage scripts find
-cells, macros and ports by query.
+cells, macros and ports by query. The section was reviewed before the first
+layout (design review, round Derivative in the tall outline), and the
+figures below carry its fixes.
 
-**Outline.** Release 1.3's core is turned on its side and its height trimmed
-to the grid. Both core edges and margins step by 2.16 um, a whole number of
-rows (0.27 um) and of the macros' pin grid (48 nm), and the width is a whole
-number of 54 nm sites.
+**Outline.** Release 1.3's core is turned on its side. The margins and the
+core height step by 2.16 um, a whole number of rows (0.27 um) and of the
+macros' pin grid (48 nm). The die width is 15 times 8.64 um, a whole number
+of 54 nm sites and of the M1, M3, M5, M7 and M9 track pitches, so that rows
+and tracks run on from one abutted instance to the next.
 
 .. list-table::
    :header-rows: 1
@@ -1166,18 +1169,20 @@ number of 54 nm sites.
      - ``rxfe_tall``
    * - Core
      - 200.448 x 125.280 um, 25,112.1 um2
-     - 126.360 x 198.720 um, 25,110.3 um2 (2,340 sites, 736 rows)
+     - 125.280 x 198.720 um, 24,895.6 um2 (2,320 sites, 736 rows)
    * - Die
      - 204.768 x 129.600 um, 26,537.9 um2
-     - 130.680 x 203.040 um, 26,533.3 um2
+     - 129.600 x 203.040 um, 26,314.0 um2
    * - Margin
      - 2.16 um
      - 2.16 um
 
-The core is 0.007% smaller than release 1.3's. The content of the outline
-derivation (8,864 um2 of cells grown by 19%, plus 3,531 um2 of macros) gives
-56.1% on it, and release 1.3's final 56.9% scales to 56.9%, inside the band
-of 54% to 58%. The die stays under the 26,538 um2 goal by 4.6 um2.
+The core is 0.86% smaller than release 1.3's. The floorplan stage expects
+57.3% on it (9,030 um2 of synthesized cells grown by 19%, plus 3,531 um2 of
+macros), and release 1.3's final 56.9% scales to 57.4%. Both lie inside the
+band of 54% to 58%, with less room above than release 1.3 had. The die stays
+224 um2 under the 26,538 um2 goal. A wider die would have to add a whole
+8.64 um to keep the tracks on, and would break the goal.
 
 **Macros.** The macros keep N and FN only, since their pins lie on the left
 edge on M4, and each pin side faces the logic it serves. Positions are from
@@ -1192,123 +1197,132 @@ the core's south-west corner.
      - Pins face
    * - ``u_input_fifo.u_ram_low`` (64x64)
      - south edge, west of the converter pins
-     - 42.768, 0 (FN)
+     - 36.234, 0 (FN)
      - east
    * - ``u_input_fifo.u_ram_high`` (64x64)
      - south edge, east of the converter pins
-     - 75.222, 0 (N)
+     - 80.676, 0 (N)
      - west
    * - history banks 0, 1, 2 (256x64)
-     - west edge, stacked from the north edge down
-     - 0, 156.72 / 114.72 / 72.72 (FN)
+     - west edge, stacked from the north edge down, 0.96 um apart
+     - 0, 156.72 / 113.76 / 70.80 (FN)
      - east
    * - energy lines 0, 1 (128x64)
-     - east edge, stacked
-     - 109.64, 108.0 / 129.6 (N)
+     - east edge, stacked 0.96 um apart
+     - 108.56, 108.0 / 130.56 (N)
      - west
    * - ``u_output_fifo.u_ram`` (64x64)
      - east edge at the north corner
-     - 118.0, 170.688 (N)
+     - 116.92, 170.688 (N)
      - west
 
-The input FIFO's register files face each other across a 24.1 um gap that
+The input FIFO's register files face each other across a 36.1 um gap that
 opens to the north. The converter pins enter the gap from the south, and the
-capture registers, the FIFO's write side and ``sample_unpack`` sit in it and
-just north of it. The output FIFO stands 0.032 um below the north edge,
-because its 28 um height is no whole number of the 48 nm pin grid, and is
-flush with the east edge instead.
+capture registers, their hold buffers and the FIFO's write side belong in
+it, about 550 um2 of cells in 1,010 um2 of rows. A 24 um gap held to 50% by
+a partial blockage pushed them round the register files, whose M1 to M4
+obstructions left only M6 for the wires back, and global routing overflowed
+there (run record Derivative in the tall outline). The output FIFO
+stands 0.032 um below the north edge, because its 28 um height is no whole
+number of the 48 nm pin grid, and is flush with the east edge instead.
+Stacked macros stand 0.96 um apart, because the M4 pins at the facing ends
+of two abutted macros broke the spacing rule in the first routed layout.
 
-**Regions**, south to north:
+**Regions.** No region is fenced. The bands below follow from each region's
+cell area at the block's density, south to north:
 
-* 0 to 28 um: input FIFO, capture registers and the FIFO's read side between
-  the register files, with the first HB1 rows on either side.
-* 28 to 72 um: HB1 and HB2 over the whole width, the densest logic.
-* 72 to 105 um: the primary region (NCO, mixer, HB3 to HB5), between the
-  history column and the east edge.
-* 90 to 140 um: the channel filters, with energy detection from 105 um on
-  against its macros on the east edge.
-* 140 to 199 um: the record unit and history control along the history
-  column, the output packer and output FIFO control at the north-east, and
-  the configuration receiver, ``cfg_regs`` and the flag synchronizers below
-  the baseband pins.
+* 0 to about 42 um: input FIFO, capture registers and the FIFO's read side,
+  then HB1 and HB2.
+* about 42 to 79 um: the primary region (NCO, mixer, HB3 to HB5).
+* about 79 to 168 um: the channel filters, with energy detection against its
+  macros on the east edge.
+* above 168 um: the record unit and output packer, the output FIFO's
+  control, the configuration receiver, ``cfg_regs`` and the flag
+  synchronizers, below the baseband pins. The history banks' registers stay
+  in a strip along the history column over its whole height, as release
+  1.3's sat along its north edge.
 
 **Channels.** No two pin sides face each other closer than 24 um, so the
-tall outline needs no soft blockage. Between the history column
-(x 0 to 16.72 um) and the energy column (x 109.64 um on) the logic has 92.9
-um of width. The output FIFO's pins face 101 um of open rows, and the energy
-macros' pins 92.9 um.
+tall outline needs no channel blockage. Between the history column
+(x 0 to 16.72 um) and the energy column (x 108.56 um on) the logic has
+91.84 um of width. The output FIFO's pins face 100 um of open rows, and the
+energy macros' pins 91.84 um.
 
-**Pins.** Signal pins lie on the south and north edges on M5, at 96 nm (every
-second M5 track), each pin 24 nm wide and 84 nm deep from the die edge. The
-west and east edges carry only the supply mesh.
+**Pins.** Signal pins lie on the south and north edges on M5, at 96 nm
+(every second M5 track), each pin 24 nm wide and 84 nm deep from the die
+edge. A slot whose track runs within 36 nm of an M5 strap pair is skipped,
+because the pin's wire could not go on into the core on M5 there, and each
+group's anchor takes the nearest free slot to its planned place. The west
+and east edges carry only the supply mesh.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports, in order from west to east
-     - Span
+     - Span (from the die's west edge)
    * - South
      - ``adc_data[0:47]``, ``clk_adc``, ``adc_data[48:95]``, ``rst_adc_n``
-     - 98 pins, 9.41 um centred on the die (x 60.6 to 70.0 um)
+     - 98 pins, 59.82 to 69.90 um, ``clk_adc`` at 64.81 um
    * - North, centre
      - ``scan_in[0:15]``, ``scan_mode``, ``clk_scan``, ``clk_core``,
        ``scan_en``, ``rst_core_n``, ``scan_out[0:15]``
-     - 37 pins, 3.55 um, ``clk_core`` at the die's centre line
+     - 37 pins, 63.08 to 66.54 um, ``clk_core`` at 64.81 um
    * - North, east
      - ``cca_busy[0:7]``, ``cfg_valid``, ``cfg_ready``, ``cfg_data[0:31]``,
        ``clk_bb``, ``rst_bb_n``, ``out_valid``, ``out_ready``,
        ``out_data[0:63]``
-     - 110 pins, 10.56 um centred at x 105.3 um
+     - 110 pins, 100.96 to 112.09 um, ``clk_bb`` at 105.37 um
 
-That is 0.75 pins per micron of the south edge and 1.12 of the north edge,
-against 2,722 M5 tracks on each, and a pin every 96 nm in a group, as on
-release 1.3's west and east edges. The pins come from the pin plan at the
-floorplan, not from the pin placer, so their order is fixed by the plan.
+That is 0.76 pins per micron of the south edge and 1.13 of the north edge,
+against 2,700 M5 tracks on each, and a pin every 96 nm within a group, as on
+release 1.3's west and east edges. The pins come from the plan at the
+floorplan, not from the pin placer, so their order is fixed.
 
 **Trunk.** ``clk_core`` enters at the north edge's centre. Its scan mux
 stands at the pin, and the root buffer 1 um south of it drives one
 double-width wire on M6 and M7 south to the centre buffer at the middle of
 the six regional gates' bounding box. The gates stand at the flop centroids
-of their regions, about y 35 um (HB1) to 175 um (record), so the centre lies
-near y 105 um and the trunk wire is about 95 um long, against 55 um in
-release 1.3. Each branch from the centre buffer to a gate is at most about
-85 um, against 97 um to ``g_hb1`` in release 1.3. The wire adds about
-560 ohm and 19 fF (M6 at half the platform's 11.9 ohm/um for double width,
-0.2 fF/um), that is about 8 ps of Elmore delay against 3.5 ps for the 55 um
-trunk. Release 1.3 measured 304.5 ps of ``clk_core`` insertion at SS
+of their regions, from about y 20 um (HB1) to 185 um (record), so the centre
+lies near y 100 um and the trunk wire is about 100 um long, against about
+55 um in release 1.3. Each branch from the centre buffer to a gate is at
+most about 85 um, against 97 um from the centre to ``g_hb1`` in release 1.3,
+whose branches also ran mostly along its long axis. The longer trunk adds
+about 560 ohm and 19 fF (M6 at half the platform's 11.9 ohm/um for double
+width, 0.2 fF/um), that is about 8 ps of Elmore delay against 3.5 ps for
+55 um. Release 1.3 measured 304.5 ps of ``clk_core`` insertion at SS
 (closing-7), so the derivative should give about 310 to 315 ps against the
-350 ps limit. The gate spread depends on the branch lengths, which run from
-a few microns to 85 um along the long axis. Release 1.3 measured 7.9 ps at
-SS with branches spread over the short axis. If the spread exceeds 15 ps at
-the tree stage, the centre buffer moves towards the farther gates, and then
-a second centre buffer takes the southern gates.
+350 ps limit. Release 1.3's six gates lay within 7.9 ps at SS. If the
+derivative's gates spread by more than 15 ps at the tree stage, a second
+centre buffer is driven in parallel with the first from the same trunk node,
+each taking one group of gates, so that every gate still sees the same
+number of buffers at SS and FF.
 
 ``clk_adc`` and its root mux stand at the south edge with the capture
 registers, and ``clk_bb`` and its mux at the north-east. In mode ``shift``
-``clk_scan`` enters beside ``clk_core``. Its branch to the converter mux
-becomes a wire of about 195 um from the north edge to the south, against
-about 90 um to the west mux in release 1.3. That branch is delayed to the
-core tree's arrival in any case, so the longer wire takes the place of
-delay cells and does not set the scan insertion.
+``clk_scan`` enters beside ``clk_core``. Its branch to the converter mux is
+a wire of about 195 um from the north edge to the south, against about
+150 um from the south centre to the west mux in release 1.3. That branch is
+delayed to the core tree's arrival in either outline, so the longer wire
+takes the place of delay cells and does not set the scan insertion.
 
 **Port budgets.** The converter bus keeps its source-synchronous budget
 against ``clk_adc`` at the pin. From the south pins to the capture registers
 in the gap is under 10 um, and to the register files' write pins under
 25 um, as on release 1.3's west edge. The output FIFO's read pins lie on its
-west side at x 118 um, 2 to 30 um below the north edge, and the ``out_*``
-pins 8 to 19 um west of it, so the longest wire from the FIFO to an output
-register and on to its pin is about 50 um, against about 30 um in release
-1.3. The outputs are registered on ``clk_bb`` with 1.4 ns of the 2.5 ns
-period left after the 1.1 ns output budget, so the extra 20 um (under 10 ps)
-does not bind.
+west side at x 119 um from the die edge, 2 to 30 um below the north edge,
+and the ``out_*`` pins 7 to 18 um west of it, so the longest wire from the
+FIFO to an output register and on to its pin is about 50 um, against about
+30 um in release 1.3. The outputs are registered on ``clk_bb`` with 1.4 ns
+of the 2.5 ns period left after the 1.1 ns output budget, so the extra
+20 um (under 10 ps) does not bind.
 
 **Power grid.** The mesh keeps release 1.3's layers, pitch and widths: M1
 and M2 rails, M5 and M6 straps at 5.4 um, M7 via straps under the M9 straps,
 and M8 and M9 straps of 1.6 um at a pitch of 10.8 um per net, the two nets
 alternating every 5.4 um. In release 1.3 the upright straps were spread to
-fill the core width. In the derivative every offset is measured from the
-die's south-west corner, so that abutting instances agree.
+fill the core width. In the derivative every mesh offset is measured from
+the die's south-west corner, so that abutting instances agree.
 
 .. list-table::
    :header-rows: 1
@@ -1318,31 +1332,36 @@ die's south-west corner, so that abutting instances agree.
      - Centres from the die corner
    * - M8
      - horizontal, crosses the abutted edges
-     - y = 3.56 + 10.8k um and 8.96 + 10.8k um
+     - VSS at y = 3.56 + 10.8k um, VDD at 8.96 + 10.8k um
    * - M9 (and M7 via straps)
      - vertical
-     - x = 3.50 + 10.8k um and 8.90 + 10.8k um, 24 straps, the last at
-       127.70 um
+     - VSS at x = 2.70 + 10.8k um, VDD at 8.10 + 10.8k um, 24 straps, the
+       last at 126.90 um
 
-The M8 straps of neighbouring instances therefore meet at the same heights.
-The M9 straps of one instance repeat in the next 130.68 um further on, so
-the gap across an abutted edge is 6.48 um instead of 5.4 um. Each side edge
-has a strap of each net within 7 um, over the history and energy columns.
-M9 carries the block's supply pins, 12 straps per net.
+The M8 straps of neighbouring instances therefore meet at the same heights,
+and the M9 straps alternate every 5.4 um across an abutted edge, since the
+die is 12 periods wide. The outermost M9 straps overhang the core by
+0.26 um into the margin. Each side edge of the core has a strap of each net
+within 6 um. M9 carries the block's supply pins, 12 straps per net, each
+203 um long. Release 1.3 had 19 per net of 130 um, so the mesh density per
+unit area is the same.
 
 **Spares and hold buffers.** The spare grid turns with the outline, 5
-columns by 8 rows at 25.3 x 24.8 um, so that a row point is at most 17.7 um
-from a grid point before macros move clusters aside. Release 1.3 had 41
-clusters and 18.1 um (closing-7). The taller outline changes no path count,
-so hold buffers should stay near release 1.3's, except on the scan branch to
-the converter mux (delay in wire instead of cells) and on chain hops, which
-the chain order keeps within leaf nets.
+columns by 8 rows at 25.1 x 24.8 um, so that a row point is at most 17.6 um
+from a grid point before the macros move clusters aside. A grid point on a
+macro moves to the nearest free row point, and a cluster is added wherever a
+row point is still more than 18 um from one. The taller outline changes no
+path count, so hold buffers should stay near release 1.3's, except on the
+scan branch to the converter mux (delay in wire instead of cells) and on
+chain hops, which the chain order keeps within leaf nets.
 
 **Checks.** The floorplan check holds the derivative to this section: its
 die and core, every macro on its edge in N or FN, no signal pin on the west
 or east edge, the pin groups on their edges with ``clk_core`` within 2 um of
-the centre line, the chains, and the layers. Its bad case moves one pin to
-the west edge.
+the centre line, every M5 pin on the 48 nm grid and off the strap tracks,
+the chains and the layers. Its bad cases are the committed broken floorplan
+and the configuration's own layout with one baseband pin moved to the middle
+of the west edge.
 
 RTL freeze
 ----------

@@ -164,9 +164,23 @@ if {[info exists pin_view]} {
   }
 } else {
   # Each group runs along its edge at the pin pitch, placed so that its anchor pin lies on the track
-  # nearest the planned position. A pin is 24 nm wide and reaches 84 nm in from the die edge.
+  # nearest the planned position. A pin is 24 nm wide and reaches 84 nm in from the die edge. Slots
+  # whose track meets an M5 strap pair, with a spacing either side, are skipped, since the pin's wire
+  # could not go on into the core on M5 there.
   set die [$block getDieArea]
   set pitch [expr {round($pin_pitch * $dbu)}]
+  lassign $m5_straps m5_offset m5_width m5_spacing m5_pitch
+  set core_x [[$block getCoreArea] xMin]
+  set strap_clear [expr {round(0.036 * $dbu)}]
+  proc on_strap {x} {
+    upvar core_x core_x m5_offset m5_offset m5_width m5_width m5_spacing m5_spacing m5_pitch m5_pitch \
+      strap_clear strap_clear dbu dbu
+    set first [expr {$core_x + round(($m5_offset - $m5_width / 2) * $dbu)}]
+    set span [expr {round((2 * $m5_width + $m5_spacing) * $dbu)}]
+    set step [expr {round($m5_pitch * $dbu)}]
+    set offset [expr {($x - $first) % $step}]
+    return [expr {$offset < $span + $strap_clear || $offset > $step - $strap_clear}]
+  }
   foreach {edge layer_name anchor position names} $pin_plan {
     set layer [$tech findLayer $layer_name]
     set tracks [[$block findTrackGrid $layer] getGridX]
@@ -185,8 +199,26 @@ if {[info exists pin_view]} {
     foreach track $tracks {
       if {abs($track - $target) < abs($anchor_x - $target)} { set anchor_x $track }
     }
+    # The anchor takes the nearest slot off the straps, then the pins before it take slots to the west
+    # and those after it slots to the east.
+    for {set step 0} {[on_strap $anchor_x]} {incr step} {
+      set anchor_x [expr {$anchor_x + ($step % 2 ? -1 : 1) * ($step + 1) * $pitch}]
+    }
+    set slots [dict create $anchor_index $anchor_x]
+    set x $anchor_x
+    for {set index [expr {$anchor_index - 1}]} {$index >= 0} {incr index -1} {
+      set x [expr {$x - $pitch}]
+      while {[on_strap $x]} { set x [expr {$x - $pitch}] }
+      dict set slots $index $x
+    }
+    set x $anchor_x
+    for {set index [expr {$anchor_index + 1}]} {$index < [llength $pins]} {incr index} {
+      set x [expr {$x + $pitch}]
+      while {[on_strap $x]} { set x [expr {$x + $pitch}] }
+      dict set slots $index $x
+    }
     foreach name $pins index [lsearch -all $pins *] {
-      set x [expr {$anchor_x + ($index - $anchor_index) * $pitch}]
+      set x [dict get $slots $index]
       if {$edge eq "south"} {
         add_pin $name $layer [expr {$x - 12}] [$die yMin] [expr {$x + 12}] [expr {[$die yMin] + 84}]
       } elseif {$edge eq "north"} {

@@ -332,7 +332,7 @@ signoff-fix: $(BASE_BUILD)/final.def.checked
 # rxfe_tall is the same netlist and constraints in the tall outline, built in a folder of its own and
 # judged by signoff/rxfe_tall.toml. Every project check then runs on its layout.
 TALL_BUILD := build/$(TOP)_tall
-TALL_MAKE = $(MAKE) --no-print-directory FLOW_OUTLINE=tall BUILD_DIR=$(TALL_BUILD)
+TALL_MAKE = $(MAKE) --no-print-directory FLOW_OUTLINE=tall BUILD_DIR=$(TALL_BUILD) NETLIST=$(TALL_BUILD)/synth.v
 TALL_FAILED = $(TALL_BUILD)/signoff.failed
 
 .PHONY: place-tall flow-tall views-tall signoff-tall

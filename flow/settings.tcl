@@ -53,6 +53,8 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx4_ASAP7_75t_L
 
 # POWER GRID
+# M5 straps: offset from the core edge, width, spacing between the two nets and pitch
+set m5_straps {0.3 0.12 0.072 5.4}
 # The mesh straps alternate between the nets at half the pitch.
 set mesh_pitch 10.8
 set mesh_width 1.6

@@ -294,6 +294,29 @@ def check_layout(layout, sizes, settings):
         report(f"pins_{side}", text, not misplaced and not intruders and (count > 0 or not patterns),
                ", ".join((misplaced + intruders)[:4]))
 
+    # PIN TRACKS
+    # Pins on the south and north edges lie on the M5 grid and off the tracks of the M5 straps, so that
+    # their wires go on into the core on M5 and meet the tracks of an abutted neighbour.
+    offset, width, spacing, pitch = (float(word) for word in tcl_list(settings["m5_straps"]))
+    off_grid = []
+    on_strap = []
+    for pin in signal_pins:
+        if pin["at"] is None or pin["layers"] != ["M5"]:
+            continue
+        x = pin["at"][0] - die[0]
+        if abs((x - 0.012) / 0.048 - round((x - 0.012) / 0.048)) > 1e-3:
+            off_grid.append(pin["name"])
+        first = core[0] - die[0] + offset - width / 2
+        position = (x - first) % pitch
+        if position < 2 * width + spacing + 0.036 or position > pitch - 0.036:
+            on_strap.append(pin["name"])
+    report("pins_off_M5_grid", len(off_grid), not off_grid, ", ".join(off_grid[:4]))
+    if "pin_plan" in settings:
+        report("pins_on_M5_straps", len(on_strap), not on_strap, ", ".join(on_strap[:4]))
+    else:
+        # Release 1.1's kept pins have three scan outputs on strap tracks, which route through the margin.
+        print(f"info pins on M5 strap tracks, kept from the pin view: {len(on_strap)}")
+
     # LAYERS
     low, high = settings["signal_layer_min"], settings["signal_layer_max"]
     report("signal_layers", f"{low} to {high}",
