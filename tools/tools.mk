@@ -11,6 +11,10 @@ SIM_GATE_OPTIONS := -nospecify
 SIM_THREAD_OPTIONS := --threads 4 --build-threads 4
 # Short runs start faster on one thread
 SIM_SINGLE_OPTIONS := --threads 1 --build-threads 1
+# Start of module $(2) for start $(1): seedN draws every register and memory word from seed N, ones and
+# zeros set them all, and four keeps the four-state run. The two-state mode is marked as a trial.
+sim_start = $(if $(filter four,$(1)),,--two-state-module $(2) --two-state=$(strip \
+  $(if $(filter ones,$(1)),1,$(if $(filter zeros,$(1)),0,random:$(patsubst seed%,%,$(1))))))
 
 SYNTH_VERSION := gatesyn 0.19.0
 PNR_VERSION := 0.25.0 laypnr
