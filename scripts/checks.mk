@@ -13,12 +13,13 @@ KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 .PHONY: checks checks-bad check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract \
   check-model check-release121 check-reset-release check-clocks-bad check-gating-bad check-layout-bad \
   check-spares-bad check-xprop-bad check-scan-bad check-abstract-bad check-model-bad check-release121-bad \
-  check-reset-release-bad check-bench-reset-bad model-bad-case
+  check-reset-release-bad check-bench-reset-bad check-mutant-compare check-mutant-compare-bad model-bad-case
 
 checks: check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract check-model \
-  check-release121 check-reset-release
+  check-release121 check-reset-release check-mutant-compare
 checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad check-scan-bad \
-  check-abstract-bad check-model-bad check-release121-bad check-reset-release-bad check-bench-reset-bad
+  check-abstract-bad check-model-bad check-release121-bad check-reset-release-bad check-bench-reset-bad \
+  check-mutant-compare-bad
 
 $(CHECK_DIR):
 	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
@@ -328,6 +329,94 @@ check-bench-reset-bad: $(BENCH_RESET_COPIES)
 	$(call expect_failure,check_bench_reset_core,$(call run_bench_reset,core),ERROR core release)
 	$(call expect_failure,check_bench_reset_core_window,$(call run_bench_reset,core_window),ERROR core release: first beat)
 	$(call expect_failure,check_bench_reset_bb,$(call run_bench_reset,bb),ERROR baseband release)
+
+# SURVIVING MUTANTS BESIDE THE RTL
+# Each survivor of sign-off's mutant draw is patched into a copy of the RTL, and every run of the main
+# testbench prints every output port at each edge of clk_bb and clk_scan (tests/port_trace_tb.sv). The
+# printouts of each copy must equal those of the RTL, run by run. Sign-off's mutant check runs in two
+# states from a random start, so these runs do too, from several starts. The RTL's two-state printouts
+# must also agree with its four-state ones on every known bit, since the simulator marks its two-state
+# mode as a trial. A mutant's printouts equal to the RTL's are deleted after the comparison, to save
+# about 30 MB a start.
+MUTANT_COMPARE_DIR = $(CHECK_DIR)/mutant_compare
+MUTANT_SURVIVORS := 4 17 31 96
+MUTANT_CAUGHT := 98
+MUTANT_COMPARE_STARTS ?= seed1 seed2 ones
+MUTANT_COMPARE_JOBS := 4
+MUTANT_TRACE_SOURCES = $(MACRO_MODELS) tb/kit_cells.sv tb/rxfe_tb.sv tests/port_trace_tb.sv
+
+# The runs and the clk_core period that sign-off's bench check takes from design.json. A run entry other
+# than a plain +test=NAME leaves the list empty, which stops the check.
+MUTANT_COMPARE_RUNS = $(shell $(CHECK_PYTHON) -c 'import json, re; entries = json.load(open("design.json"))["bench"]["plusargs"]; \
+  print(*[entry[6:] for entry in entries] if all(re.fullmatch(r"\+test=\w+", entry) for entry in entries) else [])')
+MUTANT_COMPARE_PERIOD = $(shell $(CHECK_PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+mutant_patches = $(wildcard $(CASES)/mutant_$(1)/*.patch)
+mutant_copy_file = $(MUTANT_COMPARE_DIR)/rtl_$(1)/$(2).sv
+mutant_copies = $(foreach patch,$(call mutant_patches,$(1)),$(call mutant_copy_file,$(1),$(basename $(notdir $(patch)))))
+mutant_sources = $(if $(filter rtl,$(1)),$(RTL_FILES),$(foreach file,$(RTL_FILES),$(if $(wildcard \
+  $(CASES)/mutant_$(1)/$(basename $(notdir $(file))).patch),$(call mutant_copy_file,$(1),$(basename $(notdir $(file)))),$(file))))
+
+define mutant_copy_rule
+$(call mutant_copy_file,$(1),$(2)): rtl/$(2).sv $(CASES)/mutant_$(1)/$(2).patch | $(CHECK_DIR)
+	@mkdir -p $$(dir $$@)
+	@cp $$< $$@
+	@patch --quiet $$@ $(CASES)/mutant_$(1)/$(2).patch
+	@! cmp -s $$< $$@ || { echo "MISS cannot read: $(CASES)/mutant_$(1)/$(2).patch changes nothing"; exit 2; }
+endef
+$(foreach mutant,$(MUTANT_SURVIVORS) $(MUTANT_CAUGHT),$(foreach patch,$(call mutant_patches,$(mutant)),\
+  $(eval $(call mutant_copy_rule,$(mutant),$(basename $(notdir $(patch)))))))
+
+# A trace is SET/DESIGN/START/RUN.log, where DESIGN is rtl or a mutant's number. Its run is judged only
+# by the comparison, so the recipe always succeeds and appends the simulator's exit status.
+trace_word = $(word $(1),$(subst /, ,$*))
+
+$(MUTANT_COMPARE_DIR)/%.log:
+	@mkdir -p $(dir $@)
+	@$(SIM_RUN) port_trace_tb $(SIM_SINGLE_OPTIONS) $(call sim_start,$(call trace_word,3),$(TOP)) \
+	  $(call mutant_sources,$(call trace_word,2)) $(MUTANT_TRACE_SOURCES) +test=$(call trace_word,4) \
+	  +period_ns=$(MUTANT_COMPARE_PERIOD) > $@ 2>&1; echo "EXIT $$?" >> $@
+
+mutant_traces = $(foreach design,$(2),$(foreach start,$(3),$(foreach run,$(MUTANT_COMPARE_RUNS),\
+  $(MUTANT_COMPARE_DIR)/$(1)/$(design)/$(start)/$(run).log)))
+
+define make_traces
+	@test -n "$(MUTANT_COMPARE_RUNS)" || { echo "MISS cannot read: no plain +test=NAME runs in design.json"; exit 2; }
+	@rm -rf $(MUTANT_COMPARE_DIR)/$(1)
+	@echo "$(words $(2)) runs on $(MUTANT_COMPARE_JOBS) jobs at $(MUTANT_COMPARE_PERIOD) ns"
+	@$(MAKE) --no-print-directory -j $(MUTANT_COMPARE_JOBS) $(2)
+endef
+
+define compare_traces
+	$(CHECK_PYTHON) scripts/compare_traces.py $(MUTANT_COMPARE_DIR)/$(strip $(1)) $(MUTANT_COMPARE_DIR)/$(strip $(2)) --runs $(MUTANT_COMPARE_RUNS) $(3)
+endef
+
+check-mutant-compare: $(foreach mutant,$(MUTANT_SURVIVORS),$(call mutant_copies,$(mutant)))
+	$(call make_traces,check,$(call mutant_traces,check,rtl,four $(MUTANT_COMPARE_STARTS)) \
+	  $(call mutant_traces,check,$(MUTANT_SURVIVORS),$(MUTANT_COMPARE_STARTS)))
+	@failed=0; \
+	for start in $(MUTANT_COMPARE_STARTS); do \
+	  $(call compare_traces,check/rtl/four,check/rtl/$$start,--known --label "RTL from $$start against four states") \
+	    || failed=$$((failed + 1)); \
+	  for mutant in $(MUTANT_SURVIVORS); do \
+	    $(call compare_traces,check/rtl/$$start,check/$$mutant/$$start,--remove-same --label "mutant $$mutant from $$start") \
+	      || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "MISS $$failed comparisons differ"; exit 1; }
+
+# The bad case is caught mutant 98, the commit condition of the bandwidth register inverted, from the first
+# start. Its printouts must differ from the RTL's, and must also fail the known-bit comparison with the
+# RTL's four-state printouts.
+MUTANT_BAD_START = $(firstword $(MUTANT_COMPARE_STARTS))
+
+check-mutant-compare-bad: $(call mutant_copies,$(MUTANT_CAUGHT))
+	$(call make_traces,bad,$(call mutant_traces,bad,rtl,four $(MUTANT_BAD_START)) \
+	  $(call mutant_traces,bad,$(MUTANT_CAUGHT),$(MUTANT_BAD_START)))
+	$(call expect_failure,check_mutant_compare,$(call compare_traces,bad/rtl/$(MUTANT_BAD_START),\
+	  bad/$(MUTANT_CAUGHT)/$(MUTANT_BAD_START),--label "mutant $(MUTANT_CAUGHT)"),^MISS)
+	$(call expect_failure,check_mutant_compare_known,$(call compare_traces,bad/rtl/four,\
+	  bad/$(MUTANT_CAUGHT)/$(MUTANT_BAD_START),--known --label "mutant $(MUTANT_CAUGHT) against four states"),^MISS)
 
 # HAND-OFF VIEWS
 # The views are read and never made here, like the layout.
