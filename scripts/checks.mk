@@ -13,13 +13,14 @@ KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 .PHONY: checks checks-bad check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract \
   check-model check-release121 check-reset-release check-clocks-bad check-gating-bad check-layout-bad \
   check-spares-bad check-xprop-bad check-scan-bad check-abstract-bad check-model-bad check-release121-bad \
-  check-reset-release-bad check-bench-reset-bad check-mutant-compare check-mutant-compare-bad model-bad-case
+  check-reset-release-bad check-bench-reset-bad check-mutant-compare check-mutant-compare-bad check-cfg-regs \
+  check-cfg-regs-bad model-bad-case
 
 checks: check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract check-model \
-  check-release121 check-reset-release check-mutant-compare
+  check-release121 check-reset-release check-mutant-compare check-cfg-regs
 checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad check-scan-bad \
   check-abstract-bad check-model-bad check-release121-bad check-reset-release-bad check-bench-reset-bad \
-  check-mutant-compare-bad
+  check-mutant-compare-bad check-cfg-regs-bad
 
 $(CHECK_DIR):
 	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
@@ -417,6 +418,36 @@ check-mutant-compare-bad: $(call mutant_copies,$(MUTANT_CAUGHT))
 	  bad/$(MUTANT_CAUGHT)/$(MUTANT_BAD_START),--label "mutant $(MUTANT_CAUGHT)"),^MISS)
 	$(call expect_failure,check_mutant_compare_known,$(call compare_traces,bad/rtl/four,\
 	  bad/$(MUTANT_CAUGHT)/$(MUTANT_BAD_START),--known --label "mutant $(MUTANT_CAUGHT) against four states"),^MISS)
+
+# CONFIGURATION REGISTERS
+# cfg_regs behind the core reset synchronizer: shortest core resets swept over a sequence of commands,
+# and a replay followed at once by a second replay or a read, with the replay owner raising replay_busy
+# one or two cycles after the request. A run passes only with exit 0 and its own pass line.
+CFG_REGS_DIR = $(CHECK_DIR)/cfg_regs
+CFG_REGS_RESET_BAD = $(CFG_REGS_DIR)/reset_bad/cfg_regs.sv
+
+define run_cfg_regs
+	$(SIM_RUN) cfg_regs_tb $(SIM_SINGLE_OPTIONS) rtl/reset_sync.sv $(1) tests/cfg_regs_tb.sv > $(2) 2>&1; status=$$?; \
+	  grep -E '^CFG|^FIGURE replay_settle live|MISS' $(2); \
+	  [ $$status -eq 0 ] && grep -q '^CFG PASS' $(2)
+endef
+
+check-cfg-regs: | $(CHECK_DIR)
+	@mkdir -p $(CFG_REGS_DIR)
+	@$(call run_cfg_regs,rtl/cfg_regs.sv,$(CFG_REGS_DIR)/cfg_regs.log)
+
+# The bad cases are mutant 31, whose settle counter is held in reset, and cfg_regs with the settle counter
+# outside the core reset, patched into a copy.
+$(CFG_REGS_RESET_BAD): rtl/cfg_regs.sv $(CASES)/cfg_regs_reset_bad/cfg_regs.patch | $(CHECK_DIR)
+	@mkdir -p $(dir $@)
+	@cp rtl/cfg_regs.sv $@
+	@patch --quiet $@ $(CASES)/cfg_regs_reset_bad/cfg_regs.patch
+
+check-cfg-regs-bad: $(call mutant_copy_file,31,cfg_regs) $(CFG_REGS_RESET_BAD)
+	$(call expect_failure,check_cfg_regs_settle,$(call run_cfg_regs,$(call mutant_copy_file,31,cfg_regs),\
+	  $(CFG_REGS_DIR)/settle_bad.log),MISS replay_req while)
+	$(call expect_failure,check_cfg_regs_reset,$(call run_cfg_regs,$(CFG_REGS_RESET_BAD),\
+	  $(CFG_REGS_DIR)/reset_bad.log),MISS replay_settle is)
 
 # HAND-OFF VIEWS
 # The views are read and never made here, like the layout.
