@@ -393,12 +393,12 @@ define compare_traces
 endef
 
 check-mutant-compare: $(foreach mutant,$(MUTANT_SURVIVORS),$(call mutant_copies,$(mutant)))
-	$(call make_traces,check,$(call mutant_traces,check,rtl,four $(MUTANT_COMPARE_STARTS)) \
+	$(call make_traces,check,$(call mutant_traces,check,rtl,$(sort four $(MUTANT_COMPARE_STARTS))) \
 	  $(call mutant_traces,check,$(MUTANT_SURVIVORS),$(MUTANT_COMPARE_STARTS)))
 	@failed=0; \
 	for start in $(MUTANT_COMPARE_STARTS); do \
-	  $(call compare_traces,check/rtl/four,check/rtl/$$start,--known --label "RTL from $$start against four states") \
-	    || failed=$$((failed + 1)); \
+	  [ $$start = four ] || $(call compare_traces,check/rtl/four,check/rtl/$$start,--known \
+	    --label "RTL from $$start against four states") || failed=$$((failed + 1)); \
 	  for mutant in $(MUTANT_SURVIVORS); do \
 	    $(call compare_traces,check/rtl/$$start,check/$$mutant/$$start,--remove-same --label "mutant $$mutant from $$start") \
 	      || failed=$$((failed + 1)); \
@@ -412,7 +412,7 @@ check-mutant-compare: $(foreach mutant,$(MUTANT_SURVIVORS),$(call mutant_copies,
 MUTANT_BAD_START = $(firstword $(MUTANT_COMPARE_STARTS))
 
 check-mutant-compare-bad: $(call mutant_copies,$(MUTANT_CAUGHT))
-	$(call make_traces,bad,$(call mutant_traces,bad,rtl,four $(MUTANT_BAD_START)) \
+	$(call make_traces,bad,$(call mutant_traces,bad,rtl,$(sort four $(MUTANT_BAD_START))) \
 	  $(call mutant_traces,bad,$(MUTANT_CAUGHT),$(MUTANT_BAD_START)))
 	$(call expect_failure,check_mutant_compare,$(call compare_traces,bad/rtl/$(MUTANT_BAD_START),\
 	  bad/$(MUTANT_CAUGHT)/$(MUTANT_BAD_START),--label "mutant $(MUTANT_CAUGHT)"),^MISS)
