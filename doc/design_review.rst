@@ -562,6 +562,70 @@ fault, run through all the testbench runs with every output printed at each
 why. They rest on that comparison and on the reasoning, not on a formal
 proof.
 
+From release 1.3 the comparison is a project check, ``make
+check-mutant-compare``. Each survivor is patched into a copy of the RTL
+(``tests/cases/mutant_N``), and every run of the main testbench that the
+sign-off command's bench check takes from ``design.json`` is simulated with
+``tests/port_trace_tb.sv`` around the unchanged testbench. It prints every
+output port at each edge of ``clk_bb`` and of ``clk_scan``, in scan mode or
+not, and the printouts of each copy must equal those of the RTL line by
+line. The sign-off command runs its mutants in two states from a random
+start, so the runs are two-state too, from two random starts and from all
+ones. The RTL's printouts must also agree with a four-state run of it on
+every known bit. ``make check-mutant-compare-bad`` runs caught mutant 98
+(the commit condition of ``bw`` inverted) in the same way and passes only
+when both comparisons fail. Run cmp-31 (commit 1f704cc, 833 ps) gave the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Starts
+     - Result
+   * - Mutants 4, 17, 31 and 96 against the RTL (``make
+       check-mutant-compare``, 1 min 42 s)
+     - random seeds 1 and 2, all ones
+     - every run equal, 733,918 port lines in the 12 runs of each start
+   * - The same, ``MUTANT_COMPARE_STARTS`` widened (3 min 12 s)
+     - random seeds 1 to 5, all ones, all zeros
+     - every run equal
+   * - The RTL in two states against four states
+     - every start above
+     - every known bit agrees
+   * - The same in four states (``MUTANT_COMPARE_STARTS=four``)
+     - unknown
+     - 4, 31 and 96 equal, 17 differs in all 12 runs
+   * - Mutant 98, the bad case
+     - random seed 1
+     - 8 of 12 runs differ from both printouts of the RTL
+
+In four states mutant 17 leaves ``read_spacing`` unknown from power-up,
+since no reset clears it, so the input FIFO is never read and all 12 runs
+fail the testbench. That unknown is the simulator's and not the chip's,
+whose counter holds 0 to 3 and counts down to 0, as the row below says.
+
+Until this comparison the row of mutant 31 gave the wrong fault. The term
+``stage2 | scan_mode`` is the inverse of ``rst_core``, so stuck at 0 it holds
+``replay_settle`` in reset at every edge, and in the sign-off command's
+mutated netlist the counter's next value is 0 whenever the mutant is on.
+Mutant 17 is the same term stuck at 1, which takes the reset away from
+``read_spacing``. The comparison runs both as the netlist has them.
+
+``make check-cfg-regs`` catches mutant 31 in a testbench of ``cfg_regs``
+behind the core reset synchronizer. Its replay owner raises ``replay_busy``
+one or two cycles after ``replay_req``. ``cfg_regs`` allows two, and the
+block's owner takes one. With two, the mutant requests a second replay and
+answers a read before the first replay ends (24 misses). The same
+testbench applies the shortest core reset (the pin low between two
+``clk_free`` edges, which the synchronizer turns into a reset over C1 and
+C2) at each of 28 cycles of a sequence of commands with either owner, 56
+pulses in all, and checks the 18 registers of ``cfg_regs`` that have a
+reset at each reset edge and at the release. Each of them is met away from
+its reset value by at least one pulse. Its bad cases are mutant 31 and the
+counter left outside the reset, and each fails. The sign-off command counts
+only testbenches of the top, so 31 stays a survivor of its draw.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 52 10
@@ -593,8 +657,8 @@ proof.
      - Power only. The gate-count bench catches it.
      - caught by the gate-count bench
    * - 17 (all)
-     - ``stage2 | scan_mode`` stuck at 1 in ``sample_unpack``, so
-       ``read_spacing`` is cleared only by the reset term
+     - ``stage2 | scan_mode`` stuck at 1 as the reset condition of
+       ``u_sample_unpack.read_spacing``, so the core reset never clears it
      - While ``rst_core`` is high the FIFO read is 0 and ``read_spacing``
        (at most 3) counts down alone to 0 by C3, and no word is available
        before C3, so both versions leave reset in the same state. It shows
@@ -602,17 +666,18 @@ proof.
      - survives, no effect
    * - 31 (all)
      - ``stage2 | scan_mode`` stuck at 0 as the reset condition of
-       ``u_cfg_regs.replay_settle``, so a core reset leaves the counter as it
-       was
-     - The same condition resets ``replay_req``. While the reset is held,
-       ``replay_wait`` is cleared, so ``replay_req`` falls after one cycle and
-       the counter (at most 3) counts down to 0 within three, well inside the
-       32 core edges of a full reset. A shorter pulse still ends long before
-       the first command, which comes through the configuration FIFO after
-       ``cfg_ready`` rises at the 6th ``clk_bb`` edge after C1. New in the
-       draw of release 1.3 (run mut-13). Reasoning and the mutant run, no
-       output comparison.
-     - survives, no effect
+       ``u_cfg_regs.replay_settle``, so the counter is held in reset and
+       stays 0
+     - The counter keeps ``command_free`` low for three cycles after
+       ``replay_req``, so that no replay or read is served before
+       ``replay_busy`` is up. In the block ``replay_busy`` is up from the
+       first cycle after the request (``replay_start``) until the replay
+       ends. The replay header holds ``word_ready`` low up to the edge that
+       raises ``replay_req``, so the next command is taken at the end of
+       that cycle at the earliest and finds ``replay_busy`` up. New in the
+       draw of release 1.3 (run mut-13). ``make check-mutant-compare``
+       finds the printouts equal from every start (run cmp-31).
+     - survives at the ports, caught by ``make check-cfg-regs``
    * - 96 (control)
      - The peer's flush request seen as low in ``running_next`` of the
        configuration FIFO's read side

@@ -612,3 +612,16 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - 0 (router), DRC pass
      - 10,688 um2, 42.4 mW; M1 to M7 and V1 to V6 changed
      - ``22_eco_base_1_3.rst``
+   * - cmp-31
+     - ``make check-mutant-compare`` at 1f704cc, 833 ps: mutants 4, 17, 31
+       and 96 print the RTL's ports in all 12 runs from seeds 1 and 2 and
+       all ones, and from seeds 1 to 5 and all zeros too; in four states 17
+       differs; bad case 98 differs in 8 runs; ``make check-cfg-regs``
+       passes and catches 31
+     -
+     -
+     -
+     -
+     -
+     -
+     - design review, Surviving mutants
