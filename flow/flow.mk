@@ -335,7 +335,7 @@ TALL_BUILD := build/$(TOP)_tall
 TALL_MAKE = $(MAKE) --no-print-directory FLOW_OUTLINE=tall BUILD_DIR=$(TALL_BUILD) NETLIST=$(TALL_BUILD)/synth.v
 TALL_FAILED = $(TALL_BUILD)/signoff.failed
 
-.PHONY: place-tall flow-tall views-tall signoff-tall
+.PHONY: place-tall flow-tall views-tall signoff-tall ci-flow-tall
 
 place-tall:
 	@$(TALL_MAKE) place
@@ -345,6 +345,11 @@ flow-tall:
 
 views-tall:
 	@$(TALL_MAKE) views
+
+ci-flow-tall:
+	@$(TALL_MAKE) synth
+	@$(TALL_MAKE) check-floorplan-bad
+	@$(TALL_MAKE) check-floorplan
 
 signoff-tall:
 	@$(TALL_MAKE) gds views

@@ -306,9 +306,10 @@ def check_layout(layout, sizes, settings):
         x = pin["at"][0] - die[0]
         if abs((x - 0.012) / 0.048 - round((x - 0.012) / 0.048)) > 1e-3:
             off_grid.append(pin["name"])
-        first = core[0] - die[0] + offset - width / 2
-        position = (x - first) % pitch
-        if position < 2 * width + spacing + 0.036 or position > pitch - 0.036:
+        # In whole nanometres, as the floorplan placed them
+        first = round(1000 * (core[0] - die[0] + offset - width / 2))
+        position = (round(1000 * x) - first) % round(1000 * pitch)
+        if position < round(1000 * (2 * width + spacing)) + 36 or position > round(1000 * pitch) - 36:
             on_strap.append(pin["name"])
     report("pins_off_M5_grid", len(off_grid), not off_grid, ", ".join(off_grid[:4]))
     if "pin_plan" in settings:

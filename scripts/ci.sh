@@ -36,6 +36,10 @@ step own-checks make --no-print-directory checks-bad patch-wires-bad check-xprop
   check-spares
 step early signoff run signoff/rxfe.toml --early build/rxfe/detail_place.def --out build/signoff/ci_early
 
+# DERIVATIVE TO PLACEMENT
+step flow-tall make --no-print-directory ci-flow-tall
+step early-tall signoff run signoff/rxfe_tall.toml --early build/rxfe_tall/detail_place.def --out build/signoff/ci_early_tall
+
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
