@@ -903,7 +903,9 @@ cover each row (run record Derivative in the tall outline).
      - Cell density of each band and the flop centroid of each region after
        global placement; gate positions and branch lengths in the trunk
        report.
-     - open
+     - passes in tall-5: global route with no overflow, halves at 53.8%
+       (south) and 61.3% (north); the channel filters settled north of HB2
+       and the primary path beside the record unit
    * - T2
      - medium
      - History banks 1 and 2 stand south of the record band with their pin
@@ -917,7 +919,8 @@ cover each row (run record Derivative in the tall outline).
        along the column.
      - ``clk_core`` insertion and skew at the tree stage and in the clock
        check at SS and FF; sign-off setup on the bank read paths.
-     - open
+     - passes in tall-5: ``clk_core`` 332.4 ps and skew 30.9 ps at SS,
+       setup +23.9 ps (tall-signoff-1)
    * - T3
      - medium
      - A centre buffer moved towards one far gate lengthens the branch to
@@ -932,7 +935,8 @@ cover each row (run record Derivative in the tall outline).
      - Gate clock-pin arrivals at SS and FF in the trunk report and the
        clock check, within 20 ps, with the buffer count on every gate's
        path.
-     - open
+     - passes in tall-5: 10.3 ps at SS and 10.7 ps at FF, so the fallback
+       was not needed
    * - T4
      - medium
      - A core 126.36 um wide is no whole number of 2.16 um steps, and a die
@@ -950,7 +954,7 @@ cover each row (run record Derivative in the tall outline).
      - The floorplan check holds die and core to the settings and every M5
        pin to the 48 nm grid from the die corner (``pins_off_M5_grid``).
        Utilization in the layout check, against 54% to 58%.
-     - open
+     - passes: ``check-floorplan`` on tall-5, utilization 57.6%
    * - T5
      - medium
      - Each net has 12 M9 straps instead of 19, each 203 um long instead of
@@ -961,7 +965,7 @@ cover each row (run record Derivative in the tall outline).
        straps, as it does for release 1.3. The limit is the specification's
        2% per rail for the block.
      - Sign-off ``ir`` on ``rxfe_tall``, worst rail against 2%.
-     - open
+     - passes: 0.41% on VDD and 0.38% on VSS (tall-signoff-1, estimate)
    * - T6
      - medium
      - The specification's floorplan, the 1.6:1 outline at RTL freeze and
@@ -974,7 +978,7 @@ cover each row (run record Derivative in the tall outline).
      - The floorplan check on both outlines, each against its own settings;
        its bad cases are the committed broken floorplan and, on each
        outline's own layout, one baseband pin moved to the west edge.
-     - open
+     - passes: ``check-floorplan`` and both bad cases on each outline
    * - T7
      - medium
      - The 24.1 x 28 um gap between the input FIFO's register files takes
@@ -988,7 +992,8 @@ cover each row (run record Derivative in the tall outline).
        55% of its rows.
      - Global route overflow (none), router DRC after detailed routing, and
        sign-off ``drc`` windows over the gap.
-     - open
+     - passes: no overflow from tall-3a on, no router violation in tall-5,
+       sign-off ``drc`` clean
    * - T8
      - low
      - The M5 straps (two nets, 0.12 um wide, every 5.4 um) cross the pin
@@ -999,7 +1004,7 @@ cover each row (run record Derivative in the tall outline).
        slot to their planned place.
      - The floorplan check finds no planned pin on a strap track
        (``pins_on_M5_straps``). Router DRC at the pins.
-     - open
+     - passes: no planned pin on a strap track, no router violation
    * - T9
      - low
      - Seven of the 40 spare grid points fall on macros, and moving them
@@ -1009,7 +1014,7 @@ cover each row (run record Derivative in the tall outline).
        to the nearest row point, then adds a cluster wherever a row point
        is still more than 18 um from one.
      - ``check-spares``: every row point within 20 um of a cluster.
-     - open
+     - passes: 42 clusters, farthest row point 18.08 um
    * - T10
      - low
      - Figures of the section were wrong: the margin under the die goal, the

@@ -548,3 +548,131 @@ models' stated figures (1.5 mW for each 256x64, 1.0 mW for each 128x64 and
 0.8 mW for each 64x64) and are estimates. The decap has no capacitance or
 leakage in the kit's views, so what it adds to the supply is not measured. The chip's DRC and LVS must merge
 the real SRAM layouts.
+
+Derivative ``rxfe_tall``
+------------------------
+
+``rxfe_tall`` is the same block, with the same netlist, ports, constraints,
+clocks, resets, scan chains and timing budgets, laid out in a tall outline
+for a chip whose four chains abut west to east in one row. Everything above
+holds for it except the outline, the pins, the grid and the figures below,
+which come from its sign-off run tall-signoff-1 on the layout of run tall-5
+(run record Derivative in the tall outline). Its cell name is ``rxfe`` as
+well, and its views are built in their own folder
+(``build/rxfe_tall/views``), so a chip uses one of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (the LEF's size)
+     - 129.600 x 203.040 um
+   * - Core
+     - 125.280 x 198.720 um, 2.16 um inside the die
+   * - Orientations
+     - R0 (N) and MY (FN)
+   * - Placement grid
+     - origin on a multiple of 8.64 um in x and of 2.16 um in y
+
+**Abutment.** Instances abut on their west and east edges with no gap, at a
+pitch of 129.6 um, all at the same y. The die width is 15 times 8.64 um, a
+whole number of 54 nm sites and of the M1, M3, M5, M7 and M9 track pitches,
+so rows and tracks run on from one instance to the next when every origin
+lies on the grid above. The west and east edges carry no signal pin. Only
+the M8 mesh straps run towards them, and they stop short of the edge (table
+below). A mirrored instance (MY) puts its pins 24 nm off the M5 tracks, as
+for ``rxfe``, and has not been placed at a chip level.
+
+**Pins.** Every signal pin is an M5 shape 0.084 um deep and 0.024 um wide
+that touches the die edge. Positions are pin centres from the die's west
+edge, in the DEF of tall-5. Pins stand every 96 nm within a group, except
+where a slot would lie on the track of an M5 strap pair, which is skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east
+     - x (um)
+   * - south
+     - ``adc_data[0]`` to ``adc_data[47]``, ``clk_adc``, ``adc_data[48]``
+       to ``adc_data[95]``, ``rst_adc_n``
+     - 59.820 to 69.900, ``clk_adc`` at 64.812
+   * - north
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_mode``, ``clk_scan``,
+       ``clk_core``, ``scan_en``, ``rst_core_n``, ``scan_out[0]`` to
+       ``scan_out[15]``
+     - 63.084 to 66.540, ``clk_core`` at 64.812
+   * - north
+     - ``cca_busy[0]`` to ``cca_busy[7]``, ``cfg_valid``, ``cfg_ready``,
+       ``cfg_data[0]`` to ``cfg_data[31]``, ``clk_bb``, ``rst_bb_n``,
+       ``out_valid``, ``out_ready``, ``out_data[0]`` to ``out_data[63]``
+     - 100.956 to 112.092, ``clk_bb`` at 105.372
+   * - west, east
+     - none
+     -
+
+**Power.** The grid keeps the layers, widths and pitch of ``rxfe``, with
+every mesh offset measured from the die's south-west corner, so that the
+straps of neighbouring instances stand at the same places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - M9 supply pins
+     - 12 VSS and 12 VDD, 1.6 um wide, upright from y 2.151 to 200.889,
+       centred at x 2.70 + 10.8k um (VSS) and 8.10 + 10.8k um (VDD), the
+       last VDD at 126.90 um, so the nets alternate every 5.4 um across an
+       abutted edge
+   * - M8 mesh
+     - horizontal straps 1.6 um wide, centred at y 3.56 + 10.8k um (VSS,
+       from x 1.9 to 122.3 um) and 8.96 + 10.8k um (VDD, from x 7.3 to
+       127.7 um)
+   * - Static IR drop at TT, VDD / VSS
+     - 0.41% (2.86 mV) / 0.38% (2.63 mV) of the supply (estimate)
+   * - Power at the workload, TT, ``clk_core`` at 833 ps
+     - 42.26 mW (estimate)
+
+The M8 straps of two abutted instances meet at the same heights but end
+9.2 um apart across the edge. The drop above holds with each instance fed
+over its own M9 pins, as for ``rxfe``. A chip that wants one mesh along the
+row may join the M8 straps over that gap, where the abstract leaves M8 open.
+
+**Clocks.** Measured by ``make check-clocks`` on tall-5, with the 5% late
+derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Insertion SS / FF (ps)
+     - Skew SS / FF (ps)
+   * - ``clk_core``
+     - north pin at x 64.812 um
+     - 332.4 / 202.1
+     - 30.9 / 18.7
+   * - ``clk_adc``
+     - south pin at x 64.812 um
+     - 96.9 / 55.7
+     - 3.3 / 2.6
+   * - ``clk_bb``
+     - north pin at x 105.372 um
+     - 130.3 / 75.1
+     - 4.5 / 2.8
+   * - ``clk_scan`` (shift)
+     - north pin at x 64.716 um
+     - 344.4 / 206.0
+     - 33.5 / 29.4
+
+The six regional gates lie within 10.3 ps at SS and 10.7 ps at FF
+(``trunk.rst`` of the view set). The port budgets are those of ``rxfe``.
+Setup is +23.9 ps at SS and hold +10.3 ps at FF in mode func, and the
+shift mode has +765.4 ps of setup.
+
+**Views.** The view set is that of ``rxfe`` (section Views), written from
+the tall layout by ``make views-tall``, each timing model in a session of
+its own.

@@ -10,7 +10,11 @@ Ports
 -----
 
 All ports are active high unless the name ends in ``_n``. Every input is
-sampled on the rising edge of its clock.
+sampled on the rising edge of its clock. The Edge column gives the pin edge
+of ``rxfe``. The derivative ``rxfe_tall`` has the same ports, with the
+converter ports (west here) on its south edge and every other port on its
+north edge, and none on its west or east edge (plan, section Derivative in
+the tall outline).
 
 .. list-table::
    :header-rows: 1

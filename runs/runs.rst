@@ -625,3 +625,62 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      -
      -
      - design review, Surviving mutants
+   * - tall-1
+     - ``rxfe_tall``, reviewed plan with a 24 um input FIFO gap held to 50%:
+       global route
+     - +23.5 (tree stage)
+     - 0
+     - +10.1
+     - 6 gcell edges
+     -
+     - 57.1% at the tree stage
+     - Derivative in the tall outline
+   * - tall-2a, tall-2b
+     - the same gap unblocked (tree stage, scan clock 360.8 ps over 350) and
+       held to 80% (global route)
+     - +19.0, +22.9 (tree stage)
+     - 0
+     - +10.0
+     - 2b: 73 gcell edges
+     -
+     - 57.2%, 57.1%
+     - Derivative in the tall outline
+   * - tall-3a, tall-3b
+     - a 36.1 um gap, and the register files at the south corners: global
+       route
+     - +4.6, +15.2
+     - 0
+     - +4.9, +5.6
+     - 0, 0
+     -
+     - 57.2%, 57.1%
+     - Derivative in the tall outline
+   * - tall-4
+     - tall-3a to detailed route, stacked macros abutted
+     - +15.1
+     - 0
+     - +4.4
+     - 0
+     - 3 (router, M4 spacing at macro ends)
+     -
+     - Derivative in the tall outline
+   * - tall-5
+     - stacked macros 0.96 um apart, to GDS and views; clock check passes
+     - +16.6 (flow)
+     - 0
+     - +10.3 (flow)
+     - 0
+     - 0 (router)
+     - 10,702 um2, 57.6%, 6.4% SLVT
+     - Derivative in the tall outline
+   * - tall-signoff-1
+     - ``make signoff-tall`` on tall-5 in the working copy: SIGNOFF FAIL on
+       the record alone (no row yet), 28 passed; ``check-floorplan`` failed
+       on one pin read as on a strap by rounding, fixed in the check
+     - +23.9
+     - 0
+     - +10.3
+     -
+     - DRC pass (default draw)
+     - 42.26 mW, IR 0.41%
+     - Derivative in the tall outline
