@@ -359,3 +359,51 @@ signoff-tall:
 	  $(TALL_MAKE) $$check || { echo "$$check failed"; touch $(TALL_FAILED); }; \
 	done
 	@test ! -f $(TALL_FAILED) || { echo "sign-off or a project check failed"; exit 1; }
+
+# DRC BEYOND THE SAMPLE
+# The sign-off command's drc check takes 55 of a die's 273 windows, drawn by its seed. drc-seeds runs
+# that check alone on the final layout of FLOW_OUTLINE under each of DRC_SEEDS, each run in a folder of
+# its own (make -j4 runs four side by side), and scripts/drc_windows.py tallies the windows drawn and
+# the verdicts. The seeds are those whose draws, read from the window clips of started runs, added
+# the most windows not yet drawn; seed 0 is the default draw of a sign-off run.
+DRC_SEEDS_wide := 0 1 48 28 18 17 53 44 5 27 20 29 26 3 31 46
+DRC_SEEDS_tall := 0 29 7 31 20 15 5 21 4 18 6 27 2 16 22 25
+DRC_SEEDS ?= $(DRC_SEEDS_$(FLOW_OUTLINE))
+DRC_SEED_CONFIG_wide := signoff/$(TOP).toml
+DRC_SEED_CONFIG_tall := signoff/$(TOP)_tall.toml
+DRC_SEED_JOBS ?= 3
+DRC_SEED_DIR = $(BUILD_DIR)/drc_seeds
+DRC_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+.PHONY: drc-seeds drc-seeds-tall drc-windows-bad
+
+$(DRC_SEED_DIR)/s%/report.json: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def
+	@mkdir -p $(DRC_SEED_DIR)
+	@echo "drc seed $*"
+	signoff run $(DRC_SEED_CONFIG_$(FLOW_OUTLINE)) --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(@D) \
+	  > $(DRC_SEED_DIR)/s$*.log 2>&1; tail -1 $(DRC_SEED_DIR)/s$*.log
+	@# A drc that fails still writes its report, which the tally reads; a run that wrote none fails here.
+	@test -f $@ || { tail -5 $(DRC_SEED_DIR)/s$*.log; exit 1; }
+
+drc-seeds: $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/s$(seed)/report.json)
+	@$(CHECK_PYTHON) scripts/drc_windows.py --def $(BUILD_DIR)/final.def --layers $(DRC_LAYERS) --sample 55 \
+	  $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/s$(seed)) > $(BUILD_DIR)/reports/drc_seeds.txt; \
+	  status=$$?; cat $(BUILD_DIR)/reports/drc_seeds.txt; exit $$status
+
+drc-seeds-tall:
+	@$(TALL_MAKE) drc-seeds
+
+# The tally passes its good case and fails each bad one (tests/cases/drc_windows_bad/cases.py).
+DRC_CASES = $(BUILD_DIR)/drc_windows_cases
+drc-windows-bad:
+	@rm -rf $(DRC_CASES)
+	@$(CHECK_PYTHON) tests/cases/drc_windows_bad/cases.py $(DRC_CASES)
+	@$(CHECK_PYTHON) scripts/drc_windows.py --def $(DRC_CASES)/die.def --layers $(DRC_LAYERS) --sample 55 \
+	  $(DRC_CASES)/good/s1 > $(DRC_CASES)/good.log 2>&1 || { cat $(DRC_CASES)/good.log; echo "good case failed"; exit 1; }
+	@for case in fail/s2 short/s3 note/s4; do \
+	  if $(CHECK_PYTHON) scripts/drc_windows.py --def $(DRC_CASES)/die.def --layers $(DRC_LAYERS) --sample 55 \
+	      $(DRC_CASES)/$$case > $(DRC_CASES)/bad.log 2>&1; then \
+	    cat $(DRC_CASES)/bad.log; echo "bad case $$case passed"; exit 1; \
+	  fi; \
+	  echo "bad case $$case rejected: $$(tail -1 $(DRC_CASES)/bad.log)"; \
+	done

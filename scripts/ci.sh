@@ -33,7 +33,7 @@ step equivalence make --no-print-directory equiv
 step placed-equivalence make --no-print-directory equiv-placed
 step metal-fix make --no-print-directory ci-fix
 step own-checks make --no-print-directory checks-bad patch-wires-bad check-xprop check-release121 check-reset-release check-mutant-compare check-cfg-regs gate-activity gate-activity-bad check-scan check-gating check-layout \
-  check-spares
+  check-spares drc-windows-bad
 step early signoff run signoff/rxfe.toml --early build/rxfe/detail_place.def --out build/signoff/ci_early
 
 # DERIVATIVE TO PLACEMENT
