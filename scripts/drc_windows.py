@@ -9,12 +9,13 @@ drc check, its figures of judged and stock markers, its failed items and its not
 from report.json, and holds the sample and the die's windows to those of the grid. It builds nothing and
 judges no rule: the verdicts are the sign-off command's.
 
-A clip is placed on the grid by the box that its vias fill. A clip keeps whole every shape that
-crosses its window, so rails, straps and long wires run on beyond it, but a via is small, and the
-vias of a clip lie in its window or within a via's size of it. The via layers are read by name from
-the kit's layer properties. The box's centre must lie at least MARGIN um inside one grid cell, or
-the clip is not placed and the script fails. A run whose folder lacks report.json, the drc check or
-its clips, or whose clips do not number the sample, fails too.
+A clip is placed on the grid by the median, in x and in y, of the centres of its via layers'
+boxes. A clip keeps whole every shape that crosses its window, so rails, straps and long wires run
+on beyond it, but a via is small, and a via layer's shapes lie in the window or within a cell of
+it; the median sets aside a layer with only a stray via or two, as beside a macro. The via layers
+are read by name from the kit's layer properties. The centre must lie at least MARGIN um inside one
+grid cell, or the clip is not placed and the script fails. A run whose folder lacks report.json,
+the drc check or its clips, or whose clips do not number the sample, fails too.
 
 The places found are written to windows.txt in each run's folder, so that the clips may be deleted
 once read; a later tally reads that file where the clips are gone.
@@ -25,6 +26,7 @@ import json
 import math
 import os
 import re
+import statistics
 import sys
 
 WINDOW_UM = 10.0
@@ -67,15 +69,19 @@ def clip_centre(path, vias):
     if len(tops) != 1:
         raise ValueError(f"{len(tops)} top cells")
     top = tops[0]
-    box = db.Box()
+    xs = []
+    ys = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.datatype == 0 and info.layer in vias:
-            box += db.Region(top.begin_shapes_rec(index)).bbox()
-    if box.empty():
-        raise ValueError("no via")
-    centre = box.to_dtype(layout.dbu).center()
-    return centre.x, centre.y
+            region = db.Region(top.begin_shapes_rec(index))
+            if not region.is_empty():
+                centre = region.bbox().to_dtype(layout.dbu).center()
+                xs.append(centre.x)
+                ys.append(centre.y)
+    if len(xs) < 3:
+        raise ValueError(f"vias on {len(xs)} layers")
+    return statistics.median(xs), statistics.median(ys)
 
 
 def place(centre, die, columns, rows):
