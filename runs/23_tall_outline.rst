@@ -194,3 +194,186 @@ rails, with its largest point on VDD at the trunk's centre buffer and on VSS
 beside the input FIFO's low register file, as in release 1.3. Utilization is 0.7 points higher, because
 the core is 0.86% smaller and the tall layout needs 378 more hold buffers,
 and it keeps 0.4 points to the 58% edge of its band.
+
+Sign-off
+--------
+
+tall-signoff-1 ran ``make signoff-tall`` on tall-5 in the working copy. The
+sign-off command ended SIGNOFF FAIL on the record check alone, which had no
+row of ``rxfe_tall`` yet, with 28 checks passed. Among the project checks
+only ``check-floorplan`` failed: it read one pin (``out_data[49]``), placed
+exactly at the strap clearance, as on a strap track, because it measured in
+floating point. It now measures in whole nanometres, as the floorplan
+places pins.
+
+On a clean checkout of af430bf with an empty home folder, ``make
+signoff-tall SIGNOFF_FLAGS=--record`` (tall-closing-1, 42.5 min) built
+``rxfe_tall`` from the RTL to GDS and its views, rebuilt tall-5's
+``final.def`` to the same hash (e2cf9555...), and ended as follows. Every
+project check passed and rejected its bad cases, among them the floorplan
+check's moved pin::
+
+    moved pin rejected: MISS pins_north: 146 of 147 planned pins, 0 others  cfg_valid
+    moved pin rejected: MISS pins_west: 0 of 0 planned pins, 1 others  cfg_valid
+    SIGNOFF PASS rxfe_tall: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run on the same build (tall-release-1, ``signoff run
+signoff/rxfe_tall.toml --release``, 45.7 min) compared the record with the
+rows that tall-closing-1 had written::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxfe_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The function checks are release 1.3's, on the same RTL and testbench: 18 of
+18 testbench items, 99.8% of lines and branches, 27 of 30 mutants over all
+modules (26 by the main testbench, 86.7%) and 19 of 20 in control logic,
+with the same survivors (4, 15, 17, 31, 96, 102), and 24 of 24 gate-level
+items.
+
+Release 1.3 unchanged
+---------------------
+
+The derivative's settings leave release 1.3's flow as it was. On a clean
+checkout of 78e5a20 with an empty home folder, a plain ``make signoff``
+(closing-9, 44.8 min) rebuilt release 1.3's layout from the RTL to the same
+``final.def``::
+
+    2ff0ad36018e4ab7fef0e1f681d0aa0964303dfe5c0543910a7498d671ce8982  build/rxfe/final.def
+
+and ended as follows, with the record check comparing the figures with
+release 1.3's rows of ``runs/signoff.csv``, every project check passing and
+rejecting its bad cases, and the LEF pins equal to release 1.2's (247
+pins)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxfe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the same clone, ``make signoff-fix`` (eco-10, 81.2 min, beside the DRC
+seed runs) rebuilt the fix stage's base, release 1.3 at fa67908, to the
+released layout::
+
+    base fa67908d7df1fc37cb92e6a3fa9660abc736080b: final.def equals the released one (2ff0ad36018e4ab7fef0e1f681d0aa0964303dfe5c0543910a7498d671ce8982)
+
+applied the trial patch, and judged it by ``signoff/rxfe_eco.toml``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxfe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every project check passed with its bad case, ``compare-gds`` found only
+M1 to M7 and V1 to V6 changed (13 layers changed outside the base, none of
+the base's layers changed), the LEF pins were equal (247), and the target
+exited 0.
+
+DRC beyond the sample
+---------------------
+
+The sign-off command's drc check runs the deck on 55 of a die's 273
+windows, drawn by its seed. ``make drc-seeds`` ran that check alone on
+release 1.3's final layout (closing-9's build) and ``make drc-seeds-tall``
+on the derivative's (tall-flow-2's build), each under 16 seeds, seed 0
+among them, with three cores a run, up to five runs side by side and a
+folder of its own for each run. ``scripts/drc_windows.py`` placed each run's
+window clips on the die's grid by their vias and tallied the windows. The
+seed lists come from the draws of 60 seeds (``rxfe``) and 30 seeds
+(``rxfe_tall``), read from the window clips of runs started and stopped
+once the clips were written, taking each time the seed that added the
+most windows not yet drawn. Those readings were not kept; only the full runs
+below are counted. Seed 0 is the default draw: closing-9's sign-off run
+checked the same 55 windows as the seed 0 run on its layout.
+
+``rxfe_tall`` (run drc-t, ``make -j3 drc-seeds-tall`` in the clone of
+tall-flow-2; seed 29 ran first by hand with the same options in another folder, moved into
+the list's folder). Each row is one run: its seed, the drc check's verdict, the
+windows it drew, those that no earlier row drew, the union so far, the
+markers outside the stock classes, the markers in stock classes and the
+number of those classes::
+
+    die 129.600 x 203.040 um: 13 x 21 = 273 windows
+     seed   drc  drawn  new  union  markers   stock rules  failed items
+        0  PASS     55   55     55        0   41376    13  -
+       29  PASS     55   47    102        0   40832    15  -
+        7  PASS     55   31    133        0   41156    15  -
+       31  PASS     55   23    156        0   39269    14  -
+       20  PASS     55   16    172        0   43070    15  -
+       15  PASS     55   12    184        0   40014    15  -
+        5  PASS     55    8    192        0   39517    13  -
+       21  PASS     55    7    199        0   40572    13  -
+        4  PASS     55    4    203        0   41356    15  -
+       18  PASS     55    3    206        0   41921    13  -
+        6  PASS     55    3    209        0   41362    15  -
+       27  PASS     55    2    211        0   41985    13  -
+        2  PASS     55    3    214        0   41609    15  -
+       16  PASS     55    3    217        0   40900    15  -
+       22  PASS     55    1    218        0   41601    15  -
+       25  PASS     55    1    219        0   41613    13  -
+    windows drawn by at least one run: 219 of 273; never drawn: 54
+    map of the die, north up: # drawn, . never drawn
+      ..######..##.
+      .###########.
+      ..###########
+      #..########.#
+      .##########..
+      ..##########.
+      ..##########.
+      #.#########..
+      ..#########..
+      ..##########.
+      ..##..######.
+      ..###########
+      .############
+      ..###########
+      #############
+      #############
+      #############
+      .############
+      ############.
+      .########....
+      #...#####...#
+
+Release 1.3's ``rxfe`` (run drc-w, ``make drc-seeds DRC_SEEDS=...`` on
+parts of the list side by side in closing-9's clone, then ``make
+drc-seeds`` for the whole list, whose runs were all made, and its tally;
+seeds 18 and 29, stopped two minutes in when the parts were regrouped,
+ran again from the start)::
+
+    die 204.768 x 129.600 um: 21 x 13 = 273 windows
+     seed   drc  drawn  new  union  markers   stock rules  failed items
+        0  PASS     55   55     55        0   42362    15  -
+        1  PASS     55   37     92        0   41654    15  -
+       48  PASS     55   38    130        0   41085    15  -
+       28  PASS     55   25    155        0   41893    15  -
+       18  PASS     55   16    171        0   41105    16  -
+       17  PASS     55   12    183        0   41205    15  -
+       53  PASS     55   11    194        0   43030    15  -
+       44  PASS     55    6    200        0   40707    13  -
+        5  PASS     55    5    205        0   41237    13  -
+       27  PASS     55    4    209        0   42125    15  -
+       20  PASS     55    4    213        0   40844    15  -
+       29  PASS     55    2    215        0   40005    13  -
+       26  PASS     55    2    217        0   41733    14  -
+        3  PASS     55    1    218        0   41750    15  -
+       31  PASS     55    1    219        0   42430    13  -
+       46  PASS     55    1    220        0   41652    15  -
+    windows drawn by at least one run: 220 of 273; never drawn: 53
+    map of the die, north up: # drawn, . never drawn
+      ###.##....###..###...
+      .##.......##########.
+      ##.#....#.###########
+      ##..#.....##########.
+      ####.###############.
+      ####################.
+      ####################.
+      ####################.
+      .####################
+      #####################
+      #####################
+      ############...####..
+      ###..#####.#...#..##.
+
+Every run passed, with no marker outside the classes that stock blocks
+break, and 39,269 to 43,070 markers in 13 to 16 such classes per run. The windows never drawn were placed against the final
+DEFs' macros: on the tall die 29 of the 54 lie half or more over a macro,
+16 on the die's outer row or column, and 9 elsewhere; on the wide die
+29 of the 53 lie half or more over a macro, 17 on the outer row or column,
+and 7 elsewhere. The last five seeds of each list added 10 (tall) and 7
+(wide) windows together. The deck has not run on the windows never drawn.

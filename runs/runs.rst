@@ -684,3 +684,94 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - DRC pass (default draw)
      - 42.26 mW, IR 0.41%
      - Derivative in the tall outline
+   * - tall-closing-1
+     - clean checkout of af430bf with an empty home folder: ``make
+       signoff-tall SIGNOFF_FLAGS=--record``, the derivative from the RTL to
+       GDS and views (``final.def`` equal to tall-5's, e2cf9555...): SIGNOFF
+       PASS, 28 passed; every project check passes with its bad cases;
+       42.5 min
+     - +23.9
+     - 0
+     - +10.3
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,702 um2, 57.6%, 42.26 mW, 6.4% SLVT
+     - Derivative in the tall outline
+   * - tall-release-1
+     - ``signoff run signoff/rxfe_tall.toml --release`` on tall-closing-1's
+       build: SIGNOFF PASS, 29 passed, record 17 of 17; 45.7 min
+     - +23.9
+     - 0
+     - +10.3
+     -
+     - DRC pass
+     - 42.26 mW
+     - Derivative in the tall outline
+   * - closing-9
+     - clean checkout of 78e5a20 with an empty home folder: plain ``make
+       signoff``, release 1.3's full flow to the same ``final.def``
+       (2ff0ad36...), SIGNOFF PASS, 30 passed, record compared; every
+       project check and the LEF comparison pass; 44.8 min
+     - +31.3
+     - 0
+     - +9.9
+     - 0 (global route)
+     - 0 (router), DRC pass
+     - 10,688 um2, 56.9%, 42.4 mW, 6.0% SLVT
+     - Derivative in the tall outline
+   * - eco-10
+     - ``make signoff-fix`` in closing-9's clone: base fa67908 to the same
+       hash, rxfe_eco SIGNOFF PASS (30 passed, record compared), every
+       project check, compare-gds and the LEF pin comparison pass; the
+       target exits 0; 81.2 min beside the DRC seed runs
+     - +31.3
+     - 0
+     - +9.9
+     - not counted (incremental route)
+     - 0 (router), DRC pass
+     - 10,688 um2, 42.4 mW; M1 to M7 and V1 to V6 changed
+     - Derivative in the tall outline
+   * - tall-flow-2
+     - clean checkout of 78e5a20: ``make flow-tall``, the same ``final.def``
+       (e2cf9555...), the layout of the DRC seed runs; 3.5 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - Derivative in the tall outline
+   * - ci-1.4
+     - CI on a clean clone of 9377eef with an empty home folder: 11 steps
+       pass, the derivative's flow to placement with its floorplan check
+       and bad cases and its early check among them; 40 min 49 s beside
+       five DRC seed runs that took the other cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - Derivative in the tall outline
+   * - drc-t
+     - ``make -j3 drc-seeds-tall`` on tall-flow-2's layout: the drc check
+       alone under 16 seeds, each PASS with no marker outside the stock
+       classes; 219 of 273 windows drawn, 54 never
+     -
+     -
+     -
+     -
+     - DRC pass (16 draws)
+     -
+     - Derivative in the tall outline
+   * - drc-w
+     - ``make drc-seeds`` (in parts, then whole) on closing-9's layout of
+       release 1.3: the drc check alone under 16 seeds, each PASS with no marker outside the stock
+       classes; 220 of 273 windows drawn, 53 never
+     -
+     -
+     -
+     -
+     - DRC pass (16 draws)
+     -
+     - Derivative in the tall outline
