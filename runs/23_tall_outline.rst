@@ -377,3 +377,19 @@ DEFs' macros: on the tall die 29 of the 54 lie half or more over a macro,
 29 of the 53 lie half or more over a macro, 17 on the outer row or column,
 and 7 elsewhere. The last five seeds of each list added 10 (tall) and 7
 (wide) windows together. The deck has not run on the windows never drawn.
+
+Continuous integration
+----------------------
+
+CI runs the derivative's flow to detailed placement with the floorplan
+check and both its bad cases, and the derivative's early sign-off check.
+On a clean clone of 54cf54a, alone on the machine, CI passed its 11 steps in
+30 min 14 s (ci-1.4b), the two steps of the derivative taking 5 min 41 s at
+the end. They now run in a lane beside the project checks and the early
+check of ``rxfe``, building only in ``build/rxfe_tall``. The lane counts as
+failed unless each of its steps and the lane itself report. A copy of the
+lane's collection with a failing step and a lane that exits early counted 2
+failures and exited 1. On a clean clone of e81769d, CI passed its 11 steps
+in 21 min 34 s (ci-1.4c); the lane ended within the early check's time. An
+earlier run on 9377eef, beside five DRC seed runs, took 40 min 49 s
+(ci-1.4).

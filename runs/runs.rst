@@ -775,3 +775,25 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - DRC pass (16 draws)
      -
      - Derivative in the tall outline
+   * - ci-1.4b
+     - CI on a clean clone of 54cf54a with an empty home folder, alone on
+       the machine: 11 steps pass in 30 min 14 s, the derivative's two steps
+       taking 5 min 41 s of it at the end
+     -
+     -
+     -
+     -
+     -
+     -
+     - Derivative in the tall outline
+   * - ci-1.4c
+     - CI on a clean clone of e81769d, the derivative's steps in a lane
+       beside the project checks and the early check: 11 steps pass in
+       21 min 34 s, alone on the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - Derivative in the tall outline
