@@ -11,6 +11,8 @@ SIM_GATE_OPTIONS := -nospecify
 SIM_THREAD_OPTIONS := --threads 4 --build-threads 4
 # Short runs start faster on one thread
 SIM_SINGLE_OPTIONS := --threads 1 --build-threads 1
+# Start of the line of a failed assertion or $error, which is followed by a line with its time and scope
+SIM_ERROR_LINE := ^ERROR:
 # Start of module $(2) for start $(1): seedN draws every register and memory word from seed N, ones and
 # zeros set them all, and four keeps the four-state run. The two-state mode is marked as a trial.
 sim_start = $(if $(filter four,$(1)),,--two-state-module $(2) --two-state=$(strip \
