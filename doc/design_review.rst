@@ -1026,6 +1026,212 @@ cover each row (run record Derivative in the tall outline).
      - Reading of the section against release 1.3's trunk report.
      - fixed
 
+Release 1.5 bank gates round
+----------------------------
+
+Release 1.5 adds fourteen clock gates below the regional gates, each on a
+bank of registers that loads at few of its region's edges (plan, section
+Clock structure, subsection Bank gates). The subsection and section Power
+were reviewed before the RTL, against the specification, the RXFE interface
+note and release 1.3's RTL of ``chsel``, ``chsel_filter``, ``halfband``,
+``hb_cascade`` and ``cfg_regs``. We worked each enable of the bank table
+against its bank's load condition edge by edge, through restarts, short core
+resets, commits and scan, and recomputed the clock figures of both outlines.
+Flop counts are those of that RTL at 32 taps. Nothing has been written or
+laid out, so every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 30 30 20 9
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - high
+     - The subsection counts no delay for a bank gate, because the gate
+       takes the place of the upper buffer levels. That needs the bank's
+       subtree to be a level shallower than what stays under the regional
+       gate, and in two places it is not. The HB2 lines hold 552 of the
+       1,034 flops behind ``g_hb2``, and the pre-sums, centre, tree register
+       and result keep 482. ``gb_taps`` drives 1,024 flops, not a few
+       hundred, and about 1,100 stay directly under ``g_chsel``. Those banks
+       see the regional gate, the bank gate and a subtree as deep as before,
+       which is the 25 to 35 ps that section Power prices. In ``rxfe_tall``
+       ``clk_core`` reaches 332.4 ps and ``clk_scan`` 344.4 ps at SS, so a
+       bank branch that ends more than 5.6 ps after today's latest leaf
+       breaks the specification's 350 ps limit for ``clk_scan``. In
+       ``rxfe`` a 35 ps level takes ``clk_scan`` from 314.3 to 349.3 ps.
+       Section Power still quotes 41 ps left, a figure of neither outline.
+     - The subsection gives each bank branch's latency at SS against the
+       latest leaf of ``clk_core`` and ``clk_scan`` in both outlines, and
+       counts the gate as a full level wherever the bank's subtree is not
+       shallower than the rest of its region. A bank gate is kept in an
+       outline only if its tree stage holds both domains under 350 ps with
+       it, and the HB2 lines and the tap bank are the first to drop in
+       ``rxfe_tall``. Section Power quotes the margins of both outlines.
+     - The tree stage's insertion of ``clk_core`` and ``clk_scan`` at SS in
+       both outlines, with each bank branch's latency listed.
+       ``check-clocks`` in both modes at SS and FF.
+     - open
+   * - G2
+     - medium
+     - The partial sums are among the block's worst setup paths at 833 ps.
+       In trial-1 the channel-filter trees had 61 failing endpoints down to
+       -40.4 ps before repair, and the whole trial met with +19.1 ps at
+       global route after it. Each slot reads its row through the select
+       of all four rows, so the timed paths run from every row to every row,
+       and from every row to ``f_sum_i`` and ``f_sum_q`` under ``g_chsel``.
+       In release 1.3 the four rows of a slot sat side by side on one subtree.
+       With ``gb_acc0`` to ``gb_acc3`` they hang on four branches and
+       ``f_sum`` on a fifth, so each path takes the skew between two
+       branches. A row branch 10 ps late at SS takes 10 ps from every path
+       into ``f_sum``, half of that margin.
+     - The four row branches and the ``g_chsel`` leaves that take the sums
+       (``f_sum`` and the half products) are balanced as one skew group,
+       so that the sum paths keep the local skew of release 1.3. The
+       subsection names the group.
+     - The release 1.3 comparison at 833 and 941 ps of setup slack on the
+       ``chsel_filter`` endpoints after the tree stage and at global route.
+       Sign-off setup at SS.
+     - open
+   * - G3
+     - medium
+     - A bank gate that replaces buffers can be matched to them at SS, but
+       a gate and buffers do not scale alike to FF, as row T3 found for a
+       buffer against wire. Several paths cross a bank's edge without
+       logic. The result of HB1, of the mixer or of the stage before is
+       copied into ``odd_line[0]`` and ``even_line[0]`` (48 flops a stage,
+       192 in all), ``even_line[7]`` is copied into ``centre`` (26 a stage),
+       and ``cfg_wdata`` on the ungated clock reaches the 512 shadow taps
+       through one multiplexer. A bank branch 10 ps late at FF against its
+       region fails hold on the copies into it, and 10 ps early fails the
+       copies out of it, with 8 ps of uncertainty and hold margins of a few
+       picoseconds (row E1). The shifts inside a line stay on one subtree
+       and hold as before.
+     - The tree stage balances each bank branch against its region at FF as
+       well as at SS and reports the skew of both. Hold repair on the copy
+       paths above is budgeted, and its buffer count is compared with
+       release 1.3's.
+     - Sign-off hold at FF on the paths into and out of every bank, the
+       tree stage's skew per bank branch at SS and FF, and the hold buffer
+       count against release 1.3.
+     - open
+   * - G4
+     - medium
+     - An enable held on changes no output, and section Gate activity and
+       the gate-count testbench count only the six regional nets. A bank
+       enable tied to 1 passes every test and saves nothing. The mutants
+       have no margin (row P3, 26 of 30), and each new enable adds mutants
+       that only a pulse count kills. An enable that is too narrow can show
+       only in a narrow case. A ``gb_taps`` that misses ``cfg_start`` is
+       seen only when a write packet cut by a baseband reset leaves tap
+       writes in the shadow and a later write packet commits them
+       (interface, section Configuration packets).
+     - Section Gate activity gives every bank gate's pulses while streaming
+       at each code and grade, and for each event. At code 3 and 833 ps
+       that is about 133 per 1,000 edges for ``gb_rotation``, each
+       accumulator row and each HB2 line, about 67, 33 and 17 for the lines
+       of HB3, HB4 and HB5, and none for ``gb_taps``. ``gb_acc1`` passes
+       none at codes 0 and 1, and ``gb_acc2`` and ``gb_acc3`` none at codes
+       0 to 2. The gate-count testbench also checks at every edge that a
+       bank that loads gets a pulse, as it does for the memory clocks.
+     - The gate-count testbench's pulse counts per bank gate at 833 and
+       941 ps, with the per-edge check and an enable held on as its bad
+       case. The cut tap packet in the config run. Sign-off mutants.
+     - open
+   * - G5
+     - low
+     - The subsection cites a table Enable duty at 833 ps in section Power,
+       which has no such table. The duties and the 6.1 mW behind the bank
+       list come from run duty-1, the workload at 941 ps, code 3 and
+       ``PRIMARY_FREQ`` 0, priced on release 1.0's power report of
+       51.80 mW. Release 1.3 draws 42.4 mW at 833 ps, where each bank's
+       share of its region's edges is lower and ``g_chsel`` is no longer
+       open at every edge at code 2, so the saving is not shown at the grade
+       that is signed off.
+     - Section Power carries the duty table of a run at 833 ps on release
+       1.3's RTL, and the subsection cites it by its title. The expected
+       saving is stated against release 1.3's 42.4 mW.
+     - ``make enable-duty`` at 833 ps. Sign-off power at the workload
+       before and after the bank gates.
+     - open
+   * - G6
+     - low
+     - Thirteen banks hold no configuration register and no reset, yet
+       their enables open on ``rst_core`` and ``cfg_strobe_next``. A write
+       packet of N words opens all thirteen for N + 2 or N + 3 edges, and a
+       core reset for L + 2. ``gb_taps`` opens for every payload word of
+       any write, although the taps load only on tap addresses, on
+       ``cfg_start`` and on the commit, and for the edge after a commit that
+       changes a setting. The power is small, because configuration is
+       rare. The cost is timing. ``cfg_strobe_next`` comes from the
+       configuration FIFO's read side through ``cfg_regs`` and gains
+       fourteen loads, among them the HB2 lines, which lie more than
+       120 um south of ``cfg_regs`` in ``rxfe_tall``.
+     - Only ``gb_taps`` opens on ``rst_core`` and ``cfg_strobe_next``. The
+       other thirteen enables are their load conditions alone, and the
+       subsection's sentence on every bank enable is narrowed to match.
+     - Sign-off setup on the enable registers in the release 1.3
+       comparison at 833 and 941 ps. The gate-count testbench sees no pulse
+       on the thirteen for a write packet.
+     - open
+   * - G7
+     - low
+     - A core reset pulse that spans no rising edge (L = 0). The
+       synchronizer then holds ``rst_core`` high at C1 and C2 only, so C2
+       is the one edge at which a synchronous reset loads with the gates
+       open.
+     - No fault. Each bank enable register samples ``rst_core`` at C1, as
+       the regional one does, so ``gb_taps`` and ``g_chsel`` both pass C2
+       and the taps take their defaults. The enable register must not be
+       reset to 0 itself, nor be fed from the regional enable register, or
+       C2 is lost.
+     - The gate-count testbench's core reset row for ``gb_taps`` (L + 2
+       pulses for L from 0 to 3), and the config run reading default taps
+       after a 1 ns core reset in a tap write packet.
+     - open
+   * - G8
+     - low
+     - At a bandwidth change HB3 to HB5 switch their input source
+       (``from_mixer``) one cycle after ``bw_change``, so a line enable set
+       in the change cycle predicts the next input from the old source. A
+       restart also clears the lines, and no enable can foresee it.
+     - No fault. Every stage restarts in the change cycle, so neither source
+       is valid in the cycle after it, and the input valid of HB2 to HB5 is
+       low in every restart cycle. ``in_valid_next`` equals the next valid
+       of its source, and the next ``fresh`` and ``odd_next`` are exact. The
+       rotation and row enables equal the next ``in_valid`` and the next
+       ``d_valid`` with ``d_select[f]``, through restarts, input
+       discontinuities, ``PRIMARY_FREQ`` changes and commits. While
+       streaming no enable is wider than its loads, since at code 3 a new
+       HB2 sample meets the last pair of the one before.
+     - The gate-count testbench's per-edge check over the bandwidth sweep of
+       the release 1.3 comparison (changes 0 to 23 cycles after a sample)
+       and its ``PRIMARY_FREQ`` changes.
+     - open
+   * - G9
+     - low
+     - A latch-based gate below another in shift, and in capture with
+       ``scan_mode`` high and ``scan_en`` low, could pass a glitch or a stale
+       enable. The bank gates also load the regional gates' outputs, which
+       could move the six regional clock pins out of 20 ps.
+     - No fault. Behind a closed regional gate the bank gate's clock input
+       is low, so its latch follows the enable and passes nothing. When the
+       regional gate opens, the latch closes at the bank gate's clock edge,
+       ahead of the enable register's leaf. ``scan_en`` opens both in shift,
+       and in capture ``scan_mode`` holds ``rst_core`` off and both enables
+       come from scan flops. The regional clock pins see only the trunk and
+       the regional cells' own inputs, so the spread (7.9 ps in ``rxfe``,
+       10.3 ps at SS and 10.7 ps at FF in ``rxfe_tall``) stays, provided the
+       tree stage buffers a regional output and does not resize the gate.
+     - ``check-scan`` shift simulation through every chain. The tree stage's
+       gate spread at SS and FF in both outlines.
+     - open
+
 
 Status
 ------

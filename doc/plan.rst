@@ -445,6 +445,80 @@ delay cells at those muxes bring their branches up to the core's. These nets
 are kept from timing repair, which would otherwise buffer them as data nets,
 because ``clk_scan`` is no clock in the functional constraints.
 
+Bank gates
+~~~~~~~~~~
+
+From release 1.5 fourteen gates of their own stand below the regional gates,
+each on a bank of registers that loads at few of its region's edges (table
+Enable duty of the flop banks, run duty-2 at 833 ps). Each is a
+``clock_gate`` cell, as the regional and memory gates are, with ``scan_en``
+on its test enable, so every chain shifts through it. Its enable is a
+register on the ungated clock, set from the bank's load condition of the
+next edge, so the gate sees a flop output that settles within the cycle, as a
+regional gate does. The flops keep their own load condition, so a gate that
+is open at an edge where its bank does not load changes nothing, and a gate
+must never be closed at an edge where its bank loads. Simulation assertions
+in ``chsel`` and ``hb_cascade`` check that after the first core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Below
+     - Bank
+     - Flops
+     - Enable register set from
+   * - ``u_chsel.gb_taps``
+     - ``g_chsel``
+     - tap shadow and tap active registers
+     - 1,024
+     - ``rst_core | cfg_strobe_next`` (every tap write, start, commit and
+       the reset values)
+   * - ``u_chsel.gb_rotation``
+     - ``g_chsel``
+     - stage A products ``a_prod_i``, ``a_prod_q``
+     - 184
+     - the next value of ``in_valid``, since ``a_load`` needs ``in_valid``
+   * - ``u_chsel.gb_acc0`` to ``gb_acc3``
+     - ``g_chsel``
+     - partial sums of filter f in both lanes (``row[f].partial_i``,
+       ``partial_q``)
+     - 528 each
+     - ``c_valid & ~restart & c_pair == f``, the next ``d_valid`` and
+       ``d_select[f]``
+   * - ``banks.gb_odd`` and ``banks.gb_even`` in HB2 to HB5
+     - ``g_hb2`` (HB2), ``g_primary`` (HB3 to HB5)
+     - the odd and the even delay line of both channels
+     - 360 and 192 each
+     - ``in_valid_next`` with the next ``fresh`` or the next ``odd_next``
+       (``~odd_next`` for the even line)
+
+Only the taps have a reset and configuration writes, so only ``gb_taps``
+opens on the core reset and on ``cfg_strobe_next`` (design review, round
+Release 1.5 bank gates, G6 and G7). The halfband's next ``fresh`` and
+``odd_next`` are the D inputs of those registers, known in the cycle before.
+In HB2 to HB5 the stage input valid is already low in a restart cycle, so a
+restart never clears the lines at an edge that the enable did not predict.
+HB1 has no bank gates, because its input valid meets ``smp_first`` restarts
+and its lines load at a third of its edges.
+
+A bank gate stands beside its regional gate, with its enable register beside
+it, and takes the place of the top buffer of the region's subtree. The tree
+builder makes a subtree of its own below each bank gate, and the branch
+balancing of the tree stage treats each bank as a branch. A regional gate
+with bank gates below it, and every bank gate, are ``ICGx4`` in layout, the
+memory gates' cell, because the RTL's ``ICGx2`` driving six gate clock pins
+made its whole region later. The bank gate's clock pin sees the regional
+gate's output about 10 ps after the regional gate's own clock pin, and the
+enable register sits on the ungated tap, whose leaves come about 150 ps later
+at SS, so the enable path has no hold risk and about a period less that
+difference for setup.
+
+The fourteen enable registers are ungated flops. They raise the ungated
+share of ``clk_core`` flops by about 0.1 point, against the 15% limit. Flops
+behind a bank gate count as gated, since the bank gate is below a regional
+one.
+
 Gate activity
 -------------
 
@@ -1518,3 +1592,28 @@ power at the workload 42.4 mW against 44.0 mW (an estimate on the abstract
 SRAM models), so no further gating was needed. The reset release counts on
 the baseband side follow the periods (RXFE interface, section Reset
 release).
+
+**Release 1.5: gates of their own for flop banks.** At 833 ps release 1.3
+draws 42.4 mW at the workload (``rxfe_tall`` 42.26 mW, both estimates), 1.6
+mW under the 44.0 mW goal. Release 1.5 brings both outlines to 38.0 mW at
+most, with every other target held. Section Power ranked gates of
+their own for the flop banks below the regional gates first in line. The
+enable duty at 833 ps on release 1.3's RTL (table Enable duty of the flop
+banks, run duty-2, priced on release 1.3's sign-off power report) puts the
+same 15 banks first as at 941 ps: the tap shadow and active registers, the
+four accumulator rows of the channel filters, the odd and even delay lines of
+HB2 to HB5 and the stage A rotation products. Together they would save about
+6.8 mW. That table is the reason for the RTL change, which is the second
+exception to the RTL freeze after release 1.2.1's.
+
+The change adds fourteen gates and their enable registers in ``chsel`` and
+``halfband`` (section Clock structure, subsection Bank gates) and splits the
+partial sums of ``chsel_filter`` into one register row per filter, each on
+its gate. No register changes its load condition, so every port and the
+model are unchanged. Release 1.3's RTL is simulated beside the new one under
+every run of the testbench at 833 and 941 ps (``make check-release13``), with
+every port compared at every ``clk_bb`` edge and every gated bank in every
+core cycle outside a core reset. The banks not taken save 0.11 mW or less
+each (HB1's lines, the history read data, the threshold registers and the
+smaller banks), less than a gate and its subtree cost in clock power and
+insertion delay.
