@@ -65,6 +65,69 @@ module chsel
     .gated_clk   (clk_chsel)
   );
 
+  // BANK GATES
+  // Each bank below g_chsel has a gate of its own, whose enable register takes the bank's load condition
+  // of the next edge. The taps load on configuration strobes and on the core reset alone.
+  logic       clk_taps;
+  logic       clk_rotation;
+  logic [3:0] clk_acc;
+  logic       taps_gate_enable;
+  logic       rotation_gate_enable;
+  logic [3:0] acc_gate_enable;
+  logic       in_valid_next;
+  logic       c_valid;
+  logic [1:0] c_pair;
+
+  always_ff @(posedge clk_free) begin
+    taps_gate_enable     <= rst_core | cfg_strobe_next;
+    rotation_gate_enable <= in_valid_next;
+    for (int f = 0; f < 4; f++) begin
+      acc_gate_enable[f] <= c_valid & ~restart & (c_pair == 2'(f));
+    end
+  end
+
+  clock_gate gb_taps (
+    .clk         (clk_chsel),
+    .enable      (taps_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_taps)
+  );
+
+  clock_gate gb_rotation (
+    .clk         (clk_chsel),
+    .enable      (rotation_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rotation)
+  );
+
+  clock_gate gb_acc0 (
+    .clk         (clk_chsel),
+    .enable      (acc_gate_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_acc[0])
+  );
+
+  clock_gate gb_acc1 (
+    .clk         (clk_chsel),
+    .enable      (acc_gate_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_acc[1])
+  );
+
+  clock_gate gb_acc2 (
+    .clk         (clk_chsel),
+    .enable      (acc_gate_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_acc[2])
+  );
+
+  clock_gate gb_acc3 (
+    .clk         (clk_chsel),
+    .enable      (acc_gate_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_acc[3])
+  );
+
   // TAP REGISTERS
   logic signed [15:0] tap_shadow [CHSEL_TAPS];
   logic signed [15:0] tap_active [CHSEL_TAPS];
@@ -77,7 +140,7 @@ module chsel
   assign tap_write       = cfg_we && cfg_addr[15:6] == 10'h004 && 32'(tap_write_index) < CHSEL_TAPS;
 
   // A write in the cycle of a commit goes straight into the active register as well.
-  always_ff @(posedge clk_chsel) begin
+  always_ff @(posedge clk_taps) begin
     for (int k = 0; k < CHSEL_TAPS; k++) begin
       if (rst_core) begin
         tap_shadow[k] <= chsel_default_tap(CHSEL_TAPS, 6'(k));
@@ -137,6 +200,8 @@ module chsel
       in_valid <= h2_valid | (in_valid & ~a_load & ~bw_change);
     end
   end
+
+  assign in_valid_next = ~rst_core & (h2_valid | (in_valid & ~a_load & ~bw_change));
 
   always_ff @(posedge clk_free) begin
     if (h2_valid) begin
@@ -239,7 +304,7 @@ module chsel
   logic signed [22:0] a_prod_i [4];
   logic signed [22:0] a_prod_q [4];
 
-  always_ff @(posedge clk_chsel) begin
+  always_ff @(posedge clk_rotation) begin
     if (a_load) begin
       a_prod_i[0] <= in_i * ROT_0;
       a_prod_i[1] <= in_i * ROT_1;
@@ -294,8 +359,6 @@ module chsel
   logic signed [11:0] c_rot_i [2];
   logic signed [11:0] c_rot_q [2];
   logic signed [15:0] c_tap [SLOTS];
-  logic       c_valid;
-  logic [1:0] c_pair;
   logic       c_last_phase;
   logic       c_first;
 
@@ -373,6 +436,7 @@ module chsel
       .ACC_BITS (ACC_BITS)
     ) u_filter (
       .clk            (clk_chsel),
+      .acc_clk        (clk_acc),
       .rot_i          (c_rot_i[lane]),
       .rot_q          (c_rot_q[lane]),
       .taps           (c_tap),
@@ -394,5 +458,25 @@ module chsel
   assign sub_q0         = g_lane[0].y_q;
   assign sub_i1         = g_lane[1].y_i;
   assign sub_q1         = g_lane[1].y_q;
+
+`ifndef SYNTHESIS
+  // Every bank load finds its gate open. Shift opens every gate, and a run's state before its first core
+  // reset is arbitrary, so both are left out.
+  bit reset_seen;
+
+  always @(posedge clk_free) if (rst_core) reset_seen <= 1'b1;
+
+  taps_gate_open: assert property (@(posedge clk_free) disable iff (!reset_seen || rst_core || scan_en)
+    (tap_write || cfg_start || cfg_commit) |-> taps_gate_enable)
+    else $error("chsel: tap registers load with gb_taps closed");
+  rotation_gate_open: assert property (@(posedge clk_free) disable iff (!reset_seen || rst_core || scan_en)
+    a_load |-> rotation_gate_enable)
+    else $error("chsel: rotation products load with gb_rotation closed");
+  for (genvar f = 0; f < 4; f++) begin : g_acc_check
+    acc_gate_open: assert property (@(posedge clk_free) disable iff (!reset_seen || rst_core || scan_en)
+      (d_valid && g_lane[0].d_select[f]) |-> acc_gate_enable[f])
+      else $error("chsel: accumulator row %0d loads with its gate closed", f);
+  end
+`endif
 
 endmodule

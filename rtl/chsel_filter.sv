@@ -4,6 +4,7 @@ module chsel_filter #(
   parameter int ACC_BITS = 34
 ) (
   input  logic                      clk,
+  input  logic [3:0]                acc_clk,       // one gated clock for each filter's partial sums
   input  logic signed [11:0]        rot_i,         // stage C registers
   input  logic signed [11:0]        rot_q,
   input  logic signed [15:0]        taps [SLOTS],
@@ -37,7 +38,7 @@ module chsel_filter #(
   // STAGE D: PARTIAL SUMS
   // A slot that starts a new output is loaded with one half of the final rounding step,
   // so the output stage only shifts and saturates.
-  logic signed [ACC_BITS-1:0] acc_i [4][SLOTS];
+  logic signed [ACC_BITS-1:0] acc_i [4][SLOTS];      // each filter's row, read from its gated registers
   logic signed [ACC_BITS-1:0] acc_q [4][SLOTS];
   logic signed [ACC_BITS-1:0] sum_i [SLOTS];
   logic signed [ACC_BITS-1:0] sum_q [SLOTS];
@@ -65,17 +66,26 @@ module chsel_filter #(
   end
 
   // On the last phase slot 0 is complete and every slot moves down by one output.
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < 4; f++) begin
+  for (genvar f = 0; f < 4; f++) begin : row
+    logic signed [ACC_BITS-1:0] partial_i [SLOTS];
+    logic signed [ACC_BITS-1:0] partial_q [SLOTS];
+
+    always_ff @(posedge acc_clk[f]) begin
       if (acc_write && acc_select[f]) begin
         for (int d = 0; d < SLOTS - 1; d++) begin
-          acc_i[f][d] <= acc_last_phase ? sum_i[d + 1] : sum_i[d];
-          acc_q[f][d] <= acc_last_phase ? sum_q[d + 1] : sum_q[d];
+          partial_i[d] <= acc_last_phase ? sum_i[d + 1] : sum_i[d];
+          partial_q[d] <= acc_last_phase ? sum_q[d + 1] : sum_q[d];
         end
-        acc_i[f][SLOTS-1] <= sum_i[SLOTS-1];
-        acc_q[f][SLOTS-1] <= sum_q[SLOTS-1];
+        partial_i[SLOTS-1] <= sum_i[SLOTS-1];
+        partial_q[SLOTS-1] <= sum_q[SLOTS-1];
       end
     end
+
+    assign acc_i[f] = partial_i;
+    assign acc_q[f] = partial_q;
+  end
+
+  always_ff @(posedge clk) begin
     f_sum_i <= sum_i[0];
     f_sum_q <= sum_q[0];
   end

@@ -1,5 +1,6 @@
 // Decimate-by-two halfband filter with fixed symmetric coefficients.
 module halfband #(
+  parameter bit BANK_GATES = 1'b1,                    // delay lines behind gates of their own
   parameter int TAPS = 31,
   parameter int COEFF [TAPS] = '{
     -40, 0, 125, 0, -278, 0, 532, 0, -947, 0, 1665, 0, -3211, 0, 10346,
@@ -9,6 +10,9 @@ module halfband #(
 ) (
   input  logic        clk,              // gated datapath clock
   input  logic        clk_free,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_en,                  // for the bank gates alone
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        restart,
   input  logic        in_valid_next,
   input  logic        in_valid,
@@ -190,6 +194,56 @@ module halfband #(
   assign out_valid_next = tree_valid & ~restart;
   assign active_next = in_valid_next | take_odd | pre_valid;
 
+  // DELAY LINE GATES
+  // The odd line loads at an input with odd_next or fresh set, the even line at one with odd_next clear or
+  // fresh set. Each enable register takes that condition of the next edge, from the next values of
+  // odd_next and fresh. A stage input is never valid in a restart cycle, except HB1's first sample, so
+  // HB1 keeps its lines on the stage clock.
+  logic clk_odd;
+  logic clk_even;
+
+  if (BANK_GATES) begin : banks
+    logic odd_next_next;
+    logic fresh_next;
+    logic odd_gate_enable;
+    logic even_gate_enable;
+
+    always_comb begin
+      odd_next_next = odd_next;
+      fresh_next = fresh;
+      if (restart) begin
+        odd_next_next = in_valid;
+        fresh_next = ~in_valid;
+      end else if (in_valid) begin
+        odd_next_next = ~odd_next;
+        fresh_next = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk_free) begin
+      odd_gate_enable  <= in_valid_next & (fresh_next | odd_next_next);
+      even_gate_enable <= in_valid_next & (fresh_next | ~odd_next_next);
+    end
+
+    clock_gate gb_odd (
+      .clk         (clk),
+      .enable      (odd_gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (clk_odd)
+    );
+
+    clock_gate gb_even (
+      .clk         (clk),
+      .enable      (even_gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (clk_even)
+    );
+
+  end else begin : no_banks
+    assign clk_odd = clk;
+    assign clk_even = clk;
+  end
+
   // DATAPATH
   for (genvar ch = 0; ch < 2; ch++) begin : channel
     logic [11:0] sample;
@@ -207,19 +261,26 @@ module halfband #(
     assign sample = ch == 0 ? in_i : in_q;
 
     // Delay lines
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_odd) begin
       if (in_valid) begin
         if (clear_lines) begin
           for (int e = 0; e < ODD_DEPTH; e++)
             odd_line[e] <= '0;
-          for (int e = 1; e < EVEN_DEPTH; e++)
-            even_line[e] <= '0;
-          even_line[0] <= sample;
         end else if (odd_next) begin
           odd_line[0] <= sample;
           for (int e = 1; e < ODD_DEPTH; e++)
             odd_line[e] <= odd_line[e - 1];
-        end else begin
+        end
+      end
+    end
+
+    always_ff @(posedge clk_even) begin
+      if (in_valid) begin
+        if (clear_lines) begin
+          for (int e = 1; e < EVEN_DEPTH; e++)
+            even_line[e] <= '0;
+          even_line[0] <= sample;
+        end else if (!odd_next) begin
           even_line[0] <= sample;
           for (int e = 1; e < EVEN_DEPTH; e++)
             even_line[e] <= even_line[e - 1];

@@ -144,11 +144,13 @@ module hb_cascade (
   localparam int HB1_COEFF [11] = '{185, 0, -1773, 0, 9780, 16384, 9780, 0, -1773, 0, 185};
 
   halfband #(
-    .TAPS  (11),
-    .COEFF (HB1_COEFF)
+    .BANK_GATES (1'b0),
+    .TAPS       (11),
+    .COEFF      (HB1_COEFF)
   ) u_hb1 (
     .clk            (hb1_clk),
     .clk_free       (clk_free),
+    .scan_en        (scan_en),
     .restart        (restart[1]),
     .in_valid_next  (feed_valid_next[1]),
     .in_valid       (feed_valid[1]),
@@ -165,6 +167,7 @@ module hb_cascade (
   halfband u_hb2 (
     .clk            (hb2_clk),
     .clk_free       (clk_free),
+    .scan_en        (scan_en),
     .restart        (restart[2]),
     .in_valid_next  (feed_valid_next[2]),
     .in_valid       (feed_valid[2]),
@@ -182,6 +185,7 @@ module hb_cascade (
     halfband u_hb (
       .clk            (primary_clk),
       .clk_free       (clk_free),
+      .scan_en        (scan_en),
       .restart        (restart[k]),
       .in_valid_next  (feed_valid_next[k]),
       .in_valid       (feed_valid[k]),
@@ -299,5 +303,30 @@ module hb_cascade (
     pr_i <= pr_from_mixer ? mix_i : stage_i[5];
     pr_q <= pr_from_mixer ? mix_q : stage_q[5];
   end
+
+`ifndef SYNTHESIS
+  // Every delay line load finds its bank gate open. Shift opens every gate, and a run's state before its
+  // first core reset is arbitrary, so both are left out.
+  bit reset_seen;
+
+  always @(posedge clk_free) if (rst_core) reset_seen <= 1'b1;
+
+  odd_gate_open_hb2: assert property (@(posedge clk_free) disable iff (!reset_seen || rst_core || scan_en)
+    (u_hb2.in_valid && (u_hb2.clear_lines || u_hb2.odd_next)) |-> u_hb2.banks.odd_gate_enable)
+    else $error("hb_cascade: HB2 odd line loads with its gate closed");
+  even_gate_open_hb2: assert property (@(posedge clk_free) disable iff (!reset_seen || rst_core || scan_en)
+    (u_hb2.in_valid && (u_hb2.clear_lines || !u_hb2.odd_next)) |-> u_hb2.banks.even_gate_enable)
+    else $error("hb_cascade: HB2 even line loads with its gate closed");
+  for (genvar k = 3; k <= 5; k++) begin : primary_check
+    odd_gate_open: assert property (@(posedge clk_free) disable iff (!reset_seen || rst_core || scan_en)
+      (primary_stage[k].u_hb.in_valid && (primary_stage[k].u_hb.clear_lines || primary_stage[k].u_hb.odd_next))
+      |-> primary_stage[k].u_hb.banks.odd_gate_enable)
+      else $error("hb_cascade: HB%0d odd line loads with its gate closed", k);
+    even_gate_open: assert property (@(posedge clk_free) disable iff (!reset_seen || rst_core || scan_en)
+      (primary_stage[k].u_hb.in_valid && (primary_stage[k].u_hb.clear_lines || !primary_stage[k].u_hb.odd_next))
+      |-> primary_stage[k].u_hb.banks.even_gate_enable)
+      else $error("hb_cascade: HB%0d even line loads with its gate closed", k);
+  end
+`endif
 
 endmodule
