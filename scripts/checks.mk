@@ -14,13 +14,13 @@ KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
   check-model check-release121 check-reset-release check-clocks-bad check-gating-bad check-layout-bad \
   check-spares-bad check-xprop-bad check-scan-bad check-abstract-bad check-model-bad check-release121-bad \
   check-reset-release-bad check-bench-reset-bad check-mutant-compare check-mutant-compare-bad check-cfg-regs \
-  check-cfg-regs-bad model-bad-case
+  check-cfg-regs-bad model-bad-case check-release13 check-release13-bad check-bank-gates check-bank-gates-bad
 
 checks: check-clocks check-gating check-layout check-spares check-xprop check-scan check-abstract check-model \
-  check-release121 check-reset-release check-mutant-compare check-cfg-regs
+  check-release121 check-release13 check-reset-release check-mutant-compare check-cfg-regs check-bank-gates
 checks-bad: check-clocks-bad check-gating-bad check-layout-bad check-spares-bad check-xprop-bad check-scan-bad \
   check-abstract-bad check-model-bad check-release121-bad check-reset-release-bad check-bench-reset-bad \
-  check-mutant-compare-bad check-cfg-regs-bad
+  check-mutant-compare-bad check-cfg-regs-bad check-release13-bad check-bank-gates-bad
 
 $(CHECK_DIR):
 	@mkdir -p $@ $(BUILD_DIR)/reports $(BUILD_DIR)/logs
@@ -194,46 +194,70 @@ check-scan-bad: $(CHECK_DIR)/kit_models.v
 RELEASE121_REV := d083e42
 RELEASE121_DIR = $(CHECK_DIR)/release121
 RELEASE121_PERIODS ?= 0.833
-RELEASE121_RUNS = $(patsubst +test=%,%,$(shell cat tb/runs.txt))
+RELEASE_RUNS = $(patsubst +test=%,%,$(shell cat tb/runs.txt))
+RELEASE_COMPARE_JOBS := 4
 BLOCK_COMPARE_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv tb/rxfe_tb.sv
 CHSEL_COMPARE_SOURCES = $(RTL_PACKAGES) rtl/chsel.sv rtl/chsel_filter.sv rtl/clock_gate.sv tb/kit_cells.sv
+RELEASE121_BLOCK_SOURCES = $(BLOCK_COMPARE_SOURCES) $(RELEASE121_DIR)/rtl.sv tests/release_compare_tb.sv
 
-$(RELEASE121_DIR)/rtl.sv: FORCE | $(CHECK_DIR)
+# Release N's RTL is taken at RELEASEN_REV into releaseN/rtl.sv, its modules renamed releaseN_NAME.
+$(CHECK_DIR)/release%/rtl.sv: FORCE | $(CHECK_DIR)
 	@mkdir -p $(dir $@)
-	@git diff --quiet $(RELEASE121_REV) -- $(RTL_PACKAGES) \
-	  || { echo "MISS cannot read: the packages differ from $(RELEASE121_REV)"; exit 2; }
-	@files=$$(git ls-tree --name-only $(RELEASE121_REV) rtl/ | grep '\.sv$$' | grep -v '_pkg\.sv$$'); \
-	  test -n "$$files" || { echo "MISS cannot read: no RTL at $(RELEASE121_REV)"; exit 2; }; \
-	  modules=$$(for file in $$files; do git show $(RELEASE121_REV):$$file; done | sed -n 's/^module \([a-z0-9_]*\).*/\1/p'); \
+	@git diff --quiet $(RELEASE$*_REV) -- $(RTL_PACKAGES) \
+	  || { echo "MISS cannot read: the packages differ from $(RELEASE$*_REV)"; exit 2; }
+	@files=$$(git ls-tree --name-only $(RELEASE$*_REV) rtl/ | grep '\.sv$$' | grep -v '_pkg\.sv$$'); \
+	  test -n "$$files" || { echo "MISS cannot read: no RTL at $(RELEASE$*_REV)"; exit 2; }; \
+	  modules=$$(for file in $$files; do git show $(RELEASE$*_REV):$$file; done | sed -n 's/^module \([a-z0-9_]*\).*/\1/p'); \
 	  rules=$$(for name in $$modules; do \
-	    printf 's/^module %s\\b/module release121_%s/;s/^( *)%s( +[#a-z_])/\\1release121_%s\\2/;' $$name $$name $$name $$name; \
+	    printf 's/^module %s\\b/module release$*_%s/;s/^( *)%s( +[#a-z_])/\\1release$*_%s\\2/;' $$name $$name $$name $$name; \
 	  done); \
-	  for file in $$files; do git show $(RELEASE121_REV):$$file || exit 2; done | sed -E "$$rules" > $@
+	  for file in $$files; do git show $(RELEASE$*_REV):$$file || exit 2; done | sed -E "$$rules" > $@
 
 # A run passes only with exit 0 and its own pass line, so a failed assertion in either RTL fails it.
-define run_release121
-	$(SIM_RUN) $(1) $(SIM_SINGLE_OPTIONS) $(2) > $(3) 2>&1; status=$$?; \
-	  grep -E '^(COMPARE|DIFF|FIGURE|BENCH)|MISS|rror' $(3) | grep -v 'error_limit'; \
-	  [ $$status -eq 0 ] && grep -q '^COMPARE PASS' $(3)
+# The log ends with the simulator's exit status.
+define simulate_release
+	$(SIM_RUN) $(1) $(SIM_SINGLE_OPTIONS) $(2) > $(3) 2>&1; echo "EXIT $$?" >> $(3)
 endef
 
-define release121_block_runs
-	failed=0; \
-	for period in $(RELEASE121_PERIODS); do \
-	  for run in $(RELEASE121_RUNS); do \
+# The simulator's assertion lines are counted, and the first five are shown with their time and scope.
+define judge_release
+	grep -E '^(COMPARE|DIFF|FIGURE|BENCH)|MISS|rror' $(1) | grep -v 'error_limit'; \
+	  errors=$$(grep -c '$(SIM_ERROR_LINE)' $(1)); \
+	  if [ $$errors -gt 0 ]; then \
+	    grep -m 5 -A 1 --no-group-separator '$(SIM_ERROR_LINE)' $(1); echo "$$errors assertion lines"; \
+	  fi; \
+	  grep -q '^EXIT 0$$' $(1) && grep -q '^COMPARE PASS' $(1)
+endef
+
+compare_release = $(simulate_release); $(call judge_release,$(3))
+
+# A block run beside release N is logged as releaseN/PERIOD/RUN.log, and its recipe always succeeds so
+# that every run ends before the runs are judged in order.
+$(CHECK_DIR)/release%.log:
+	@mkdir -p $(dir $@)
+	@$(call simulate_release,release_compare_tb,$(RELEASE$(call trace_word,1)_BLOCK_SOURCES) +test=$(call trace_word,3) \
+	  +period_ns=$(call trace_word,2) +error_limit=100000,$@)
+
+# Every run of the main testbench beside release $(1), named $(2)
+define release_block_runs
+	@rm -rf $(foreach period,$(RELEASE$(1)_PERIODS),$(RELEASE$(1)_DIR)/$(period))
+	@$(MAKE) --no-print-directory -j $(RELEASE_COMPARE_JOBS) $(foreach period,$(RELEASE$(1)_PERIODS),\
+	  $(foreach run,$(RELEASE_RUNS),$(RELEASE$(1)_DIR)/$(period)/$(run).log))
+	@failed=0; \
+	for period in $(RELEASE$(1)_PERIODS); do \
+	  for run in $(RELEASE_RUNS); do \
 	    echo "block run $$run at $$period ns"; \
-	    { $(call run_release121,release_compare_tb,$(1) tests/release_compare_tb.sv +test=$$run \
-	      +period_ns=$$period +error_limit=100000,$(RELEASE121_DIR)/$${run}$(2)_$${period}.log); } || failed=$$((failed + 1)); \
+	    { $(call judge_release,$(RELEASE$(1)_DIR)/$$period/$$run.log); } || failed=$$((failed + 1)); \
 	  done; \
 	done; \
-	[ $$failed -eq 0 ] || { echo "MISS $$failed block runs differ from release 1.2.1"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "MISS $$failed block runs differ from release $(2)"; exit 1; }
 endef
 
 check-release121: $(RELEASE121_DIR)/rtl.sv
 	@echo "chsel sweep"
-	@$(call run_release121,chsel_compare_tb,$(CHSEL_COMPARE_SOURCES) $< tests/chsel_compare_tb.sv,$(RELEASE121_DIR)/chsel.log) \
+	@$(call compare_release,chsel_compare_tb,$(CHSEL_COMPARE_SOURCES) $< tests/chsel_compare_tb.sv,$(RELEASE121_DIR)/chsel.log) \
 	  || { echo "MISS chsel differs from release 1.2.1"; exit 1; }
-	@$(call release121_block_runs,$(BLOCK_COMPARE_SOURCES) $<,)
+	$(call release_block_runs,121,1.2.1)
 
 # The bad case is the current chsel with the sign bit of its registered sine picks inverted, run through
 # the sweep and the bandwidth run of the block.
@@ -245,11 +269,61 @@ $(RELEASE121_BAD): rtl/chsel.sv | $(CHECK_DIR)
 	@test "$$(diff $< $@ | grep -c '^>')" -eq 1 || { echo "no pick changed in $<"; exit 2; }
 
 check-release121-bad: $(RELEASE121_DIR)/rtl.sv $(RELEASE121_BAD)
-	$(call expect_failure,check_release121_chsel,$(call run_release121,chsel_compare_tb,$(filter-out rtl/chsel.sv,\
+	$(call expect_failure,check_release121_chsel,$(call compare_release,chsel_compare_tb,$(filter-out rtl/chsel.sv,\
 	  $(CHSEL_COMPARE_SOURCES)) $(RELEASE121_BAD) $< tests/chsel_compare_tb.sv,$(RELEASE121_DIR)/chsel_bad.log),^MISS)
-	$(call expect_failure,check_release121_block,$(call run_release121,release_compare_tb,$(filter-out rtl/chsel.sv,\
+	$(call expect_failure,check_release121_block,$(call compare_release,release_compare_tb,$(filter-out rtl/chsel.sv,\
 	  $(BLOCK_COMPARE_SOURCES)) $(RELEASE121_BAD) $< tests/release_compare_tb.sv +test=bandwidth +period_ns=0.833 \
 	  +error_limit=100000,$(RELEASE121_DIR)/block_bad.log),MISS)
+
+# RELEASE 1.3 BESIDE THE CURRENT RTL
+# Release 1.5 puts a clock gate in front of each flop bank below the regional gates and changes no
+# function, so release 1.3's RTL is simulated beside it under every run of the main testbench at both
+# grades. The ports are compared at every clk_bb edge and every gated bank in every core cycle outside the
+# core reset, because a bank that missed a load may not reach a port within a run.
+RELEASE13_REV := 2625853
+RELEASE13_DIR = $(CHECK_DIR)/release13
+RELEASE13_PERIODS ?= 0.833 0.941
+RELEASE13_BLOCK_SOURCES = $(BLOCK_COMPARE_SOURCES) $(RELEASE13_DIR)/rtl.sv $(RELEASE13_DIR)/shadow.sv \
+  tests/release_compare_tb.sv
+
+# The shadow's module, labels and compared registers, read ahead of the testbench, which takes release
+# 1.2.1's otherwise
+$(RELEASE13_DIR)/shadow.sv: FORCE | $(CHECK_DIR)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' '`define RELEASE_SHADOW release13_rxfe' '`define RELEASE_NEW "1.5"' '`define RELEASE_OLD "1.3"' \
+	  '`define RELEASE_BANKS' > $@
+
+check-release13: $(RELEASE13_DIR)/rtl.sv $(RELEASE13_DIR)/shadow.sv
+	$(call release_block_runs,13,1.3)
+
+# The bad case is the new chsel with the gate of accumulator row 1 opened a cycle late, its enable set from
+# stage D in place of stage C, run through the bandwidth run at 833 ps. Row 1 then misses its loads.
+RELEASE13_BAD = $(RELEASE13_DIR)/bad/chsel.sv
+
+$(RELEASE13_BAD): rtl/chsel.sv $(CASES)/release13_bad/chsel.patch | $(CHECK_DIR)
+	@mkdir -p $(dir $@)
+	@cp $< $@
+	@patch --quiet $@ $(CASES)/release13_bad/chsel.patch
+
+# The second bad case is the new chsel with gb_taps opened on cfg_strobe_next alone, run through the config
+# run at 833 ps, whose core reset meets written taps. The taps then keep their written values through the
+# reset, and the reset exemption must not hide that. Its port misses and first tap registers are printed.
+RELEASE13_RESET_BAD = $(RELEASE13_DIR)/reset_bad/chsel.sv
+
+$(RELEASE13_RESET_BAD): rtl/chsel.sv | $(CHECK_DIR)
+	@mkdir -p $(dir $@)
+	@sed 's/taps_gate_enable \( *\)<= rst_core | cfg_strobe_next;/taps_gate_enable \1<= cfg_strobe_next;/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq 1 || { echo "no enable of gb_taps changed in $<"; exit 2; }
+
+check-release13-bad: $(RELEASE13_DIR)/rtl.sv $(RELEASE13_DIR)/shadow.sv $(RELEASE13_BAD) $(RELEASE13_RESET_BAD)
+	$(call expect_failure,check_release13,$(call compare_release,release_compare_tb,$(filter-out rtl/chsel.sv,\
+	  $(RELEASE13_BLOCK_SOURCES)) $(RELEASE13_BAD) +test=bandwidth +period_ns=0.833 +error_limit=100000,\
+	  $(RELEASE13_DIR)/block_bad.log),MISS chsel\.lane[01]\.acc_[iq]\[1\])
+	@grep '^MISS' $(CHECK_DIR)/check_release13_bad.log
+	$(call expect_failure,check_release13_reset,$(call compare_release,release_compare_tb,$(filter-out rtl/chsel.sv,\
+	  $(RELEASE13_BLOCK_SOURCES)) $(RELEASE13_RESET_BAD) +test=config +period_ns=0.833 +error_limit=100000,\
+	  $(RELEASE13_DIR)/block_reset_bad.log),MISS chsel\.tap_\(shadow\|active\)\[)
+	@grep -E '^MISS (cca_busy|cfg_ready|out_|scan_out|chsel\.tap_(shadow|active)\[0\])' $(CHECK_DIR)/check_release13_reset_bad.log
 
 # RESET RELEASE
 # The counts of the interface's reset release table, at the ports of the RTL, at both speed grades. A run
@@ -449,6 +523,56 @@ check-cfg-regs-bad: $(call mutant_copy_file,31,cfg_regs) $(CFG_REGS_RESET_BAD)
 	$(call expect_failure,check_cfg_regs_reset,$(call run_cfg_regs,$(CFG_REGS_RESET_BAD),\
 	  $(CFG_REGS_DIR)/reset_bad.log),MISS replay_settle is)
 
+# BANK GATES
+# The gate-count bench on the RTL in the bandwidth run, at both speed grades, with the per-edge check of
+# the bank loads bound in. A run passes only with exit 0 and the testbench's pass line.
+BANK_GATES_DIR = $(CHECK_DIR)/bank_gates
+BANK_GATES_PERIODS := 0.833 0.941
+BANK_GATES_BENCH = $(MACRO_MODELS) tb/kit_cells.sv tb/rxfe_tb.sv tb/rxfe_gate_tb.sv tests/bank_load_check.sv
+
+define run_bank_gates
+	$(SIM_RUN) rxfe_gate_tb $(SIM_SINGLE_OPTIONS) $(1) $(BANK_GATES_BENCH) +test=bandwidth +period_ns=$(2) > $(3) 2>&1; \
+	  status=$$?; grep -E '^BENCH|ERROR' $(3); \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(3)
+endef
+
+check-bank-gates: | $(CHECK_DIR)
+	@mkdir -p $(BANK_GATES_DIR)
+	@failed=0; \
+	for period in $(BANK_GATES_PERIODS); do \
+	  echo "gate-count bench at $$period ns"; \
+	  { $(call run_bank_gates,$(RTL_FILES),$$period,$(BANK_GATES_DIR)/$$period.log); } || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "MISS the gate-count bench failed at $$failed periods"; exit 1; }
+
+# The bad cases are copies of chsel with one bank gate broken: gb_acc1's enable register set from the D stage,
+# a cycle late, gb_rotation shut in shift (its test enable tied low) and gb_taps held open (its enable tied
+# high). Each must fail the gate-count bench at 0.833 ns, and its first failing line is printed. The late
+# enable must fail the bound load check, not only the RTL's own assertion, because netlists carry no
+# assertions. The first assertion line, if any, is printed as well.
+BANK_GATES_BAD_CASES := late shift open
+bank_gates_copy = $(BANK_GATES_DIR)/$(1)_bad/chsel.sv
+
+define bank_gates_copy_rule
+$(call bank_gates_copy,$(1)): rtl/chsel.sv $(CASES)/bank_gates_bad/chsel_$(1).patch | $(CHECK_DIR)
+	@mkdir -p $$(dir $$@)
+	@cp $$< $$@
+	@patch --quiet $$@ $(CASES)/bank_gates_bad/chsel_$(1).patch
+endef
+$(foreach case,$(BANK_GATES_BAD_CASES),$(eval $(call bank_gates_copy_rule,$(case))))
+
+run_bank_gates_bad = $(call run_bank_gates,$(filter-out rtl/chsel.sv,$(RTL_FILES)) $(call bank_gates_copy,$(1)),0.833,\
+  $(BANK_GATES_DIR)/$(1)_bad.log)
+
+check-bank-gates-bad: $(foreach case,$(BANK_GATES_BAD_CASES),$(call bank_gates_copy,$(case)))
+	$(call expect_failure,check_bank_gates_late,$(call run_bank_gates_bad,late),\] ERROR)
+	@grep -m 1 '\] ERROR' $(CHECK_DIR)/check_bank_gates_late_bad.log
+	@grep -m 1 '^ERROR' $(BANK_GATES_DIR)/late_bad.log || true
+	$(call expect_failure,check_bank_gates_shift,$(call run_bank_gates_bad,shift),ERROR shift: u_chsel.gb_rotation)
+	@grep -m 1 ERROR $(CHECK_DIR)/check_bank_gates_shift_bad.log
+	$(call expect_failure,check_bank_gates_open,$(call run_bank_gates_bad,open),ERROR streaming at code [0-3]: u_chsel.gb_taps)
+	@grep -m 1 ERROR $(CHECK_DIR)/check_bank_gates_open_bad.log
+
 # HAND-OFF VIEWS
 # The views are read and never made here, like the layout.
 VIEWS_MADE = test -f $(BUILD_DIR)/views.stamp || { echo "MISS cannot read: no views in $(BUILD_DIR)/views"; exit 2; }
@@ -514,15 +638,16 @@ DUTY_DIR = $(BUILD_DIR)/duty
 DUTY_LOG = $(DUTY_DIR)/workload.log
 DUTY_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv tb/rxfe_tb.sv tb/enable_duty_tb.sv
 DUTY_POWER ?= build/signoff/$(TOP)/power/instances.tsv
-DUTY_RUN ?= duty-1
+DUTY_RUN ?= duty-2
 DUTY_TABLE ?= doc/enable_duty.rst
+DUTY_PERIOD ?= $(MUTANT_COMPARE_PERIOD)
 
 .PHONY: enable-duty enable-duty-bad
 
 enable-duty: | $(CHECK_DIR)
 	@mkdir -p $(DUTY_DIR)
 	@echo "workload run of the enable-duty bench"
-	@$(SIM_RUN) enable_duty_tb $(SIM_THREAD_OPTIONS) $(DUTY_SOURCES) +test=workload > $(DUTY_LOG) 2>&1 \
+	@$(SIM_RUN) enable_duty_tb $(SIM_THREAD_OPTIONS) $(DUTY_SOURCES) +test=workload +period_ns=$(DUTY_PERIOD) > $(DUTY_LOG) 2>&1 \
 	  || { grep -E 'ERROR|DUTY error' $(DUTY_LOG) | head -20; tail -5 $(DUTY_LOG); echo "the workload run failed"; exit 1; }
 	$(CHECK_PYTHON) scripts/enable_duty.py --log $(DUTY_LOG) --power $(DUTY_POWER) --run $(DUTY_RUN) --output $(DUTY_TABLE)
 
@@ -556,12 +681,36 @@ gate-activity:
 	done
 	$(CHECK_PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_LOGS) --output $(GATE_ACTIVITY_DIR)/ranges.txt
 
-# The bad case is the log at 0.833 ns cut in half, which ends inside a line and has lost its later events and
-# its end line.
+# The bad cases are the log at 0.833 ns cut in half, which ends inside a line and has lost its later events and
+# its end line, an empty log, the log with an event line of the six regional gates alone, as logs before the
+# bank gates had, and the log without its first case.
 GATE_ACTIVITY_CUT = $(GATE_ACTIVITY_DIR)/0.833_cut.log
+GATE_ACTIVITY_EMPTY = $(GATE_ACTIVITY_DIR)/0.833_empty.log
+GATE_ACTIVITY_SHORT = $(GATE_ACTIVITY_DIR)/0.833_short.log
+GATE_ACTIVITY_MISSING = $(GATE_ACTIVITY_DIR)/0.833_missing.log
 
 gate-activity-bad: | $(CHECK_DIR)
 	@test -f $(GATE_ACTIVITY_DIR)/0.833.log || { echo "run make gate-activity first"; exit 2; }
 	@head -c $$(( $$(wc -c < $(GATE_ACTIVITY_DIR)/0.833.log) / 2 )) $(GATE_ACTIVITY_DIR)/0.833.log > $(GATE_ACTIVITY_CUT)
 	$(call expect_failure,gate_activity,$(CHECK_PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_CUT),^MISS)
 	@grep '^MISS' $(CHECK_DIR)/gate_activity_bad.log
+	@: > $(GATE_ACTIVITY_EMPTY)
+	$(call expect_failure,gate_activity_empty,$(CHECK_PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_EMPTY),^MISS .*: empty log)
+	@sed '1a event 0 quiet size 0 pulses 0 0 0 0 0 0' $(GATE_ACTIVITY_DIR)/0.833.log > $(GATE_ACTIVITY_SHORT)
+	$(call expect_failure,gate_activity_short,$(CHECK_PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_SHORT),^MISS .*: unparsed line)
+	@grep -v '^case 0 ' $(GATE_ACTIVITY_DIR)/0.833.log > $(GATE_ACTIVITY_MISSING)
+	$(call expect_failure,gate_activity_missing,$(CHECK_PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_MISSING),^MISS .*: missing case)
+
+# TRUNK STAGES
+# Arrival and slew at each pin of the clk_core trunk, one session a corner, for the run records. The
+# target does not start with check-, because it measures and judges nothing.
+.PHONY: trunk-stages
+
+trunk-stages: | $(CHECK_DIR)
+	@test -f $(BUILD_DIR)/final.odb || { echo "no final.odb in $(BUILD_DIR)"; exit 2; }
+	@for corner in SS FF; do \
+	  TRUNK_CORNER=$$corner TRUNK_DB=$(BUILD_DIR)/final.odb TRUNK_RESULT=$(BUILD_DIR)/reports/trunk_stages_$$corner.txt \
+	    $(PNR_TOOL) scripts/trunk_stages.tcl > $(BUILD_DIR)/logs/trunk_stages_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/trunk_stages_$$corner.log; exit 2; }; \
+	  cat $(BUILD_DIR)/reports/trunk_stages_$$corner.txt; \
+	done

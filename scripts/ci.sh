@@ -77,7 +77,7 @@ step metal-fix make --no-print-directory ci-fix
 # build/rxfe_tall and its own sign-off folder.
 lane tall tall_lane
 
-step own-checks make --no-print-directory checks-bad patch-wires-bad check-xprop check-release121 check-reset-release check-mutant-compare check-cfg-regs gate-activity gate-activity-bad check-scan check-gating check-layout \
+step own-checks make --no-print-directory checks-bad patch-wires-bad check-xprop check-release121 check-release13 check-reset-release check-mutant-compare check-cfg-regs check-bank-gates gate-activity gate-activity-bad check-scan check-gating check-layout \
   check-spares drc-windows-bad
 step early signoff run signoff/rxfe.toml --early build/rxfe/detail_place.def --out build/signoff/ci_early
 

@@ -3,7 +3,10 @@ import argparse
 import re
 import sys
 
-GATES = ["g_hb1", "g_hb2", "g_primary", "g_chsel", "g_energy", "g_record"]
+REGIONAL = ["g_hb1", "g_hb2", "g_primary", "g_chsel", "g_energy", "g_record"]
+BANKS = ["gb_taps", "gb_rotation", "gb_acc0", "gb_acc1", "gb_acc2", "gb_acc3", "hb2.gb_odd", "hb2.gb_even",
+         "hb3.gb_odd", "hb3.gb_even", "hb4.gb_odd", "hb4.gb_even", "hb5.gb_odd", "hb5.gb_even"]
+GATES = REGIONAL + BANKS
 CODES = [3, 2, 1, 0]
 TIMINGS = {"bandwidth": list(range(8)), "primary": [1, 3, 5, 7], "converter": [0]}
 ROUNDS = 24
@@ -14,12 +17,12 @@ ROUND_EVENTS = ["quiet", "replay", "empty_replay", "read", "no_write", "write", 
 # the word later
 WORD_RATES = {"g_hb1": (6, 5), "g_hb2": (4, 3)}
 
-SIX = r"((?: \d+){6})"
+COUNTS = rf"((?: \d+){{{len(GATES)}}})"
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 HEADER = re.compile(r"period (\d+\.\d+) window (\d+) settle_ns (\d+) steady_ns (\d+) rounds (\d+)$")
 CASE = re.compile(r"case (\d+) code ([0-3]) change (bandwidth|primary|converter) timing (\d+) edges (\d+) words (\d+) "
-                  rf"windows (\d+) pulses{SIX} low{SIX} high{SIX}$")
-EVENT = re.compile(rf"event (\d+) ([a-z_]+) size (\d+) pulses{SIX}(.*)$")
+                  rf"windows (\d+) pulses{COUNTS} low{COUNTS} high{COUNTS}$")
+EVENT = re.compile(rf"event (\d+) ([a-z_]+) size (\d+) pulses{COUNTS}(.*)$")
 EVENT_EXTRAS = {
     "replay": re.compile(rf" span (\d+) start (-?\d+) end_ns {NUMBER}$"),
     "read": re.compile(rf" end_ns {NUMBER}$"),
@@ -27,7 +30,7 @@ EVENT_EXTRAS = {
     "write_primary": re.compile(rf" after_ns {NUMBER}$"),
     "write_bandwidth": re.compile(rf" after_ns {NUMBER}$"),
     "bb_reset": re.compile(r" flush (-?\d+) (-?\d+)$"),
-    "core_reset": re.compile(rf" low_edges (\d+) late{SIX} flush (-?\d+)$"),
+    "core_reset": re.compile(rf" low_edges (\d+) late{COUNTS} flush (-?\d+)$"),
 }
 END = re.compile(r"end cases (\d+) events (\d+)$")
 
@@ -168,7 +171,7 @@ def table(rows, head):
     return lines
 
 
-def stream_table(run):
+def stream_table(run, gates):
     rows = []
     for code in CODES:
         groups = [(f"code {code}", [case for case in run["cases"] if case["code"] == code]),
@@ -178,18 +181,25 @@ def stream_table(run):
                    [case for case in run["cases"] if case["code"] == code and case["change"] != "primary"])]
         for label, cases in groups:
             rows.append([label, len(cases), sum(case["windows"] for case in cases)] +
-                        [stream_cell(cases, gate) for gate in GATES])
-    return table(rows, ["streaming", "cases", "windows"] + GATES)
+                        [stream_cell(cases, gate) for gate in gates])
+    return table(rows, ["streaming", "cases", "windows"] + gates)
 
 
-def event_rows(run):
+def event_rows(run, gates):
     events = run["events"]
+    columns = [GATES.index(gate) for gate in gates]
 
     def named(name):
         return [event for event in events if event["name"] == name]
 
     def cells(chosen, offset=lambda event: 0):
-        return [span(event["pulses"][g] - offset(event) for event in chosen) for g in range(len(GATES))]
+        return [span(event["pulses"][g] - offset(event) for event in chosen) for g in columns]
+
+    # A gate that does not follow L or N, as most bank gates do not, gets its own counts.
+    def offset_cells(chosen, offset, symbol):
+        plain = cells(chosen)
+        return [f"{symbol} + {cell}" if min(event["pulses"][g] - offset(event) for event in chosen) >= 0 else plain[k]
+                for k, (g, cell) in enumerate(zip(columns, cells(chosen, offset)))]
 
     rows = []
     quiet = named("quiet")
@@ -197,11 +207,11 @@ def event_rows(run):
 
     core = named("core_reset")
     low_edges = [int(event["detail"][0]) for event in core]
-    through = [f"L + {cell}" for cell in cells(core, lambda event: int(event["detail"][0]))]
+    through = offset_cells(core, lambda event: int(event["detail"][0]), "L")
     rows.append(["core reset, through C3", len(core)] + through + [f"L = {span(low_edges)}"])
     late = [numbers(event["detail"][1]) for event in core]
     flush = [int(event["detail"][2]) for event in core]
-    rows.append(["core reset, after C3", len(core)] + [span(counts[g] for counts in late) for g in range(len(GATES))] +
+    rows.append(["core reset, after C3", len(core)] + [span(counts[g] for counts in late) for g in columns] +
                 ["first g_record pulse at C" + span(flush).replace(" to ", " to C")])
 
     bb = named("bb_reset")
@@ -215,7 +225,7 @@ def event_rows(run):
         sizes = span(event["size"] for event in chosen)
         after = [float(event["detail"][0]) for event in chosen]
         rows.append([f"{label}, N = {sizes}", len(chosen)] +
-                    [f"N + {cell}" for cell in cells(chosen, lambda event: event["size"])] +
+                    offset_cells(chosen, lambda event: event["size"], "N") +
                     [f"last pulse {decimal_span(after)} ns after the last word"])
 
     chosen = named("no_write")
@@ -237,7 +247,7 @@ def event_rows(run):
                 [f"g_record open at every edge between its first and last pulse in {open_all} of {len(chosen)}, "
                  f"from clk_core edge {span(starts)} after the header, last pulse {decimal_span(before)} ns "
                  "before the end beat"])
-    return table(rows, ["event", "count"] + GATES + ["timing"])
+    return table(rows, ["event", "count"] + gates + ["timing"])
 
 
 def report(run):
@@ -247,14 +257,18 @@ def report(run):
              f"the last restart; {header['rounds']} rounds of {len(ROUND_EVENTS)} events", ""]
     lines += [f"Streaming, pulses per {header['window']:,} clk_core edges; g_hb1 and g_hb2 in parentheses after a "
               "restart that met a word after its first sample", ""]
-    lines += stream_table(run)
+    lines += stream_table(run, REGIONAL)
+    lines += ["", "Streaming, bank gates", ""]
+    lines += stream_table(run, BANKS)
     lines += ["", "Events with the converter in reset, pulses from the stimulus until the gates are quiet", ""]
-    lines += event_rows(run)
+    lines += event_rows(run, REGIONAL)
+    lines += ["", "Events, bank gates", ""]
+    lines += event_rows(run, BANKS)
     return lines
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Ranges of the regional gate pulses from gate activity logs.")
+    parser = argparse.ArgumentParser(description="Ranges of the regional and bank gate pulses from gate activity logs.")
     parser.add_argument("logs", nargs="+", help="logs of the gate activity testbench, one for each period")
     parser.add_argument("--output", help="file for the tables")
     args = parser.parse_args()

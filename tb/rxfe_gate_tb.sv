@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Pulse counts of the regional clock gates and the macro clocks, checked around the top-level testbench.
+// Pulse counts of the regional and bank clock gates and the macro clocks, checked around the top-level testbench.
 module rxfe_gate_tb;
 
   rxfe_tb bench ();
@@ -59,6 +59,63 @@ module rxfe_gate_tb;
   localparam int FLUSH_FIRST [GRADES] = '{13, 14};
   localparam int FLUSH_LAST [GRADES] = '{15, 17};
 
+  // BANK GATES
+  // Each bank gate sits below one regional gate, by index into GATE_NAMES.
+  localparam int BANKS = 14;
+  localparam string BANK_PATHS [BANKS] = '{
+    "u_chsel.gb_taps", "u_chsel.gb_rotation", "u_chsel.gb_acc0", "u_chsel.gb_acc1", "u_chsel.gb_acc2",
+    "u_chsel.gb_acc3", "u_hb_cascade.u_hb2.banks.gb_odd", "u_hb_cascade.u_hb2.banks.gb_even",
+    "u_hb_cascade.primary_stage[3].u_hb.banks.gb_odd", "u_hb_cascade.primary_stage[3].u_hb.banks.gb_even",
+    "u_hb_cascade.primary_stage[4].u_hb.banks.gb_odd", "u_hb_cascade.primary_stage[4].u_hb.banks.gb_even",
+    "u_hb_cascade.primary_stage[5].u_hb.banks.gb_odd", "u_hb_cascade.primary_stage[5].u_hb.banks.gb_even"};
+  localparam string BANK_NAMES [BANKS] = '{"gb_taps", "gb_rotation", "gb_acc0", "gb_acc1", "gb_acc2", "gb_acc3",
+                                           "hb2.gb_odd", "hb2.gb_even", "hb3.gb_odd", "hb3.gb_even",
+                                           "hb4.gb_odd", "hb4.gb_even", "hb5.gb_odd", "hb5.gb_even"};
+  localparam int BANK_REGIONS [BANKS] = '{3, 3, 3, 3, 3, 3, 1, 1, 2, 2, 2, 2, 2, 2};
+
+  // Pulses per 1,000 clk_core edges by speed grade and bandwidth code. The ranges are those of make gate-activity
+  // on the release 1.5 RTL, 52 cases at each of 0.833 ns and 1/1.2 GHz for 833 ps and of 0.941 ns and
+  // 1/1.0625 GHz for 941 ps, in which every window of both periods gave the same range. The accumulator
+  // rows run for the 1, 1, 2 and 4 active pairs of codes 0 to 3, and the taps load on configuration alone.
+  localparam int BANK_LOW [GRADES][4][BANKS] = '{
+    '{'{0, 150, 150, 0, 0, 0, 150, 150, 75, 75, 37, 37, 18, 18},        // 941 ps
+      '{0, 150, 150, 0, 0, 0, 150, 150, 75, 75, 37, 37, 18, 18},
+      '{0, 150, 150, 150, 0, 0, 150, 150, 75, 75, 37, 37, 18, 18},
+      '{0, 150, 150, 150, 150, 150, 150, 150, 75, 75, 37, 37, 18, 18}},
+    '{'{0, 133, 133, 0, 0, 0, 133, 133, 66, 66, 33, 33, 16, 16},        // 833 ps
+      '{0, 133, 133, 0, 0, 0, 133, 133, 66, 66, 33, 33, 16, 16},
+      '{0, 133, 133, 133, 0, 0, 133, 133, 66, 66, 33, 33, 16, 16},
+      '{0, 133, 133, 133, 133, 133, 133, 133, 66, 66, 33, 33, 16, 16}}};
+  localparam int BANK_HIGH [GRADES][4][BANKS] = '{
+    '{'{0, 151, 151, 0, 0, 0, 151, 151, 76, 76, 38, 38, 19, 19},
+      '{0, 151, 151, 0, 0, 0, 151, 151, 76, 76, 38, 38, 19, 19},
+      '{0, 151, 151, 151, 0, 0, 151, 151, 76, 76, 38, 38, 19, 19},
+      '{0, 151, 151, 151, 151, 151, 151, 151, 76, 76, 38, 38, 19, 19}},
+    '{'{0, 134, 134, 0, 0, 0, 134, 134, 67, 67, 34, 34, 17, 17},
+      '{0, 134, 134, 0, 0, 0, 134, 134, 67, 67, 34, 34, 17, 17},
+      '{0, 134, 134, 134, 0, 0, 134, 134, 67, 67, 34, 34, 17, 17},
+      '{0, 134, 134, 134, 134, 134, 134, 134, 67, 67, 34, 34, 17, 17}}};
+
+  int bank_pulses [BANKS] = '{default: 0};
+  int bank_probes [BANKS] = '{default: 0};
+  logic bank_enables [BANKS];             // each enable as sampled before the latest clk_core edge
+
+  function automatic int bank_of(input string path);
+    string letters = name_letters(path);
+    for (int b = 0; b < BANKS; b++) begin
+      string key = name_letters(BANK_PATHS[b]);
+      for (int k = 0; k + key.len() <= letters.len(); k++)
+        if (letters.substr(k, k + key.len() - 1) == key) return b;
+    end
+    return -1;
+  endfunction
+
+  function automatic string bank_counts_text(input int counts [BANKS]);
+    string text = "";
+    foreach (counts[b]) text = {text, $sformatf(" %s %0d", BANK_NAMES[b], counts[b])};
+    return text;
+  endfunction
+
   // PULSES
   int pulses [GATES] = '{default: 0};
   int probes_found = 0;
@@ -72,6 +129,7 @@ module rxfe_gate_tb;
   endfunction
 
   function automatic int gate_of(input string path);
+    for (int k = 0; k + 3 <= path.len(); k++) if (path.substr(k, k + 2) == "gb_") return -1;
     for (int g = 0; g < GATES; g++)
       for (int k = 0; k + GATE_NAMES[g].len() <= path.len(); k++)
         if (path.substr(k, k + GATE_NAMES[g].len() - 1) == GATE_NAMES[g]) return g;
@@ -166,6 +224,9 @@ module rxfe_gate_tb;
         bench.fail($sformatf("%0d probes found on %s.u_macro %s, expected 1", macro_probes[c], MACRO_PATHS[c],
                              MACRO_PINS[c]));
     if (stray_probes != 0) bench.fail($sformatf("%0d macro clock pins are not in the list", stray_probes));
+    foreach (bank_probes[b])
+      if (bank_probes[b] != 1)
+        bench.fail($sformatf("%0d probes found on %s, expected 1", bank_probes[b], BANK_PATHS[b]));
   end
 
   // A run that skipped its windows has not checked them. Nothing is printed here otherwise, because the
@@ -182,6 +243,11 @@ module rxfe_gate_tb;
                        windows_checked, events_checked, BANDWIDTH_WINDOWS, BANDWIDTH_EVENTS,
                        bench.error_count >= bench.error_limit ?
                          $sformatf(", because the run stopped at its limit of %0d errors", bench.error_limit) : ""));
+    if (bench.test_name == "bandwidth" && grade >= 0 && shift_phases != 1)
+      $error($sformatf("gate-count bench: %0d shift phases checked, expected 1", shift_phases));
+    foreach (bank_edges[b])
+      if (grade >= 0 && bank_edges[b] == 0)
+        $error($sformatf("gate-count bench: no clk_core edge checked at %s", BANK_PATHS[b]));
     // The last edge of each clock is still waiting for its pulses when the run ends.
     foreach (macro_edges[c])
       if (grade >= 0 && (macro_edges[c] == 0 || macro_edges[c] + 2 < parent_edges[MACRO_PARENTS[c]]))
@@ -200,14 +266,18 @@ module rxfe_gate_tb;
     int count [GATES];
     int start_pulses [CLOCKS];
     int start_accesses [CLOCKS];
+    int start_banks [BANKS];
+    int banks [BANKS];
     string macro_text = "";
     @(posedge bench.clk_core);
     #(bench.core_period / 5.0);
     start_count = pulses;
     start_pulses = macro_pulses;
     start_accesses = macro_accesses;
+    start_banks = bank_pulses;
     repeat (1000) @(posedge bench.clk_core);
     #(bench.core_period / 5.0);
+    foreach (banks[b]) banks[b] = bank_pulses[b] - start_banks[b];
     foreach (macro_pulses[c])
       macro_text = {macro_text, $sformatf(" %s %0d/%0d", CLOCK_LABELS[c], macro_pulses[c] - start_pulses[c],
                                           macro_accesses[c] - start_accesses[c])};
@@ -222,8 +292,143 @@ module rxfe_gate_tb;
                                         $sformatf(" or %0d to %0d", SHIFTED_LOW[grade][g], SHIFTED_HIGH[grade][g]) : ""));
     end
     $display("[%0t] streaming at code %0d, pulses in 1000 edges:%s", $time, code, counts_text(count));
+    foreach (banks[b])
+      if (banks[b] < BANK_LOW[grade][code][b] || banks[b] > BANK_HIGH[grade][code][b])
+        bench.fail($sformatf("streaming at code %0d: %s gave %0d pulses in 1000 edges, expected %0d to %0d", code,
+                             BANK_PATHS[b], banks[b], BANK_LOW[grade][code][b], BANK_HIGH[grade][code][b]));
     $display("[%0t] streaming at code %0d, macro pulses/accesses in 1000 edges:%s", $time, code, macro_text);
+    $display("[%0t] streaming at code %0d, bank gate pulses in 1000 edges:%s", $time, code, bank_counts_text(banks));
     windows_checked++;
+  endtask
+
+  // BANK GATES AT EACH EDGE
+  // At a functional edge a bank gate passes one pulse when its enable was high before the edge and its
+  // regional gate passed the edge, and none otherwise. An edge right after a shift phase is skipped, since
+  // the window it judges may still hold clk_scan pulses.
+  wire functional = !bench.scan_en && !bench.scan_mode;
+  bit  functional_before = 1'b0;
+  int  bank_counted [BANKS] = '{default: 0};
+  int  region_counted [GATES] = '{default: 0};
+  int  bank_edges [BANKS] = '{default: 0};
+  bit  bank_failed [BANKS] = '{default: 1'b0};
+
+  always @(posedge bench.clk_core) begin
+    real edge_ns;
+    bit  judged;
+    int  count;
+    edge_ns = $realtime;
+    judged = $sampled(functional) && functional_before;
+    functional_before = $sampled(functional);
+    #(bench.core_period / 5.0);
+    foreach (bank_counted[b]) begin
+      count = bank_pulses[b] - bank_counted[b];
+      bank_counted[b] = bank_pulses[b];
+      if (judged)
+        check_bank_edge(b, bank_enables[b], pulses[BANK_REGIONS[b]] != region_counted[BANK_REGIONS[b]], count,
+                        edge_ns);
+    end
+    region_counted = pulses;
+  end
+
+  // Edges before the first reset release are skipped, because a two-state run starts its gate latches
+  // and enable registers from random values.
+  task automatic check_bank_edge(input int b, input logic enable, input bit region_open, input int count,
+                                 input real edge_ns);
+    int expected = (enable === 1'b1 && region_open) ? 1 : 0;
+    string level;
+    if (!bench.armed) return;
+    bank_edges[b]++;
+    if (bank_failed[b] || (count == expected && !$isunknown(enable))) return;
+    bank_failed[b] = 1'b1;
+    if ($isunknown(enable)) level = "unknown";
+    else if (enable) level = "high";
+    else level = "low";
+    bench.fail($sformatf("%s gave %s at the clk_core edge of %0.3f ns with its enable %s and %s %s, expected %s",
+                         BANK_PATHS[b], pulse_text(count), edge_ns, level, GATE_NAMES[BANK_REGIONS[b]],
+                         region_open ? "open" : "shut", pulse_text(expected)));
+  endtask
+
+  // SHIFT
+  // The testbench never raises scan_en, so this bench shifts once, in the idle gap before the core reset
+  // event, where every enable is low. Each gate must pass every clk_scan edge that reaches its clock pin.
+  // The gap before the core reset is the only safe place, because open gates change state: the edges push
+  // a sample left in the cascade's gated registers out to the history buffer, which drops its record.
+  // Shift starts just after a falling clk_scan edge and less than 4 ns before a rising clk_adc edge, so
+  // that every macro probe judges its last functional edge before clk_scan rises. It ends with the three
+  // functional clocks low, so that no root mux makes a rising edge.
+  localparam int SHIFT_EDGES = 8;
+
+  int  gate_inputs [GATES] = '{default: 0};      // rising edges at each clock pin
+  int  bank_inputs [BANKS] = '{default: 0};
+  int  shift_phases = 0;
+  int  scan_edges = 0;
+  bit  shifting = 1'b0;
+  real adc_rise_ns = 0.0;
+
+  always @(posedge bench.clk_adc) adc_rise_ns = $realtime;
+  always @(posedge bench.clk_scan) if (shifting) scan_edges++;
+
+  initial begin
+    wait (bench.gate_event == bench.EVENT_BB_RESET);
+    wait (bench.gate_event == bench.EVENT_NONE);
+    #50;
+    shift_phase();
+  end
+
+  task automatic shift_phase();
+    int start_pulses [GATES];
+    int start_inputs [GATES];
+    int start_banks [BANKS];
+    int start_bank_inputs [BANKS];
+    int passed [GATES];
+    int reached [GATES];
+    int bank_passed [BANKS];
+    int bank_reached [BANKS];
+
+    do begin
+      @(negedge bench.clk_scan);
+      #0.01;
+    end while (adc_rise_ns + bench.ADC_PERIOD > $realtime + 4.0);
+    foreach (bank_enables[b])
+      if (bank_enables[b] !== 1'b0)
+        bench.fail($sformatf("shift: the enable of %s is %b, so its test enable goes unchecked", BANK_PATHS[b],
+                             bank_enables[b]));
+    start_pulses = pulses;
+    start_inputs = gate_inputs;
+    start_banks = bank_pulses;
+    start_bank_inputs = bank_inputs;
+    scan_edges = 0;
+    shifting = 1'b1;
+    bench.scan_en = 1'b1;
+    bench.scan_mode = 1'b1;
+
+    wait (scan_edges == SHIFT_EDGES);
+    #1.0;
+    do begin
+      wait (!bench.clk_core && !bench.clk_adc && !bench.clk_bb);
+      #0.01;
+    end while (bench.clk_core || bench.clk_adc || bench.clk_bb);
+    bench.scan_en = 1'b0;
+    bench.scan_mode = 1'b0;
+    shifting = 1'b0;
+
+    foreach (passed[g]) begin
+      passed[g] = pulses[g] - start_pulses[g];
+      reached[g] = gate_inputs[g] - start_inputs[g];
+      if (passed[g] != scan_edges || reached[g] != scan_edges)
+        bench.fail($sformatf("shift: %s passed %0d of the %0d clk_scan edges that reached it, out of %0d", GATE_NAMES[g],
+                             passed[g], reached[g], scan_edges));
+    end
+    foreach (bank_passed[b]) begin
+      bank_passed[b] = bank_pulses[b] - start_banks[b];
+      bank_reached[b] = bank_inputs[b] - start_bank_inputs[b];
+      if (bank_passed[b] != scan_edges || bank_reached[b] != scan_edges)
+        bench.fail($sformatf("shift: %s passed %0d of the %0d clk_scan edges that reached it, out of %0d",
+                             BANK_PATHS[b], bank_passed[b], bank_reached[b], scan_edges));
+    end
+    $display("[%0t] shift, pulses for %0d clk_scan edges:%s%s", $time, scan_edges, counts_text(passed),
+             bank_counts_text(bank_passed));
+    shift_phases++;
   endtask
 
   // EVENT TRACE
@@ -455,21 +660,36 @@ endmodule
 // The gate cell is probed by its type, because its instance path differs between the RTL and a flattened
 // netlist. Each probe finds its gate in its own path.
 module rxfe_gate_probe (
+  input logic CLK,
+  input logic ENA,
   input logic GCLK
 );
 
   int gate;
+  int bank;
 
   initial begin
     gate = rxfe_gate_tb.gate_of($sformatf("%m"));
+    bank = rxfe_gate_tb.bank_of($sformatf("%m"));
     if (gate >= 0) rxfe_gate_tb.probes_found++;
+    if (bank >= 0) rxfe_gate_tb.bank_probes[bank]++;
   end
 
-  always @(posedge GCLK) if (gate >= 0) rxfe_gate_tb.pulses[gate]++;
+  always @(posedge GCLK) begin
+    if (gate >= 0) rxfe_gate_tb.pulses[gate]++;
+    if (bank >= 0) rxfe_gate_tb.bank_pulses[bank]++;
+  end
+
+  always @(posedge CLK) begin
+    if (gate >= 0) rxfe_gate_tb.gate_inputs[gate]++;
+    if (bank >= 0) rxfe_gate_tb.bank_inputs[bank]++;
+  end
+
+  always @(posedge rxfe_gate_tb.bench.clk_core) if (bank >= 0) rxfe_gate_tb.bank_enables[bank] = $sampled(ENA);
 
 endmodule
 
-bind ICGx2_ASAP7_75t_L rxfe_gate_probe probe (.GCLK(GCLK));
+bind ICGx2_ASAP7_75t_L rxfe_gate_probe probe (.CLK(CLK), .ENA(ENA), .GCLK(GCLK));
 
 // Each macro clock pin is judged at the next edge of its parent clock. The enable and the pulse count are
 // both read as sampled before an edge, so no update at that edge can race the check. The enable seen at

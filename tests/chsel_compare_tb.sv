@@ -22,7 +22,7 @@ module chsel_compare_tb;
 
   always #0.5 clk = ~clk;
 
-  // RELEASE 1.3 AND RELEASE 1.2.1
+  // CURRENT RTL AND RELEASE 1.2.1
   typedef struct packed {
     logic        sub_valid_next;
     logic        sub_valid;
@@ -80,15 +80,17 @@ module chsel_compare_tb;
         misses++;
         if (printed < PRINT_LIMIT) begin
           printed++;
-          $display("MISS cycle %0d (bw %0d): 1.3 %h, 1.2.1 %h", cycle, bw, now_out, old_out);
+          $display("MISS cycle %0d (bw %0d): now %h, 1.2.1 %h", cycle, bw, now_out, old_out);
         end
       end
     end
   end
 
   // DRIVERS
-  // Inputs change after the falling edge. A bandwidth change follows the configuration registers: the
-  // strobe and the commit one cycle ahead, then bw and bw_change together for one cycle.
+  // Inputs change after the falling edge. As the configuration registers drive it, cfg_strobe_next is
+  // high in the cycle before each cfg_start, cfg_we, cfg_commit and bw_change pulse. A task raises the
+  // strobe of its first pulse in the cycle it is called in, which keeps the offsets of the sweep. A
+  // bandwidth change is a commit, then bw and bw_change together for one cycle.
   task automatic step();
     @(negedge clk);
     h2_valid = 1'b0;
@@ -126,6 +128,7 @@ module chsel_compare_tb;
   endtask
 
   task automatic change_bandwidth(input logic [1:0] code);
+    cfg_strobe_next = 1'b1;
     step();
     cfg_strobe_next = 1'b1;
     cfg_commit = 1'b1;
@@ -135,8 +138,9 @@ module chsel_compare_tb;
     events++;
   endtask
 
-  // A tap write, strobed a cycle ahead, and its commit.
+  // A tap write and its commit
   task automatic write_tap();
+    cfg_strobe_next = 1'b1;
     step();
     cfg_strobe_next = 1'b1;
     cfg_start = 1'b1;
@@ -146,7 +150,6 @@ module chsel_compare_tb;
     cfg_addr = 16'h0100 | 16'($urandom_range(31));
     cfg_wdata = 32'($urandom_range(4095)) - 32'd2048;
     step();
-    cfg_strobe_next = 1'b1;
     cfg_commit = 1'b1;
     step();
   endtask

@@ -1,8 +1,8 @@
 `timescale 1ns/1fs
-// Pulses of the regional clock gates while streaming and around single events, at one clk_core period.
+// Pulses of the regional and bank clock gates while streaming and around single events, at one clk_core period.
 module gate_activity_tb;
 
-  localparam int GATES = 6;
+  localparam int GATES = 20;                 // six regional gates, then the fourteen bank gates
   localparam int RECORD = 5;
   localparam int WINDOW = 1000;              // clk_core edges
   localparam real SETTLE_NS = 4000.0;        // last restart to the first counted edge
@@ -156,8 +156,15 @@ module gate_activity_tb;
 
   // PULSES
   // Each clk_core edge is judged a fifth of a period after it, when its pulses have landed.
-  wire [GATES-1:0] gated = {dut.u_record.clk_record, dut.u_energy_detect.clk_energy, dut.u_chsel.clk_chsel,
-                            dut.u_hb_cascade.primary_clk, dut.u_hb_cascade.hb2_clk, dut.u_hb_cascade.hb1_clk};
+  wire [GATES-1:0] gated = {
+    dut.u_hb_cascade.primary_stage[5].u_hb.clk_even, dut.u_hb_cascade.primary_stage[5].u_hb.clk_odd,
+    dut.u_hb_cascade.primary_stage[4].u_hb.clk_even, dut.u_hb_cascade.primary_stage[4].u_hb.clk_odd,
+    dut.u_hb_cascade.primary_stage[3].u_hb.clk_even, dut.u_hb_cascade.primary_stage[3].u_hb.clk_odd,
+    dut.u_hb_cascade.u_hb2.clk_even, dut.u_hb_cascade.u_hb2.clk_odd,
+    dut.u_chsel.clk_acc[3], dut.u_chsel.clk_acc[2], dut.u_chsel.clk_acc[1], dut.u_chsel.clk_acc[0],
+    dut.u_chsel.clk_rotation, dut.u_chsel.clk_taps,
+    dut.u_record.clk_record, dut.u_energy_detect.clk_energy, dut.u_chsel.clk_chsel,
+    dut.u_hb_cascade.primary_clk, dut.u_hb_cascade.hb2_clk, dut.u_hb_cascade.hb1_clk};
   int pulses [GATES] = '{default: 0};
   int judged [GATES] = '{default: 0};
 

@@ -3,9 +3,16 @@ module release_compare_tb;
 
   localparam int PRINT_LIMIT = 20;
 
-  // BENCH AND RELEASE 1.2.1
-  // The main testbench drives the current RTL, and the release 1.2.1 copy (modules prefixed
-  // release121_) takes the same inputs from it.
+  // BENCH AND SHADOW
+  // The main testbench drives the current RTL, and the old release's copy (modules prefixed with its
+  // name) takes the same inputs from it. The shadow is release 1.2.1 unless a source ahead of this one
+  // defines another.
+`ifndef RELEASE_SHADOW
+  `define RELEASE_SHADOW release121_rxfe
+  `define RELEASE_NEW "1.3"
+  `define RELEASE_OLD "1.2.1"
+`endif
+
   rxfe_tb bench ();
 
   wire        old_out_valid;
@@ -14,7 +21,7 @@ module release_compare_tb;
   wire [7:0]  old_cca_busy;
   wire [15:0] old_scan_out;
 
-  release121_rxfe shadow (
+  `RELEASE_SHADOW shadow (
     .clk_adc    (bench.clk_adc),
     .rst_adc_n  (bench.rst_adc_n),
     .adc_data   (bench.adc_data),
@@ -45,6 +52,8 @@ module release_compare_tb;
   int unsigned differences [string];
   int unsigned first_difference [string];
 
+  always @(posedge bench.dut.u_chsel.clk_free) cycle++;
+
   task automatic check(input string name, input logic [63:0] now_value, input logic [63:0] old_value);
     compared++;
     if (now_value !== old_value) begin
@@ -55,7 +64,8 @@ module release_compare_tb;
       misses[name]++;
       if (printed < PRINT_LIMIT) begin
         printed++;
-        $display("[%0.3f ns] MISS %s in core cycle %0d: 1.3 %h, 1.2.1 %h", $realtime, name, cycle, now_value, old_value);
+        $display("[%0.3f ns] MISS %s in core cycle %0d: %s %h, %s %h", $realtime, name, cycle, `RELEASE_NEW, now_value,
+          `RELEASE_OLD, old_value);
       end
     end
   endtask
@@ -86,11 +96,87 @@ module release_compare_tb;
 
   always @(negedge bench.clk_core) check("scan_out", bench.scan_out, old_scan_out);
 
+  // RESET EXEMPTION
+  // With bank gates, bank contents are compared only in core cycles where rst_core is low. A registered
+  // bank enable cannot see the first edge of an asynchronous core reset, so a bank takes its reset one
+  // edge later than under its regional gate. The reset synchronizer holds rst_core for at least two
+  // edges, so every gated bank with a reset has taken it before rst_core falls. Ports are compared in
+  // every cycle.
+`ifdef RELEASE_BANKS
+  wire banks_compared = bench.dut.rst_core === 1'b0;
+  int unsigned reset_cycles = 0;                     // core cycles with the banks left out
+
+  always @(negedge bench.dut.u_chsel.clk_free) if (!banks_compared) reset_cycles++;
+
+  // A core reset seen at one edge only would leave a bank unreset outside the exemption, so it fails the
+  // run as a miss of rst_core.edges.
+  int unsigned reset_edges = 0;
+
+  always @(posedge bench.dut.u_chsel.clk_free) begin
+    if (bench.dut.rst_core === 1'b1) begin
+      reset_edges++;
+    end else begin
+      if (reset_edges == 1) check("rst_core.edges", 1, 2);
+      reset_edges = 0;
+    end
+  end
+`else
+  wire banks_compared = 1'b1;
+`endif
+
+  // PARTIAL SUMS
+  always @(negedge bench.dut.u_chsel.clk_free) if (banks_compared) begin
+    for (int f = 0; f < 4; f++) begin
+      for (int d = 0; d < 4; d++) begin
+        check($sformatf("chsel.lane0.acc_i[%0d][%0d]", f, d), bench.dut.u_chsel.g_lane[0].u_filter.acc_i[f][d],
+          shadow.u_chsel.g_lane[0].u_filter.acc_i[f][d]);
+        check($sformatf("chsel.lane0.acc_q[%0d][%0d]", f, d), bench.dut.u_chsel.g_lane[0].u_filter.acc_q[f][d],
+          shadow.u_chsel.g_lane[0].u_filter.acc_q[f][d]);
+        check($sformatf("chsel.lane1.acc_i[%0d][%0d]", f, d), bench.dut.u_chsel.g_lane[1].u_filter.acc_i[f][d],
+          shadow.u_chsel.g_lane[1].u_filter.acc_i[f][d]);
+        check($sformatf("chsel.lane1.acc_q[%0d][%0d]", f, d), bench.dut.u_chsel.g_lane[1].u_filter.acc_q[f][d],
+          shadow.u_chsel.g_lane[1].u_filter.acc_q[f][d]);
+      end
+    end
+  end
+
+`ifdef RELEASE_BANKS
+  // GATED BANKS
+  // With the partial sums above, these are all the banks behind the bank gates.
+  always @(negedge bench.dut.u_chsel.clk_free) if (banks_compared) begin
+    for (int k = 0; k < chsel_pkg::CHSEL_TAPS; k++) begin
+      check($sformatf("chsel.tap_shadow[%0d]", k), bench.dut.u_chsel.tap_shadow[k], shadow.u_chsel.tap_shadow[k]);
+      check($sformatf("chsel.tap_active[%0d]", k), bench.dut.u_chsel.tap_active[k], shadow.u_chsel.tap_active[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      check($sformatf("chsel.a_prod_i[%0d]", k), bench.dut.u_chsel.a_prod_i[k], shadow.u_chsel.a_prod_i[k]);
+      check($sformatf("chsel.a_prod_q[%0d]", k), bench.dut.u_chsel.a_prod_q[k], shadow.u_chsel.a_prod_q[k]);
+    end
+  end
+
+  // Delay lines of HB2 to HB5
+  `define COMPARE_LINES(stage, path) \
+    always @(negedge bench.dut.u_chsel.clk_free) if (banks_compared) begin \
+      for (int e = 0; e < $size(shadow.u_hb_cascade.path.channel[ch].odd_line); e++) \
+        check($sformatf("hb%0d.channel%0d.odd_line[%0d]", stage, ch, e), \
+          bench.dut.u_hb_cascade.path.channel[ch].odd_line[e], shadow.u_hb_cascade.path.channel[ch].odd_line[e]); \
+      for (int e = 0; e < $size(shadow.u_hb_cascade.path.channel[ch].even_line); e++) \
+        check($sformatf("hb%0d.channel%0d.even_line[%0d]", stage, ch, e), \
+          bench.dut.u_hb_cascade.path.channel[ch].even_line[e], shadow.u_hb_cascade.path.channel[ch].even_line[e]); \
+    end
+
+  for (genvar ch = 0; ch < 2; ch++) begin : lines
+    `COMPARE_LINES(2, u_hb2)
+    `COMPARE_LINES(3, primary_stage[3].u_hb)
+    `COMPARE_LINES(4, primary_stage[4].u_hb)
+    `COMPARE_LINES(5, primary_stage[5].u_hb)
+  end
+
+  `undef COMPARE_LINES
+`else
   // CHANGED UNITS
   // Every output of chsel and the mixer is compared mid-cycle, valid or not, and so are the registers
   // that the change moved: the rotation sums, the partial-sum selects and the mixer tree.
-  always @(posedge bench.dut.u_chsel.clk_free) cycle++;
-
   always @(negedge bench.dut.u_chsel.clk_free) begin
     check("chsel.sub_valid_next", bench.dut.u_chsel.sub_valid_next, shadow.u_chsel.sub_valid_next);
     check("chsel.sub_valid", bench.dut.u_chsel.sub_valid, shadow.u_chsel.sub_valid);
@@ -123,19 +209,6 @@ module release_compare_tb;
     check("chsel.lane1.d_select", bench.dut.u_chsel.g_lane[1].d_select, one_hot(shadow.u_chsel.d_pair));
     check("chsel.lane0.acc_zero", bench.dut.u_chsel.g_lane[0].d_zero_lane, shadow.u_chsel.d_zero);
     check("chsel.lane1.acc_zero", bench.dut.u_chsel.g_lane[1].d_zero_lane, shadow.u_chsel.d_zero);
-    for (int f = 0; f < 4; f++) begin
-      for (int d = 0; d < 4; d++) begin
-        check($sformatf("chsel.lane0.acc_i[%0d][%0d]", f, d), bench.dut.u_chsel.g_lane[0].u_filter.acc_i[f][d],
-          shadow.u_chsel.g_lane[0].u_filter.acc_i[f][d]);
-        check($sformatf("chsel.lane0.acc_q[%0d][%0d]", f, d), bench.dut.u_chsel.g_lane[0].u_filter.acc_q[f][d],
-          shadow.u_chsel.g_lane[0].u_filter.acc_q[f][d]);
-        check($sformatf("chsel.lane1.acc_i[%0d][%0d]", f, d), bench.dut.u_chsel.g_lane[1].u_filter.acc_i[f][d],
-          shadow.u_chsel.g_lane[1].u_filter.acc_i[f][d]);
-        check($sformatf("chsel.lane1.acc_q[%0d][%0d]", f, d), bench.dut.u_chsel.g_lane[1].u_filter.acc_q[f][d],
-          shadow.u_chsel.g_lane[1].u_filter.acc_q[f][d]);
-      end
-    end
-
     check("mixer.active_next", bench.dut.u_hb_cascade.u_mixer.active_next, shadow.u_hb_cascade.u_mixer.active_next);
     check("mixer.out_valid_next", bench.dut.u_hb_cascade.u_mixer.out_valid_next,
       shadow.u_hb_cascade.u_mixer.out_valid_next);
@@ -155,6 +228,14 @@ module release_compare_tb;
           shadow.u_hb_cascade.u_mixer.channel[ch].tree[s]);
     end
   end
+
+  // The copy must hold release 1.2.1's own chsel and mixer, or the comparison proves nothing.
+  initial begin
+    if (shadow.u_hb_cascade.u_mixer.SPLIT_ROWS != 4 || bench.dut.u_hb_cascade.u_mixer.SPLIT_ROWS != 6
+        || $bits(shadow.u_chsel.g_lane[0].u_filter.acc_filter) != 2)
+      $fatal(1, "MISS cannot read: the release 1.2.1 copy is not the one compared");
+  end
+`endif
 
   // GATE COVER
   // A register of the current RTL whose load is due at the next clk_free edge must see an edge of its
@@ -197,16 +278,12 @@ module release_compare_tb;
   end
 
   // VERDICT
-  // The copy must hold release 1.2.1's own chsel and mixer, or the comparison proves nothing.
-  initial begin
-    if (shadow.u_hb_cascade.u_mixer.SPLIT_ROWS != 4 || bench.dut.u_hb_cascade.u_mixer.SPLIT_ROWS != 6
-        || $bits(shadow.u_chsel.g_lane[0].u_filter.acc_filter) != 2)
-      $fatal(1, "MISS cannot read: the release 1.2.1 copy is not the one compared");
-  end
-
   final begin
     $display("FIGURE input_fifo_peak_words %0d", fifo_peak);
     $display("FIGURE input_fifo_full_edges %0d", fifo_full_edges);
+`ifdef RELEASE_BANKS
+    $display("FIGURE bank_reset_cycles %0d", reset_cycles);
+`endif
     foreach (differences[name])
       $display("DIFF %s: %0d cycles, first in core cycle %0d", name, differences[name], first_difference[name]);
     foreach (misses[name])
