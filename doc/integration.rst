@@ -580,9 +580,9 @@ pitch of 129.6 um, all at the same y. The die width is 15 times 8.64 um, a
 whole number of 54 nm sites and of the M1, M3, M5, M7 and M9 track pitches,
 so rows and tracks run on from one instance to the next when every origin
 lies on the grid above. The west and east edges carry no signal pin. Only
-the M8 mesh straps run towards them, and they stop short of the edge (table
-below). A mirrored instance (MY) puts its pins 24 nm off the M5 tracks, as
-for ``rxfe``, and has not been placed at a chip level.
+the M8 mesh straps reach them, and those of neighbouring instances join
+there (table below). A mirrored instance (MY) puts its pins 24 nm off the
+M5 tracks, as for ``rxfe``, and has not been placed at a chip level.
 
 **Pins.** Every signal pin is an M5 shape 0.084 um deep and 0.024 um wide
 that touches the die edge. Positions are pin centres from the die's west
@@ -628,18 +628,21 @@ straps of neighbouring instances stand at the same places.
        last VDD at 126.90 um, so the nets alternate every 5.4 um across an
        abutted edge
    * - M8 mesh
-     - horizontal straps 1.6 um wide, centred at y 3.56 + 10.8k um (VSS,
-       from x 1.9 to 122.3 um) and 8.96 + 10.8k um (VDD, from x 7.3 to
-       127.7 um)
+     - horizontal straps 1.6 um wide, centred at y 3.56 + 10.8k um (VSS)
+       and 8.96 + 10.8k um (VDD), each from x 0 to 129.6 um
    * - Static IR drop at TT, VDD / VSS
      - 0.41% (2.86 mV) / 0.38% (2.63 mV) of the supply (estimate)
    * - Power at the workload, TT, ``clk_core`` at 833 ps
      - 42.26 mW (estimate)
 
-The M8 straps of two abutted instances meet at the same heights but end
-9.2 um apart across the edge. The drop above holds with each instance fed
-over its own M9 pins, as for ``rxfe``. A chip that wants one mesh along the
-row may join the M8 straps over that gap, where the abstract leaves M8 open.
+Every M8 strap runs from the west to the east die edge, so the straps of
+abutted instances meet end to end at the same heights and the row shares one
+M8 mesh with no wiring from the chip. This holds for a mirrored instance too,
+because the straps span the whole width. The floorplan check on the layout of
+release 1.5 finds every strap at both edges. The strap ends are not pins,
+and the supply pins stay on M9. In the abstract the M8 obstructions follow the
+straps out to the edges. The drop above holds with each instance fed over its
+own M9 pins, as for ``rxfe``.
 
 **Clocks.** Measured by ``make check-clocks`` on tall-5, with the 5% late
 derate.

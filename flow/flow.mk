@@ -94,9 +94,12 @@ check-floorplan: $(FLOORPLAN_DIR)/detail_place.odb $(FLOORPLAN_DIR)/reports/shif
 
 # The check must reject the broken cases, or it proves nothing. The committed case was drawn in the wide
 # outline and is judged by its settings. The second is the configuration's own placed layout with one
-# baseband pin moved to the middle of the west edge, which only a pin check can see.
+# baseband pin moved to the middle of the west edge, which only a pin check can see. Where the outline
+# runs the M8 straps to the die's side edges, the third is that layout with the first M8 strap ending
+# 1.9 um short of the east edge.
 MOVED_PIN := cfg_valid
 MOVED_PIN_DEF = $(FLOORPLAN_DIR)/checks/floorplan_moved_pin.def
+SHORT_STRAP_DEF = $(FLOORPLAN_DIR)/checks/floorplan_short_strap.def
 
 check-floorplan-bad: $(FLOORPLAN_DIR)/detail_place.odb $(FLOORPLAN_DIR)/reports/shift_check.figures
 	@mkdir -p $(BUILD_DIR)/logs $(FLOORPLAN_DIR)/checks
@@ -119,6 +122,22 @@ check-floorplan-bad: $(FLOORPLAN_DIR)/detail_place.odb $(FLOORPLAN_DIR)/reports/
 	  grep '^MISS' $(BUILD_DIR)/logs/check_floorplan_moved.log | sed 's/^/moved pin rejected: /'; \
 	else \
 	  tail -5 $(BUILD_DIR)/logs/check_floorplan_moved.log; echo "check_floorplan failed the moved pin without a pin miss"; exit 1; \
+	fi
+	@if ! grep -q '^set mesh_level_ends die' flow/outline_$(FLOW_OUTLINE).tcl; then \
+	  echo "the $(FLOW_OUTLINE) outline keeps its M8 straps inside the die, so it has no short strap case"; exit 0; \
+	fi; \
+	east=$$(awk '/^DIEAREA/ { print $$7; exit }' $(FLOORPLAN_DIR)/detail_place.def); \
+	sed '0,/\( M8 [0-9]* + SHAPE STRIPE ( [0-9]* [0-9]* ) ( \)'"$$east"' /s//\1'"$$((east - 1900))"' /' \
+	  $(FLOORPLAN_DIR)/detail_place.def > $(SHORT_STRAP_DEF); \
+	test "$$(diff $(FLOORPLAN_DIR)/detail_place.def $(SHORT_STRAP_DEF) | grep -c '^>')" -eq 1 \
+	  || { echo "no M8 strap was cut short in $(SHORT_STRAP_DEF)"; exit 1; }; \
+	if $(FLOW_CHECK) --def $(SHORT_STRAP_DEF) --chains $(FLOORPLAN_DIR)/chains.txt --reports $(FLOORPLAN_DIR)/reports \
+	    --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef > $(BUILD_DIR)/logs/check_floorplan_short_strap.log 2>&1; then \
+	  cat $(BUILD_DIR)/logs/check_floorplan_short_strap.log; echo "check_floorplan passed an M8 strap short of the east edge"; exit 1; \
+	elif grep -q '^MISS m8_straps_to_west_east_edges' $(BUILD_DIR)/logs/check_floorplan_short_strap.log; then \
+	  grep '^MISS' $(BUILD_DIR)/logs/check_floorplan_short_strap.log | sed 's/^/short strap rejected: /'; \
+	else \
+	  tail -5 $(BUILD_DIR)/logs/check_floorplan_short_strap.log; echo "check_floorplan failed the short strap without a strap miss"; exit 1; \
 	fi
 
 # PLACED NETLIST

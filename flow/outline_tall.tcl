@@ -58,6 +58,8 @@ set trunk_root_step {1.5 1.0}
 set mesh_origin die
 set mesh_offset_x 2.70
 set mesh_offset_y 3.56
+# M8 straps run to the west and east die edges and join those of the neighbours.
+set mesh_level_ends die
 
 # SPARE CELLS
 set spare_columns 5

@@ -40,7 +40,13 @@ puts "upright mesh straps at a pitch of $strap_pitch um from $upright_offset um,
 
 # M7 carries only the via stacks from M6 up to the mesh, under the M9 straps, to leave its tracks to signals.
 add_pdn_stripe -grid core -layer M7 -width $via_strap_width -pitch $strap_pitch -offset $upright_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $level_offset
+# The tall outline runs the level straps out to the die's west and east edges, so that abutted
+# instances share one mesh. Elsewhere they end over the outer M9 straps.
+set level_extension {}
+if {[info exists mesh_level_ends] && $mesh_level_ends eq "die"} {
+  set level_extension -extend_to_boundary
+}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $level_offset {*}$level_extension
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $strap_pitch -offset $upright_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -57,6 +63,20 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {1 1 1 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# pdngen makes a pin of each strap end that it runs out to the die edge. The block keeps its supply pins
+# on M9 alone, as the abstract and the chip's grid expect, so those M8 boxes are taken off the pins.
+if {$level_extension ne {}} {
+  foreach net {VDD VSS} {
+    foreach bterm [[$block findNet $net] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M8"} { odb::dbBox_destroy $box }
+        }
+      }
+    }
+  }
+}
 
 # CHECKS
 set open_pins [count_open_supply_pins]

@@ -165,6 +165,21 @@ def read_def(path):
             "at": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None,
         })
 
+    # M8 straps. Special wires end flush with their end points, so only their width is added across.
+    layout["mesh"] = []
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if section:
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+M8\s+(\d+)[^()]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*"
+                                 r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", section.group(1)):
+            width, x1, y1, x2, y2 = match.groups()
+            x1, y1 = int(x1), int(y1)
+            x2 = x1 if x2 == "*" else int(x2)
+            y2 = y1 if y2 == "*" else int(y2)
+            half = int(width) / 2
+            layout["mesh"].append(tuple(value / units for value in (
+                min(x1, x2) - (half if x1 == x2 else 0), min(y1, y2) - (half if y1 == y2 else 0),
+                max(x1, x2) + (half if x1 == x2 else 0), max(y1, y2) + (half if y1 == y2 else 0))))
+
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if section:
         for entry in section.group(1).split(";"):
@@ -180,6 +195,43 @@ def placed_box(x, y, orient, size):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (x, y, x + width, y + height)
+
+
+def level_rows(rects):
+    """Horizontal straps grouped by their lower and upper edge, each row's x spans joined where they touch."""
+    rows = {}
+    for x0, y0, x1, y1 in rects:
+        if x1 - x0 > y1 - y0:
+            rows.setdefault((round(y0, 3), round(y1, 3)), []).append((x0, x1))
+    joined = {}
+    for key, spans in rows.items():
+        spans.sort()
+        runs = [list(spans[0])]
+        for start, end in spans[1:]:
+            if start <= runs[-1][1] + 0.001:
+                runs[-1][1] = max(runs[-1][1], end)
+            else:
+                runs.append([start, end])
+        joined[key] = runs
+    return joined
+
+
+def check_mesh_ends(rects, die, settings):
+    """Where the outline runs the M8 straps to the die, each must reach the west and east edges unbroken."""
+    rows = level_rows(rects)
+    ends = [run for runs in rows.values() for run in runs]
+    if settings.get("mesh_level_ends") != "die":
+        if ends:
+            print(f"info M8 straps kept inside the die: {len(rows)} straps, x from "
+                  f"{min(run[0] for run in ends):.3f} to {max(run[1] for run in ends):.3f}")
+        return
+    short = []
+    for (y0, y1), runs in sorted(rows.items()):
+        if len(runs) > 1 or runs[0][0] > die[0] + 0.001 or runs[0][1] < die[2] - 0.001:
+            spans = ", ".join(f"{start:.3f} to {end:.3f}" for start, end in runs)
+            short.append(f"y {(y0 + y1) / 2:.3f} from {spans}")
+    report("m8_straps_to_west_east_edges", f"{len(rows) - len(short)} of {len(rows)} straps from x "
+           f"{die[0]:.3f} to {die[2]:.3f}", bool(rows) and not short, "; ".join(short[:4]))
 
 
 def check_layout(layout, sizes, settings):
@@ -317,6 +369,9 @@ def check_layout(layout, sizes, settings):
     else:
         # Release 1.1's kept pins have three scan outputs on strap tracks, which route through the margin.
         print(f"info pins on M5 strap tracks, kept from the pin view: {len(on_strap)}")
+
+    # MESH ENDS
+    check_mesh_ends(layout["mesh"], die, settings)
 
     # LAYERS
     low, high = settings["signal_layer_min"], settings["signal_layer_max"]
