@@ -59,7 +59,9 @@ proc flop_centroid {insts} {
 }
 
 # Register clock pins and macro clock pins below a net, through the buffers of a tree.
-proc tree_sinks {net} {
+# With through_banks 0 the walk stops at the bank gates, whose flops are branches of their own, and at the
+# delay cells ahead of them, listed in ::bank_feeds.
+proc tree_sinks {net {through_banks 1}} {
   set flops {}
   set others {}
   set pending [list $net]
@@ -72,7 +74,10 @@ proc tree_sinks {net} {
       set inst [$iterm getInst]
       if {[is_flop $inst]} {
         lappend flops $iterm
-      } elseif {[is_buffer $inst] || [string match ICG* [[$inst getMaster] getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+      } elseif {([is_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]
+                 && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK])
+                && ($through_banks || (![string match *gb_* [$inst getName]]
+                    && (![info exists ::bank_feeds] || [$inst getName] ni $::bank_feeds)))} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
         }
@@ -282,6 +287,15 @@ proc scan_spread_lines {windows tag} {
 }
 
 # BUDGETS
+# The tree stages read insertion delay from placement estimates, which came out 3 to 13 ps above the routed
+# figures (release 1.3, rxfe_tall, trunk-1, r15-6), so there the insertion limits take a margin. The
+# routed layout is held to the limits themselves by the ECO stage and the clock check.
+proc tree_stage_limits {limits} {
+  return [dict map {figure limit} $limits {
+    expr {[string match *insertion* $figure] ? $limit + $::tree_estimate_margin : $limit}
+  }]
+}
+
 # Figures over their limit, and limits with no figure, since a budget that was not measured is not met.
 proc budget_misses {figures limits} {
   set values [dict create]

@@ -34,10 +34,7 @@ set free_net [pin_net $core_mux Y]
 set moved_gates {}
 foreach region $regions {
   set gate [dict get $gates $region]
-  set flops {}
-  foreach iterm [net_loads [dict get $gate_nets $region]] {
-    if {[is_flop [$iterm getInst]]} { lappend flops [$iterm getInst] }
-  }
+  set flops [lmap iterm [lindex [tree_sinks [dict get $gate_nets $region]] 0] {$iterm getInst}]
   lassign [flop_centroid $flops] x y
   place_centred $gate $x $y
   set register [enable_register $gate]
@@ -47,6 +44,64 @@ foreach region $regions {
 }
 puts [join $moved_gates \n]
 
+# BANK GATES
+# A bank gate stands beside its regional gate, with its enable register beside it, so that it takes the
+# place of the top buffer of the region's subtree, and the tree builder spreads its own subtree from there.
+# Moved part of the way towards their banks' flops, the gates loaded the regional gate's output with
+# their wires and made the region's own branch later (run r15t-2). The clock pin comes off the region's net
+# until the subtrees stand, so that the builder does not take it for a leaf, and then hangs on the
+# regional gate's output.
+set bank_gates [dict create]
+set bank_lines {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {gb_([a-z0-9]+)} [$inst getName] -> bank]} {
+    continue
+  }
+  if {[regexp {primary_stage\\?\[([0-9])} [$inst getName] -> stage]} {
+    set unit hb$stage
+  } elseif {[regexp {u_hb([0-9])\.} [$inst getName] -> stage]} {
+    set unit hb$stage
+  } else {
+    set unit chsel
+  }
+  set region ""
+  set regional_driver [[net_driver [pin_net $inst CLK]] getInst]
+  dict for {name gate} $gates {
+    if {$gate eq $regional_driver} { set region $name }
+  }
+  if {$region eq ""} { error "bank gate [$inst getName] hangs on no regional gate" }
+  set flops {}
+  foreach iterm [net_loads [pin_net $inst GCLK]] {
+    if {[is_flop [$iterm getInst]]} { lappend flops [$iterm getInst] }
+  }
+  # Rows above and below the regional gate in turn
+  lassign [flop_centroid $flops] flop_x flop_y
+  set below [llength [lsearch -all -index 1 [dict values $bank_gates] $region]]
+  lassign [inst_centre [dict get $gates $region]] x y
+  set y [expr {$y + ($below % 2 ? -1 : 1) * ($below / 2 + 1) * $row_height}]
+  place_centred $inst $x $y
+  set register [enable_register $inst]
+  place_centred $register [expr {$x + [[$inst getMaster] getWidth] + [[$register getMaster] getWidth] / 2}] $y
+  if {[dict exists $bank_gates ${unit}_$bank]} { error "two bank gates named ${unit}_$bank" }
+  dict set bank_gates ${unit}_$bank [list $inst $region]
+  lappend bank_lines [format "%s_%s below %s, %d flops around %.1f %.1f, gate at %.1f %.1f" $unit $bank $region \
+    [llength $flops] [microns $flop_x] [microns $flop_y] [microns $x] [microns $y]]
+}
+puts "bank gates: [dict size $bank_gates]"
+puts [join $bank_lines \n]
+
+# A regional gate with bank gates below it drives them beside the top of its subtree. At the size of the
+# RTL's cell that load made every flop of its region about 40 ps later (run r15-2), so those gates and the
+# bank gates take the memory gates' cell.
+set bank_regions [lsort -unique [lmap entry [dict values $bank_gates] {lindex $entry 1}]]
+foreach region $bank_regions {
+  [dict get $gates $region] swapMaster [$db findMaster $memory_gate_cell]
+}
+dict for {bank entry} $bank_gates {
+  [lindex $entry 0] swapMaster [$db findMaster $memory_gate_cell]
+}
+set bank_gate_names [lmap entry [dict values $bank_gates] {[lindex $entry 0] getName}]
+
 # MEMORY CLOCK GATES
 # Each macro's own clock gate stands just outside the macro at its clock pin, so that the gated wire is
 # short. Its clock pin is held off the tree with the macros' own pins, because sinks at the macros
@@ -55,7 +110,7 @@ set memory_gates {}
 set memory_gate_names {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $regional_gates ||
-      [string match spare_* [$inst getName]]} { continue }
+      [$inst getName] in $bank_gate_names || [string match spare_* [$inst getName]]} { continue }
   set macro_pin ""
   foreach iterm [net_loads [pin_net $inst GCLK]] {
     if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
@@ -157,14 +212,22 @@ dict for {branch net} $branches {
 }
 puts "SRAM and memory gate clock pins held off the tree: [llength $sram_pins]"
 
+dict for {bank entry} $bank_gates {
+  set gate [lindex $entry 0]
+  [$gate findITerm CLK] disconnect
+  dict set branches $bank [pin_net $gate GCLK]
+}
+
 # The trunk is legalized with the moved gates and muxes, then fixed for the rest of the flow.
 detailed_placement
-set trunk_insts [list $core_mux $trunk_root $trunk_centre $trunk_tap {*}[dict values $gates]]
+set trunk_insts [list $core_mux $trunk_root $trunk_centre $trunk_tap {*}[dict values $gates] \
+  {*}[lmap entry [dict values $bank_gates] {lindex $entry 0}]]
 foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 
 create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk_root -width $trunk_root_widths -spacing *2
 foreach net [list $free_net $root_net $branch_net] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  assign_ndr -ndr [expr {$net eq $root_net ? "clock_trunk_root" : "clock_trunk"}] -net [$net getName]
   set_net_routing -layers $trunk_layers [$net getName]
 }
 
@@ -174,6 +237,11 @@ set cells_before_tree [llength [$block getInsts]]
 clock_tree_synthesis -clk_nets [lmap net [dict values $branches] {$net getName}] \
   -buf_list $tree_buffers -max_skew $tree_max_skew -apply_ndr none
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before_tree}]
+
+dict for {bank entry} $bank_gates {
+  lassign $entry gate region
+  [$gate findITerm CLK] connect [pin_net [dict get $gates $region] GCLK]
+}
 
 # Each SRAM takes the leaf net of its own branch whose driver stands nearest its clock pin.
 set sram_buffer_count 0
@@ -224,12 +292,12 @@ estimate_parasitics -placement
 # BALANCE
 # The builder balances each listed net on its own, so the earlier branches of clk_core are delayed below
 # their gate (or the tap buffer) until their midpoints meet the latest one. The gates' own pins stay put.
-set core_branches [concat $regions free]
+set core_branches [concat $regions free [dict keys $bank_gates]]
 proc branch_spreads {} {
   global core_branches branches
   set spreads [dict create]
   foreach branch $core_branches {
-    lassign [tree_sinks [dict get $branches $branch]] flops
+    lassign [tree_sinks [dict get $branches $branch] 0] flops
     dict set spreads $branch [arrival_spread $flops slow 200]
   }
   return $spreads
@@ -245,34 +313,82 @@ set balance_lines {}
 dict for {branch spread} $spreads {
   lappend balance_lines [format "  %-8s before: %.1f to %.1f ps" $branch [lindex $spread 0] [lindex $spread 2]]
 }
+# A branch takes a delay cell where that brings its midpoint nearer the latest one, and where none of its
+# flops then ends after the latest flop of the domain. A step of 8 ps against cells of about 20 ps let
+# branches overshoot the latest one and raised the insertion delay.
+
+set bank_feeds {}
 set latest [tcl::mathfunc::max {*}[lmap spread [dict values $spreads] {midpoint $spread}]]
+set domain_end [tcl::mathfunc::max {*}[lmap spread [dict values $spreads] {lindex $spread 2}]]
+set settled {}
 for {set round 0} {$round < 12} {incr round} {
-  set added 0
+  set added [dict create]
   foreach branch $core_branches {
+    if {$branch in $settled} { continue }
     set deficit [expr {$latest - [midpoint [dict get $spreads $branch]]}]
-    if {$deficit < $balance_step} { continue }
+    set choice [expr {$deficit > 30 ? 1 : 0}]
+    set cell_ps [lindex $delay_buffer_ps $choice]
+    if {$deficit < $cell_ps / 2.0 || [lindex [dict get $spreads $branch] 2] + $cell_ps > $domain_end} { continue }
     set net [dict get $branches $branch]
     set driver [[net_driver $net] getInst]
     lassign [inst_centre $driver] x y
     set location [list [microns [expr {$x + 600}]] [microns $y]]
     # Larger steps take the slower threshold voltage.
-    set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
+    set cell [lindex $delay_buffers $choice]
     if {$branch eq "free"} {
       # Ahead of the tap buffer, which keeps driving the subtree.
-      insert_buffer -load_pins [list [get_pins [$driver getName]/A]] -buffer_cell $cell \
-        -buffer_name clk_balance_$branch -net_name clk_balance_${branch}_net -location $location
+      set buffer [insert_buffer -load_pins [list [get_pins [$driver getName]/A]] -buffer_cell $cell \
+        -buffer_name clk_balance_$branch -net_name clk_balance_${branch}_net -location $location]
+    } elseif {[dict exists $bank_gates $branch]} {
+      # Ahead of the bank gate, where the cell drives one clock pin. Behind it, a cell driving the top of
+      # the bank's subtree took twice its planned delay and overshot.
+      set buffer [insert_buffer -load_pins [list [get_pins [$driver getName]/CLK]] -buffer_cell $cell \
+        -buffer_name clk_balance_$branch -net_name clk_balance_${branch}_net -location $location]
+      lappend bank_feeds [get_full_name $buffer]
+    } elseif {$branch in $bank_regions} {
+      # Ahead of the region's own subtree alone, since its bank gates are branches of their own.
+      set loads {}
+      foreach iterm [net_loads $net] {
+        set name [[$iterm getInst] getName]
+        if {$name ni $bank_gate_names && $name ni $bank_feeds} { lappend loads [get_pins [iterm_name $iterm]] }
+      }
+      set buffer [insert_buffer -load_pins $loads -buffer_cell $cell \
+        -buffer_name clk_balance_$branch -net_name clk_balance_${branch}_net -location $location]
+      dict set branches $branch [pin_net [$block findInst [get_full_name $buffer]] Y]
     } else {
       set buffer [insert_buffer -net [$net getName] -buffer_cell $cell \
         -buffer_name clk_balance_$branch -net_name clk_balance_${branch}_net -location $location]
       # The branch now starts behind the new buffer.
       dict set branches $branch [pin_net [$block findInst [get_full_name $buffer]] Y]
     }
+    dict set added $branch [list [$block findInst [get_full_name $buffer]] $net]
     incr balance_cells
-    incr added
   }
-  if {!$added} { break }
+  if {![dict size $added]} { break }
   estimate_parasitics -placement
   set spreads [branch_spreads]
+
+  # A cell that drove more than its planned load can end its branch after the domain's latest flop. It is
+  # taken out again, and the branch keeps what it had.
+  set undone 0
+  dict for {branch entry} $added {
+    if {[lindex [dict get $spreads $branch] 2] <= $domain_end + 1.0} { continue }
+    lassign $entry buffer net
+    set input [pin_net $buffer A]
+    set output [pin_net $buffer Y]
+    foreach iterm [net_loads $output] { move_load $iterm $input }
+    set bank_feeds [lsearch -all -inline -not -exact $bank_feeds [$buffer getName]]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    if {![dict exists $bank_gates $branch] && $branch ne "free"} { dict set branches $branch $input }
+    lappend settled $branch
+    incr balance_cells -1
+    incr undone
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+    set spreads [branch_spreads]
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -331,7 +447,7 @@ proc tree_figures {} {
       [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
   }
   foreach branch $core_branches {
-    lassign [arrival_spread [lindex [tree_sinks [dict get $branches $branch]] 0] slow] least mean most
+    lassign [arrival_spread [lindex [tree_sinks [dict get $branches $branch] 0] 0] slow] least mean most
     lappend lines [format "branch_${branch}_slow_ps %.1f %.1f %.1f" $least $mean $most]
   }
   return [concat $lines [domain_spreads]]
@@ -474,7 +590,7 @@ write_figures cts $figures
 write_reports cts
 write_endpoints cts
 
-set misses [budget_misses $figures $clock_limits]
+set misses [budget_misses $figures [tree_stage_limits $clock_limits]]
 foreach miss $misses {
   puts "clock budget missed: $miss"
 }

@@ -16,19 +16,19 @@ estimate_parasitics -placement
 
 # SCAN CLOCK BRANCHES
 # clk_scan reaches every flop through one of the three root muxes. Each domain whose flops see the scan
-# clock early is delayed on its scan branch, ahead of its mux, until its midpoint meets the latest one.
+# clock early is delayed on its scan branch, ahead of its mux, while a delay cell still fits below the
+# latest flop of any domain.
 # That is usually the clk_core tree, but a long wire to another mux can make its domain the latest.
 set muxes [scan_muxes]
 set domain_flops [scan_domain_flops $muxes]
 
-proc domain_midpoints {corner sample} {
+proc domain_ends {corner sample} {
   global domain_flops
-  set midpoints [dict create]
+  set ends [dict create]
   dict for {domain flops} $domain_flops {
-    lassign [arrival_spread $flops $corner $sample] least mean most
-    dict set midpoints $domain [expr {($least + $most) / 2}]
+    dict set ends $domain [lindex [arrival_spread $flops $corner $sample] 2]
   }
-  return $midpoints
+  return $ends
 }
 
 # The core mux stands beside the clk_scan pin and takes it directly, as it takes clk_core. A strong buffer
@@ -42,27 +42,47 @@ foreach domain {clk_adc clk_bb} {
   insert_scan_cell [dict get $muxes $domain] $scan_branch_buffer clk_scan_branch_$domain \
     [list [microns $port_x] [microns $port_y]]
 }
+
+# A small buffer at the pin takes both branch buffers off the port's net, which then carries the core mux's
+# scan input alone, as the clk_core port carries its functional input alone. With both large buffers on
+# it, the scan clock reached the core tree about 9 ps after clk_core (runs r15-6 and r15t-3).
+set port_net [[$block findBTerm clk_scan] getNet]
+$port_net setDoNotTouch 0
+set branch_pins {}
+foreach iterm [net_loads $port_net] {
+  if {[is_buffer [$iterm getInst]]} {
+    [$iterm getInst] setDoNotTouch 0
+    lappend branch_pins [get_pins [iterm_name $iterm]]
+  }
+}
+if {[llength $branch_pins] != 2} { error "the scan clock port drives [llength $branch_pins] branch buffers, not 2" }
+insert_buffer -load_pins $branch_pins -buffer_cell $scan_fanout_buffer \
+  -buffer_name clk_scan_fanout -net_name clk_scan_fanout_net -location [list [microns $port_x] [microns $port_y]]
+foreach domain {clk_core clk_adc clk_bb} {
+  keep_scan_branch [dict get $muxes $domain]
+}
 estimate_parasitics -placement
 
-set midpoints [domain_midpoints slow 200]
-set scan_cells 2
-set latest [tcl::mathfunc::max {*}[dict values $midpoints]]
+set ends [domain_ends slow 200]
+set scan_cells 3
+set latest [tcl::mathfunc::max {*}[dict values $ends]]
 for {set round 0} {$round < 24} {incr round} {
   set added 0
   foreach domain {clk_core clk_adc clk_bb} {
-    set deficit [expr {$latest - [dict get $midpoints $domain]}]
-    if {$deficit < $balance_step} { continue }
+    set deficit [expr {$latest - [dict get $ends $domain]}]
+    set choice [expr {$deficit >= [lindex $delay_buffer_ps 1] ? 1 : 0}]
+    if {$deficit < [lindex $delay_buffer_ps $choice]} { continue }
     set mux [dict get $muxes $domain]
-    set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
     lassign [inst_centre $mux] x y
     set step [expr {[inward_sign [dict get {clk_core clk_core clk_adc clk_adc clk_bb clk_bb} $domain]] * 1080}]
-    insert_scan_cell $mux $cell clk_scan_delay_$domain [list [microns $x] [microns [expr {$y + $step}]]]
+    insert_scan_cell $mux [lindex $delay_buffers $choice] clk_scan_delay_$domain \
+      [list [microns $x] [microns [expr {$y + $step}]]]
     incr scan_cells
     incr added
   }
   if {!$added} { break }
   estimate_parasitics -placement
-  set midpoints [domain_midpoints slow 200]
+  set ends [domain_ends slow 200]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -105,7 +125,7 @@ set report [file join $report_dir cts_shift.timing.rpt]
 report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $report
 report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $report
 
-set misses [budget_misses $figures $shift_limits]
+set misses [budget_misses $figures [tree_stage_limits $shift_limits]]
 foreach miss $misses {
   puts "clock budget missed: $miss"
 }

@@ -54,37 +54,38 @@ proc mux_arrival {mux corner} {
   return [lindex [clock_arrival "[$mux getName]/Y" $corner] 1]
 }
 
-proc scan_midpoints {offsets} {
+proc scan_ends {offsets} {
   global muxes
-  set midpoints [dict create]
+  set ends [dict create]
   dict for {domain mux} $muxes {
-    lassign [dict get $offsets $domain] early late
-    dict set midpoints $domain [expr {[mux_arrival $mux slow] + ($early + $late) / 2}]
+    dict set ends $domain [expr {[mux_arrival $mux slow] + [lindex [dict get $offsets $domain] 1]}]
   }
-  return $midpoints
+  return $ends
 }
 
+# The target is the latest flop of any branch as routed, so the cells never raise the insertion delay. A
+# branch takes a delay cell only where the cell's own delay still fits below the target. A midpoint target
+# let a branch overshoot by most of a cell, which set the scan clock's insertion in rxfe_tall.
 proc balance_scan_branches {windows} {
-  global muxes delay_buffers balance_step
+  global muxes delay_buffers delay_buffer_ps
   set offsets [dict create]
   dict for {domain mux} $muxes {
     lassign [dict get $windows $domain slow] early late
     set at_mux [mux_arrival $mux slow]
     dict set offsets $domain [list [expr {$early - $at_mux}] [expr {$late - $at_mux}]]
   }
-  # The target is the latest branch as routed. A delay cell is about 20 ps, more than the step, so a
-  # target taken again each round would ratchet every branch up in turn.
   set cells 0
-  set latest [tcl::mathfunc::max {*}[dict values [scan_midpoints $offsets]]]
+  set latest [tcl::mathfunc::max {*}[dict values [scan_ends $offsets]]]
   for {set round 0} {$round < 24} {incr round} {
-    set midpoints [scan_midpoints $offsets]
+    set ends [scan_ends $offsets]
     set added 0
     dict for {domain mux} $muxes {
-      set deficit [expr {$latest - [dict get $midpoints $domain]}]
-      if {$deficit < $balance_step} { continue }
-      set cell [lindex $delay_buffers [expr {$deficit > 30 ? 1 : 0}]]
+      set deficit [expr {$latest - [dict get $ends $domain]}]
+      set choice [expr {$deficit >= [lindex $delay_buffer_ps 1] ? 1 : 0}]
+      if {$deficit < [lindex $delay_buffer_ps $choice]} { continue }
       lassign [inst_centre $mux] x y
-      insert_scan_cell $mux $cell clk_scan_balance_$domain [list [microns $x] [microns [expr {$y + 1080}]]] 0
+      insert_scan_cell $mux [lindex $delay_buffers $choice] clk_scan_balance_$domain \
+        [list [microns $x] [microns [expr {$y + 1080}]]] 0
       incr cells
       incr added
     }
@@ -100,10 +101,8 @@ set scan_before {}
 set scan_unbalanced 0
 if {$mode eq "shift"} {
   set scan_before [scan_windows]
-  set midpoints [dict values [dict map {domain window} $scan_before {
-    expr {[tcl::mathop::+ {*}[dict get $window slow]] / 2}
-  }]]
-  set scan_unbalanced [expr {[tcl::mathfunc::max {*}$midpoints] - [tcl::mathfunc::min {*}$midpoints] >= $balance_step}]
+  set ends [dict values [dict map {domain window} $scan_before {lindex [dict get $window slow] 1}]]
+  set scan_unbalanced [expr {[tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends] >= [lindex $delay_buffer_ps 0]}]
   puts [join [scan_spread_lines $scan_before shift_routed_before] \n]
 }
 

@@ -68,8 +68,14 @@ set scan_band 5.4
 set trunk_buffer BUFx24_ASAP7_75t_L
 set tap_buffer BUFx16f_ASAP7_75t_L
 set trunk_layers M6-M7
+# The wire from the root buffer to the centre buffer is the trunk's longest (65 um in rxfe, 120 um in
+# rxfe_tall). It takes 0.16 um on M6 and M7, the next width of their width tables, against twice the
+# minimum elsewhere on the trunk.
+set trunk_root_widths {M1:M5 *2 M6:M7 0.16}
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# Their delay at SS on a scan branch, for balancing the scan clock's branches
+set delay_buffer_ps {20 28}
 # Memory clock gates each drive one macro clock pin of 25 fF
 set memory_gate_cell ICGx4_ASAP7_75t_L
 set tree_max_skew 25
@@ -77,11 +83,12 @@ set clock_limits {
   gate_clk_spread_slow_ps 20 gate_clk_spread_fast_ps 20
   clk_core_insertion_slow_ps 350 clk_core_spread_slow_ps 80 clk_core_spread_fast_ps 80
 }
+set tree_estimate_margin 10
 set shift_limits {
   shift_spread_slow_ps 80 shift_spread_fast_ps 80 shift_insertion_slow_ps 350 shift_insertion_fast_ps 350
 }
 set scan_branch_buffer BUFx12f_ASAP7_75t_L
-set balance_step 8
+set scan_fanout_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10
 set repair_setup_margin 5
 

@@ -22,12 +22,19 @@ dict set region_nets free [pin_net [find_inst u_core_mux.u_cell AO22*] Y]
 dict set region_nets adc [pin_net [find_inst u_adc_mux.u_cell AO22*] Y]
 dict set region_nets bb [pin_net [find_inst u_bb_mux.u_cell AO22*] Y]
 
+# The flops behind a bank gate belong to the bank gate's region.
 set region_flops {}
 dict for {region net} $region_nets {
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
     if {[is_flop $inst]} {
       lappend region_flops [list $region {*}[inst_centre $inst]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && [string match *gb_* [$inst getName]]} {
+      foreach bank_iterm [net_loads [pin_net $inst GCLK]] {
+        if {[is_flop [$bank_iterm getInst]]} {
+          lappend region_flops [list $region {*}[inst_centre [$bank_iterm getInst]]]
+        }
+      }
     }
   }
 }

@@ -11,9 +11,13 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)")
 MACRO = re.compile(r"^fake")
 
 
-def unit_of(instance):
+def unit_of(instance, cell):
     if instance.startswith("scan_lockup_"):
         return "scan lockup latches"
+    if instance.startswith("spare_"):
+        return "spare cells"
+    if cell.startswith("ICG"):
+        return "clock gates"
     parts = instance.split(".")
     if len(parts) < 2:
         return None
@@ -47,7 +51,7 @@ def read_instances(path):
             else:
                 flat[cell] += total
                 continue
-            unit = unit_of(instance)
+            unit = unit_of(instance, cell)
             if unit is None:
                 sys.exit(f"{path}:{number}: {kind} instance {instance} belongs to no unit")
             units[unit][kind] += total
