@@ -22,3 +22,9 @@ reason = "the pins and outline of releases 1.1 and 1.2 are fixed in the chip flo
 [[goal]]
 figure = "period_clk_core_ns"
 max = 0.833
+
+# Release 1.5 brings the workload's power to 38.0 mW, from 44.0 mW (release 1.1, 15% below release
+# 1.0's 51.8 mW), with clock gates of their own for flop banks below the regional gates.
+[[goal]]
+figure = "power_mw"
+max = 38.0

@@ -11,3 +11,8 @@ build = "build/rxfe"
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# Release 1.1's power goal, as release 1.3 had it.
+[[goal]]
+figure = "power_mw"
+max = 44.0

@@ -91,11 +91,7 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 [power]
 workload = "test=workload"
 
-# Four instances of the block share the chip's budget, so release 1.1 holds the workload's power to
-# 15% below release 1.0's 51.8 mW.
-[[goal]]
-figure = "power_mw"
-max = 44.0
+# The power goal is each configuration's own.
 
 # BENCHES
 # The gate-count bench wraps the testbench and reaches the six regional gate cells and the macros,

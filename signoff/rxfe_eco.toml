@@ -15,3 +15,8 @@ gds = "$build/final.gds"
 [frozen]
 start = "$base/final.def"
 keep = ["base_layers", "pins", "outline"]
+
+# The base stays release 1.3, so the fix keeps release 1.1's power goal.
+[[goal]]
+figure = "power_mw"
+max = 44.0

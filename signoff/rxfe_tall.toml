@@ -15,3 +15,8 @@ gds = "$build/final.gds"
 [[goal]]
 figure = "period_clk_core_ns"
 max = 0.833
+
+# Release 1.5 brings the workload's power to 38.0 mW, as for rxfe.
+[[goal]]
+figure = "power_mw"
+max = 38.0
