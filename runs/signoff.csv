@@ -1,19 +1,19 @@
 name,figure,value
 rxfe,bench_cca_latency_ns,3316
 rxfe,bench_sustained_msps,640
-rxfe,cell_area_um2,10688
+rxfe,cell_area_um2,10743.7
 rxfe,core_area_um2,25112.1
 rxfe,die_area_um2,26537.9
-rxfe,excepted_endpoints,276
+rxfe,excepted_endpoints,274
 rxfe,exceptions,20
-rxfe,hold_slack_ns,0.009929
+rxfe,hold_slack_ns,0.008579
 rxfe,max_delays_ns,10.833
 rxfe,period_ns,0.833
-rxfe,power_mw,42.3997
-rxfe,setup_slack_ns,0.03131
-rxfe,synth_cells,60906
-rxfe,timed_endpoints,51957
-rxfe,wire_length_um,326950
+rxfe,power_mw,33.0439
+rxfe,setup_slack_ns,0.026941
+rxfe,synth_cells,60953
+rxfe,timed_endpoints,52039
+rxfe,wire_length_um,340619
 rxfe_eco,bench_cca_latency_ns,3316
 rxfe_eco,bench_sustained_msps,640
 rxfe_eco,cell_area_um2,10688

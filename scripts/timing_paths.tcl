@@ -123,16 +123,25 @@ foreach {kind listed} $listings {
   }
 }
 
-# REGIONAL GATE ENABLES
-# Setup slack into each regional gate's enable pin and into the register that drives it, found by
+# GATE ENABLES
+# Setup slack into each regional and bank gate's enable pin and into the register that drives it, found by
 # walking back from the pin through buffers.
 if {$corner eq "SS" && $mode eq "func"} {
+  set enable_gates {}
   foreach region {hb1 hb2 primary chsel energy record} {
     set gate ""
     foreach inst [$block getInsts] {
       if {[string match *g_${region}.u_cell [$inst getName]]} { set gate $inst }
     }
     if {$gate eq ""} { error "no regional gate g_$region" }
+    lappend enable_gates $region $gate
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *gb_*.u_cell [$inst getName]]} {
+      lappend enable_gates [string map {\\ {} .u_cell {}} [$inst getName]] $inst
+    }
+  }
+  foreach {label gate} $enable_gates {
     set net [[$gate findITerm ENA] getNet]
     set register ""
     for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
@@ -140,18 +149,18 @@ if {$corner eq "SS" && $mode eq "func"} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       }
-      if {$driver eq ""} { error "the enable of g_$region has no driver" }
+      if {$driver eq ""} { error "the enable of $label has no driver" }
       if {[$driver findITerm CLK] ne "NULL"} {
         set register $driver
       } else {
         set net [[$driver findITerm A] getNet]
       }
     }
-    if {$register eq ""} { error "no register found behind the enable of g_$region" }
+    if {$register eq ""} { error "no register found behind the enable of $label" }
     foreach {kind pin} [list register "[$register getName]/D" gate "[$gate getName]/ENA"] {
       set paths [find_timing_paths -path_delay max -to [get_pins $pin] -endpoint_path_count 1]
       if {![llength $paths]} { error "no timed path into $pin" }
-      puts $channel [format "enable %s %s %.1f %s" $region $kind [get_property [lindex $paths 0] slack] $pin]
+      puts $channel [format "enable %s %s %.1f %s" $label $kind [get_property [lindex $paths 0] slack] $pin]
     }
   }
 }
