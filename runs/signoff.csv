@@ -31,16 +31,16 @@ rxfe_eco,timed_endpoints,51961
 rxfe_eco,wire_length_um,327193
 rxfe_tall,bench_cca_latency_ns,3316
 rxfe_tall,bench_sustained_msps,640
-rxfe_tall,cell_area_um2,10702.4
+rxfe_tall,cell_area_um2,10742
 rxfe_tall,core_area_um2,24895.6
 rxfe_tall,die_area_um2,26314
-rxfe_tall,excepted_endpoints,268
+rxfe_tall,excepted_endpoints,270
 rxfe_tall,exceptions,20
-rxfe_tall,hold_slack_ns,0.010275
+rxfe_tall,hold_slack_ns,0.008852
 rxfe_tall,max_delays_ns,10.833
 rxfe_tall,period_ns,0.833
-rxfe_tall,power_mw,42.2626
-rxfe_tall,setup_slack_ns,0.023855
-rxfe_tall,synth_cells,60906
-rxfe_tall,timed_endpoints,51949
-rxfe_tall,wire_length_um,312271
+rxfe_tall,power_mw,33.2235
+rxfe_tall,setup_slack_ns,0.028274
+rxfe_tall,synth_cells,60953
+rxfe_tall,timed_endpoints,52035
+rxfe_tall,wire_length_um,324033
