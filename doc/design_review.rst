@@ -1037,8 +1037,9 @@ note and release 1.3's RTL of ``chsel``, ``chsel_filter``, ``halfband``,
 ``hb_cascade`` and ``cfg_regs``. We worked each enable of the bank table
 against its bank's load condition edge by edge, through restarts, short core
 resets, commits and scan, and recomputed the clock figures of both outlines.
-Flop counts are those of that RTL at 32 taps. Nothing has been written or
-laid out, so every row is open.
+Flop counts are those of that RTL at 32 taps. Rows G10 to G13 came later
+from the tests and the tree trials, and the status column gives the runs
+that cover each row (run record Release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -1076,7 +1077,10 @@ laid out, so every row is open.
      - The tree stage's insertion of ``clk_core`` and ``clk_scan`` at SS in
        both outlines, with each bank branch's latency listed.
        ``check-clocks`` in both modes at SS and FF.
-     - open
+     - passes with every bank kept, after the tree changes of the run record
+       Release 1.5: ``clk_core`` 325.5 ps and ``clk_scan`` 327.2 ps at SS
+       in ``rxfe`` (r15-7), 340.8 and 341.0 ps in ``rxfe_tall`` (r15t-4).
+       Each bank branch came a gate's delay after its region, as found
    * - G2
      - medium
      - The partial sums are among the block's worst setup paths at 833 ps.
@@ -1097,7 +1101,10 @@ laid out, so every row is open.
      - The release 1.3 comparison at 833 and 941 ps of setup slack on the
        ``chsel_filter`` endpoints after the tree stage and at global route.
        Sign-off setup at SS.
-     - open
+     - passes: the partial-sum paths keep their slack (setup +19.6 ps in
+       ``rxfe`` and +19.4 ps in ``rxfe_tall`` in the flow, both set by
+       stage C products), without a skew group; sign-off slack in the
+       closing runs
    * - G3
      - medium
      - A bank gate that replaces buffers can be matched to them at SS, but
@@ -1119,7 +1126,9 @@ laid out, so every row is open.
      - Sign-off hold at FF on the paths into and out of every bank, the
        tree stage's skew per bank branch at SS and FF, and the hold buffer
        count against release 1.3.
-     - open
+     - passes: hold +10.0 ps (``rxfe``) and +9.2 ps (``rxfe_tall``) at FF
+       in the flow, with 2,619 and 2,962 hold buffers against 2,294 and
+       2,672; the growth is in shift hops (run record Release 1.5)
    * - G4
      - medium
      - An enable held on changes no output, and section Gate activity and
@@ -1142,7 +1151,9 @@ laid out, so every row is open.
      - The gate-count testbench's pulse counts per bank gate at 833 and
        941 ps, with the per-edge check and an enable held on as its bad
        case. The cut tap packet in the config run. Sign-off mutants.
-     - open
+     - passes: ``check-bank-gates`` at 833 and 941 ps; the per-edge load
+       check runs there alone, since the flattened netlist of sign-off's
+       mutant check has no RTL names. Mutants 27 of 30 and 19 of 20
    * - G5
      - low
      - The subsection cites a table Enable duty at 833 ps in section Power,
@@ -1158,7 +1169,8 @@ laid out, so every row is open.
        saving is stated against release 1.3's 42.4 mW.
      - ``make enable-duty`` at 833 ps. Sign-off power at the workload
        before and after the bank gates.
-     - open
+     - fixed: run duty-2 at 833 ps on release 1.3's RTL and power report;
+       33.06 mW after (r15-6, estimate)
    * - G6
      - low
      - Thirteen banks hold no configuration register and no reset, yet
@@ -1178,7 +1190,8 @@ laid out, so every row is open.
      - Sign-off setup on the enable registers in the release 1.3
        comparison at 833 and 941 ps. The gate-count testbench sees no pulse
        on the thirteen for a write packet.
-     - open
+     - fixed in the RTL; ``check-bank-gates`` sees no pulse on the
+       thirteen during write packets
    * - G7
      - low
      - A core reset pulse that spans no rising edge (L = 0). The
@@ -1193,7 +1206,8 @@ laid out, so every row is open.
      - The gate-count testbench's core reset row for ``gb_taps`` (L + 2
        pulses for L from 0 to 3), and the config run reading default taps
        after a 1 ns core reset in a tap write packet.
-     - open
+     - holds: ``check-release13`` and its bad case without ``rst_core`` in
+       the enable of ``gb_taps``
    * - G8
      - low
      - At a bandwidth change HB3 to HB5 switch their input source
@@ -1212,7 +1226,7 @@ laid out, so every row is open.
      - The gate-count testbench's per-edge check over the bandwidth sweep of
        the release 1.3 comparison (changes 0 to 23 cycles after a sample)
        and its ``PRIMARY_FREQ`` changes.
-     - open
+     - holds: ``check-release13`` (24 runs) and ``check-bank-gates``
    * - G9
      - low
      - A latch-based gate below another in shift, and in capture with
@@ -1230,7 +1244,55 @@ laid out, so every row is open.
        tree stage buffers a regional output and does not resize the gate.
      - ``check-scan`` shift simulation through every chain. The tree stage's
        gate spread at SS and FF in both outlines.
-     - open
+     - holds: gate spread 9.0 / 9.5 ps in ``rxfe`` and 13.2 / 13.7 ps in
+       ``rxfe_tall`` at SS / FF, with three regional gates resized to
+       ``ICGx4`` (row G11); ``check-scan`` flushes every chain
+   * - G10
+     - low
+     - Found by ``check-release13`` in the config run. A core reset that
+       arrives while ``g_chsel`` is open loads the taps' defaults at its
+       first edge in release 1.3, but ``taps_gate_enable`` sees
+       ``rst_core`` only at that edge, so release 1.5 loads them one edge
+       later. The taps differ for one cycle inside the reset.
+     - No fault at a port, since ``rst_core`` lasts at least two edges.
+       The comparison judges the banks outside the core reset, and fails a
+       reset seen at one edge only.
+     - ``check-release13`` and its bad case with ``gb_taps`` open on
+       ``cfg_strobe_next`` alone, which fails on the taps after the reset
+       and on the ports.
+     - passes
+   * - G11
+     - medium
+     - Found at the tree stage (run r15-2). An ``ICGx2`` regional gate
+       driving six bank gate clock pins made every flop of its region about
+       40 ps later, and placing the bank gates at their banks' centroids
+       (r15-1) was worse, because the regional gate then drove their wires.
+     - The regional gates with bank gates and the bank gates take
+       ``ICGx4``, and the bank gates stand beside their regional gate.
+     - The tree stage's branch figures, the gate spread in ``check-clocks``.
+     - passes in r15-7 and r15t-4
+   * - G12
+     - low
+     - Found by the gate-count testbench. The delay line assertions fired
+       at time zero from a random start, before any reset, and the
+       testbench's own load check read RTL names that the flattened netlist
+       of sign-off's mutant check does not have, so that check could not
+       build.
+     - The assertions hold from the first core reset on, and stand in
+       ``hb_cascade``. The load check is bound in by ``check-bank-gates``
+       alone.
+     - Sign-off mutants and coverage, ``check-bank-gates`` and its bad
+       cases.
+     - passes
+   * - G13
+     - low
+     - Found by ``check-release121`` on the new RTL. The chsel sweep raised
+       ``cfg_strobe_next`` in the cycle of each strobe, not the cycle
+       before as ``cfg_regs`` does, so ``gb_taps`` was closed and the
+       assertion fired.
+     - The sweep raises it a cycle ahead.
+     - ``check-release121`` and its bad cases.
+     - passes
 
 
 Status

@@ -46,6 +46,54 @@ equal to those of release 1.2, so a chip floorplan made with the views of
 release 1.1 or later stands. Pins moved between releases 1.0 and 1.1, and
 are fixed from 1.1 on.
 
+Release 1.5
+-----------
+
+Release 1.5 of both outlines holds the function, ports, pins, pin order and
+outline of release 1.3 (``rxfe``) and release 1.4 (``rxfe_tall``), and
+every figure of these notes that the following does not replace. For the
+chip it changes the following:
+
+* The power at the workload is 33.04 mW for ``rxfe`` and 33.22 mW for
+  ``rxfe_tall`` (estimates, against 42.40 and 42.26 mW), because fourteen
+  flop banks now have clock gates of their own below the regional gates.
+* The clock trees are new, so the GDS, the netlist, the parasitics and the
+  timing models are new, and the chip's timing must use the new models. The
+  trunk and its six regional gates stand where they did.
+* In ``rxfe_tall`` the M8 mesh straps run to the die's west and east edges
+  (section Derivative ``rxfe_tall``).
+
+The figures of release 1.5 come from the working-copy sign-off runs
+r15-signoff-1 and tall-r15-signoff-1 (``make check-clocks``, sign-off ir).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS / FF
+     - ``rxfe``
+     - ``rxfe_tall``
+   * - ``clk_core`` insertion
+     - 325.5 / 191.8 ps
+     - 340.8 / 200.2 ps
+   * - ``clk_core`` skew
+     - 44.6 / 24.3 ps
+     - 38.3 / 17.8 ps
+   * - ``clk_adc`` insertion
+     - 119.9 / 69.2 ps
+     - 99.7 / 57.9 ps
+   * - ``clk_bb`` insertion
+     - 138.9 / 80.2 ps
+     - 125.0 / 71.7 ps
+   * - ``clk_scan`` insertion (shift)
+     - 327.2 / 191.0 ps
+     - 341.0 / 199.2 ps
+   * - Regional gate clock pins
+     - within 9.0 / 9.5 ps
+     - within 13.2 / 13.7 ps
+   * - Static IR drop at TT, VDD / VSS
+     - 0.47% / 0.43% (estimate)
+     - 0.40% / 0.40% (estimate)
+
 Release 1.2.1
 -------------
 
@@ -631,9 +679,10 @@ straps of neighbouring instances stand at the same places.
      - horizontal straps 1.6 um wide, centred at y 3.56 + 10.8k um (VSS)
        and 8.96 + 10.8k um (VDD), each from x 0 to 129.6 um
    * - Static IR drop at TT, VDD / VSS
-     - 0.41% (2.86 mV) / 0.38% (2.63 mV) of the supply (estimate)
+     - 0.40% (2.77 mV) / 0.40% (2.83 mV) of the supply in release 1.5,
+       0.41% / 0.38% in release 1.4 (estimates)
    * - Power at the workload, TT, ``clk_core`` at 833 ps
-     - 42.26 mW (estimate)
+     - 33.22 mW in release 1.5, 42.26 mW in release 1.4 (estimates)
 
 Every M8 strap runs from the west to the east die edge, so the straps of
 abutted instances meet end to end at the same heights and the row shares one
@@ -645,7 +694,7 @@ straps out to the edges. The drop above holds with each instance fed over its
 own M9 pins, as for ``rxfe``.
 
 **Clocks.** Measured by ``make check-clocks`` on tall-5, with the 5% late
-derate.
+derate, for release 1.4. Release 1.5's figures are in section Release 1.5.
 
 .. list-table::
    :header-rows: 1

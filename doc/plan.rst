@@ -964,8 +964,12 @@ history SRAM and 72 to 74 of each energy delay line.
        block's worst for setup; a registered next-cycle enable and a test for
        each bank
      - would need pulse counts per bank gate in the gate-count testbench
-     - not taken in release 1.1, because the memory gates reach the goal
-       with margin; first in line if the budget falls
+     - not taken in release 1.1, because the memory gates reached the goal
+       with margin; taken in release 1.5 for 15 banks (section Clock
+       structure, subsection Bank gates): 42.40 to 33.04 mW in ``rxfe`` and
+       42.26 to 33.22 mW in ``rxfe_tall`` (runs r15-signoff-1 and
+       tall-r15-signoff-1, estimates), with the gate-count testbench and
+       ``make check-bank-gates`` counting every bank gate's pulses
    * - Leaf buffers of the clock tree
      - under 1 mW from larger clusters or smaller buffers
      - clock slew and skew, balance against the trunk

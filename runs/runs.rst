@@ -797,3 +797,123 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      -
      -
      - Derivative in the tall outline
+   * - duty-2
+     - enable duty of the flop banks at 833 ps, workload on release 1.3's
+       RTL, priced on power-13: the 15 best banks save 6.89 mW, 6.83 mW net
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
+   * - power-13
+     - sign-off power check alone on release 1.3's layout rebuilt at 2625853
+       (final.def 2ff0ad36): 42.40 mW (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
+   * - power-14
+     - sign-off power check alone on release 1.4's rxfe_tall rebuilt at
+       2625853 (final.def e2cf9555): 42.26 mW (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
+   * - trunk-0
+     - rxfe_tall on release 1.3's RTL to the shift ECO, trunk root wire 0.16
+       um wide: stopped on the scan clock, 356.7 ps, after the old balancing
+       gave the core branch a 20 ps cell
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
+   * - trunk-1
+     - as trunk-0 with balancing to the latest flop, to GDS: clk_core 309.8
+       ps, scan 319.2 ps at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
+   * - r15-1 to r15-5
+     - rxfe with bank gates, tree stage trials (gate placement, gate cells,
+       balancing)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
+   * - r15-6
+     - rxfe with bank gates to GDS: clk_core 329.1 ps, scan 338.9 ps, power
+       33.06 mW (estimate)
+     - +26.4
+     -
+     - +7.6
+     -
+     -
+     -
+     - Release 1.5
+   * - r15t-1 to r15t-3
+     - rxfe_tall with bank gates, tree stage trials
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
+   * - r15-7, r15t-4
+     - both outlines to GDS with the scan fanout buffer and the tree stages'
+       estimate margin; the layouts of the sign-off runs (same final.def)
+     - +19.6, +19.4 (flow)
+     -
+     - +10.0, +9.2 (flow)
+     - none
+     - no router violation
+     -
+     - Release 1.5
+   * - r15-signoff-1
+     - make signoff SIGNOFF_FLAGS=--record in the working copy at 4065ab8:
+       SIGNOFF PASS, 29 passed, every project check passing
+     - +26.9
+     -
+     - +8.6
+     -
+     - pass
+     - 10,744 um2
+     - Release 1.5
+   * - tall-r15-signoff-1
+     - make signoff-tall SIGNOFF_FLAGS=--record in the working copy at
+       ae0180e: SIGNOFF PASS, 28 passed, every project check passing
+     - +28.3
+     -
+     - +8.9
+     -
+     - pass
+     - 10,742 um2
+     - Release 1.5
+   * - ci-1.5a
+     - CI on a clean clone of 4065ab8 with an empty home folder, beside a
+       sign-off run: 11 steps pass in 33 min 19 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5

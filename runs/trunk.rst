@@ -1,3 +1,5 @@
+.. Written by scripts/check_clocks.py (make check-clocks) on the layout of run r15-signoff-1.
+
 Clock trunk
 ===========
 
@@ -16,40 +18,40 @@ microns.
      - FF (ps)
    * - ``g_hb1``
      - ``u_hb_cascade.g_hb1.u_cell``
-     - 16.01
-     - 31.18
-     - 118.0
-     - 77.2
+     - 19.25
+     - 21.46
+     - 118.3
+     - 77.0
    * - ``g_hb2``
      - ``u_hb_cascade.g_hb2.u_cell``
-     - 26.81
-     - 47.38
-     - 116.9
+     - 44.74
+     - 18.77
+     - 117.5
      - 76.1
    * - ``g_primary``
      - ``u_hb_cascade.g_primary.u_cell``
-     - 73.20
-     - 50.09
-     - 112.0
-     - 70.7
+     - 66.77
+     - 59.80
+     - 110.8
+     - 69.1
    * - ``g_chsel``
      - ``u_chsel.g_chsel.u_cell``
-     - 157.06
-     - 74.39
-     - 117.0
-     - 76.0
+     - 156.03
+     - 76.28
+     - 115.0
+     - 73.4
    * - ``g_energy``
      - ``u_energy_detect.g_energy.u_cell``
-     - 125.58
-     - 32.53
-     - 115.0
-     - 73.9
+     - 127.58
+     - 31.18
+     - 113.1
+     - 71.5
    * - ``g_record``
      - ``u_record.g_record.u_cell``
-     - 78.22
+     - 80.22
      - 84.11
-     - 110.1
-     - 68.9
+     - 109.3
+     - 67.5
 
-The gates lie within 7.9 ps at SS and 8.3 ps at FF of one another, against the specification's limit
+The gates lie within 9.0 ps at SS and 9.5 ps at FF of one another, against the specification's limit
 of 20 ps.

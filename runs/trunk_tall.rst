@@ -1,4 +1,4 @@
-.. Written by scripts/check_clocks.py (make check-clocks) on the layout of run tall-5.
+.. Written by scripts/check_clocks.py (make check-clocks) on the layout of run tall-r15-signoff-1.
 
 Clock trunk
 ===========
@@ -18,40 +18,40 @@ microns.
      - FF (ps)
    * - ``g_hb1``
      - ``u_hb_cascade.g_hb1.u_cell``
-     - 36.75
-     - 19.04
-     - 131.0
-     - 87.9
+     - 50.95
+     - 20.66
+     - 122.8
+     - 77.6
    * - ``g_hb2``
      - ``u_hb_cascade.g_hb2.u_cell``
-     - 25.30
-     - 43.60
-     - 130.4
-     - 87.2
+     - 25.62
+     - 43.34
+     - 122.8
+     - 77.7
    * - ``g_primary``
      - ``u_hb_cascade.g_primary.u_cell``
-     - 50.30
-     - 151.88
-     - 134.9
-     - 91.8
+     - 46.52
+     - 139.72
+     - 130.6
+     - 85.8
    * - ``g_chsel``
      - ``u_chsel.g_chsel.u_cell``
-     - 83.35
-     - 68.44
-     - 125.2
-     - 81.7
+     - 87.72
+     - 75.47
+     - 118.5
+     - 73.2
    * - ``g_energy``
      - ``u_energy_detect.g_energy.u_cell``
-     - 96.96
-     - 126.50
-     - 131.9
-     - 88.7
+     - 97.28
+     - 138.91
+     - 129.0
+     - 84.1
    * - ``g_record``
      - ``u_record.g_record.u_cell``
-     - 27.68
-     - 142.16
-     - 135.5
-     - 92.4
+     - 28.38
+     - 148.09
+     - 131.7
+     - 86.9
 
-The gates lie within 10.3 ps at SS and 10.7 ps at FF of one another, against the specification's
+The gates lie within 13.2 ps at SS and 13.7 ps at FF of one another, against the specification's
 limit of 20 ps.
