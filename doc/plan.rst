@@ -780,6 +780,17 @@ one event at a time, counted from the event until the gates are quiet again.
 An enable held on breaks every row taken with the converter in reset and every
 streaming row below 1,000. An enable held off breaks every row with pulses.
 
+The bank gates of release 1.5 pass, per 1,000 ``clk_core`` edges while
+streaming at 833 ps (run sim-5, ``make gate-activity``): 133 to 134 for
+``gb_rotation``, each active partial-sum row and each HB2 line, 66 to 67 for
+HB3's lines, 33 to 34 for HB4's and 16 to 17 for HB5's, and none for
+``gb_taps``. The rows in use follow the bandwidth code: one row at codes 0
+and 1, two at code 2 and four at code 3, the others pass nothing. At
+941 ps the same gates pass 150 to 151, 75 to 76, 37 to 38 and 18 to 19.
+Among the events only ``gb_taps`` pulses, L + 2 times at a core reset
+through C3 and as often as the regional gates at a write packet. The
+gate-count testbench bounds these ranges at both grades.
+
 Timing plan
 -----------
 
