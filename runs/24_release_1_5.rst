@@ -488,3 +488,20 @@ signoff-tall SIGNOFF_FLAGS=--record`` at ae0180e and ended SIGNOFF PASS with
 
     SIGNOFF PASS rxfe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rxfe_tall: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+On a clean checkout of ae0180e with an empty home folder, ``make signoff
+SIGNOFF_FLAGS=--record`` (closing-10, 49.6 min beside other runs) rebuilt
+``rxfe`` to the same ``final.def`` (94c92835...), ended SIGNOFF PASS with 28
+checks passed and every project check passing, and wrote the same figures to
+``runs/signoff.csv``. That clone did not sit beside the lock folder, so its
+lock check was not applicable. Moved beside it, the release run on the same
+build (release-10, ``--release``) ended SIGNOFF PASS with 30 checks passed,
+the lock and the record (17 of 17 figures) among them::
+
+    SIGNOFF PASS rxfe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+On a clean checkout of b41ee66, ``make signoff-tall SIGNOFF_FLAGS=--record``
+(tall-closing-2, 52.8 min) rebuilt ``rxfe_tall`` to the same ``final.def``
+(1b64bb44...) and ended SIGNOFF PASS with 28 checks passed, the lock among
+them, with every project check passing and the same figures.
+

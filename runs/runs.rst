@@ -917,3 +917,48 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      -
      -
      - Release 1.5
+   * - sim-5
+     - make gate-activity at 833, 1/1.2 GHz, 941 ps and 1/1.0625 GHz on
+       release 1.5's RTL: the bank gates' pulses while streaming and at the
+       events
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
+   * - closing-10
+     - make signoff SIGNOFF_FLAGS=--record on a clean checkout of ae0180e
+       with an empty home folder: final.def 94c92835 as r15-signoff-1,
+       SIGNOFF PASS (28 passed, lock not applicable outside the lock folder's
+       parent), every project check passing, 49.6 min
+     - +26.9
+     -
+     - +8.6
+     -
+     - pass
+     - 10,744 um2
+     - Release 1.5
+   * - release-10
+     - signoff run signoff/rxfe.toml --release on closing-10's build, beside
+       the lock folder: SIGNOFF PASS, 30 passed, record 17 of 17
+     - +26.9
+     -
+     - +8.6
+     -
+     - pass
+     -
+     - Release 1.5
+   * - tall-closing-2
+     - make signoff-tall SIGNOFF_FLAGS=--record on a clean checkout of
+       b41ee66 with an empty home folder: final.def 1b64bb44 as
+       tall-r15-signoff-1, SIGNOFF PASS (28 passed), every project check
+       passing, 52.8 min
+     - +28.3
+     -
+     - +8.9
+     -
+     - pass
+     - 10,742 um2
+     - Release 1.5
