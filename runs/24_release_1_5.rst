@@ -503,5 +503,15 @@ the lock and the record (17 of 17 figures) among them::
 On a clean checkout of b41ee66, ``make signoff-tall SIGNOFF_FLAGS=--record``
 (tall-closing-2, 52.8 min) rebuilt ``rxfe_tall`` to the same ``final.def``
 (1b64bb44...) and ended SIGNOFF PASS with 28 checks passed, the lock among
-them, with every project check passing and the same figures.
+them, with every project check passing and the same figures. The release run on that build (tall-release-2) ended SIGNOFF PASS with 29
+checks passed, the record 17 of 17::
+
+    SIGNOFF PASS rxfe_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the mutant check lists what the design's own testbench misses:
+4, 15, 17, 30, 96 and 102 in both outlines. 15 and 102 hold a regional enable
+high in ``record`` and ``chsel``, which changes only the power, and the
+gate-count testbench catches them. The other four are release 1.3's
+survivors, 30 being the settle-counter fault that release 1.3's draw
+numbered 31.
 

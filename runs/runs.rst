@@ -962,3 +962,13 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - pass
      - 10,742 um2
      - Release 1.5
+   * - tall-release-2
+     - signoff run signoff/rxfe_tall.toml --release on tall-closing-2's
+       build: SIGNOFF PASS, 29 passed, record 17 of 17
+     - +28.3
+     -
+     - +8.9
+     -
+     - pass
+     -
+     - Release 1.5
