@@ -515,3 +515,38 @@ gate-count testbench catches them. The other four are release 1.3's
 survivors, 30 being the settle-counter fault that release 1.3's draw
 numbered 31.
 
+DRC beyond the sample
+---------------------
+
+``make drc-seeds`` and ``make drc-seeds-tall`` ran the sign-off command's
+drc check alone on the final layouts under the first seeds of each
+configuration's list, with the seed list given on the command line. Time
+allowed 5 of the 16 seeds on ``rxfe`` (0, 1, 48, 28 and 18) and 4 on
+``rxfe_tall`` (0, 29, 7 and 31). One run of seed 1 was stopped part-way to
+free memory while two sign-off runs were going, and was run again. Every run
+passed, with no marker outside the classes that stock blocks break
+(``reports/drc_seeds.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - Seeds run
+     - Windows drawn
+     - Never drawn
+     - Stock markers per run
+   * - ``rxfe``, 204.8 x 129.6 um
+     - 5 of 16
+     - 167 of 273
+     - 106
+     - 41,012 to 42,833 in 13 to 15 classes
+   * - ``rxfe_tall``, 129.6 x 203.0 um
+     - 4 of 16
+     - 150 of 273
+     - 123
+     - 40,046 to 42,111 in 13 to 15 classes
+
+Release 1.4's 16 draws reached 220 and 219 windows. The 11 and 12 seeds not
+run this time are left for a later session, so 106 and 123 windows of the
+release 1.5 layouts were never checked by DRC.
+

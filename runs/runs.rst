@@ -972,3 +972,25 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - pass
      -
      - Release 1.5
+   * - drc-w15
+     - make drc-seeds on rxfe's release 1.5 layout, seeds 0, 1, 48, 28 and
+       18: every run PASS, no marker outside the stock classes; 167 of 273
+       windows drawn, 106 never
+     -
+     -
+     -
+     -
+     - DRC pass (5 draws)
+     -
+     - Release 1.5
+   * - drc-t15
+     - make drc-seeds-tall on rxfe_tall's release 1.5 layout, seeds 0, 29, 7
+       and 31: every run PASS, no marker outside the stock classes; 150 of
+       273 windows drawn, 123 never
+     -
+     -
+     -
+     -
+     - DRC pass (4 draws)
+     -
+     - Release 1.5
