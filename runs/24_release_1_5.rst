@@ -550,3 +550,12 @@ Release 1.4's 16 draws reached 220 and 219 windows. The 11 and 12 seeds not
 run this time are left for a later session, so 106 and 123 windows of the
 release 1.5 layouts were never checked by DRC.
 
+Continuous integration
+----------------------
+
+CI passed its 11 steps on a clean clone of 4065ab8 with an empty home folder
+in 33 min 19 s beside a sign-off run (ci-1.5a), and on a clean clone of
+afcb876 alone on the machine in 23 min 45 s (ci-1.5b), against 21 min 34 s
+for release 1.4. The new ``check-release13`` and ``check-bank-gates`` run in
+its project checks step.
+

@@ -994,3 +994,13 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      - DRC pass (4 draws)
      -
      - Release 1.5
+   * - ci-1.5b
+     - CI on a clean clone of afcb876 with an empty home folder, alone on the
+       machine: 11 steps pass in 23 min 45 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
