@@ -97,7 +97,8 @@ First round
      - HB1 and HB2 together are capped at 300 ns of group delay. The plan states
        the edge rejection that gives.
      - Bench: ``cca_latency_ns`` at the worst bandwidth.
-     - passes: 3,309 ns at the worst bandwidth
+     - passes: 3,309 ns at the worst bandwidth for a tone 3% above
+       ``THRESHOLD``
    * - B1
      - high
      - Trunk, gate, subtree and scan mux add to about 373 ps with the late
@@ -822,8 +823,9 @@ constants of the 941 ps grade.
      - The latency is set by the energy windows, which count samples, and by
        the ``clk_bb`` synchronizer, not by core cycles. The plan's change
        record says that the ``cca_busy`` latency shortens by 833/941 in time,
-       and it does not: the worst case is 3,316 ns at code 2 at 833 ps
-       against 3,309 ns at code 3 at 941 ps, within 4 us at both.
+       and it does not: for a tone 3% above ``THRESHOLD`` the latest code
+       gives 3,316 ns (code 2) at 833 ps against 3,309 ns (code 3) at 941 ps,
+       within 4 us at both.
      - Block run cca, ``FIGURE cca_latency_ns`` and the latency of each code
      - passes; plan sentence wrong
    * - S6

@@ -30,7 +30,8 @@ changes the following:
 * The RTL changed inside the core without a cycle of latency at any port.
   The output stream and a replay keep their latency in core cycles and so
   arrive sooner in time. The clear-channel latency is set by windows that
-  count samples and stays about the same (3,316 ns at the worst bandwidth).
+  count samples and stays about the same (3,316 ns at the worst bandwidth for
+  a tone 3% above ``THRESHOLD``).
 * The reset release counts follow the periods (RXFE interface, section Reset
   release). At 833 ps a baseband reset gives ``cfg_ready`` high at B8 and
   the first transfer at B10 whatever the phase, and after a core reset the
@@ -291,12 +292,21 @@ macro, which opens only at the macro's accesses (RXFE interface, section
 Memory clocks). ``scan_en`` holds these gates open in shift, as it does the
 regional gates.
 
+A functional clock may pause, held at either level, for any length while its
+domain's reset is high, and start again with no phase shorter than at its
+nominal rate. After a pause of ``clk_adc`` the converter stream goes on with
+the next word, without a break. After a pause of ``clk_bb`` the baseband side
+resumes as after a stall of ``out_ready``, and only the live beats that such
+a stall drops are lost. A pause of ``clk_core`` longer than about 400 ns fills
+the input FIFO (RXFE interface, section Memory access).
+
 Resets
 ------
 
-Each domain has its own asynchronous, active-low reset. Assertion takes effect
-at once, and release passes a two-flop synchronizer in the domain, so it
-takes effect on the second rising edge of that domain's clock. The two-clock
+Each domain has its own asynchronous, active-low reset. Assertion reaches the
+synchronizer at once, and the domain's flops reset at its next clock edges.
+Release passes the two-flop synchronizer, so it takes effect on the second
+rising edge of that domain's clock. The two-clock
 FIFOs between the domains flush through a request and acknowledge handshake
 (RXFE interface, section Resets), which completes only while both of their
 clocks run.
@@ -329,7 +339,8 @@ length is enough, because each synchronizer holds its domain in reset until
 the second edge after the release. ``out_valid``, ``cfg_ready`` and
 ``cca_busy`` stay 0 until the domains concerned are out of reset and the
 flushes have ended. A domain may later be reset alone, for any length, as long
-as the clocks of its neighbours keep running. With ``scan_mode`` high the
+as the clocks of its neighbours keep running. A domain's own clock must run
+while its reset is low. With ``scan_mode`` high the
 synchronizers hold their outputs inactive, so the resets have no effect in
 test.
 

@@ -198,7 +198,8 @@ Each beat carries two samples of one stream and a 16-bit tag.
 
 For stream 3 the payload is the register value in bits 31:0 and the word
 address in bits 47:32. Its ``disc``, ``replay_end`` and ``empty`` bits are 0,
-and ``bw`` is the code in force.
+and ``bw`` is the code in force when the beat is written into the output
+FIFO.
 
 The live streams are:
 
@@ -283,9 +284,9 @@ the header.
      - count
      - the packet is dropped whole and counted in ``DROPPED``
 
-A write with count 0 is a complete packet that writes nothing. Writes to
-unused addresses and to read-only registers are ignored. Reads of unused
-addresses return 0. An unknown opcode is counted when its header is taken.
+A write with count 0 is a complete packet that writes nothing. Addresses
+wrap from 0xFFFF to 0x0000. Writes to unused addresses and to read-only
+registers are ignored. Reads of unused addresses return 0. An unknown opcode is counted when its header is taken.
 Payload words that arrive without a header (the rest of a packet cut by a
 reset) are ignored.
 
@@ -360,8 +361,8 @@ Registers
      - rw
      - channel-select filter tap *k*, two's complement, *k* below ``CHSEL_TAPS``
 
-Unused bits read as 0. Every register returns to its reset value when the
-core side is reset.
+Unused bits read as 0 and are ignored on a write. Every register returns to
+its reset value when the core side is reset.
 
 Effect of a commit
 ------------------
@@ -418,15 +419,18 @@ record, oldest first, at most 256 words, four beats a word, as stream 2. Its
 first beat has ``disc`` set, its last beat has ``replay_end`` set, and all its
 beats carry the record's bandwidth code. A replay of an empty record is one
 beat with ``disc``, ``replay_end`` and ``empty`` set and zero samples, which
-carries the code in force. Full-band samples produced from the replay command
-until the end beat is written are not recorded, and the first sample after
-the cycle in which the end beat is written starts the new record. Every accepted replay command
-gives exactly one beat with ``replay_end`` set. A core reset abandons a
+carries the code in force when it is written into the output FIFO.
+Full-band samples produced from the replay command until the end beat is
+written are not recorded, and the first sample after the cycle in which the
+end beat is written starts the new record. Every accepted replay command gives
+exactly one beat with ``replay_end`` set. A core reset abandons a
 replay without an end beat.
 
 A replay or read command that arrives while a replay or a read is running
 waits until it ends. The configuration words behind it wait too, so
-``cfg_ready`` can fall.
+``cfg_ready`` can fall. A read returns the registers as they stand after the
+packets ahead of it and before any behind it. Packets behind a running read
+or replay, other than reads and replays, may take effect before it ends.
 
 Output arbitration
 ------------------
@@ -581,9 +585,10 @@ No stale word is read after a flush, and no word is repeated.
 While its reset or a flush is in progress, ``out_valid`` and ``cfg_ready``
 are 0 and ``cca_busy`` is 0.
 
-``rst_core_n`` is asynchronous to ``clk_bb``, so ``cfg_ready`` falls two to
-three ``clk_bb`` cycles after the core reset is asserted. A word taken in that
-window is discarded with the rest of its packet and has no effect.
+A domain's own clock must run while its reset is low. ``rst_core_n`` is
+asynchronous to ``clk_bb``, so ``cfg_ready`` falls two to three ``clk_bb``
+cycles after the core reset is asserted. A word taken in that window is
+discarded with the rest of its packet and has no effect.
 
 Reset release
 -------------
@@ -599,9 +604,12 @@ over at least 2 rising edges of ``clk_adc``, 4 of ``clk_bb`` or 32 of
 ``clk_core``. A shorter pulse is still seen whole, but its flush may not have
 finished at the release, which can add edges. For ``rst_adc_n`` the count is
 then exact as well: a pulse low over one rising edge of ``clk_adc`` keeps the
-word on ``adc_data`` at A7, and a pulse low over none keeps the word at A8,
-because the write side withdraws its flush request only once it has seen the
-core's acknowledge. The counts were measured
+word on ``adc_data`` at A7, and a pulse low over none keeps it at A8, or at A6
+and A7 when the input FIFO's write pointer is 0 at the assertion (a multiple
+of 128 words written since its last flush). The write side withdraws its flush
+request once it sees the core's acknowledge with both pointers at 0, and a
+write pointer that is already 0 needs no clearing edge, so the request falls
+one ``clk_adc`` edge sooner. Apart from that case, the counts were measured
 in the RTL simulation run sim-1 (record Gate activity and reset release in
 RTL simulation) and follow from the synchronizers as explained below.
 

@@ -1585,7 +1585,7 @@ No change adds a cycle, so the latency of the output stream and of a
 replay stays the same in core cycles and shortens by 833/941 in time. The
 clear-channel latency is set by the energy windows, which count samples, so
 it stays about the same in time (3,316 ns at 833 ps against 3,309 ns at 941
-ps at the worst bandwidth). No regional enable moves against its data. The
+ps at the worst bandwidth, for a tone 3% above ``THRESHOLD``). No regional enable moves against its data. The
 model is unchanged.
 
 We left three classes to sizing. A register inside a carry-save tree holds
