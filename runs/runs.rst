@@ -1004,3 +1004,14 @@ clocks are ideal. Area is the cell area without macros, as the stage reports it.
      -
      -
      - Release 1.5
+   * - ci-1.5c
+     - CI on a clean clone of 74a8d56 (specification fixes, documents only)
+       with an empty home folder, alone on a new machine: 11 steps pass in
+       19 min 42 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5
